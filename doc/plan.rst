@@ -1,0 +1,179 @@
+Antbird-NVB plan
+================
+
+Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge. The storage enclosure bridge chip carries two copies, one for each 200G fabric port. Command capsules from the fabric transport engine enter at the west edge, are parsed, translated to local submission entries, serialized per zone, checked for overlap with unfinished writes, and leave at the east edge to the PCIe queue engine. Drive completions enter at the east edge, pick up the fabric context of their command in the middle of the strip, and leave at the west edge as response capsules.
+
+The block runs on one 800 MHz core clock (``core_clk``) and a 100 MHz APB clock (``apb_clk``) for control. It is built and signed off flat, as one level named ``antbird_nvb``, on ASAP7. What is seen at the ports and in the registers is given in the Antbird-NVB interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Macros
+   * - ``capsule_parser``
+     - Input skid register, beat assembly, header and field extraction, length check, issue on even cycles
+     -
+   * - ``command_translator``
+     - Tag allocation from a free bitmap of 256, namespace map (8 entries) and queue map (64 entries) lookup, rewrite of CID, NSID and queue, context word 0 write
+     -
+   * - ``context_store``
+     - Fabric context of each tag: word 0 (fabric queue, host CID, opcode, flags) written at translation, word 1 (assigned LBA) written by the serializer
+     - two ``fakeram_256x64``
+   * - ``zone_serializer``
+     - Shadow write pointer, capacity and state of 1,024 zones in four banks (bank = zone[1:0]), append to write conversion, zone checks, zone management, APB zone access, walk after reset
+     - four ``fakeram_256x64``
+   * - ``range_tracker``
+     - Range table (one record a tag, even tags in one macro and odd in the other) and the overlap window of ``WINDOW_ENTRIES`` flop entries
+     - two ``fakeram7_128x64``
+   * - ``submission_stage``
+     - 64-entry staging ring of rewritten entries (beat 0 in one macro, beat 1 in the other), LBA and opcode patch at read-out, drop of rejected entries
+     - two ``fakeram7_64x256``
+   * - ``completion_builder``
+     - Drive completion skid, tag check, context read, response assembly, merge of local error responses, tag and window release
+     -
+   * - ``apb_bridge``
+     - APB slave in the ``apb_clk`` domain, four-phase handshake into the core domain
+     -
+   * - ``control_registers``
+     - Configuration, status, zone table access and the 48-bit counters, in the core domain
+     -
+
+Each macro sits behind a wrapper (``sram_256x64``, ``sram_64x256``, ``sram_128x64``), and so do clock gates (``clock_gate`` on ICGx2), synchronizers (``sync_cell``) and reset synchronizers (``reset_sync``). The kit's model of fakeram_256x64 ORs each write into the old word and the other two macros ship no model, so the project keeps its own overwrite models of all three and names them as the macros' models in simulation and sign-off.
+
+Pipeline
+--------
+
+Commands issue from the parser into the translator on even cycles only, at most one every two cycles. Every later stage sits at a fixed offset from the issue, so each single-port macro is given one access slot in each cycle parity. The table counts from the edge that accepts beat 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0, 1
+     - Capsule beats 0 and 1 accepted
+   * - 2
+     - Parse, field extract, parity alignment
+   * - 3
+     - Translate, tag, context word 0 write, rewritten beats sent east to the staging ring
+   * - 4
+     - S0, zone bank read (even)
+   * - 5
+     - S1, SRAM output registered, forward compare against the command ahead
+   * - 6
+     - S2, registered or forwarded entry selected, block count added, capacity and state checked
+   * - 7
+     - S3, write back (odd), context word 1 write, result to the tracker
+   * - 8
+     - Window compare, one registered hit bit per entry
+   * - 9
+     - Hit reduce, insert or stall, release to the staging ring
+   * - 10
+     - Staging read of beat 0 with the LBA and opcode patch
+   * - 11
+     - ``drv_sq_valid`` with beat 0
+
+The latency from capsule to submission entry is 11 cycles against a limit of 12.
+
+Macro slots
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Even cycles
+     - Odd cycles
+   * - Context word 0, word 1
+     - Completion path read
+     - Command path write
+   * - Zone banks
+     - S0 read
+     - S3 write back
+   * - Range table
+     - Completion path read
+     - Command path write
+   * - Staging beat 0, beat 1
+     - Each written in one parity and read in the other
+
+At full rate these macros run at 100% occupancy without arbitration loss. A bank under a stream to a single zone is busy in every cycle, so APB access to the zone table and the walk after reset travel through the serializer as pseudo-commands in an issue slot of their own, with S0 to S3 and the forward path. A pending APB zone access makes the parser leave one issue slot empty within 16 core cycles. An APB access takes at least 16 core cycles, so this costs at most one command slot in eight, and only while software accesses zones.
+
+Fixed-latency stages never stall. A stage ahead of a stall point issues only with a credit for the FIFO behind it. After a stall the tracker releases, and the staging ring is read, only in their own parity, which costs at most one cycle, and the output holds both beats of an entry in registers.
+
+Pointer loop
+~~~~~~~~~~~~
+
+A zone's next write pointer is computed in S2 alone. The result register of the command ahead holds the whole zone entry (pointer and state) and feeds the forward select of the next command, so back-to-back appends to one zone issue every two cycles. The capacity test is computed beside the add, as pointer not above capacity minus count, because an add and a compare in series take about 1,180 ps in RVT at SS. A command two places behind reads the bank after the write, so one forward source is enough. Reads, and commands outside the zoned namespace, pass the serializer as bubbles to keep arrival order.
+
+Overlap window
+--------------
+
+A window entry holds a range of LBAs in one namespace and a count of the unfinished writes that joined it. A new write that overlaps an entry, or starts just after its last LBA, joins that entry and widens it. An entry closes to joins after 16 writes, so that the finished part of a long stream is freed while the stream goes on. A write that can join no entry takes a free one. A write that finds neither is forwarded anyway and marked as overflowed, with its zone, in a flag a tag. Appends to one zone are contiguous, so a single-zone stream needs about one entry for every 16 writes in flight, whatever the drive's round trip.
+
+A read waits at the tracker while it overlaps a valid entry, or while an unfinished overflowed write of its namespace has a zone between those of the read's first and last LBA. Issue is in order, so a write behind a waiting read cannot pass it. The window therefore bounds the number of distinct write ranges in flight, not the number of writes. LBAs are 48 bits inside the block.
+
+The compare (cycle 8) and the insert (cycle 9) are interlocked. A command enters the compare only in the cycle after the command ahead has left the insert, and the hit bits of a waiting read are masked with each entry's current valid bit in every cycle. An insert and a release on one entry in the same cycle both apply to its count. A drive completion reads the range table at its tag on its way west through the centre, and lowers the count of its entry or clears the overflow flag of its tag. The entry is freed at zero. One bit a tag, set when a write is inserted and cleared by its first completion, guards the release, so a stray or repeated completion lowers nothing.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at mid-north and feeds one tree with clock gates per unit and per window entry. ``apb_clk`` feeds only ``apb_bridge`` and the APB side of the handshake, next to the pins. Every configuration register and counter is in the core domain, so only the handshake crosses. The request and acknowledge levels cross through two-flop synchronizers, and address, write data, strobes, direction and read data sit in hold registers without reset that are stable while they cross. Crossings are bounded by one core period with ``set_max_delay`` and have no hold check.
+
+Each reset is asserted asynchronously and released through a reset synchronizer in its own domain. All functional flops use a synchronous reset from their synchronizer, because no ASAP7 scan flop has an asynchronous reset. ``fab_cap_tready`` and ``drv_cq_ready`` are gated by the synchronizer's output, which asserts at once, so no beat is accepted at the first edge of a reset. A copy of the core reset is synchronized into the ``apb_clk`` domain so that ``apb_bridge`` answers with ``apb_pslverr`` at once while the core is in reset or walking. An APB reset holds the request low for at least one APB period, the core drops an access whose request falls before it acts, and after the reset the APB side waits for the synchronized acknowledge to be seen low before its first request. An access cut by either reset therefore takes effect at most once, and never with another access's data.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``core_clk`` 1.25 ns, ``apb_clk`` 10 ns, asynchronous
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1
+
+Scan uses nine chains, 0 to 7 on ``core_clk`` and 8 on ``apb_clk``, each clock domain on its own chains. Reset synchronizer and synchronizer flops stay off the chains, so no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test input. Flops are mapped to DFFHQNx1 and swapped to SDFHx1 by the flow, whose inverting output inverts the chain between stages. Chains are stitched by placement order.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip between the data-buffer block and the PCIe controller. The core is derived as (cell area at the start of placement + macro area) / 0.53, where the cell area is that of the synthesized netlist with scan flops, before repair. The macro area is 8,047 um\ :sup:`2`.
+
+The macros are 21.6 to 46.8 um tall, with every pin on their west edge on M4 and obstructions on M1 to M4. They sit in one row along the south edge, flush with the core edge, in data-flow order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Size (um)
+   * - Context
+     - 2 x fakeram_256x64
+     - 16.72 x 42.0 each
+   * - Zone banks
+     - 4 x fakeram_256x64
+     - 16.72 x 42.0 each
+   * - Range table
+     - 2 x fakeram7_128x64
+     - 16.72 x 21.6 each
+   * - Staging ring
+     - 2 x fakeram7_64x256
+     - 33.25 x 46.8 each
+
+Macros stand in mirrored pairs (MY then R0), so that the pin edges of a pair face one shared channel. A channel is at least 15 um wide, so that its rows get taps and hold the pin-side logic and the hold buffers, or closed. About 40 um at the west end is kept free of macros for the parser and the response output, and about 20 um at the east end for the submission output and the completion input. Logic fills the rows above the macro row along the whole length. The parser and translator sit west, the completion builder beside the context pair, the serializer above the zone banks, and the window centred on the range pair. ``apb_bridge`` stays by the APB pins at mid-north, and ``control_registers`` go over the western zone pair. M5 and M7 (north-south) and M6 (east-west) route over the macros. Only the 256-bit submission data and the 128-bit drive completion cross the length of the strip.
+
+Power, layers and threshold voltage
+-----------------------------------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps over the whole block, with the block's supply pins on M9. The static drop limit is 3% per rail with 3 mW per SRAM macro. When the block sits in a chip hierarchy, the chip's drop adds to the block's, so the chip's budget must leave the block its share.
+
+RVT is the primary flavour (flops, clock tree, ties). LVT serves where timing needs it, and SLVT is held to 35% of cells at most. The technology set-up is generated at build time from the installed kit and only narrows it: cells below x2 are kept off clock nets, and delay cells are allowed only in hold repair.
