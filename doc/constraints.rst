@@ -1,0 +1,113 @@
+Constraints
+===========
+
+Antbird-NVB has two clocks, ``core_clk`` (1250 ps) and ``apb_clk`` (10 ns), which are asynchronous to each
+other. The block is timed in two modes. In ``func`` the clocks run at their own periods and ``scan_en`` is
+low. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Times in the SDC are in ps and
+capacitances in fF.
+
+Files
+-----
+
+Each mode has its own file, and both source a common file with the clocks, derates, drive, load, port groups
+and exceptions.
+
+========================================  =======================================================
+File                                      Contents
+========================================  =======================================================
+flow/constraints/antbird_nvb_common.sdc   clocks, uncertainty, derates, drive and load, port
+                                          groups, reset and crossing exceptions
+flow/constraints/antbird_nvb_func.sdc     periods and port budgets of ``func``
+flow/constraints/antbird_nvb_shift.sdc    periods and port budgets of ``shift``
+========================================  =======================================================
+
+The files read these Tcl variables:
+
+``SIGNOFF_MODE``
+   Set by sign-off, as a Tcl or an environment variable. Only when it is set does the ``func`` file hold
+   ``scan_en`` low by case analysis. The flow reads the ``func`` file without it, so that the shift paths
+   from each scan flop to the next are timed at the core period and get hold repair.
+
+``clock_tree_built``
+   Set to 1 by the flow after clock tree synthesis, before it reads the file again. The clocks are then
+   propagated, and every port delay is given a reference pin at the register nearest the mean clock arrival.
+
+The command units are set to ps and fF in the file itself, because the SRAM views are in ns and pF and the
+first library read would otherwise set the units.
+
+Clocks
+------
+
+=========  ========  ==========  ===========  ==============  =============
+Clock      Port      ``func``    ``shift``    Setup margin    Hold margin
+=========  ========  ==========  ===========  ==============  =============
+core_clk   core_clk  1250 ps     10000 ps     25 ps           8 ps
+apb_clk    apb_clk   10000 ps    10000 ps     25 ps           8 ps
+=========  ========  ==========  ===========  ==============  =============
+
+Cell and net delays are derated by 5% early and late. The SRAM macros have only a typical view, so their
+cell delays are derated by 10% instead. Every input is driven by BUFx4_ASAP7_75t_R, and every output
+drives 4 fF. No maximum transition or fanout is set beyond the library's own.
+
+Port budgets
+------------
+
+A budget is the time taken outside the block, counted from the mean clock arrival at the block's
+registers. Input delays have a minimum of 0. The time left inside the block is the period less the budget
+and the setup margin.
+
+==============================  ========  ========  ===========  =========
+Ports                           Clock     ``func``  Left inside  ``shift``
+==============================  ========  ========  ===========  =========
+``fab_cap_*``, ``fab_rsp_*``    core_clk  560 ps    665 ps       2500 ps
+``drv_sq_*``, ``drv_cq_*``      core_clk  500 ps    725 ps       2500 ps
+``apb_p*``                      apb_clk   4000 ps   5975 ps      2500 ps
+``scan_en``, chains 0 to 7      core_clk  500 ps    725 ps       2500 ps
+chain 8                         apb_clk   500 ps    9475 ps      2500 ps
+==============================  ========  ========  ===========  =========
+
+Every port is registered at the edge with no logic between pin and flop, so 665 ps holds the input wire and
+its repeaters. ``scan_in[8]`` and ``scan_out[8]`` belong to chain 8, whose flops are clocked by
+``apb_clk``, so they are timed on ``apb_clk`` in both modes. On ``core_clk`` they would form a crossing at
+the pins.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and reach only the reset synchronizers, which
+release them in their own domain. They have no input delay. Each is bounded from its pin by one core period
+with ``set_max_delay -ignore_clock_latency`` and has no hold check. The bound makes an assertion reach every
+synchronizer within the cycle in which it arrives. ``core_rst_n`` also feeds the synchronizer that carries
+the core reset into the ``apb_clk`` domain.
+
+Crossings
+---------
+
+Only the handshake of ``apb_bridge`` crosses between the clocks:
+
+=========================================  ========  ========  ==================
+Signal                                     From      To        Structure
+=========================================  ========  ========  ==================
+request level                              apb_clk   core_clk  two-flop sync_cell
+acknowledge level                          core_clk  apb_clk   two-flop sync_cell
+address, write data, strobes, direction    apb_clk   core_clk  hold registers
+read data                                  core_clk  apb_clk   hold registers
+=========================================  ========  ========  ==================
+
+Every path between the clocks is bounded by ``set_max_delay 1250 -ignore_clock_latency`` in both directions
+and has no hold check. There is no full false path or clock group between the clocks, because either
+would remove the bound. Clock latency is left out because the phase between the clocks is arbitrary.
+
+A hold register is loaded no later than the level that announces it, and the receiving side samples it
+only after the level has passed both synchronizer stages. In the core domain that is at least two core
+edges after the first stage can see the level. With the level's and the register's paths both within one
+core period, the register has settled at least one core period before it is sampled. In the APB domain
+the same order leaves at least one APB period.
+
+Scan
+----
+
+In ``func`` sign-off holds ``scan_en`` at 0, and in ``shift`` at 1. Note that OpenSTA passes no clock edge
+through an ICG whose test enable is held at 1, so registers behind clock gates are untimed when the flow's
+own tools read the ``shift`` file. Sign-off times them. The flow times shift paths through the ``func``
+file with ``scan_en`` free instead.
