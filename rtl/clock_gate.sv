@@ -1,0 +1,15 @@
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_cell (
+        .ENA(enable),
+        .SE(scan_en),
+        .CLK(clk),
+        .GCLK(gated_clk)
+    );
+
+endmodule
