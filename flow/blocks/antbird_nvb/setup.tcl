@@ -1,0 +1,114 @@
+set design antbird_nvb
+set threads 4
+
+# technology
+set vt_flavours {R L SL}
+set primary_vt R
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+
+# SLVT is allowed for timing repair only, and at most this share of all cells.
+set slvt_max_pct 35
+
+# synthesis
+set synth_vt {R L}
+set synth_delay_ps 1250
+set synth_driver BUFx2_ASAP7_75t_R
+set synth_load_ff 3.9
+set synth_keep {clock_gate sync_cell reset_sync}
+
+# floorplan
+set core_utilization 0.53
+set outline_aspect 5.0
+set core_margin_um 2.16
+set macro_halo_x_um 2.0
+set macro_halo_y_um 1.08
+set west_free_um 40.0
+set east_free_um 20.0
+set channel_min_um 15.0
+
+# Macro pairs, west to east in data-flow order. Each entry finds its macros by master and
+# instance path; they are sorted by name and taken two at a time. The first of a pair is
+# mirrored (MY) so that its pins face east, the second stands in R0 with its pins facing
+# west, across one shared channel.
+set macro_groups {
+    context fakeram_256x64 u_context_store.* 2
+    zone_banks fakeram_256x64 u_zone_serializer.* 4
+    range_table fakeram7_128x64 u_range_tracker.* 2
+    staging fakeram7_64x256 u_submission_stage.* 2
+}
+
+# Rows narrower than this beside a macro get no tap from tapcell, so their cells would
+# break the 30 um tap rule; channels are sized to stay above it.
+set tap_row_min_um 14.0
+set tap_distance_um 25.0
+
+# Pin sides by port pattern, in order along each edge: west and east run south to north,
+# north runs west to east.
+set pin_sides {
+    west {fab_rsp_* fab_cap_*}
+    east {drv_sq_* drv_cq_*}
+    north {scan_in* scan_en apb_p* core_clk core_rst_n apb_clk apb_rst_n scan_out*}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set north_pin_span_um 80.0
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# scan
+set scan_exclude {*u_sync_* *u_reset_sync_*}
+set scan_chains {core_clk 8 apb_clk 1}
+
+# power grid
+set supply_pin_layer M9
+set rail_width_um 0.018
+set m5_strap {0.12 5.4 0.30}
+set m6_strap {0.288 5.4 0.513}
+set m7_strap {0.544 21.6 4.0}
+set m8_strap {1.6 21.6 6.0}
+set m9_strap {1.6 21.6 10.0}
+
+# Via arrays between M6 and M7, and between M8 and M9, are thinned to these cut pitches
+# because the generator's default spacing breaks the kit's via spacing rules.
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# placement
+set place_density 0.62
+set place_pad_left 1
+set place_pad_right 1
+
+# Setup target at the end of placement. The clock tree adds skew and about 300 ps of
+# latency that the ideal clock hides, and legalization after repair cost up to 130 ps on
+# a similar block, so placement must leave 80 ps.
+set place_setup_target_ps 80
+
+# clock tree
+# Setup target after the tree and its repair. Global routing detours and the change from
+# the placer's estimate to routed parasitics take about 30 ps on this kit.
+set cts_setup_target_ps 40
+
+# global route
+# Setup target at global route. The estimate must agree with extraction within 20 ps on
+# the 200 worst endpoints, so 20 ps covers what detailed routing and extraction can move.
+set grt_setup_target_ps 20
+
+# parasitics
+# Layer values are the kit's correlation over four designs, kept until extraction on this
+# block replaces them. M1 capacitance is a token positive value because the kit's fit gave
+# a negative one. Clock nets are estimated on M5, which carries the tree's trunks, in place
+# of the kit's average of 51 ohm/um. M8 and M9 carry only supply and take the extraction
+# rules' values, because the kit gives them none and the grid analysis stops without them.
+set layer_rc {
+    M1 7.04175e-02 1e-10
+    M2 4.62311e-02 1.84542e-01
+    M3 3.63251e-02 1.53955e-01
+    M4 2.03083e-02 1.89434e-01
+    M5 1.93005e-02 1.71593e-01
+    M6 1.18619e-02 1.76146e-01
+    M7 1.25311e-02 1.47030e-01
+    M8 8.4e-03 1.47030e-01
+    M9 8.9e-03 1.47030e-01
+}
+set signal_wire_rc {3.23151e-02 1.73323e-01}
+set clock_wire_layer M5
