@@ -36,7 +36,10 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
-ci-place: $(BUILD)/4_1_place_gp.odb
+# CI: the flow through placement, stopping on an unconstrained endpoint, a constraint that
+# matches nothing, a misplaced macro or an unconnected supply, then the floorplan check.
+ci-place: $(BUILD)/4_place.odb
+	$(MAKE) --no-print-directory check-floorplan
 
 # content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on a

@@ -1,4 +1,4 @@
-# Stage checks that stop the flow. Each proc returns a list of problems, empty when clean.
+# Each check returns a list of problems, empty when clean.
 
 proc check_constraints {sdc_log} {
     set problems {}

@@ -36,9 +36,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend macro_names [[$inst getMaster] getName]
     }
 }
-lassign $m5_strap width pitch offset
+lassign $macro_m5_strap width pitch offset
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_names] \
-    -halo [list $macro_halo_x_um $macro_halo_y_um $macro_halo_x_um $macro_halo_y_um] -grid_over_boundary
+    -halo [list $macro_halo_x_um $macro_halo_y_um $macro_halo_x_um $macro_halo_y_um]
 add_pdn_stripe -grid macros -layer M5 -width $width -pitch $pitch -offset $offset -spacing [expr {max(0.1, $width / 2)}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

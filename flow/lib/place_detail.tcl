@@ -27,7 +27,7 @@ set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 report_worst_slack -max > $reports/place_setup.txt
 report_tns >> $reports/place_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_setup.txt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_paths.txt
 report_design_area > $reports/place_area.txt
 source [file dirname [info script]]/vt_mix.tcl
 vt_mix $block $reports/place_vt.txt

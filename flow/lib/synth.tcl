@@ -56,7 +56,12 @@ synth -top $design -run fine:check
 opt -purge
 
 # No flop may have an asynchronous set or reset, since no scan flop of the kit has one.
-select -assert-none t:\$_DFFSR_* t:\$_DFFSRE_* t:\$_DFF_?N?_ t:\$_DFF_?P?_ t:\$_DFFE_?N??_ t:\$_DFFE_?P??_ t:\$_ALDFF* t:\$_DLATCH*
+set asynchronous [tee -q -s result.string select -list t:\$_DFFSR_* t:\$_DFFSRE_* t:\$_DFF_?N?_ t:\$_DFF_?P?_ t:\$_DFFE_?N??_ t:\$_DFFE_?P??_ t:\$_ALDFF* t:\$_DLATCH*]
+if {[llength $asynchronous]} {
+    puts "synthesis: flops with an asynchronous set or reset, or latches:"
+    puts $asynchronous
+    error "synthesis: [llength $asynchronous] flops or latches the scan flops cannot replace"
+}
 
 # flop names
 # Each flop takes the name of the bit it drives, so the floorplan and the equivalence

@@ -1,6 +1,5 @@
 # usage: tclsh flow/lib/tech.tcl SETUP OUTPUT_DIR
-# Writes the block's narrowed view of the installed ASAP7 kit. Nothing of the kit is copied:
-# the output names its files in place and lists the cells that each stage may use.
+# The output names the kit's files in place and copies none of them.
 
 lassign $argv setup_file output_dir
 source $setup_file

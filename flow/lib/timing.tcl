@@ -1,5 +1,5 @@
-# Reads the slow corner, the block's wire estimates and the mode's constraints into a
-# session that already holds the database. Returns what reading the SDC printed.
+# Sourced after the database is read. What reading the SDC printed is kept in sdc_log,
+# because a constraint that matches nothing is only a warning there.
 
 foreach lib $tech_libs_ss {
     read_liberty $lib

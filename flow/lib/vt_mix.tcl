@@ -1,4 +1,3 @@
-# Share of each threshold flavour among the standard cells, held to the block's SLVT cap.
 # Taps, endcaps and fill count as cells like any other.
 
 proc vt_mix {block report_file} {

@@ -68,6 +68,10 @@ set m7_strap {0.544 21.6 4.0}
 set m8_strap {1.6 21.6 6.0}
 set m9_strap {1.6 21.6 10.0}
 
+# Straps over the macros start 1 um inside their pin area, so that none lands on the
+# pin edge, where it would touch the M4 supply pins too little for a via.
+set macro_m5_strap {0.12 5.4 1.0}
+
 # Via arrays between M6 and M7, and between M8 and M9, are thinned to these cut pitches
 # because the generator's default spacing breaks the kit's via spacing rules.
 set m6_m7_cut_pitch {0.078 0.078}
