@@ -33,11 +33,21 @@
   ],
   "bench": {
     "top": "antbird_nvb_tb",
-    "files": ["tb/nvb_reference_model.sv", "tb/nvb_fabric_model.sv", "tb/nvb_drive_model.sv", "tb/antbird_nvb_tb.sv"],
-    "inc": [],
+    "files": ["tb/nvb_reference_model.sv", "tb/nvb_drive_model.sv", "tb/nvb_fabric_model.sv", "tb/antbird_nvb_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=ordering",
+      "+test=window",
+      "+test=zones",
+      "+test=errors",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/nvb_reference_model.sv",

@@ -1,0 +1,878 @@
+  // helpers shared by the runs
+
+  function automatic longint random_below(longint limit);
+    logic [63:0] value = bench_random.next64();
+    return longint'(value % 64'(limit));
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    logic [63:0] value = bench_random.next64();
+    return value[31:0];
+  endfunction
+
+  function automatic int random_queue();
+    return int'(bench_random.below(8));
+  endfunction
+
+  task automatic core_reset_now(int hold_cycles);
+    core_rst_n = 0;
+    core_fall_time = $realtime;
+    repeat (hold_cycles) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic wait_for_arrivals(longint count, int limit);
+    int waited = 0;
+    while (model.arrivals < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail($sformatf("only %0d of %0d capsules arrived", model.arrivals, count));
+  endtask
+
+  function automatic void check_rate(real interval, string label);
+    if (interval > 2.0) bench_fail($sformatf("%s: %0.3f cycles a command, above 2.0", label, interval));
+  endfunction
+
+  function automatic bit stall_delta_zero(string label, longint earlier);
+    if (counter_value[COUNTER_READ_STALL_CYCLES] != earlier) begin
+      bench_fail($sformatf("%s: reads waited %0d cycles where no read may wait",
+                           label, counter_value[COUNTER_READ_STALL_CYCLES] - earlier));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // a mixed stream in which no read overlaps a write
+  function automatic void queue_mixed(int total, int first_zone, ref longint pointer[int], ref logic [63:0] plain_next, input int gap_limit, input bit measured);
+    for (int i = 0; i < total; i++) begin
+      int pick = int'(bench_random.below(100));
+      int queue = random_queue();
+      int count = 1 + int'(bench_random.below(16));
+      int gap = (gap_limit == 0) ? 0 : int'(bench_random.below(gap_limit + 1));
+      if (pick < 30) begin
+        void'(append(first_zone + int'(bench_random.below(4)), count, queue, gap, measured));
+      end else if (pick < 50) begin
+        int zone = first_zone + 4 + int'(bench_random.below(4));
+        logic [7:0] opcode = bench_random.chance(25) ? OPCODE_WRITE_ZEROES : OPCODE_WRITE;
+        void'(send(make_capsule(opcode, queue, NSID_ZONED, zone_lba(zone, pointer[zone]), count, 0, 0), gap, measured));
+        pointer[zone] += count;
+      end else if (pick < 70) begin
+        void'(read_lba(NSID_ZONED, zone_lba(100 + int'(bench_random.below(800)), random_below(60000)), 1 + int'(bench_random.below(64)), queue, gap, measured));
+      end else if (pick < 80) begin
+        void'(read_lba(NSID_PLAIN, 64'(random_below(64'h8000_0000)), 1 + int'(bench_random.below(64)), queue, gap, measured));
+      end else if (pick < 90) begin
+        void'(write_lba(NSID_PLAIN, plain_next, count, queue, gap, measured));
+        plain_next += count;
+      end else begin
+        case (bench_random.below(3))
+          0: void'(send(make_capsule(OPCODE_FLUSH, queue, NSID_ZONED, 0, 1, 0, 0), gap, measured));
+          1: void'(send(make_capsule(OPCODE_ZONE_RECEIVE, queue, NSID_ZONED, zone_lba(first_zone, 0), 1, 0, 0), gap, measured));
+          default: void'(send(make_capsule(OPCODE_ZONE_SEND, queue, NSID_ZONED, zone_lba(first_zone + int'(bench_random.below(4)), 0), 1, ACTION_OPEN, 0), gap, measured));
+        endcase
+      end
+    end
+  endfunction
+
+  task automatic setup_mixed_zones(int first_zone, ref longint pointer[int]);
+    for (int z = first_zone; z < first_zone + 8; z++) begin
+      write_zone(z, 0, 60000, ZONE_EMPTY);
+      pointer[z] = 0;
+    end
+  endtask
+
+  // workload: mixed traffic, then a long single-zone append stream, one capsule offered every beat
+
+  task automatic test_workload();
+    longint pointer[int];
+    logic [63:0] plain_next = PLAIN_WRITE_BASE;
+    longint stalls_before;
+    real interval;
+    bring_up(16);
+    setup_mixed_zones(1, pointer);
+    write_zone(10, 0, 65000, ZONE_EMPTY);
+    drive.round_trip = 300;
+    drive.jitter = 40;
+    drive.check_zones = 1;
+    read_counters(1);
+    stalls_before = counter_value[COUNTER_READ_STALL_CYCLES];
+
+    measure_start();
+    queue_mixed(600, 1, pointer, plain_next, 0, 1);
+    for (int i = 0; i < 600; i++) void'(append(10, 4, random_queue(), 0, 1));
+    wait_until_idle("workload", 20000);
+    interval = measure_interval("workload, 1,200 commands, round trip 300");
+    check_rate(interval, "workload");
+    check_idle("workload");
+    void'(stall_delta_zero("workload", stalls_before));
+    if (drive.zone_errors != 0) bench_fail("workload: the drive saw writes away from its zone pointers");
+    $display("FIGURE cmd_interval_cycles %0.3f", interval);
+  endtask
+
+  // latency: one command at a time, every class, both start parities
+
+  task automatic test_latency();
+    int worst = 0;
+    longint zoned_pointer = 0;
+    bring_up(16);
+    write_zone(1, 0, 60000, ZONE_EMPTY);
+    write_zone(2, 0, 60000, ZONE_EMPTY);
+    drive.round_trip = 30;
+    drive.jitter = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int kind = 0; kind < 10; kind++) begin
+        int serial;
+        int latency;
+        string label;
+        command_record record;
+        while ((cycle % 2) != (round % 2)) @(negedge core_clk);
+        case (kind)
+          0: begin label = "write"; serial = write_lba(NSID_PLAIN, 64'h4000 + 64'(round * 64), 8); end
+          1: begin label = "write zeroes"; serial = send(make_capsule(OPCODE_WRITE_ZEROES, 1, NSID_PLAIN, 64'h8000 + 64'(round * 64), 16, 0, 0)); end
+          2: begin label = "zoned write"; serial = write_lba(NSID_ZONED, zone_lba(2, zoned_pointer), 4, 2); zoned_pointer += 4; end
+          3: begin label = "append"; serial = append(1, 8, 3); end
+          4: begin label = "zoned read"; serial = read_lba(NSID_ZONED, zone_lba(7, 10), 8, 4); end
+          5: begin label = "read"; serial = read_lba(NSID_PLAIN, 64'h1_0000, 32, 5); end
+          6: begin label = "zone open"; serial = zone_send(1, ACTION_OPEN, 0, 6); end
+          7: begin label = "flush"; serial = send(make_capsule(OPCODE_FLUSH, 7, NSID_ZONED, 0, 1, 0, 0)); end
+          8: begin label = "zone receive"; serial = send(make_capsule(OPCODE_ZONE_RECEIVE, 0, NSID_ZONED, zone_lba(1, 0), 1, 0, 0)); end
+          default: begin label = "zone close"; serial = zone_send(1, ACTION_CLOSE, 0, 1); end
+        endcase
+        drain("latency", 2000);
+        record = model.by_serial.exists(serial) ? model.by_serial[serial] : null;
+        if (record == null || !record.valid_seen) begin
+          bench_fail($sformatf("latency: %s was not forwarded", label));
+          continue;
+        end
+        latency = int'(record.valid_cycle - record.first_beat_cycle);
+        $display("note: latency %s, start parity %0d: %0d cycles", label, record.first_beat_cycle % 2, latency);
+        if (latency > worst) worst = latency;
+      end
+    end
+    check_idle("latency");
+    if (worst > 12) bench_fail($sformatf("latency %0d cycles, above the limit of 12", worst));
+    if (worst != 11) $display("note: worst latency %0d cycles where 11 is specified", worst);
+    $display("FIGURE cmd_latency_cycles %0d", worst);
+  endtask
+
+  // core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    longint pointer[int];
+    logic [63:0] plain_next = PLAIN_WRITE_BASE;
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    bring_up(16);
+    for (int round = 0; round < 3; round++) begin
+      int waited = 0;
+      int late_serial;
+      int apb_id;
+      bit condition;
+      setup_mixed_zones(1, pointer);
+      drive.round_trip = 200;
+      drive.jitter = 150;
+      drive.ready_mode = 1;
+      drive.stall_percent = 10;
+      sink.ready_mode = 1;
+      sink.stall_percent = 10;
+      queue_mixed(400, 1, pointer, plain_next, (round == 2) ? 3 : 0, 0);
+      wait_for_arrivals(model.arrivals + 100 + 40 * round, 4000);
+
+      // the first edge of the reset sees a beat offered, and a completion or half an entry
+      condition = 0;
+      while (!condition && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+        case (round)
+          0: condition = fab_cap_tvalid && drv_cq_valid;
+          1: condition = fab_cap_tvalid && sq_expect_beat1;
+          default: condition = fab_cap_tvalid && source.beat_index == 1 && fab_rsp_tvalid;
+        endcase
+      end
+      if (!condition) $display("note: core reset round %0d started without its planned state", round);
+      core_reset_now(10 + round);
+
+      // first cycle after the reset: a capsule offered and an APB access
+      late_serial = read_lba(NSID_PLAIN, 64'h7_0000, 8, 1);
+      apb_id = apb_issue(REG_CONTROL, 1, 1, 4'hF);
+      apb_wait(apb_id, data, error, cut);
+      if (!error) bench_fail("write of CONTROL in the first cycle after a core reset was not refused");
+      wait_walk();
+      apb_read(REG_CONTROL, data);
+      if (model.arrivals != 0) bench_fail("a capsule was accepted before CONTROL.ENABLE was set after reset");
+      configure_standard(16);
+      drive.ready_mode = 0;
+      sink.ready_mode = 0;
+      drain("core reset, capsule offered in the first cycle after it", 4000);
+      if (!model.by_serial.exists(late_serial)) bench_fail("the capsule offered in the first cycle after the core reset was lost");
+
+      // completions for tags not in flight
+      drive.inject({8'h00, 8'(17 + round)}, STATUS_SUCCESS);
+      drive.inject({8'h01, 8'h02}, STATUS_SUCCESS);
+      wait_cycles(20);
+      check_idle("core reset, stray completions");
+      read_zone(1);
+    end
+  endtask
+
+  // APB reset alone during APB accesses with core traffic running, then core resets during APB accesses
+
+  task automatic test_apb_reset();
+    longint pointer[int];
+    logic [63:0] plain_next = PLAIN_WRITE_BASE;
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    bring_up(16);
+    setup_mixed_zones(1, pointer);
+    drive.round_trip = 200;
+    drive.jitter = 100;
+    queue_mixed(1500, 1, pointer, plain_next, 5, 0);
+    wait_for_arrivals(50, 2000);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [31:0] value = 32'hC0DE_0000 | 32'(trial);
+      logic [31:0] earlier = model.ns_fabric_nsid[7];
+      bit write_trial = trial < 6;
+      logic [11:0] cut_address = write_trial ? (REG_NS_BASE + 12'h070) : (REG_NS_BASE + 12'h004);
+      int id = apb_issue(cut_address, write_trial, value, 4'hF);
+      int next_id;
+      while (!(apb_state != 0 && apb_current.id == id)) @(posedge apb_clk);
+      repeat (trial % 4) @(posedge apb_clk);
+      #(apb_period_ns * 0.3);
+      apb_rst_n = 0;
+      repeat (3) @(posedge apb_clk);
+      #(apb_period_ns * 0.2);
+      apb_rst_n = 1;
+      next_id = apb_issue(write_trial ? (REG_NS_BASE + 12'h074) : (REG_NS_BASE + 12'h000), write_trial, 32'h7700 | 32'(trial), 4'hF);
+      apb_wait(id, data, error, cut);
+      apb_wait(next_id, data, error, cut);
+      if (cut || error) bench_fail($sformatf("APB access in the first cycle after an APB reset failed (cut %0d pslverr %0d)", cut, error));
+      if (write_trial) begin
+        int check_id = apb_issue(REG_NS_BASE + 12'h070, 0, 0, 4'h0, 1);
+        apb_wait(check_id, data, error, cut);
+        if (error || (data != earlier && data != value)) begin
+          bench_fail($sformatf("write cut by an APB reset left 0x%08h, neither the old 0x%08h nor the new 0x%08h", data, earlier, value));
+        end
+        model.ns_fabric_nsid[7] = data;
+        $display("note: APB reset trial %0d: the cut write %s", trial, (data == value) ? "took effect" : "was dropped");
+      end
+      apb_read(REG_NS_BASE + 12'h070, data);
+      apb_read(REG_NS_BASE + 12'h074, data);
+      apb_read(REG_NS_BASE + 12'h078, data);
+      apb_read(REG_NS_BASE + 12'h000, data);
+      apb_read(REG_NS_BASE + 12'h004, data);
+      apb_read(REG_CONTROL, data);
+      apb_read(REG_ZONE_CONFIG, data);
+      apb_read(REG_QUEUE_BASE, data);
+    end
+    drain("APB reset with traffic running", 60000);
+    read_counters(1);
+
+    // core reset during an APB read; the read is refused or returns the register's own value
+    for (int trial = 0; trial < 6; trial++) begin
+      int id;
+      int after_id;
+      apb_write(REG_NS_BASE + 12'h060, 32'h5EED_0000 | 32'(trial));
+      id = apb_issue(REG_NS_BASE + 12'h060, 0, 0, 4'h0);
+      while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
+      wait_cycles(5 * trial);
+      core_reset_now(12);
+      after_id = apb_issue(REG_ID, 0, 0, 4'h0);
+      apb_wait(id, data, error, cut);
+      $display("note: core reset trial %0d: the cut read gave pslverr %0d data 0x%08h", trial, error, data);
+      apb_wait(after_id, data, error, cut);
+      if (!error) bench_fail("APB access in the first cycle after a core reset was served during the walk");
+      wait_walk();
+    end
+    configure_standard(16);
+    setup_mixed_zones(1, pointer);
+    queue_mixed(200, 1, pointer, plain_next, 0, 0);
+    check_idle("after core resets during APB accesses");
+  endtask
+
+  // ordering: R1 sequences, an entry freed in the compare cycle, odd stalls, duplicate completion
+
+  task automatic r1_sequence(logic [63:0] base, int first_latency, int second_latency);
+    int first_write = write_lba(NSID_PLAIN, base + 100, 8);
+    int second_write;
+    drive.latency_override[first_write] = first_latency;
+    void'(read_lba(NSID_PLAIN, base + 104, 1));
+    second_write = write_lba(NSID_PLAIN, base + 500, 8);
+    drive.latency_override[second_write] = second_latency;
+    void'(read_lba(NSID_PLAIN, base + 500, 1));
+  endtask
+
+  task automatic test_ordering();
+    longint stalls_before;
+    int held_write;
+    int first_write;
+    int late_read;
+    bring_up(16);
+    write_zone(1, 0, 60000, ZONE_EMPTY);
+    write_zone(2, 0, 60000, ZONE_EMPTY);
+    write_zone(3, 0, 60000, ZONE_EMPTY);
+    drive.round_trip = 60;
+    drive.jitter = 0;
+
+    // R1: the read behind a stalled read must still see the write ahead of it
+    r1_sequence(64'h10_0000, 150, 400);
+    drain("R1", 3000);
+
+    // the same behind many writes that found no entry
+    for (int i = 0; i < 60; i++) begin
+      int serial = write_lba(NSID_PLAIN, 64'h100_0000 + 64'(i) * 64'h1_0000, 4);
+      drive.latency_override[serial] = 500;
+    end
+    r1_sequence(64'h20_0000, 150, 400);
+    drain("R1 behind overflowed writes", 4000);
+
+    // with appends, whose ranges come from the pointer
+    begin
+      int first = append(1, 8);
+      int second;
+      drive.latency_override[first] = 150;
+      void'(read_lba(NSID_ZONED, zone_lba(1, 4), 1));
+      second = append(2, 8);
+      drive.latency_override[second] = 400;
+      void'(read_lba(NSID_ZONED, zone_lba(2, 0), 1));
+      drain("R1 with appends", 3000);
+    end
+
+    // an entry freed in the cycle that the waiting read compares against it
+    for (int gap = 0; gap < 32; gap++) begin
+      int write_serial = write_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64, 8);
+      int second;
+      drive.latency_override[write_serial] = 1 + (gap % 3);
+      void'(read_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64 + 3, 2, 0, gap));
+      second = write_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64, 8);
+      drive.latency_override[second] = 40 + gap;
+      void'(read_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64 + 7, 1));
+      drain("entry freed during the compare", 2000);
+    end
+
+    // R9: odd stalls on every port, reads that wait odd numbers of cycles
+    drive.round_trip = 40;
+    drive.jitter = 120;
+    drive.ready_mode = 1;
+    drive.stall_percent = 15;
+    sink.ready_mode = 1;
+    sink.stall_percent = 15;
+    for (int i = 0; i < 500; i++) begin
+      int pick = int'(bench_random.below(100));
+      int gap = 2 * int'(bench_random.below(3)) + ((i % 3 == 0) ? 1 : 0);
+      logic [63:0] lba = 64'h50_0000 + 64'(random_below(2048));
+      if (pick < 40) void'(write_lba(NSID_PLAIN, lba, 1 + int'(bench_random.below(8)), random_queue(), gap));
+      else if (pick < 80) void'(read_lba(NSID_PLAIN, lba, 1 + int'(bench_random.below(8)), random_queue(), gap));
+      else if (pick < 90) void'(append(3, 1 + int'(bench_random.below(4)), random_queue(), gap));
+      else void'(read_lba(NSID_ZONED, zone_lba(3, random_below(400)), 1 + int'(bench_random.below(4)), random_queue(), gap));
+    end
+    drain("R9 odd stalls", 60000);
+    drive.ready_mode = 0;
+    sink.ready_mode = 0;
+    drive.jitter = 0;
+
+    // a second completion for a finished write must not release the entry that another write holds
+    read_counters(1);
+    stalls_before = counter_value[COUNTER_READ_STALL_CYCLES];
+    drive.round_trip = 20;
+    first_write = write_lba(NSID_PLAIN, 64'h60_0000, 8);
+    drive.latency_override[first_write] = 30;
+    drive.duplicate_after[first_write] = 3;
+    held_write = write_lba(NSID_PLAIN, 64'h60_0008, 8);
+    drive.hold[held_write] = 1;
+    while (!(model.by_serial.exists(first_write) && model.by_serial[first_write].completed)) @(negedge core_clk);
+    wait_cycles(12);
+    late_read = read_lba(NSID_PLAIN, 64'h60_000C, 2);
+    wait_cycles(300);
+    if (model.by_serial.exists(late_read) && model.by_serial[late_read].valid_seen) begin
+      bench_fail("read overlapping a held write was forwarded after a duplicate completion");
+    end
+    drive.release_held(held_write, 0);
+    check_idle("duplicate completion");
+    if (counter_value[COUNTER_READ_STALL_CYCLES] - stalls_before < 250) begin
+      bench_fail($sformatf("the read behind the held write waited only %0d cycles", counter_value[COUNTER_READ_STALL_CYCLES] - stalls_before));
+    end
+  endtask
+
+  // window: R2 rate with a long round trip, overflowed writes, reads of finished appends
+
+  task automatic test_window();
+    longint stalls_before;
+    longint overflows_before;
+    longint next_offset[int];
+    bring_up(16);
+
+    // R2
+    write_zone(3, 0, 65000, ZONE_EMPTY);
+    drive.round_trip = 440;
+    drive.jitter = 20;
+    drive.check_zones = 1;
+    measure_start();
+    for (int i = 0; i < 600; i++) void'(append(3, 2, random_queue(), 0, 1));
+    wait_until_idle("R2", 20000);
+    check_rate(measure_interval("R2 single-zone appends, round trip 440"), "R2");
+    check_idle("R2");
+
+    // more distinct write ranges than entries, with reads of other zones between them
+    stalls_before = counter_value[COUNTER_READ_STALL_CYCLES];
+    overflows_before = counter_value[COUNTER_WINDOW_OVERFLOWS];
+    drive.round_trip = 300;
+    drive.jitter = 60;
+    for (int z = 64; z < 128; z++) next_offset[z] = 0;
+    measure_start();
+    for (int i = 0; i < 600; i++) begin
+      if (i % 2 == 0) begin
+        int zone = 64 + (i / 2) % 64;
+        void'(write_lba(NSID_PLAIN, zone_lba(zone, next_offset[zone]), 4, random_queue(), 0, 1));
+        next_offset[zone] += 4;
+      end else begin
+        void'(read_lba(NSID_PLAIN, zone_lba(300 + int'(bench_random.below(400)), random_below(60000)), 1 + int'(bench_random.below(16)), random_queue(), 0, 1));
+      end
+    end
+    wait_until_idle("overflowed writes", 20000);
+    check_rate(measure_interval("64 write ranges in flight, reads of other zones"), "overflowed writes");
+    check_idle("overflowed writes");
+    void'(stall_delta_zero("overflowed writes", stalls_before));
+    if (counter_value[COUNTER_WINDOW_OVERFLOWS] == overflows_before) bench_fail("64 distinct write ranges in flight raised no window overflow");
+
+    // reads of finished appends, 100 cycles after their completion
+    stalls_before = counter_value[COUNTER_READ_STALL_CYCLES];
+    write_zone(4, 0, 65000, ZONE_EMPTY);
+    drive.round_trip = 300;
+    drive.jitter = 0;
+    read_back_enable = 1;
+    read_back_delay = 100;
+    measure_start();
+    for (int i = 0; i < 500; i++) void'(append(4, 1 + int'(bench_random.below(4)), random_queue(), 0, 1));
+    wait_until_idle("reads of finished appends", 20000);
+    read_back_enable = 0;
+    check_rate(measure_interval("appends with reads of finished blocks"), "reads of finished appends");
+    check_idle("reads of finished appends");
+    void'(stall_delta_zero("reads of finished appends", stalls_before));
+    $display("FIGURE cmd_interval_cycles %0.3f", worst_interval);
+  endtask
+
+  // zones: APB zone access during streams, fill then append, two queues, zone send actions
+
+  task automatic test_zones();
+    int zone_accesses;
+    real interval;
+    int before_order;
+    int after_order;
+    longint pointer;
+    bring_up(16);
+
+    // R3: APB zone reads during a single-zone append stream, bounded
+    write_zone(5, 0, 65000, ZONE_EMPTY);
+    write_zone(9, 100, 65000, ZONE_OPEN);
+    drive.round_trip = 300;
+    drive.jitter = 40;
+    drive.check_zones = 1;
+    measure_start();
+    for (int i = 0; i < 1200; i++) void'(append(5, 1, random_queue(), 0, 1));
+    while (measure_count < 20) @(negedge core_clk);
+    apb_longest_zone_access = 0;
+    zone_accesses = 0;
+    for (int k = 0; k < 6; k++) begin
+      read_zone((k % 2) ? 9 : 5);
+      zone_accesses++;
+    end
+    if (source.normal.size() == 0) bench_fail("R3: the append stream ended before the zone reads did");
+    wait_until_idle("R3", 20000);
+    interval = measure_interval("single-zone appends with APB zone reads");
+    if (interval > 2.0 + (2.0 * zone_accesses + 1.0) / real'(measure_count - 1)) begin
+      bench_fail($sformatf("R3: %0d zone accesses slowed the stream to %0.3f cycles a command", zone_accesses, interval));
+    end
+    $display("note: R3: longest ZONE_COMMAND access %0d APB cycles", apb_longest_zone_access);
+    if (apb_longest_zone_access > 24) bench_fail($sformatf("R3: a ZONE_COMMAND access took %0d APB cycles under a single-zone stream", apb_longest_zone_access));
+    check_idle("R3");
+
+    // R4: APB zone write between two appends to the zone, in either order
+    drive.check_zones = 0;
+    drive.round_trip = 60;
+    drive.jitter = 0;
+    write_zone(6, 0, 65000, ZONE_EMPTY);
+    before_order = 0;
+    after_order = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int first;
+      int second;
+      int id;
+      logic [31:0] data;
+      bit error;
+      bit cut;
+      longint written = 1000 * (trial + 1);
+      apb_write(REG_ZONE_POINTER, 32'(written));
+      apb_write(REG_ZONE_STATE, 32'(ZONE_OPEN));
+      first = append(6, 4);
+      wait_for_arrivals(model.arrivals + 1, 200);
+      id = apb_issue(REG_ZONE_COMMAND, 1, 2, 4'hF);
+      while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
+      wait_cycles(6 * trial);
+      second = append(6, 4);
+      void'(append(6, 4, 1, 2 * (trial % 2)));
+      apb_wait(id, data, error, cut);
+      drain("R4", 2000);
+      read_zone(6);
+      if (model.by_serial[second].range_first == zone_lba(6, written)) before_order++;
+      else after_order++;
+    end
+    $display("note: R4: the zone write landed before the second append %0d times, after it %0d times", before_order, after_order);
+
+    // R10: fill a zone exactly, then append 2 to 6 cycles later
+    for (int spacing = 2; spacing <= 6; spacing++) begin
+      write_zone(7, 56, 64, ZONE_OPEN);
+      void'(append(7, 8));
+      void'(append(7, 1, 0, spacing - 2));
+      drain("R10 fill then append", 2000);
+      write_zone(7, 56, 64, ZONE_OPEN);
+      void'(write_lba(NSID_ZONED, zone_lba(7, 56), 8));
+      void'(write_lba(NSID_ZONED, zone_lba(7, 64), 1, 0, spacing - 2));
+      drain("R10 fill then write", 2000);
+      write_zone(7, 56, 64, ZONE_OPEN);
+      void'(append(7, 6));
+      void'(append(7, 4, 0, spacing - 2));
+      void'(append(7, 2, 0, spacing - 2));
+      drain("R10 near the end", 2000);
+      read_zone(7);
+    end
+
+    // appends to one zone from two fabric queues, drive arbitrating between its queues
+    drive.check_zones = 1;
+    drive.round_trip = 150;
+    drive.jitter = 100;
+    write_zone(8, 0, 65000, ZONE_EMPTY);
+    pointer = 0;
+    for (int i = 0; i < 300; i++) begin
+      int queue = 1 + int'(bench_random.below(2));
+      int count = 1 + int'(bench_random.below(8));
+      case (bench_random.below(3))
+        0: begin
+          void'(write_lba(NSID_ZONED, zone_lba(8, pointer), count, queue));
+          pointer += count;
+        end
+        1: void'(read_lba(NSID_PLAIN, 64'h9_0000 + 64'(random_below(4096)), count, queue));
+        default: begin
+          void'(append(8, count, queue));
+          pointer += count;
+        end
+      endcase
+    end
+    drain("appends from two fabric queues", 20000);
+    if (drive.zone_errors != 0) bench_fail("appends from two fabric queues reached the drive out of pointer order");
+    read_zone(8);
+
+    // zone send actions on single zones and with Select All
+    write_zone(11, 100, 4000, ZONE_OPEN);
+    write_zone(12, 50, 4000, ZONE_CLOSED);
+    write_zone(13, 0, 4000, ZONE_EMPTY);
+    write_zone(14, 0, 4000, ZONE_READ_ONLY);
+    write_zone(15, 10, 4000, ZONE_OFFLINE);
+    void'(zone_send(11, ACTION_RESET));
+    void'(append(11, 8));
+    void'(write_lba(NSID_ZONED, zone_lba(11, 8), 4));
+    void'(zone_send(12, ACTION_FINISH));
+    void'(append(12, 1));
+    void'(write_lba(NSID_ZONED, zone_lba(12, 50), 1));
+    void'(zone_send(12, ACTION_RESET));
+    void'(append(12, 2));
+    void'(zone_send(13, ACTION_OPEN));
+    void'(zone_send(13, ACTION_CLOSE));
+    void'(append(13, 2));
+    void'(zone_send(14, ACTION_FINISH));
+    void'(zone_send(15, ACTION_OFFLINE));
+    drain("single-zone actions", 4000);
+    for (int z = 11; z <= 15; z++) read_zone(z);
+
+    void'(zone_send(0, ACTION_FINISH, 1));
+    void'(append(11, 1));
+    void'(append(14, 1));
+    void'(append(15, 1));
+    void'(write_lba(NSID_ZONED, zone_lba(13, 4000), 1));
+    drain("Select All finish", 6000);
+    read_zone(11);
+    read_zone(14);
+    read_zone(200);
+    void'(zone_send(0, ACTION_RESET, 1));
+    void'(append(11, 4));
+    void'(write_lba(NSID_ZONED, zone_lba(12, 0), 3));
+    void'(zone_send(0, ACTION_OFFLINE, 1));
+    void'(append(14, 1));
+    void'(zone_send(0, ACTION_CLOSE, 1));
+    void'(append(12, 1));
+    drain("Select All reset, offline and close", 8000);
+    for (int z = 11; z <= 15; z++) read_zone(z);
+    check_idle("zones");
+  endtask
+
+  // errors: every row of the error table, bad lengths, other kinds
+
+  task automatic test_errors();
+    int serial;
+    bring_up(12);
+    write_zone(1, 0, 4096, ZONE_EMPTY);
+    write_zone(2, 0, 4096, ZONE_OFFLINE);
+    write_zone(3, 0, 4096, 6);
+    write_zone(4, 0, 4096, 7);
+    write_zone(5, 0, 4096, ZONE_READ_ONLY);
+    write_zone(6, 0, 4096, ZONE_FULL);
+    write_zone(7, 100, 100, ZONE_OPEN);
+    write_zone(8, 10, 4096, ZONE_OPEN);
+    write_zone(9, 4090, 4096, ZONE_OPEN);
+    write_zone(10, 5000, 4096, ZONE_OPEN);
+
+    // 1: lengths, ahead of everything else
+    void'(raw_capsule(32'h0000_0100, 1, OPCODE_READ));
+    void'(raw_capsule(32'h0000_0100, 3, OPCODE_READ));
+    void'(raw_capsule(32'h0000_0146, 1, OPCODE_WRITE));
+    void'(raw_capsule(32'h0000_0103, 4, OPCODE_ZONE_APPEND));
+
+    // 2: queues
+    void'(read_lba(NSID_PLAIN, 64'h100, 1, 64));
+    void'(read_lba(NSID_PLAIN, 64'h100, 1, 200));
+    void'(read_lba(NSID_PLAIN, 64'h100, 1, 8));
+    void'(read_lba(32'h0000_0999, 64'h100, 1, 8));
+
+    // 3: namespaces
+    void'(read_lba(NSID_DISABLED, 64'h100, 1));
+    void'(read_lba(32'h0000_0999, 64'h100, 1));
+    void'(send(make_capsule(OPCODE_FLUSH, 0, 32'hFFFF_FFFF, 0, 1, 0, 0)));
+    void'(read_lba(NSID_ZONED_SECOND, zone_lba(1, 0), 1));
+
+    // 4: zoned classes in a plain namespace
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_PLAIN, 0, 1, 0, 0)));
+    void'(send(make_capsule(OPCODE_ZONE_SEND, 0, NSID_PLAIN, 0, 1, ACTION_OPEN, 0)));
+    void'(send(make_capsule(OPCODE_ZONE_SEND, 0, NSID_PLAIN, 64'hFFFF_0000_0000_0000, 1, 9, 1)));
+
+    // 5: LBA bits 63:48 and the 48-bit end
+    void'(read_lba(NSID_PLAIN, 64'h0001_0000_0000_0000, 1));
+    void'(write_lba(NSID_PLAIN, 64'h0000_FFFF_FFFF_FFFC, 8));
+    void'(write_lba(NSID_PLAIN, 64'h0000_FFFF_FFFF_FFF8, 8));
+    void'(read_lba(NSID_PLAIN, 64'h0000_FFFF_FFFF_FFFF, 1));
+    void'(append(1, 1, 0));
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_ZONED, 64'h8000_0000_0000_0000, 1, 0, 0)));
+    void'(read_lba(NSID_ZONED, 64'h0100_0000_0000_0000, 1));
+
+    // 6: the end of the zoned namespace
+    void'(read_lba(NSID_ZONED, zone_lba(1024, 0) - 2, 4));
+    void'(read_lba(NSID_ZONED, zone_lba(1024, 0) - 4, 4));
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_ZONED, zone_lba(1024, 0), 1, 0, 0)));
+    void'(send(make_capsule(OPCODE_ZONE_SEND, 0, NSID_ZONED, zone_lba(1500, 0), 1, ACTION_OPEN, 0)));
+    void'(write_lba(NSID_ZONED, zone_lba(1023, 4090), 16));
+
+    // 7: zone start and action code
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_ZONED, zone_lba(1, 1), 1, 0, 0)));
+    void'(send(make_capsule(OPCODE_ZONE_SEND, 0, NSID_ZONED, zone_lba(1, 5), 1, ACTION_OPEN, 0)));
+    void'(zone_send(1, 0));
+    void'(zone_send(1, 6));
+    void'(zone_send(1, 255, 1));
+
+    // 8 and 9: offline and read-only zones
+    void'(append(2, 1));
+    void'(append(3, 1));
+    void'(append(4, 1));
+    void'(write_lba(NSID_ZONED, zone_lba(2, 0), 1));
+    void'(append(5, 1));
+    void'(write_lba(NSID_ZONED, zone_lba(5, 3), 1));
+
+    // 10: full by state or by pointer
+    void'(append(6, 1));
+    void'(append(7, 1));
+    void'(write_lba(NSID_ZONED, zone_lba(7, 100), 1));
+    void'(write_lba(NSID_ZONED, zone_lba(6, 0), 1));
+
+    // 11 and 12: write pointer and zone capacity
+    void'(write_lba(NSID_ZONED, zone_lba(8, 0), 1));
+    void'(write_lba(NSID_ZONED, zone_lba(8, 11), 1));
+    void'(write_lba(NSID_ZONED, zone_lba(8, 10), 2));
+    void'(write_lba(NSID_ZONED, zone_lba(8, 12), 3));
+    void'(append(9, 8));
+    void'(write_lba(NSID_ZONED, zone_lba(9, 4090), 7));
+    void'(write_lba(NSID_ZONED, zone_lba(9, 4095), 2));
+    void'(append(9, 6));
+    void'(append(10, 1));
+    void'(write_lba(NSID_ZONED, zone_lba(10, 5000), 1));
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_ZONED_SECOND, zone_lba(8, 0), 2, 0, 0)));
+
+    // 13: transitions
+    void'(zone_send(1, ACTION_CLOSE));
+    void'(zone_send(6, ACTION_OPEN));
+    void'(zone_send(8, ACTION_OFFLINE));
+    void'(zone_send(5, ACTION_FINISH));
+    void'(zone_send(2, ACTION_RESET));
+    void'(zone_send(3, ACTION_OFFLINE));
+    void'(zone_send(1, ACTION_OPEN));
+    void'(zone_send(5, ACTION_CLOSE));
+
+    // other capsule kinds are dropped with no response
+    void'(raw_capsule(32'h0000_0000, 2, OPCODE_READ));
+    void'(raw_capsule(32'h0000_0200, 2, OPCODE_READ));
+    void'(raw_capsule(32'h0000_0F05, 2, OPCODE_WRITE));
+    void'(raw_capsule(32'h0000_0300, 1, OPCODE_READ));
+    void'(raw_capsule(32'h0000_0000, 3, OPCODE_READ));
+    drain("error table", 6000);
+    for (int z = 1; z <= 10; z++) read_zone(z);
+
+    // drive status passes through, appends still report their LBA
+    serial = read_lba(NSID_PLAIN, 64'h2000, 4);
+    drive.status_override[serial] = 15'h0281;
+    serial = append(1, 4);
+    drive.status_override[serial] = 15'h41B8;
+    serial = write_lba(NSID_PLAIN, 64'h3000, 4);
+    drive.duplicate_after[serial] = 5;
+    drain("drive status", 3000);
+    drive.inject({8'h10, 8'h00}, STATUS_SUCCESS);
+    wait_cycles(20);
+    check_idle("error table");
+
+    // widest zones
+    apb_write(REG_ZONE_CONFIG, 27);
+    write_zone(1023, 0, 100, ZONE_EMPTY);
+    void'(read_lba(NSID_ZONED, zone_lba(1024, 0) - 1, 2));
+    void'(read_lba(NSID_ZONED, zone_lba(1024, 0) - 2, 2));
+    void'(append(1023, 4));
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_ZONED, zone_lba(1024, 0), 1, 0, 0)));
+    void'(send(make_capsule(OPCODE_ZONE_APPEND, 0, NSID_ZONED, zone_lba(3, 64'h400_0000), 1, 0, 0)));
+    drain("ZONE_SHIFT 27", 3000);
+    read_zone(1023);
+    check_idle("ZONE_SHIFT 27");
+  endtask
+
+  // registers: reset values, masks, strobes, refused accesses, counters, ENABLE, STATUS
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    bit walk_seen;
+    int held;
+    int serial;
+    logic [11:0] writable[$];
+    int shift_values[$] = '{0, 11, 28, 31, 12, 27, 20, 16};
+    logic [11:0] unmapped[$] = '{12'h024, 12'h030, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h180, 12'h1FC, 12'h340, 12'h3FC, 12'h400, 12'hFFC};
+    while (!core_rst_n) @(negedge core_clk);
+    wait_walk();
+
+    // reset values
+    apb_quiet = 1;
+    for (logic [11:0] address = 0; address <= REG_ZONE_STATE; address += 4) apb_read(address, data);
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 3; k++) apb_read(REG_NS_BASE + 12'(16 * n + 4 * k), data);
+    end
+    for (int q = 0; q < 64; q++) apb_read(REG_QUEUE_BASE + 12'(4 * q), data);
+    apb_quiet = 0;
+    read_counters(1);
+
+    // every writable field, all ones and then random
+    writable = '{REG_CONTROL, REG_ZONE_CONFIG, REG_ZONE_INDEX, REG_ZONE_POINTER, REG_ZONE_CAPACITY, REG_ZONE_STATE};
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 3; k++) writable.push_back(REG_NS_BASE + 12'(16 * n + 4 * k));
+    end
+    for (int q = 0; q < 64; q += 7) writable.push_back(REG_QUEUE_BASE + 12'(4 * q));
+    foreach (writable[i]) begin
+      apb_write(writable[i], 32'hFFFF_FFFF);
+      apb_read(writable[i], data);
+      apb_write(writable[i], random_word());
+      apb_read(writable[i], data);
+      apb_write(writable[i], 32'h0);
+      apb_read(writable[i], data);
+    end
+
+    // byte strobes
+    apb_write(REG_NS_BASE, 32'h1122_3344);
+    apb_access(REG_NS_BASE, 1, 32'hAABB_CCDD, 4'b0101, data, error);
+    apb_read(REG_NS_BASE, data);
+    apb_access(REG_NS_BASE, 1, 32'h5566_7788, 4'b1000, data, error);
+    apb_read(REG_NS_BASE, data);
+    apb_access(REG_NS_BASE + 12'h008, 1, 32'hFFFF_FFFF, 4'b0010, data, error);
+    apb_read(REG_NS_BASE + 12'h008, data);
+    apb_access(REG_QUEUE_BASE + 12'h014, 1, 32'hFFFF_FFFF, 4'b1000, data, error);
+    apb_read(REG_QUEUE_BASE + 12'h014, data);
+    apb_access(REG_ZONE_POINTER, 1, 32'hFFFF_FFFF, 4'b0110, data, error);
+    apb_read(REG_ZONE_POINTER, data);
+    apb_access(REG_ZONE_CONFIG, 1, 32'h0000_0005, 4'b0000, data, error);
+    apb_read(REG_ZONE_CONFIG, data);
+
+    // refused writes change nothing
+    foreach (shift_values[i]) begin
+      apb_write(REG_ZONE_CONFIG, 32'(shift_values[i]));
+      apb_read(REG_ZONE_CONFIG, data);
+    end
+    apb_write(REG_ZONE_COMMAND, 0);
+    apb_write(REG_ZONE_COMMAND, 3);
+    apb_write(REG_ZONE_COMMAND, 32'h0000_0102);
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_COUNTER_BASE, 32'h1234);
+    apb_write(REG_COUNTER_BASE + 12'h01C, 32'h1234);
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data);
+      apb_write(unmapped[i], 32'hDEAD_BEEF);
+    end
+    apb_read(REG_ID, data);
+    apb_quiet = 1;
+    apb_read(REG_STATUS, data);
+    apb_quiet = 0;
+    read_counters(1);
+
+    // capsules wait while ENABLE is clear
+    configure_standard(16);
+    write_zone(1, 0, 60000, ZONE_EMPTY);
+    apb_write(REG_CONTROL, 0);
+    serial = read_lba(NSID_PLAIN, 64'h100, 1);
+    wait_cycles(300);
+    if (model.by_serial.exists(serial)) bench_fail("a capsule was accepted with CONTROL.ENABLE clear");
+    apb_write(REG_CONTROL, 1);
+    drain("ENABLE", 2000);
+
+    // counter capture: the high word is the one captured with the low word
+    for (int i = 0; i < 20; i++) void'(read_lba(NSID_PLAIN, 64'h100 + 64'(i), 1));
+    drain("counters", 2000);
+    apb_quiet = 1;
+    apb_read(REG_COUNTER_BASE + 12'h008, data);
+    apb_quiet = 0;
+    for (int i = 0; i < 10; i++) void'(append(1, 1));
+    drain("counters", 2000);
+    apb_read(REG_COUNTER_BASE + 12'h00C, data);
+    read_counters(1);
+
+    // STATUS with one write in flight, and during a Select All walk
+    drive.round_trip = 30;
+    held = write_lba(NSID_PLAIN, 64'h5000, 4);
+    drive.hold[held] = 1;
+    while (!drive.holds(held)) @(negedge core_clk);
+    wait_cycles(10);
+    apb_read(REG_STATUS, data);
+    if (data != 32'h0100_0100) bench_fail($sformatf("STATUS 0x%08h with one write in flight, expected one tag and one window entry", data));
+    drive.release_held(held, 0);
+    drain("STATUS", 2000);
+    walk_seen = 0;
+    void'(zone_send(0, ACTION_FINISH, 1));
+    wait_for_arrivals(model.arrivals + 1, 200);
+    for (int i = 0; i < 8 && !walk_seen; i++) begin
+      apb_read(REG_STATUS, data);
+      if (data[0]) walk_seen = 1;
+    end
+    if (!walk_seen) bench_fail("STATUS never showed the walk of a Select All");
+    for (int i = 0; i < 40 && data[0]; i++) apb_read(REG_STATUS, data);
+    if (data[0]) bench_fail("the walk of a Select All never ended");
+    check_idle("registers");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "ordering": test_ordering();
+      "window": test_window();
+      "zones": test_zones();
+      "errors": test_errors();
+      "registers": test_registers();
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
