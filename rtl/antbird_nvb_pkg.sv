@@ -42,4 +42,27 @@ package antbird_nvb_pkg;
     localparam int TRACKER_CREDITS = 6;
     localparam int ERROR_CREDITS = 8;
 
+    // Parallel-prefix adder for the 48-bit LBA sums. A plain add maps to a ripple chain
+    // that does not fit one cycle.
+    function automatic logic [48:0] add_lba(input logic [47:0] left, input logic [47:0] right);
+        logic [47:0] generate_bits;
+        logic [47:0] propagate_bits;
+        logic [47:0] half_sum;
+        logic [48:0] sum;
+        generate_bits = left & right;
+        propagate_bits = left ^ right;
+        half_sum = left ^ right;
+        for (int distance = 1; distance < 48; distance = distance * 2) begin
+            for (int bit_index = 47; bit_index >= distance; bit_index--) begin
+                generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
+                propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - distance];
+            end
+        end
+        sum[0] = half_sum[0];
+        for (int bit_index = 1; bit_index < 48; bit_index++)
+            sum[bit_index] = half_sum[bit_index] ^ generate_bits[bit_index - 1];
+        sum[48] = generate_bits[47];
+        return sum;
+    endfunction
+
 endpackage

@@ -94,7 +94,8 @@ module apb_bridge (
     } apb_state_t;
 
     apb_state_t apb_state;
-    logic       setup_seen;
+    logic       start;
+    logic       answered;
     logic       core_usable;
     logic       hold_load;
     logic       hold_clk;
@@ -104,9 +105,22 @@ module apb_bridge (
     logic [31:0] hold_write_data;
     logic [3:0]  hold_strobe;
 
-    assign setup_seen = pin_psel & !pin_penable;
+    // wait for the core's level to cross after an apb reset
+    logic [1:0] settle_count;
+    logic       settled;
+    assign settled = settle_count[1];
+
+    always_ff @(posedge apb_clk) begin
+        if (!apb_reset_n)
+            settle_count <= 2'd0;
+        else if (!settled)
+            settle_count <= settle_count + 2'd1;
+    end
+
+    // An access starts at its setup phase, or at its access phase when the setup fell in an apb reset. The access phase that follows pready is not a new access.
+    assign start = (apb_state == APB_IDLE) & settled & pin_psel & (!pin_penable | !answered);
     assign core_usable = core_reset_apb_n & core_ready_sync;
-    assign hold_load = setup_seen & core_usable;
+    assign hold_load = start & core_usable;
 
     clock_gate u_gate_hold (
         .clk(apb_clk),
@@ -129,6 +143,7 @@ module apb_bridge (
         if (!apb_reset_n) begin
             apb_state <= APB_IDLE;
             request_level <= 1'b0;
+            answered <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
@@ -136,15 +151,18 @@ module apb_bridge (
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
+            if (!pin_penable)
+                answered <= 1'b0;
             case (apb_state)
                 APB_IDLE: begin
-                    if (setup_seen & !core_usable) begin
+                    if (start & !core_usable) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
-                    end else if (setup_seen & !acknowledge_sync) begin
+                        answered <= 1'b1;
+                    end else if (start & !acknowledge_sync) begin
                         request_level <= 1'b1;
                         apb_state <= APB_REQUEST;
-                    end else if (setup_seen) begin
+                    end else if (start) begin
                         apb_state <= APB_PENDING;
                     end
                 end
@@ -152,6 +170,7 @@ module apb_bridge (
                     if (!core_usable) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
+                        answered <= 1'b1;
                         apb_state <= APB_IDLE;
                     end else if (!acknowledge_sync) begin
                         request_level <= 1'b1;
@@ -163,12 +182,14 @@ module apb_bridge (
                         request_level <= 1'b0;
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
+                        answered <= 1'b1;
                         apb_state <= APB_IDLE;
                     end else if (acknowledge_sync) begin
                         request_level <= 1'b0;
                         apb_pready <= 1'b1;
                         apb_pslverr <= hold_read_error;
                         apb_prdata <= hold_read_error ? 32'd0 : hold_read_data;
+                        answered <= 1'b1;
                         apb_state <= APB_IDLE;
                     end
                 end

@@ -227,7 +227,6 @@ module capsule_parser
     logic         next_error_length;
     logic [7:0]   next_opcode;
     logic [63:0]  next_slba;
-    logic [15:0]  next_block_count;
     logic [7:0]   next_action;
 
     assign next_beat0 = second_beat ? first_data : beat_data;
@@ -236,8 +235,15 @@ module capsule_parser
     assign next_error_length = !second_beat | !beat_last;
     assign next_opcode = next_beat0[7:0];
     assign next_slba = next_beat1[127:64];
-    assign next_block_count = next_beat1[143:128];
     assign next_action = next_beat1[167:160];
+
+    // Sum both candidates of the second beat, so that the skid select follows the adder.
+    logic [48:0] pin_last_lba;
+    logic [48:0] skid_last_lba;
+    logic [48:0] next_last_lba;
+    assign pin_last_lba = add_lba(pin_data[111:64], {32'd0, pin_data[143:128]});
+    assign skid_last_lba = add_lba(skid_first[111:64], {32'd0, skid_first[143:128]});
+    assign next_last_lba = (skid_count != 2'd0) ? skid_last_lba : pin_last_lba;
 
     logic [2:0] next_class;
     always_comb begin
@@ -264,16 +270,11 @@ module capsule_parser
     assign next_zone = 10'(next_slba[47:0] >> zone_shift);
 
     // queue register, one capsule waiting for its issue slot
-    typedef enum logic [1:0] {
-        QUEUE_EMPTY,
-        QUEUE_WAIT,
-        QUEUE_SEND
-    } queue_state_t;
+    logic queue_valid;
+    logic queue_clk;
 
-    queue_state_t queue_state;
-    logic         queue_clk;
-
-    assign queue_free = (queue_state != QUEUE_WAIT);
+    // the translator copies beat 1 at the issue, so the queue register is free at that edge
+    assign queue_free = !queue_valid | issue;
 
     clock_gate u_gate_queue (
         .clk(clk),
@@ -288,7 +289,7 @@ module capsule_parser
         q_error_length <= next_error_length;
         q_fabric_queue <= next_queue;
         q_class <= next_class;
-        q_last_lba <= {1'b0, next_slba[47:0]} + {33'd0, next_block_count};
+        q_last_lba <= next_last_lba;
         q_zone <= next_zone;
         q_offset <= next_slba[27:0] & zone_low_mask;
         q_lba_high <= (next_slba[63:48] != 16'd0);
@@ -312,9 +313,9 @@ module capsule_parser
     assign issue_zone = odd_cycle & zone_request & !zone_granted & !walk_active & (hold_state == HOLD_NONE);
 
     // Move the issue parity when nothing is between the translator and the staging ring read, so that a capsule arriving alone never waits a cycle for its slot.
-    assign slip = !odd_cycle & (queue_state == QUEUE_WAIT) & issue_open & (tracker_credits == 3'(TRACKER_CREDITS)) & (quiet_cycles == 3'd7) & !zone_request;
+    assign slip = !odd_cycle & queue_valid & issue_open & (tracker_credits == 3'(TRACKER_CREDITS)) & (quiet_cycles == 3'd7) & !zone_request;
 
-    assign issue = (queue_state == QUEUE_WAIT) & issue_open & ((odd_cycle & !issue_zone) | slip);
+    assign issue = queue_valid & issue_open & ((odd_cycle & !issue_zone) | slip);
 
     always_ff @(posedge clk) begin
         if (!reset_n)
@@ -324,14 +325,10 @@ module capsule_parser
     end
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            queue_state <= QUEUE_EMPTY;
-        end else begin
-            case (queue_state)
-                QUEUE_WAIT: queue_state <= issue ? QUEUE_SEND : QUEUE_WAIT;
-                default: queue_state <= load_queue ? QUEUE_WAIT : QUEUE_EMPTY;
-            endcase
-        end
+        if (!reset_n)
+            queue_valid <= 1'b0;
+        else
+            queue_valid <= load_queue | (queue_valid & !issue);
     end
 
     always_ff @(posedge clk) begin

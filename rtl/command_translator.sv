@@ -274,8 +274,13 @@ module command_translator
         .gated_clk(bus_clk)
     );
 
+    logic [255:0] beat1_hold;
+    always_ff @(posedge command_clk) begin
+        beat1_hold <= q_beat1;
+    end
+
     always_ff @(posedge bus_clk) begin
-        bus_data <= issue ? rewritten_beat0 : q_beat1;
+        bus_data <= issue ? rewritten_beat0 : beat1_hold;
     end
 
     always_ff @(posedge clk) begin

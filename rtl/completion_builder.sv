@@ -115,9 +115,11 @@ module completion_builder
 
     logic [COMPLETION_BITS-1:0] completion_entry [COMPLETION_DEPTH];
     logic [2:0]                 completion_count;
-    logic                       head_released;
+    logic [2:0]                 unreleased_count;
     logic                       completion_pop;
+    logic                       release_taken;
     logic [1:0]                 completion_write;
+    logic [1:0]                 completion_release;
     logic [1:0]                 completion_read;
 
     always_ff @(posedge clk) begin
@@ -125,31 +127,29 @@ module completion_builder
             completion_entry[completion_write] <= {pin_cid[7:0], pin_dwords, pin_status};
     end
 
+    // releases run ahead of the context reads, in the same order
+    assign completion_valid = (unreleased_count != 3'd0);
+    assign completion_tag = completion_entry[completion_release][COMPLETION_BITS-1 -: 8];
+    assign release_taken = completion_valid & completion_ready;
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             completion_count <= 3'd0;
+            unreleased_count <= 3'd0;
             completion_write <= 2'd0;
+            completion_release <= 2'd0;
             completion_read <= 2'd0;
         end else begin
             completion_count <= completion_count + {2'd0, check_pass} - {2'd0, completion_pop};
+            unreleased_count <= unreleased_count + {2'd0, check_pass} - {2'd0, release_taken};
             completion_write <= completion_write + {1'b0, check_pass};
+            completion_release <= completion_release + {1'b0, release_taken};
             completion_read <= completion_read + {1'b0, completion_pop};
         end
     end
 
     logic [COMPLETION_BITS-1:0] completion_head;
     assign completion_head = completion_entry[completion_read];
-    assign completion_valid = (completion_count != 3'd0) & !head_released;
-    assign completion_tag = completion_head[COMPLETION_BITS-1 -: 8];
-
-    always_ff @(posedge clk) begin
-        if (!reset_n)
-            head_released <= 1'b0;
-        else if (completion_pop)
-            head_released <= 1'b0;
-        else if (completion_valid & completion_ready)
-            head_released <= 1'b1;
-    end
 
     always_ff @(posedge clk) begin
         if (!reset_n)
@@ -216,11 +216,11 @@ module completion_builder
     logic       take_error;
 
     assign response_room = ({1'b0, response_count} + {2'd0, read_pending}) <= 3'd1;
-    assign completion_ready_to_read = (completion_count != 3'd0) & head_released;
+    assign completion_ready_to_read = (completion_count != unreleased_count);
     assign error_ready_to_read = (error_count != 4'd0);
     assign take_error = error_ready_to_read & (error_first | !completion_ready_to_read);
     assign read_valid = odd_cycle & response_room & (completion_ready_to_read | error_ready_to_read);
-    assign read_tag = take_error ? error_entry[error_read][11:4] : completion_tag;
+    assign read_tag = take_error ? error_entry[error_read][11:4] : completion_head[COMPLETION_BITS-1 -: 8];
     assign error_pop = read_valid & take_error;
     assign completion_pop = read_valid & !take_error;
 

@@ -58,28 +58,15 @@ module control_registers
 
     localparam logic [31:0] BLOCK_ID = 32'h4E564231;
 
-    // access pipeline
-    typedef enum logic [1:0] {
-        ACCESS_IDLE,
-        ACCESS_DECODE,
-        ACCESS_ZONE,
-        ACCESS_RESPOND
-    } access_state_t;
-
-    access_state_t access_state;
-    logic          request_write;
-    logic [9:0]    request_address;
-    logic [31:0]   request_data;
-    logic [3:0]    request_strobe;
-
-    always_ff @(posedge clk) begin
-        if (access_valid) begin
-            request_write <= access_write;
-            request_address <= access_address;
-            request_data <= access_write_data;
-            request_strobe <= access_strobe;
-        end
-    end
+    // The hold registers of the bridge are stable from the request until the acknowledge, so an access is decoded and applied in the cycle of access_valid.
+    logic        request_write;
+    logic [9:0]  request_address;
+    logic [31:0] request_data;
+    logic [3:0]  request_strobe;
+    assign request_write = access_write;
+    assign request_address = access_address;
+    assign request_data = access_write_data;
+    assign request_strobe = access_strobe;
 
     logic [31:0] strobe_mask;
     assign strobe_mask = {{8{request_strobe[3]}}, {8{request_strobe[2]}}, {8{request_strobe[1]}}, {8{request_strobe[0]}}};
@@ -119,7 +106,7 @@ module control_registers
     assign zone_command_value = written;
     assign zone_command_write = request_write & (request_address == 10'd8) & (zone_command_value == 32'd1 || zone_command_value == 32'd2);
     assign zone_shift_bad = request_write & (request_address == 10'd2) & request_strobe[0] & ((request_data[4:0] < 5'd12) | (request_data[4:0] > 5'd27));
-    assign write_cycle = (access_state == ACCESS_DECODE) & request_write & address_valid & !read_only;
+    assign write_cycle = access_valid & request_write & address_valid & !read_only;
 
     logic decode_error;
     assign decode_error = !address_valid | (request_write & read_only) | zone_shift_bad | (request_write & (request_address == 10'd8) & !zone_command_write);
@@ -212,7 +199,7 @@ module control_registers
             zone_access_write <= 1'b0;
         end else if (zone_grant) begin
             zone_request <= 1'b0;
-        end else if ((access_state == ACCESS_DECODE) & zone_command_write) begin
+        end else if (access_valid & zone_command_write) begin
             zone_request <= 1'b1;
             zone_access_write <= (zone_command_value == 32'd2);
         end
@@ -231,7 +218,7 @@ module control_registers
     end
 
     logic counter_low_read;
-    assign counter_low_read = (access_state == ACCESS_DECODE) & !request_write & counter_register & !counter_high;
+    assign counter_low_read = access_valid & !request_write & counter_register & !counter_high;
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < 8; index++) begin
@@ -286,7 +273,7 @@ module control_registers
     logic        group_error;
 
     always_ff @(posedge clk) begin
-        if (access_state == ACCESS_DECODE) begin
+        if (access_valid) begin
             group_error <= decode_error;
             if (request_write | decode_error)
                 group_read <= 32'd0;
@@ -301,29 +288,14 @@ module control_registers
         end
     end
 
+    logic zone_waiting;
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            access_state <= ACCESS_IDLE;
+            zone_waiting <= 1'b0;
             access_done <= 1'b0;
         end else begin
-            access_done <= 1'b0;
-            case (access_state)
-                ACCESS_IDLE: begin
-                    if (access_valid)
-                        access_state <= ACCESS_DECODE;
-                end
-                ACCESS_DECODE: begin
-                    access_state <= zone_command_write ? ACCESS_ZONE : ACCESS_RESPOND;
-                end
-                ACCESS_ZONE: begin
-                    if (zone_access_done)
-                        access_state <= ACCESS_RESPOND;
-                end
-                default: begin
-                    access_done <= 1'b1;
-                    access_state <= ACCESS_IDLE;
-                end
-            endcase
+            zone_waiting <= (zone_waiting & !zone_access_done) | (access_valid & zone_command_write);
+            access_done <= (access_valid & !zone_command_write) | (zone_waiting & zone_access_done);
         end
     end
 
