@@ -231,9 +231,11 @@ module apb_bridge (
                 CORE_BUSY: begin
                     if (!request_sync)
                         request_dropped <= 1'b1;
-                    if (access_done) begin
-                        acknowledge_level <= !request_dropped & request_sync;
-                        core_state <= (!request_dropped & request_sync) ? CORE_ACKNOWLEDGE : CORE_IDLE;
+                    if (access_done & !request_dropped & request_sync) begin
+                        acknowledge_level <= 1'b1;
+                        core_state <= CORE_ACKNOWLEDGE;
+                    end else if (access_done) begin
+                        core_state <= CORE_IDLE;
                     end
                 end
                 default: begin

@@ -373,10 +373,24 @@ module capsule_parser
             hold_state <= HOLD_NONE;
         end else begin
             case (hold_state)
-                HOLD_NONE: hold_state <= select_all_issue ? HOLD_CHECK : HOLD_NONE;
-                HOLD_CHECK: hold_state <= select_all_walk ? HOLD_RISE : HOLD_NONE;
-                HOLD_RISE: hold_state <= walk_active ? HOLD_FALL : HOLD_RISE;
-                default: hold_state <= walk_active ? HOLD_FALL : HOLD_NONE;
+                HOLD_NONE: begin
+                    if (select_all_issue)
+                        hold_state <= HOLD_CHECK;
+                end
+                HOLD_CHECK: begin
+                    if (select_all_walk)
+                        hold_state <= HOLD_RISE;
+                    else
+                        hold_state <= HOLD_NONE;
+                end
+                HOLD_RISE: begin
+                    if (walk_active)
+                        hold_state <= HOLD_FALL;
+                end
+                default: begin
+                    if (!walk_active)
+                        hold_state <= HOLD_NONE;
+                end
             endcase
         end
     end

@@ -298,9 +298,24 @@ module completion_builder
     // fab_rsp_tready reaches the port register's select through this one gate, because the next response must be in place at the edge that takes this one
     assign depart = port_valid & fab_rsp_tready;
 
+    logic [RESPONSE_BITS-1:0] port_next;
+    logic                     port_load;
+    assign port_next = (response_count == 2'd2) ? hold_response : arrival_response;
+    assign port_load = depart | ((response_count == 2'd0) & read_pending);
+
     always_ff @(posedge clk) begin
-        if (depart | (response_count == 2'd0))
-            port_response <= (response_count == 2'd2) ? hold_response : arrival_response;
+        if (port_load) begin
+            port_response[RESPONSE_BITS-1:39] <= port_next[RESPONSE_BITS-1:39];
+            port_response[30:0] <= port_next[30:0];
+        end
+    end
+
+    // the header is known from reset
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            port_response[38:31] <= 8'd0;
+        else if (port_load)
+            port_response[38:31] <= port_next[38:31];
     end
 
     logic hold_clk;

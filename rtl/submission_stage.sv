@@ -228,13 +228,24 @@ module submission_stage (
     logic port_load;
     logic hold0_load;
     logic hold1_load;
-    assign port_load = depart | (output_count == 2'd0);
+    assign port_load = depart | ((output_count == 2'd0) & arrival_valid);
     assign hold0_load = arrival_valid & (((output_count == 2'd1) & !depart) | ((output_count == 2'd2) & depart)) | (depart & output_count == 2'd3);
     assign hold1_load = arrival_valid & (((output_count == 2'd2) & !depart) | ((output_count == 2'd3) & depart));
 
+    logic [SLOT_BITS-1:0] port_next;
+    assign port_next = (output_count >= 2'd2) ? hold_first : arrival_slot;
+
     always_ff @(posedge clk) begin
         if (port_load)
-            port_slot <= (output_count >= 2'd2) ? hold_first : arrival_slot;
+            port_slot[255:0] <= port_next[255:0];
+    end
+
+    // queue, tag and last known from reset
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            port_slot[SLOT_BITS-1:256] <= '0;
+        else if (port_load)
+            port_slot[SLOT_BITS-1:256] <= port_next[SLOT_BITS-1:256];
     end
 
     logic hold0_clk;
