@@ -137,6 +137,7 @@ module antbird_nvb_tb;
   logic [255:0] rsp_prev_data;
   logic [31:0] rsp_prev_user;
   bit control_write_pending;
+  longint select_all_until;
 
   // rate over capsules marked as measured
   longint measure_first;
@@ -175,6 +176,7 @@ module antbird_nvb_tb;
     rsp_prev_data = 0;
     rsp_prev_user = 0;
     control_write_pending = 0;
+    select_all_until = 0;
     measure_first = 0;
     measure_last = 0;
     measure_count = 0;
@@ -197,6 +199,7 @@ module antbird_nvb_tb;
 
   function automatic void clear_core_monitors();
     capsule_beats.delete();
+    select_all_until = 0;
     sq_expect_beat1 = 0;
     sq_beat0_pending = 0;
     sq_record = null;
@@ -279,7 +282,11 @@ module antbird_nvb_tb;
         end
         capsule_beats.push_back(fab_cap_tdata);
         if (fab_cap_tlast) begin
-          void'(model.arrive(capsule_beats, capsule_header, capsule_first_cycle, cycle, $realtime));
+          command_record arrived;
+          arrived = model.arrive(capsule_beats, capsule_header, capsule_first_cycle, cycle, $realtime);
+          if (arrived != null && arrived.command_class == CLASS_ZONE && arrived.select_all && arrived.out[0].fate == FATE_FORWARD) begin
+            select_all_until = ((select_all_until > cycle) ? select_all_until : cycle) + 700;
+          end
           capsule_beats.delete();
         end
       end
@@ -419,12 +426,13 @@ module antbird_nvb_tb;
     apb_pstrb = 0;
   end
 
-  // 0 normal, 1 core in reset or walking, 2 either
+  // 0 normal, 1 core in reset or walking, 2 either; the walk of a Select All may refuse accesses too
   function automatic int core_state_for_apb();
     realtime now = $realtime;
     if (!core_rst_n) return (now - core_fall_time >= 4 * apb_period_ns) ? 1 : 2;
     if (now - core_rise_time < 200 * core_period_ns) return 1;
     if (now - core_rise_time < 450 * core_period_ns) return 2;
+    if (cycle < select_all_until) return 2;
     return 0;
   endfunction
 
@@ -434,7 +442,7 @@ module antbird_nvb_tb;
     apb_float = 0;
     apb_expected_before = model.stored_value(apb_current.address, model.first_alive());
     if (apb_current.write && apb_current.address == REG_CONTROL) control_write_pending = 1;
-    if (apb_mode == 0 && apb_current.write && apb_current.address == REG_ZONE_COMMAND && apb_current.strobe == 4'hF &&
+    if (apb_mode != 1 && apb_current.write && apb_current.address == REG_ZONE_COMMAND && apb_current.strobe == 4'hF &&
         (apb_current.data == 1 || apb_current.data == 2)) begin
       model.float_begin(int'(apb_current.data));
       apb_float = 1;
@@ -476,7 +484,8 @@ module antbird_nvb_tb;
       end
       apb_settling = 0;
     end
-    if (apb_float) model.float_end();
+    if (apb_float && error) model.float_cancel();
+    else if (apb_float) model.float_end();
     apb_float = 0;
     if (apb_current.write && apb_current.address == REG_CONTROL) control_write_pending = 0;
   endfunction

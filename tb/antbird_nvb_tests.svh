@@ -280,7 +280,7 @@
       id = apb_issue(REG_NS_BASE + 12'h060, 0, 0, 4'h0);
       while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
       wait_cycles(5 * trial);
-      core_reset_now(12);
+      core_reset_now(48);
       after_id = apb_issue(REG_ID, 0, 0, 4'h0);
       apb_wait(id, data, error, cut);
       $display("note: core reset trial %0d: the cut read gave pslverr %0d data 0x%08h", trial, error, data);
@@ -849,16 +849,19 @@
     if (data != 32'h0100_0100) bench_fail($sformatf("STATUS 0x%08h with one write in flight, expected one tag and one window entry", data));
     drive.release_held(held, 0);
     drain("STATUS", 2000);
+    // during the walk a STATUS read is refused or shows bit 0
     walk_seen = 0;
     void'(zone_send(0, ACTION_FINISH, 1));
     wait_for_arrivals(model.arrivals + 1, 200);
-    for (int i = 0; i < 8 && !walk_seen; i++) begin
-      apb_read(REG_STATUS, data);
-      if (data[0]) walk_seen = 1;
+    for (int i = 0; i < 6; i++) begin
+      apb_access(REG_STATUS, 0, 0, 4'h0, data, error);
+      if (!error && !data[0]) bench_fail($sformatf("STATUS 0x%08h during the walk of a Select All", data));
+      if (!error) walk_seen = 1;
     end
-    if (!walk_seen) bench_fail("STATUS never showed the walk of a Select All");
-    for (int i = 0; i < 40 && data[0]; i++) apb_read(REG_STATUS, data);
-    if (data[0]) bench_fail("the walk of a Select All never ended");
+    if (!walk_seen) $display("note: every access during the walk of a Select All was refused");
+    error = 1;
+    for (int i = 0; i < 40 && (error || data[0]); i++) apb_access(REG_STATUS, 0, 0, 4'h0, data, error);
+    if (error || data[0]) bench_fail("the walk of a Select All never ended");
     check_idle("registers");
   endtask
 

@@ -428,6 +428,16 @@ package nvb_reference_model_pkg;
       float_open = 0;
     endfunction
 
+    // a refused access took no effect: keep the world in which it comes after everything
+    function void float_cancel();
+      bit keep[$];
+      if (!float_open) return;
+      for (int j = 0; j < world_count; j++) keep.push_back(j == world_count - 1);
+      void'(restrict_worlds(keep, "a refused ZONE_COMMAND access took effect"));
+      world_applied[world_count - 1] = 1;
+      float_open = 0;
+    endfunction
+
     // keep only the worlds in which keep is set; an empty result is a failure and changes nothing
     function bit restrict_worlds(bit keep[$], string message);
       bit any = 0;
