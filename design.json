@@ -11,6 +11,8 @@
     "rtl/capsule_parser.sv",
     "rtl/command_translator.sv",
     "rtl/context_store.sv",
+    "rtl/window_entry.sv",
+    "rtl/magnitude_compare.sv",
     "rtl/zone_serializer.sv",
     "rtl/range_tracker.sv",
     "rtl/submission_stage.sv",
