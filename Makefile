@@ -28,7 +28,7 @@ STAMPS := $(BUILD)/stamps
 LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan pdn place ci-place check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails clean FORCE
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -36,6 +36,8 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+
 # CI: the flow through placement, stopping on an unconstrained endpoint, a constraint that
 # matches nothing, a misplaced macro or an unconnected supply, then the floorplan check.
 ci-place: $(BUILD)/4_place.odb
@@ -43,31 +45,35 @@ ci-place: $(BUILD)/4_place.odb
 
 # content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on a
-# change of content and never on a touched file.
+# change of content and never on a touched file. Of the block's setup, a stage hashes only
+# the settings of the sections it reads, without comments.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); awk -v keep="$(2)" -f $(LIB)/setup_sections.awk $(SETUP) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(STAMPS)/tech.sha: FORCE
-	$(call stamp,$(LIB)/tech.tcl $(SETUP))
+	$(call stamp,$(LIB)/tech.tcl,technology)
 
 $(STAMPS)/synth.sha: $(TECH_DIR)/tech.tcl FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
-	$(call stamp,$(LIB)/synth.tcl $(SETUP) $(TECH_DIR)/tech.tcl $(RTL_FILES) $(DESIGN_JSON))
+	$(call stamp,$(LIB)/synth.tcl $(TECH_DIR)/tech.tcl $(RTL_FILES) $(DESIGN_JSON),technology synthesis)
 
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(LIB)/floorplan.tcl $(LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(SETUP) $(TECH_DIR)/tech.tcl $(BUILD)/1_synth.v)
+	$(call stamp,$(LIB)/floorplan.tcl $(LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(TECH_DIR)/tech.tcl $(BUILD)/1_synth.v,technology floorplan scan)
 
 $(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(LIB)/pdn.tcl $(SETUP) $(TECH_DIR)/tech.tcl $(BUILD)/2_floorplan.odb)
+	$(call stamp,$(LIB)/pdn.tcl $(TECH_DIR)/tech.tcl $(BUILD)/2_floorplan.odb,technology floorplan power_grid)
 
 $(STAMPS)/place_gp.sha: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(SETUP) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/3_pdn.odb)
+	$(call stamp,$(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/3_pdn.odb,technology floorplan scan placement parasitics)
 
 $(STAMPS)/place.sha: $(BUILD)/4_1_place_gp.odb FORCE
-	$(call stamp,$(LIB)/place_detail.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(SETUP) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/4_1_place_gp.odb)
+	$(call stamp,$(LIB)/place_detail.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/4_1_place_gp.odb,technology floorplan placement parasitics)
+
+$(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(LIB)/cts.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/clock.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/4_place.odb,technology floorplan clock_tree parasitics)
 
 # stages
 # The stage scripts print their own summary lines (stage: ...), which are shown here; the
@@ -101,6 +107,9 @@ $(BUILD)/4_1_place_gp.odb: $(STAMPS)/place_gp.sha
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	$(call openroad_stage,place_detail.tcl,INPUT=$(BUILD)/4_1_place_gp.odb,4_place)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
+	$(call openroad_stage,cts.tcl,INPUT=$(BUILD)/4_place.odb,5_cts)
 
 # floorplan and scan targets
 CHECK_DB ?= $(BUILD)/4_1_place_gp.odb

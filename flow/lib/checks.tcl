@@ -80,3 +80,35 @@ proc stop_on_problems {stage problems} {
     }
     error "$stage: [llength $problems] problems"
 }
+
+# Walks each clock from its port through buffers, inverters and gates to the registers,
+# and names every cell on the way that is not on the block's clock cell list.
+proc check_clock_cells {block ports allowed} {
+    set problems {}
+    set pending {}
+    foreach port $ports {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} continue
+            if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {[$master getName] ni $allowed} {
+                lappend problems "clock cell [$inst getName] is [$master getName]"
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $problems
+}

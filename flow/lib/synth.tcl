@@ -52,7 +52,7 @@ foreach module $synth_keep {
     setattr -set keep 1 $module*/t:*
 }
 
-synth -top $design -run fine:check
+synth -top $design -run fine:check -extra-map +/choices/$synth_adder.v
 opt -purge
 
 # No flop may have an asynchronous set or reset, since no scan flop of the kit has one.

@@ -1,8 +1,23 @@
 # Sourced after the database is read. What reading the SDC printed is kept in sdc_log,
 # because a constraint that matches nothing is only a warning there.
 
-foreach lib $tech_libs_ss {
-    read_liberty $lib
+# corners
+# A stage that repairs hold sets timing_corners to {ss ff} before sourcing this file;
+# the first corner named is the slow one.
+if {![info exists timing_corners]} {
+    set timing_corners ss
+}
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach lib [set tech_libs_$corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [set tech_libs_$timing_corners] {
+        read_liberty $lib
+    }
 }
 
 foreach {layer resistance capacitance} $layer_rc {

@@ -16,10 +16,16 @@ set synth_driver BUFx2_ASAP7_75t_R
 set synth_load_ff 3.9
 set synth_keep {clock_gate sync_cell reset_sync}
 
+# Adders and comparators are built as parallel-prefix trees. The default ripple carry left
+# 48-bit compares over a nanosecond long, and abc does not restructure them.
+set synth_adder kogge-stone
+
 # floorplan
 set core_utilization 0.53
 set outline_aspect 5.0
 set core_margin_um 2.16
+
+# The halo beside a macro keeps cells off its pin edge, where the M4 pins are reached.
 set macro_halo_x_um 2.0
 set macro_halo_y_um 1.08
 set west_free_um 40.0
@@ -40,6 +46,8 @@ set macro_groups {
 # Rows narrower than this beside a macro get no tap from tapcell, so their cells would
 # break the 30 um tap rule; channels are sized to stay above it.
 set tap_row_min_um 14.0
+
+# Taps stand 25 um apart in alternate rows, which keeps every cell within the kit's 30 um.
 set tap_distance_um 25.0
 
 # Pin sides by port pattern, in order along each edge: west and east run south to north,
@@ -78,23 +86,30 @@ set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 
 # placement
+# At this density the channels between macro pairs are about 40% full after global
+# placement, which leaves room for the hold buffers at the macro inputs.
 set place_density 0.62
 set place_pad_left 1
 set place_pad_right 1
 
-# Setup target at the end of placement. The clock tree adds skew and about 300 ps of
-# latency that the ideal clock hides, and legalization after repair cost up to 130 ps on
-# a similar block, so placement must leave 80 ps.
+# Setup target at the end of placement, with ideal clocks. The built tree brings skew
+# between gated and free branches, and hold repair and legalization move cells on the
+# critical paths, so placement leaves 80 ps for the clock tree stage's 40.
 set place_setup_target_ps 80
 
 # clock tree
-# Setup target after the tree and its repair. Global routing detours and the change from
-# the placer's estimate to routed parasitics take about 30 ps on this kit.
+# Setup target after the tree and its repair. Global routing replaces the placer's
+# straight-line estimate with routes that detour around the macro row, so this stage
+# leaves 40 ps for global route's 20.
 set cts_setup_target_ps 40
 
+# Hold is repaired at the fast corner with this margin, because the block's hold reads
+# 4 to 6 ps worse in flat timing with its neighbours than alone.
+set hold_margin_ps 10
+
 # global route
-# Setup target at global route. The estimate must agree with extraction within 20 ps on
-# the 200 worst endpoints, so 20 ps covers what detailed routing and extraction can move.
+# Setup target at global route. The estimate agrees with extraction within 20 ps on the
+# 200 worst endpoints, so 20 ps here keeps the extracted run at or above zero.
 set grt_setup_target_ps 20
 
 # parasitics

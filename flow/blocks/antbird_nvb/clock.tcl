@@ -1,0 +1,20 @@
+# core_clk enters at mid-north and reaches every unit through its own clock gate (ICGx2),
+# so the tree is built below each gate and balanced across them. apb_clk reaches only the
+# APB side of the bridge, next to its pins.
+
+set clock_ports {core_clk apb_clk}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+
+# A short list of tree buffers from the block's clock cells keeps the tree builder's
+# characterization to a minute.
+set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Sinks are clustered so that each leaf buffer drives a compact group of flops, which keeps
+# the clock-pin slew under the kit's 60 ps at the typical corner. Dummy loads are left out
+# because the tree builder picks them in SLVT, off the clock cell list.
+set clock_tree_args {
+    -sink_clustering_enable
+    -sink_clustering_size 20
+    -sink_clustering_max_diameter 40
+    -dont_use_dummy_load
+}

@@ -1,0 +1,84 @@
+source $::env(SETUP)
+source $::env(TECH_DIR)/tech.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/vt_mix.tcl
+set_thread_count $threads
+set reports $::env(REPORTS_DIR)
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set timing_corners {ss ff}
+source [file dirname [info script]]/timing.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+
+# clock tree
+foreach cell [concat $clock_tree_buffers [list $clock_root_buffer]] {
+    if {$cell ni $tech_clock_buffers} {
+        error "cts: $cell is not on the clock cell list"
+    }
+}
+clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer {*}$clock_tree_args
+global_connect
+
+# Port budgets count from the mean clock arrival, which the constraints take from the tree
+# once it is built, so they are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# timing repair
+estimate_parasitics -placement
+
+# The clock nets' own repair may only use the clock cells, so every other buffer and
+# inverter is barred while it runs.
+set barred {}
+foreach cell [get_lib_cells -quiet {*/BUF* */INV* */CKINV*}] {
+    set name [get_name $cell]
+    if {$name ni $tech_clock_buffers && $name ni $tech_clock_inverters && $name ni $tech_dont_use} {
+        lappend barred $name
+    }
+}
+set_dont_use [lsort -unique $barred]
+repair_clock_nets
+unset_dont_use [lsort -unique $barred]
+repair_timing -setup -setup_margin $cts_setup_target_ps -repair_tns 100
+
+# Delay cells are allowed here and nowhere else.
+unset_dont_use $tech_hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use $tech_hold_cells
+global_connect
+
+# legalization
+detailed_placement
+check_placement -verbose
+set clock_cells [concat $tech_clock_buffers $tech_clock_inverters $tech_clock_gates]
+stop_on_problems cts [concat [check_macros $block] [check_supplies $block] \
+    [check_clock_cells $block $clock_ports $clock_cells]]
+
+# reports, setup at the slow corner and hold at the fast one
+estimate_parasitics -placement
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+report_worst_slack -max > $reports/cts_timing.txt
+report_tns -max >> $reports/cts_timing.txt
+report_worst_slack -min >> $reports/cts_timing.txt
+report_tns -min >> $reports/cts_timing.txt
+report_clock_skew >> $reports/cts_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_timing.txt
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_design_area > $reports/cts_area.txt
+vt_mix $block $reports/cts_vt.txt
+
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $tech_hold_cells} {
+        incr hold_cells
+    }
+}
+puts [format "cts: worst setup slack %.1f ps against a target of %d ps: %s" $setup_slack $cts_setup_target_ps \
+    [expr {$setup_slack >= $cts_setup_target_ps ? "met" : "not met"}]]
+puts [format "cts: worst hold slack %.1f ps, %d delay cells" $hold_slack $hold_cells]
+
+write_db $::env(OUTPUT)
