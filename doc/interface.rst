@@ -245,6 +245,8 @@ Each accepted command that is not rejected leaves on ``drv_sq`` as two beats, be
 
 ``drv_sq_queue`` comes from the queue map entry of the fabric queue. Commands of the write, append and zone management classes in a zoned namespace instead take the drive queue of their namespace map entry, so that all writes to a zone reach the drive through one submission queue and the drive sees them in the order of the zone's write pointer.
 
+The bridge forwards the writes to a zone before the earlier ones have completed, at the zone's write pointer. This is correct only because the PCIe queue engine and the drive execute the writes of one zone in the order of their submission queue, which is a requirement on the drive side. A drive that reorders the writes of one zone, even within one queue, fails them with Zone Invalid Write.
+
 Drive completion and response capsule
 -------------------------------------
 

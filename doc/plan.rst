@@ -82,23 +82,34 @@ The latency from capsule to submission entry is 11 cycles against a limit of 12.
 Macro slots
 ~~~~~~~~~~~
 
+A slot is named by the edge that latches the macro's address, write enable and data, counted as in the pipeline table.
+
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Even cycles
-     - Odd cycles
-   * - Context word 0, word 1
-     - Completion path read
-     - Command path write
+     - Command path
+     - Completion path
+   * - Context word 0
+     - write at edge 4 (even)
+     - read at odd edges
+   * - Context word 1
+     - write at edge 8 (even)
+     - read at odd edges
    * - Zone banks
-     - S0 read
-     - S3 write back
+     - S0 read at edge 4 (even), S3 write back at edge 7 (odd)
+     - none
    * - Range table
-     - Completion path read
-     - Command path write
-   * - Staging beat 0, beat 1
-     - Each written in one parity and read in the other
+     - insert write at odd edges
+     - release read at even edges
+   * - Staging beat 0
+     - write at edge 5 (odd), read at edge 10 (even)
+     -
+   * - Staging beat 1
+     - write at edge 6 (even), read at edge 11 (odd)
+     -
+
+The issue parity is kept by one flop in the parser that toggles every cycle. While nothing is in flight between the translator and the staging read, and no pseudo-command or walk is in the serializer, the flop may hold for one cycle, so that an uncontended capsule always takes 11 cycles whatever the parity of its arrival. Under load a capsule that arrives out of parity waits one cycle.
 
 At full rate these macros run at 100% occupancy without arbitration loss. A bank under a stream to a single zone is busy in every cycle, so APB access to the zone table and the walk after reset travel through the serializer as pseudo-commands in an issue slot of their own, with S0 to S3 and the forward path. A pending APB zone access makes the parser leave one issue slot empty within 16 core cycles. An APB access takes at least 16 core cycles, so this costs at most one command slot in eight, and only while software accesses zones.
 
