@@ -4,7 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-limit=2.0
+limit=${LIMIT:-2.0}
+sizes=${SIZES:-16 32 48}
 threads=${THREADS:-3}
 build=build/tb/window_sizes
 mkdir -p "$build"
@@ -23,13 +24,28 @@ module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 EOF
 
+# -G reaches only Verilator's top, which is the bench, so the size is set in a copy of
+# the design's top file instead.
+top_file=rtl/antbird_nvb.sv
 status=0
 printf '%-16s %-10s %-12s %s\n' entries run interval result
-for entries in 16 32 48; do
+for entries in $sizes; do
   objects=$build/entries_$entries
+  mkdir -p "$objects"
+  sed -E "s/(parameter +int +WINDOW_ENTRIES *= *)[0-9]+/\1$entries/" $top_file > "$objects/antbird_nvb.sv"
+  if [ "$(grep -cE "parameter +int +WINDOW_ENTRIES *= *$entries\b" "$objects/antbird_nvb.sv")" != 1 ]; then
+    echo "FAIL: could not set WINDOW_ENTRIES=$entries in a copy of $top_file"
+    status=1
+    continue
+  fi
+  files=$(echo " $rtl_files " | sed "s| $top_file | $objects/antbird_nvb.sv |")
+  case "$files" in
+    *" $objects/antbird_nvb.sv "*) ;;
+    *) echo "FAIL: design.json does not list $top_file"; status=1; continue ;;
+  esac
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-      -GWINDOW_ENTRIES=$entries --top-module antbird_nvb_tb -Itb --Mdir "$objects" -o antbird_nvb_tb \
-      "$build/clock_gate_cell.sv" $rtl_files $bench_files > "$objects.build.log" 2>&1; then
+      --top-module antbird_nvb_tb -Itb --Mdir "$objects" -o antbird_nvb_tb \
+      "$build/clock_gate_cell.sv" $files $bench_files > "$objects.build.log" 2>&1; then
     echo "FAIL: build at WINDOW_ENTRIES=$entries, see $objects.build.log"
     status=1
     continue
