@@ -560,7 +560,7 @@ module antbird_nvb_tb;
     if (apb_state != 0) apb_reset_during = 1;
   end
 
-  function automatic int apb_issue(logic [11:0] address, bit write, logic [31:0] data, logic [3:0] strobe, bit unchecked = 0);
+  function automatic int apb_post(logic [11:0] address, bit write, logic [31:0] data, logic [3:0] strobe, bit unchecked = 0);
     apb_request_t request;
     request.unchecked = unchecked;
     request.id = apb_next_id++;
@@ -585,7 +585,7 @@ module antbird_nvb_tb;
 
   task automatic apb_access(logic [11:0] address, bit write, logic [31:0] data, logic [3:0] strobe, output logic [31:0] read_data, output bit error);
     bit cut;
-    int id = apb_issue(address, write, data, strobe);
+    int id = apb_post(address, write, data, strobe);
     apb_wait(id, read_data, error, cut);
   endtask
 
@@ -600,7 +600,7 @@ module antbird_nvb_tb;
     apb_access(address, 0, 0, 4'h0, data, error);
   endtask
 
-  // timing helpers
+  // waiting
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);

@@ -1,4 +1,4 @@
-  // helpers shared by the runs
+  // common to the runs
 
   function automatic longint random_below(longint limit);
     logic [63:0] value = bench_random.next64();
@@ -197,7 +197,7 @@
 
       // first cycle after the reset: a capsule offered and an APB access
       late_serial = read_lba(NSID_PLAIN, 64'h7_0000, 8, 1);
-      apb_id = apb_issue(REG_CONTROL, 1, 1, 4'hF);
+      apb_id = apb_post(REG_CONTROL, 1, 1, 4'hF);
       apb_wait(apb_id, data, error, cut);
       if (!error) bench_fail("write of CONTROL in the first cycle after a core reset was not refused");
       wait_walk();
@@ -238,7 +238,7 @@
       logic [31:0] earlier = model.ns_fabric_nsid[7];
       bit write_trial = trial < 6;
       logic [11:0] cut_address = write_trial ? (REG_NS_BASE + 12'h070) : (REG_NS_BASE + 12'h004);
-      int id = apb_issue(cut_address, write_trial, value, 4'hF);
+      int id = apb_post(cut_address, write_trial, value, 4'hF);
       int next_id;
       while (!(apb_state != 0 && apb_current.id == id)) @(posedge apb_clk);
       repeat (trial % 4) @(posedge apb_clk);
@@ -247,12 +247,12 @@
       repeat (3) @(posedge apb_clk);
       #(apb_period_ns * 0.2);
       apb_rst_n = 1;
-      next_id = apb_issue(write_trial ? (REG_NS_BASE + 12'h074) : (REG_NS_BASE + 12'h000), write_trial, 32'h7700 | 32'(trial), 4'hF);
+      next_id = apb_post(write_trial ? (REG_NS_BASE + 12'h074) : (REG_NS_BASE + 12'h000), write_trial, 32'h7700 | 32'(trial), 4'hF);
       apb_wait(id, data, error, cut);
       apb_wait(next_id, data, error, cut);
       if (cut || error) bench_fail($sformatf("APB access in the first cycle after an APB reset failed (cut %0d pslverr %0d)", cut, error));
       if (write_trial) begin
-        int check_id = apb_issue(REG_NS_BASE + 12'h070, 0, 0, 4'h0, 1);
+        int check_id = apb_post(REG_NS_BASE + 12'h070, 0, 0, 4'h0, 1);
         apb_wait(check_id, data, error, cut);
         if (error || (data != earlier && data != value)) begin
           bench_fail($sformatf("write cut by an APB reset left 0x%08h, neither the old 0x%08h nor the new 0x%08h", data, earlier, value));
@@ -277,11 +277,11 @@
       int id;
       int after_id;
       apb_write(REG_NS_BASE + 12'h060, 32'h5EED_0000 | 32'(trial));
-      id = apb_issue(REG_NS_BASE + 12'h060, 0, 0, 4'h0);
+      id = apb_post(REG_NS_BASE + 12'h060, 0, 0, 4'h0);
       while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
       wait_cycles(5 * trial);
       core_reset_now(48);
-      after_id = apb_issue(REG_ID, 0, 0, 4'h0);
+      after_id = apb_post(REG_ID, 0, 0, 4'h0);
       apb_wait(id, data, error, cut);
       $display("note: core reset trial %0d: the cut read gave pslverr %0d data 0x%08h", trial, error, data);
       apb_wait(after_id, data, error, cut);
@@ -510,7 +510,7 @@
       apb_write(REG_ZONE_STATE, 32'(ZONE_OPEN));
       first = append(6, 4);
       wait_for_arrivals(model.arrivals + 1, 200);
-      id = apb_issue(REG_ZONE_COMMAND, 1, 2, 4'hF);
+      id = apb_post(REG_ZONE_COMMAND, 1, 2, 4'hF);
       while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
       wait_cycles(6 * trial);
       second = append(6, 4);

@@ -84,7 +84,7 @@ package nvb_reference_model_pkg;
     logic [7:0] queue;
   } outcome_t;
 
-  // failure reporting, shared by every part of the bench
+  // failure reporting for every part of the bench
   int unsigned bench_errors = 0;
   longint bench_cycle = 0;
   int unsigned repeats[string];
