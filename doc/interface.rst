@@ -487,7 +487,7 @@ Every register is 32 bits and lives in the core domain. An access to an address 
      - STATUS
      - RO
      - 0
-     - [0] the walk after reset or of a Select All is running, [16:8] tags in flight, [29:24] valid window entries
+     - [0] a walk is running, [16:8] tags in flight, [29:24] valid window entries
    * - 0x010
      - ZONE_INDEX
      - RW
@@ -544,11 +544,11 @@ Every register is 32 bits and lives in the core domain. An access to an address 
      - 0
      - [15:0] bits 47:32 of counter c as captured by the last read of COUNTER_LO c
 
-The NSID lookup takes the lowest valid namespace map entry whose fabric NSID matches.
+The NSID lookup takes the lowest valid namespace map entry whose fabric NSID matches. The queue and namespace checks apply to commands of every class. A namespace, for the ordering rule, is a namespace map entry, so two valid entries must not carry the same local NSID. A read of ZONE_COMMAND returns zero without an error, and a write to it compares the value after the byte strobes are applied.
 
 A ZONE_COMMAND access completes (``apb_pready``) only when the zone access has passed the serializer. It takes effect between two commands in arrival order: every command that changes the zone is either entirely before it or entirely after it. A zone write forces nothing else, so software that writes a pointer beyond the capacity or the zone size gets the checks of the zone table as written.
 
-Counters are 48 bits, count up from zero after a core reset, and wrap.
+Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule of bad length counts in CAPSULES_DISCARDED and, when it is rejected, in LOCAL_ERRORS. Local error responses leave in arrival order among themselves.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +584,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap.
 APB transfers
 -------------
 
-The APB port is an APB4 slave with wait states. A transfer starts in the access phase, and ``apb_pready`` rises for one cycle when it is done. Every register lives in the core domain, so an access crosses to ``core_clk`` and back and takes between 3 and 6 ``apb_clk`` cycles (at least 16 core cycles), a ZONE_COMMAND access longer. ``apb_pslverr`` is valid with ``apb_pready``.
+The APB port is an APB4 slave with wait states. A transfer starts in the access phase, and ``apb_pready`` rises for one cycle when it is done. Every register lives in the core domain, so an access crosses to ``core_clk`` and back. A register access takes 6 ``apb_clk`` cycles and a ZONE_COMMAND access 8 when the crossing is idle, and a ZONE_COMMAND access never takes more than 24 under any traffic. ``apb_pslverr`` is valid with ``apb_pready``.
 
 Resets
 ------
@@ -593,9 +593,9 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 
 While ``core_rst_n`` is low, and from its rise until the zone table walk has ended, ``fab_cap_tready`` and ``drv_cq_ready`` are low, and ``fab_rsp_tvalid`` and ``drv_sq_valid`` are low. The neighbours on ``core_clk`` are reset with the same signal, so no transfer spans a core reset. A core reset clears every command, tag, window entry, counter and register to its reset value. After release the bridge writes every zone to the empty state with pointer 0 and capacity 0, which takes 256 cycles. Capsules are then accepted once CONTROL.ENABLE is set.
 
-While the core is in reset or walking, every APB access answers at once with ``apb_pslverr`` and read data zero.
+While the core is in reset or a walk is running (the walk after reset or that of a Select All), every APB access answers with ``apb_pslverr`` and read data zero within 3 ``apb_clk`` cycles of its access phase. STATUS bit 0 can therefore read 1 only in an access that began just before a Select All walk started. ``fab_cap_tready`` is also low during a Select All walk.
 
-``apb_rst_n`` resets only the APB side. While it is low, ``apb_pready`` and ``apb_pslverr`` are low and the core keeps running. An APB access cut by either reset takes effect once or not at all, and never with another access's data. The first access after either reset ends is served normally, although it may wait for the crossing to settle.
+``apb_rst_n`` resets only the APB side. While it is low, ``apb_pready`` and ``apb_pslverr`` are low and the core keeps running. An APB access cut by either reset takes effect once or not at all, and never with another access's data. The first access after either reset ends is served normally. After an APB reset it waits two ``apb_clk`` cycles for the crossing to settle.
 
 Scan
 ----

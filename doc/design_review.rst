@@ -1,0 +1,153 @@
+Antbird-NVB design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it by hand. Each row below is a case that broke the plan, the fix that the plan and the specification now carry, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Rows marked open are not yet covered by a run that has passed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read compared once at cycle 8 against a window that the write ahead of it had not yet entered, so a later read overtook an overlapping write (W1, R1 stalls, W2, R2 compared before W2 is inserted)
+     - serious
+     - Compare and insert interlocked, and a waiting read's hit bits masked by the entries' current valid bits every cycle
+     - ``ordering`` (R1 sequences with writes and with appends, an entry freed in the compare cycle), and the R1 fault variant of the pipeline model
+   * - R2
+     - One window entry held per unfinished write, so the rate fell to one command in 6.3 cycles at 32 entries with a 200-cycle round trip
+     - serious
+     - Entries hold merged ranges with a count of writes, and a write that finds no entry is forwarded and marked overflowed
+     - ``window`` (300-cycle round trip), ``workload``, and the window-size script at 16, 32 and 48 entries
+   * - R3
+     - An APB zone read found no free bank slot under a single-zone stream and held ``apb_pready`` low for the whole stream
+     - serious
+     - APB zone access is a pseudo-command with its own issue slot
+     - ``zones`` (APB zone reads during a single-zone append stream, wait bounded)
+   * - R4
+     - An APB zone write landed between an append's read and write-back and was lost
+     - serious
+     - The same pseudo-command path, ordered by the forward compare
+     - ``zones`` (zone write between two appends, both orders), and the R4 fault variant of the pipeline model
+   * - R5
+     - After a core reset, completions for old tags freed new windows entries or answered new commands
+     - serious
+     - Both neighbours in the core reset domain, and completions for tags not in flight dropped and counted
+     - ``core_reset`` (reset in mid-traffic with the neighbour models reset, completions for free tags)
+   * - R6
+     - The APB handshake failed across either reset (``apb_pready`` stuck, held data cleared while sampled)
+     - serious
+     - Core reset synchronized into the APB domain, hold registers without reset, cut accesses dropped by the core, first request after an APB reset waits for the acknowledge to be low
+     - ``apb_reset`` (each reset during an access, an access in the first cycle after each)
+   * - R7
+     - The stated outline did not give 53% utilization
+     - serious
+     - Core derived from the synthesized cell area plus the macro area, over 0.53
+     - the floorplan check in CI (starting utilization)
+   * - R8
+     - Ready outputs accepted a beat at the first edge of a core reset
+     - serious
+     - ``fab_cap_tready`` and ``drv_cq_ready`` gated by the reset synchronizer's output
+     - ``core_reset`` (beat offered at the first edge)
+   * - R9
+     - After an odd number of stalled cycles the staging macro was read in the cycle in which it was written
+     - minor
+     - Release and ring read only in their own parity, both output beats in registers
+     - ``ordering`` (odd stalls on every port)
+   * - R10
+     - The forward path carried the pointer but not the zone state, so an append after a fill or a Finish saw a stale state
+     - minor
+     - The result register forwards the whole zone entry
+     - ``zones`` (fill then append at 2 to 6 cycles, entry read back over APB), and the R10 fault variant of the pipeline model
+   * - R11
+     - The clock gate wrapper used ICGx1, about 440 ps of transition into 106 flops
+     - minor
+     - ICGx2 or larger with the tree buffering below it
+     - sign-off clock slew, open until the first full sign-off run
+   * - R12
+     - The kit's SRAM models OR writes into the old word or ship no body
+     - minor
+     - Own overwrite models named as the macros' models
+     - ``zones`` pointer write-back tests; gate simulation is open until the first full sign-off run
+   * - R13
+     - Macro heights misstated, and the window and APB units crowded the centre
+     - minor
+     - Floorplan budgeted by unit area
+     - placed density map of the first placement
+   * - R14
+     - The parser's flop count was low
+     - minor
+     - Counted at the first synthesis
+     - synthesis count per unit
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Appends to one zone from two fabric queues mapped to two drive queues reached the drive out of order
+     - serious
+     - Writes, appends and zone management in a zoned namespace take the drive queue of their namespace map entry
+     - ``zones`` (two fabric queues, a drive that arbitrates between its queues and keeps its own write pointers)
+   * - S2
+     - A host's zone reset or finish left the shadow pointer and state unchanged
+     - serious
+     - Zone Management Send is a serializer operation, and Select All walks every zone keeping its capacity
+     - ``zones`` (every action, single zone and Select All), ``errors`` (row 13)
+   * - S3
+     - A repeated completion freed a window entry now held by another write
+     - serious
+     - A guard bit a tag, set at insert and cleared by the first completion, gates the release
+     - ``ordering`` (second completion with another write on the entry), and the stray fault variant of the pipeline model
+   * - S4
+     - Window overflow stalled every read, so the rate depended on the window size
+     - serious
+     - A flag and zone a tag for overflowed writes; a read waits only when such a write lies in its zones
+     - ``window`` (more write ranges than entries with reads of other zones)
+   * - S5
+     - A growing entry held reads of data whose writes had finished
+     - serious
+     - An entry closes to joins after 16 writes
+     - ``window`` (reads of finished appends 100 cycles after completion)
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A command in the slot right after a walk step of its row read the bank before the walk wrote it back
+     - serious
+     - One empty issue slot follows every walk, the walk after reset included, and a Select All's own slot stays empty
+     - the pipeline model; bench test of a last-row zone in the first slot after each walk is open
+   * - M2
+     - The bridge is correct only if the drive executes one zone's writes in queue order
+     - serious
+     - Stated as a requirement on the drive side in the interface document
+     - message model with a reordering drive (fails as expected)
+   * - M3
+     - A fill followed by an append gives Zone Is Full with or without the forwarded state, so that test alone cannot fail
+     - minor
+     - The test also reads the entry back over APB and appends two cycles after a Finish or a Reset
+     - ``zones`` (fill then append with APB read-back); append after Finish or Reset at two cycles is open
