@@ -16,6 +16,7 @@ global_placement -timing_driven -skip_io -density $place_density \
 
 # scan chains
 scan_stitch $block $reports/scan_chains.txt
+scan_enable_tree $block
 global_connect
 
 # ci checks

@@ -188,3 +188,90 @@ proc scan_stitch {block report_file} {
     close $report
     puts "scan: $chain chains stitched"
 }
+
+# scan enable tree
+# The enable reaches every scan flop and clock gate. Left to repair, it became a chain of
+# buffers thirty deep, so it is built here as a tree. Each level cuts its loads into
+# vertical strips of equal count, cuts each strip from south to north into groups of the
+# fanout, and drives each group from a buffer at its centre; one buffer at the port drives
+# the top level. The tree's nets are marked do-not-touch so that later repair keeps it.
+proc scan_enable_groups {loads fanout width height} {
+    set count [expr {int(ceil([llength $loads] / double($fanout)))}]
+    set strips [expr {max(1, min($count, round(sqrt($count * $width / double($height)))))}]
+    set per_strip [expr {int(ceil([llength $loads] / double($strips)))}]
+    set by_x [lsort -integer -index 1 $loads]
+    set groups {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set members [lsort -integer -index 2 [lrange $by_x [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]]
+        for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+            lappend groups [lrange $members $first [expr {$first + $fanout - 1}]]
+        }
+    }
+    return $groups
+}
+
+proc scan_enable_buffer {block master name members parent {location {}}} {
+    if {$location eq ""} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        set location [list [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]]
+    }
+    lassign $location x y
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $parent
+    return [list [$buffer findITerm A] $x $y $net]
+}
+
+proc scan_enable_tree {block} {
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set port [$block findBTerm scan_en]
+    set port_net [$port getNet]
+
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+
+    set level 0
+    set created 0
+    set tree_nets [list $port_net]
+    set buffers $::scan_enable_buffers
+    while {[llength $loads] > $::scan_enable_fanout} {
+        set master [$db findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
+        set next {}
+        foreach members [scan_enable_groups $loads $::scan_enable_fanout [$core dx] [$core dy]] {
+            set made [scan_enable_buffer $block $master "scan_enable_${level}_[incr created]" $members $port_net]
+            lappend tree_nets [lindex $made 3]
+            lappend next [lrange $made 0 2]
+        }
+        set loads $next
+        incr level
+    }
+
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set beside_port [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core yMax] - 2 * [$block getDbUnitsPerMicron]}]]
+    set root [scan_enable_buffer $block [$db findMaster [lindex $buffers end]] scan_enable_root $loads $port_net $beside_port]
+    lappend tree_nets [lindex $root 3]
+    incr created
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
+    puts "scan: enable tree of [expr {$level + 1}] levels, $created buffers"
+}

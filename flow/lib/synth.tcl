@@ -136,4 +136,14 @@ insbuf -buf {*}$tech_buffer
 
 check -assert -mapped
 tee -o $reports/synth_stat.txt stat {*}$liberty_args
+
+# The unit table counts each unit mapped on its own; the flat netlist is smaller, since
+# the mapper then works across unit boundaries.
+if {[regexp -line {^\s+(\d+)\s+\S+\s+cells$} [read [set channel [open $reports/synth_stat.txt]]] -> flat_cells]} {
+    set table [open $reports/synth_units.txt a]
+    puts $table [format "%-28s %8d" flat_netlist $flat_cells]
+    close $table
+    puts "synthesis: $flat_cells cells in the flat netlist"
+}
+close $channel
 write_verilog -noattr -noexpr -nohex -nodec $::env(OUTPUT)

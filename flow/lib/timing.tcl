@@ -23,6 +23,9 @@ if {[llength $timing_corners] > 1} {
 foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
+foreach {via resistance} $via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+}
 set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -66,19 +66,25 @@ set clock_layers {M4 M7}
 # scan
 set scan_exclude {*u_sync_* *u_reset_sync_*}
 set scan_chains {core_clk 8 apb_clk 1}
+set scan_enable_fanout 24
+set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # power grid
+# Straps are width, pitch and offset in um. The upper straps repeat every 10.8 um, because
+# the M7 straps carry the whole block down to M6: at 21.6 um the estimated static drop,
+# with 3 mW in each macro, was 2.4% at the range table macros, and at 10.8 um it is 1.1%.
 set supply_pin_layer M9
 set rail_width_um 0.018
 set m5_strap {0.12 5.4 0.30}
 set m6_strap {0.288 5.4 0.513}
-set m7_strap {0.544 21.6 4.0}
-set m8_strap {1.6 21.6 6.0}
-set m9_strap {1.6 21.6 10.0}
+set m7_strap {0.544 10.8 4.0}
+set m8_strap {1.6 10.8 6.0}
+set m9_strap {1.6 10.8 10.0}
 
 # Straps over the macros start 1 um inside their pin area, so that none lands on the
-# pin edge, where it would touch the M4 supply pins too little for a via.
-set macro_m5_strap {0.12 5.4 1.0}
+# pin edge, where it would touch the M4 supply pins too little for a via. They are twice
+# as dense as the core's, since each macro draws its 3 mW through its own pins.
+set macro_m5_strap {0.12 2.7 1.0}
 
 # Via arrays between M6 and M7, and between M8 and M9, are thinned to these cut pitches
 # because the generator's default spacing breaks the kit's via spacing rules.
@@ -128,6 +134,10 @@ set layer_rc {
     M7 1.25311e-02 1.47030e-01
     M8 8.4e-03 1.47030e-01
     M9 8.9e-03 1.47030e-01
+}
+set via_resistance {
+    V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02
+    V5 1.18e-02 V6 8.20e-03 V7 8.20e-03 V8 6.30e-03
 }
 set signal_wire_rc {3.23151e-02 1.73323e-01}
 set clock_wire_layer M5
