@@ -1,0 +1,461 @@
+module range_tracker
+    import antbird_nvb_pkg::*;
+#(
+    parameter int WINDOW_ENTRIES = 32
+) (
+    input  logic        clk,
+    input  logic        reset_n,
+    input  logic        scan_en,
+    input  logic        odd_cycle,
+    input  logic [4:0]  zone_shift,
+
+    // result from the serializer
+    input  logic        result_valid,
+    input  logic [7:0]  result_tag,
+    input  logic [2:0]  result_class,
+    input  logic [2:0]  result_namespace,
+    input  logic [3:0]  result_error,
+    input  logic [47:0] result_first_lba,
+    input  logic [47:0] result_last_lba,
+
+    // release to the staging ring
+    input  logic        release_ready,
+    output logic        release_valid,
+    output logic        release_drop,
+    output logic        release_append,
+    output logic [47:0] release_lba,
+
+    // drive completions
+    input  logic        completion_valid,
+    input  logic [7:0]  completion_tag,
+    output logic        completion_ready,
+
+    // status and counters
+    output logic [5:0]  window_count,
+    output logic        overflow_event,
+    output logic        stall_event
+);
+
+    localparam int TAGS = 256;
+    localparam int QUEUE_DEPTH = TRACKER_CREDITS - 1;
+    localparam int INDEX_BITS = 6;
+
+    typedef struct packed {
+        logic [7:0]  tag;
+        logic        read;
+        logic        write;
+        logic        append;
+        logic        drop;
+        logic [2:0]  namespace_index;
+        logic [47:0] first;
+        logic [47:0] last;
+    } tracked_t;
+
+    function automatic logic [WINDOW_ENTRIES-1:0] lowest(input logic [WINDOW_ENTRIES-1:0] candidates);
+        logic [WINDOW_ENTRIES-1:0] chosen;
+        logic                      seen;
+        seen = 1'b0;
+        for (int entry = 0; entry < WINDOW_ENTRIES; entry++) begin
+            chosen[entry] = candidates[entry] & !seen;
+            seen = seen | candidates[entry];
+        end
+        return chosen;
+    endfunction
+
+    // Written as a prefix tree because the add of a constant is mapped to a carry chain.
+    function automatic logic [48:0] increment(input logic [47:0] value);
+        logic [47:0] ones_below;
+        logic [48:0] sum;
+        ones_below = value;
+        for (int distance = 1; distance < 48; distance = distance * 2) begin
+            for (int bit_index = 47; bit_index >= distance; bit_index--)
+                ones_below[bit_index] = ones_below[bit_index] & ones_below[bit_index - distance];
+        end
+        sum[0] = !value[0];
+        for (int bit_index = 1; bit_index < 48; bit_index++)
+            sum[bit_index] = value[bit_index] ^ ones_below[bit_index - 1];
+        sum[48] = ones_below[47];
+        return sum;
+    endfunction
+
+    function automatic logic [INDEX_BITS-1:0] encode(input logic [WINDOW_ENTRIES-1:0] one_hot);
+        logic [INDEX_BITS-1:0] index;
+        index = '0;
+        for (int entry = 0; entry < WINDOW_ENTRIES; entry++) begin
+            if (one_hot[entry])
+                index = index | INDEX_BITS'(entry);
+        end
+        return index;
+    endfunction
+
+    // incoming result
+    tracked_t incoming;
+
+    always_comb begin
+        incoming.tag = result_tag;
+        incoming.read = (result_class == CLASS_READ) & (result_error == ERROR_NONE);
+        incoming.write = ((result_class == CLASS_WRITE) | (result_class == CLASS_APPEND)) & (result_error == ERROR_NONE);
+        incoming.append = (result_class == CLASS_APPEND) & (result_error == ERROR_NONE);
+        incoming.drop = (result_error != ERROR_NONE);
+        incoming.namespace_index = result_namespace;
+        incoming.first = result_first_lba;
+        incoming.last = result_last_lba;
+    end
+
+    // queue ahead of the compare
+    tracked_t [QUEUE_DEPTH-1:0] queue;
+    logic [2:0]                 queue_count;
+    logic                       insert_busy;
+    logic                       leave;
+    logic                       compare;
+    logic                       push;
+    logic                       pop;
+    tracked_t                   head;
+
+    assign compare = !odd_cycle & !insert_busy & ((queue_count != 3'd0) | result_valid);
+    assign pop = compare & (queue_count != 3'd0);
+    assign push = result_valid & !(compare & (queue_count == 3'd0));
+    assign head = (queue_count != 3'd0) ? queue[0] : incoming;
+
+    // The end is taken from both sources ahead of the select, so that the increment does
+    // not follow the select and its fanout.
+    logic [48:0] queue_end;
+    logic [48:0] incoming_end;
+    logic [48:0] head_end;
+
+    assign queue_end = increment(queue[0].last);
+    assign incoming_end = increment(result_last_lba);
+    assign head_end = (queue_count != 3'd0) ? queue_end : incoming_end;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            queue_count <= 3'd0;
+        else
+            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+    end
+
+    logic queue_clk;
+    clock_gate u_gate_queue (
+        .clk(clk),
+        .enable(push | pop),
+        .scan_en(scan_en),
+        .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            if (push & (3'(slot) == queue_count - {2'd0, pop}))
+                queue[slot] <= incoming;
+            else if (pop & (slot < QUEUE_DEPTH - 1))
+                queue[slot] <= queue[(slot < QUEUE_DEPTH - 1) ? slot + 1 : slot];
+        end
+    end
+
+    // window compare, one registered hit bit per entry
+    logic [WINDOW_ENTRIES-1:0] entry_match;
+    logic [WINDOW_ENTRIES-1:0] entry_valid;
+    logic [WINDOW_ENTRIES-1:0] entry_closed;
+    logic [WINDOW_ENTRIES-1:0] entry_freeing;
+    logic [WINDOW_ENTRIES-1:0] entry_insert;
+    logic [WINDOW_ENTRIES-1:0] entry_release;
+
+    // zones of the range, for the overflowed writes
+    logic [9:0] head_first_zone;
+    logic [9:0] head_last_zone;
+    logic       head_zone_wraps;
+
+    logic [4:0] zone_offset;
+    assign zone_offset = zone_shift - 5'd12;
+    assign head_first_zone = (queue_count != 3'd0) ? 10'(queue[0].first[47:12] >> zone_offset) : 10'(result_first_lba[47:12] >> zone_offset);
+    assign head_last_zone = (queue_count != 3'd0) ? 10'(queue[0].last[47:12] >> zone_offset) : 10'(result_last_lba[47:12] >> zone_offset);
+    assign head_zone_wraps = (head_last_zone < head_first_zone);
+
+    logic [TAGS-1:0]      overflow_flag;
+    logic [TAGS-1:0][2:0] overflow_namespace;
+    logic [TAGS-1:0][9:0] overflow_zone;
+    logic [TAGS-1:0]      overflow_match;
+
+    // Zones are kept to ten bits, so a zone past 1,023 of a namespace that is not zoned
+    // aliases and holds a read as if its zone matched.
+    for (genvar tag = 0; tag < TAGS; tag++) begin : g_match
+        logic below_first;
+        logic unused_first_equal;
+        logic above_last;
+        logic unused_last_equal;
+
+        magnitude_compare #(.WIDTH(10)) u_compare_first (
+            .left(head_first_zone),
+            .right(overflow_zone[tag]),
+            .greater(below_first),
+            .equal(unused_first_equal)
+        );
+
+        magnitude_compare #(.WIDTH(10)) u_compare_last (
+            .left(overflow_zone[tag]),
+            .right(head_last_zone),
+            .greater(above_last),
+            .equal(unused_last_equal)
+        );
+
+        assign overflow_match[tag] = (overflow_namespace[tag] == head.namespace_index) & (head_zone_wraps ? (!below_first | !above_last) : (!below_first & !above_last));
+    end
+
+    // insert stage
+    tracked_t                  waiting;
+    logic [9:0]                waiting_zone;
+    logic [48:0]               waiting_end;
+    logic [WINDOW_ENTRIES-1:0] waiting_hit;
+    logic [TAGS-1:0]           waiting_overflow_hit;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            insert_busy <= 1'b0;
+        else
+            insert_busy <= compare | (insert_busy & !leave);
+    end
+
+    logic compare_clk;
+    clock_gate u_gate_compare (
+        .clk(clk),
+        .enable(compare),
+        .scan_en(scan_en),
+        .gated_clk(compare_clk)
+    );
+
+    always_ff @(posedge compare_clk) begin
+        waiting <= head;
+        waiting_zone <= head_first_zone;
+        waiting_end <= head_end;
+        waiting_hit <= entry_match;
+        waiting_overflow_hit <= overflow_match;
+    end
+
+    // Hits are masked with the current valid bits and flags in every cycle, because
+    // entries and overflowed writes are only freed while a command waits here.
+    logic entry_blocked;
+    logic overflow_blocked;
+    logic read_blocked;
+
+    assign entry_blocked = |(waiting_hit & entry_valid);
+    assign overflow_blocked = |(waiting_overflow_hit & overflow_flag);
+    assign read_blocked = waiting.read & (entry_blocked | overflow_blocked);
+    assign leave = insert_busy & odd_cycle & release_ready & !read_blocked;
+
+    // join, free entry or overflow
+    logic [WINDOW_ENTRIES-1:0] joinable;
+    logic [WINDOW_ENTRIES-1:0] join_choice;
+    logic [WINDOW_ENTRIES-1:0] free_choice;
+    logic [WINDOW_ENTRIES-1:0] choice;
+    logic                      join_found;
+    logic                      free_found;
+    logic                      insert_write;
+    logic                      overflow;
+
+    assign joinable = waiting_hit & entry_valid & ~entry_closed;
+    assign join_found = |joinable;
+    assign free_found = !(&entry_valid);
+    assign join_choice = lowest(joinable);
+    assign free_choice = lowest(~entry_valid);
+    assign choice = join_found ? join_choice : free_choice;
+
+    // A write never waits, so its insert is not made to depend on the reads' hit reduction.
+    assign insert_write = insert_busy & odd_cycle & release_ready & waiting.write;
+    assign overflow = insert_write & !join_found & !free_found;
+    assign entry_insert = insert_write ? choice : '0;
+
+    for (genvar entry = 0; entry < WINDOW_ENTRIES; entry++) begin : g_entry
+        window_entry u_entry (
+            .clk(clk),
+            .reset_n(reset_n),
+            .scan_en(scan_en),
+            .compare_namespace(head.namespace_index),
+            .compare_first(head.first),
+            .compare_last(head.last),
+            .compare_write(head.write),
+            .match(entry_match[entry]),
+            .insert(entry_insert[entry]),
+            .insert_join(join_found),
+            .insert_namespace(waiting.namespace_index),
+            .insert_first(waiting.first),
+            .insert_last(waiting.last),
+            .insert_end(waiting_end),
+            .release_write(entry_release[entry]),
+            .valid(entry_valid[entry]),
+            .closed(entry_closed[entry]),
+            .freeing(entry_freeing[entry])
+        );
+    end
+
+    // release to the staging ring
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            release_valid <= 1'b0;
+            overflow_event <= 1'b0;
+            stall_event <= 1'b0;
+        end else begin
+            release_valid <= leave;
+            overflow_event <= overflow;
+            stall_event <= insert_busy & read_blocked;
+        end
+    end
+
+    logic release_clk;
+    clock_gate u_gate_release (
+        .clk(clk),
+        .enable(leave),
+        .scan_en(scan_en),
+        .gated_clk(release_clk)
+    );
+
+    always_ff @(posedge release_clk) begin
+        release_drop <= waiting.drop;
+        release_append <= waiting.append;
+        release_lba <= waiting.first;
+    end
+
+    // valid entries, counted a cycle after the change
+    logic entry_taken;
+    logic entry_freed;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            entry_taken <= 1'b0;
+            entry_freed <= 1'b0;
+            window_count <= 6'd0;
+        end else begin
+            entry_taken <= insert_write & !join_found & free_found;
+            entry_freed <= |entry_freeing;
+            if (entry_taken & !entry_freed)
+                window_count <= window_count + 6'd1;
+            else if (entry_freed & !entry_taken)
+                window_count <= window_count - 6'd1;
+        end
+    end
+
+    // range table, written a slot after the insert and read by completions
+    logic                  table_pending;
+    logic [7:0]            table_tag;
+    logic                  table_overflow;
+    logic [INDEX_BITS-1:0] table_entry;
+    logic                  table_write;
+
+    assign table_write = table_pending & odd_cycle;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            table_pending <= 1'b0;
+        else
+            table_pending <= insert_write | (table_pending & !table_write);
+    end
+
+    logic table_clk;
+    clock_gate u_gate_table (
+        .clk(clk),
+        .enable(insert_write),
+        .scan_en(scan_en),
+        .gated_clk(table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+        table_tag <= waiting.tag;
+        table_overflow <= overflow;
+        table_entry <= encode(choice);
+    end
+
+    logic        completion_take;
+    logic [63:0] even_read_data;
+    logic [63:0] odd_read_data;
+    logic [63:0] table_record;
+
+    assign completion_ready = !odd_cycle;
+    assign completion_take = completion_valid & !odd_cycle;
+    assign table_record = {57'd0, table_overflow, table_entry};
+
+    sram_128x64 u_even_ram (
+        .clk(clk),
+        .enable((table_write & !table_tag[0]) | (completion_take & !completion_tag[0])),
+        .write(table_write),
+        .address(table_write ? table_tag[7:1] : completion_tag[7:1]),
+        .write_data(table_record),
+        .read_data(even_read_data)
+    );
+
+    sram_128x64 u_odd_ram (
+        .clk(clk),
+        .enable((table_write & table_tag[0]) | (completion_take & completion_tag[0])),
+        .write(table_write),
+        .address(table_write ? table_tag[7:1] : completion_tag[7:1]),
+        .write_data(table_record),
+        .read_data(odd_read_data)
+    );
+
+    // per-tag guard, set by a write's insert and cleared by its first completion
+    logic [TAGS-1:0] write_guard;
+    logic            release_read;
+    logic            release_odd;
+    logic            release_apply;
+    logic [INDEX_BITS-1:0] release_entry;
+    logic [63:0]     release_record;
+
+    for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
+        logic set_here;
+        logic clear_here;
+        assign set_here = insert_write & (waiting.tag == 8'(tag));
+        assign clear_here = completion_take & (completion_tag == 8'(tag));
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                write_guard[tag] <= 1'b0;
+                overflow_flag[tag] <= 1'b0;
+            end else if (clear_here) begin
+                write_guard[tag] <= 1'b0;
+                overflow_flag[tag] <= 1'b0;
+            end else if (set_here) begin
+                write_guard[tag] <= 1'b1;
+                overflow_flag[tag] <= overflow;
+            end
+        end
+
+        logic overflow_clk;
+        clock_gate u_gate_overflow (
+            .clk(clk),
+            .enable(set_here & overflow),
+            .scan_en(scan_en),
+            .gated_clk(overflow_clk)
+        );
+
+        logic [2:0] stored_namespace;
+        logic [9:0] stored_zone;
+
+        always_ff @(posedge overflow_clk) begin
+            stored_namespace <= waiting.namespace_index;
+            stored_zone <= waiting_zone;
+        end
+
+        assign overflow_namespace[tag] = stored_namespace;
+        assign overflow_zone[tag] = stored_zone;
+    end
+
+    // The guard is read at the take and the record in the next, odd cycle, where the
+    // release meets the inserts.
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            release_read <= 1'b0;
+        else
+            release_read <= completion_take & write_guard[completion_tag];
+    end
+
+    always_ff @(posedge clk) begin
+        release_odd <= completion_tag[0];
+    end
+
+    assign release_record = release_odd ? odd_read_data : even_read_data;
+    assign release_apply = release_read & !release_record[INDEX_BITS];
+    assign release_entry = release_record[INDEX_BITS-1:0];
+
+    always_comb begin
+        for (int entry = 0; entry < WINDOW_ENTRIES; entry++)
+            entry_release[entry] = release_apply & (release_entry == INDEX_BITS'(entry));
+    end
+
+endmodule
