@@ -28,7 +28,7 @@ STAMPS := $(BUILD)/stamps
 LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails ci model clean FORCE
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -42,6 +42,23 @@ cts: $(BUILD)/5_cts.odb
 # matches nothing, a misplaced macro or an unconnected supply, then the floorplan check.
 ci-place: $(BUILD)/4_place.odb
 	$(MAKE) --no-print-directory check-floorplan
+
+# ci
+# The README's test command. The function checks and the early constraint check each get
+# their own out folder, since a run empties its folder first.
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES := 8
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory check-floorplan-fails
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# protocol models, outside ci
+model:
+	$(MAKE) -C model model
 
 # content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on a

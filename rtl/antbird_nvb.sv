@@ -1,5 +1,5 @@
 module antbird_nvb #(
-    parameter int WINDOW_ENTRIES = 32
+    parameter int WINDOW_ENTRIES = 16
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

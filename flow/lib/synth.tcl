@@ -56,12 +56,22 @@ synth -top $design -run fine:check -extra-map +/choices/$synth_adder.v
 opt -purge
 
 # No flop may have an asynchronous set or reset, since no scan flop of the kit has one.
-set asynchronous [tee -q -s result.string select -list t:\$_DFFSR_* t:\$_DFFSRE_* t:\$_DFF_?N?_ t:\$_DFF_?P?_ t:\$_DFFE_?N??_ t:\$_DFFE_?P??_ t:\$_ALDFF* t:\$_DLATCH*]
+# Reset synchronizers are the one exception: they must assert at once, stay off the
+# chains, and are mapped here to the kit's flop with asynchronous set and reset.
+select -set asynchronous t:\$_DFFSR_* t:\$_DFFSRE_* t:\$_DFF_?N?_ t:\$_DFF_?P?_ t:\$_DFFE_?N??_ t:\$_DFFE_?P??_ t:\$_ALDFF* t:\$_DLATCH*
+set asynchronous [tee -q -s result.string select -list @asynchronous reset_sync* %d]
 if {[llength $asynchronous]} {
     puts "synthesis: flops with an asynchronous set or reset, or latches:"
     puts $asynchronous
     error "synthesis: [llength $asynchronous] flops or latches the scan flops cannot replace"
 }
+set reset_sync_flop DFFASRHQNx1_ASAP7_75t_$primary_vt
+set reset_sync_args {}
+foreach cell [lsearch -all -inline -not -exact $tech_dont_use $reset_sync_flop] {
+    lappend reset_sync_args -dont_use $cell
+}
+dfflibmap -liberty $seq_lib {*}$reset_sync_args reset_sync*
+select -assert-none reset_sync*/t:\$_*DFF*
 
 # flop names
 # Each flop takes the name of the bit it drives, so the floorplan and the equivalence
