@@ -456,6 +456,268 @@
     $display("FIGURE cmd_interval_cycles %0.3f", worst_interval);
   endtask
 
+  // outcome checks that do not lean on the model alone
+
+  function automatic command_record record_of(int serial, string label);
+    if (!model.by_serial.exists(serial)) begin
+      bench_fail($sformatf("%s: the capsule never arrived", label));
+      return null;
+    end
+    return model.by_serial[serial];
+  endfunction
+
+  function automatic void expect_rejected(int serial, string label);
+    command_record record = record_of(serial, label);
+    if (record != null && (!record.local_error || record.valid_seen)) begin
+      bench_fail($sformatf("%s: %s was not answered locally", label, record.describe()));
+    end
+  endfunction
+
+  function automatic void expect_forwarded(int serial, string label);
+    command_record record = record_of(serial, label);
+    if (record != null && (!record.sent || record.local_error)) begin
+      bench_fail($sformatf("%s: %s was not forwarded", label, record.describe()));
+    end
+  endfunction
+
+  function automatic void expect_written_at(int serial, logic [63:0] lba, string label);
+    command_record record = record_of(serial, label);
+    expect_forwarded(serial, label);
+    if (record != null && record.sent && record.range_first != lba) begin
+      bench_fail($sformatf("%s: %s was written at LBA 0x%0h, not 0x%0h", label, record.describe(), record.range_first, lba));
+    end
+  endfunction
+
+  function automatic void expect_zone(int zone, longint pointer, longint capacity, logic [2:0] state, string label);
+    zone_entry_t entry = model.zone_get(zone, model.first_alive());
+    if (entry.pointer != pointer[27:0] || entry.capacity != capacity[27:0] || entry.state != state) begin
+      bench_fail($sformatf("%s: zone %0d holds pointer %0d capacity %0d state %0d, expected %0d %0d %0d",
+                           label, zone, entry.pointer, entry.capacity, entry.state, pointer, capacity, state));
+    end
+  endfunction
+
+  function automatic void note_spacing(int first, int second, string label);
+    command_record a = record_of(first, label);
+    command_record b = record_of(second, label);
+    if (a != null && b != null && b.first_beat_cycle - a.first_beat_cycle != 2) begin
+      $display("note: %s: the two capsules were accepted %0d cycles apart", label, b.first_beat_cycle - a.first_beat_cycle);
+    end
+  endfunction
+
+  // M3: an append two cycles behind a zone action on its own zone, entry read back over APB
+
+  task automatic zone_action_then_append();
+    for (int gap = 0; gap <= 2; gap += 2) begin
+      int action;
+      int follower;
+      int second;
+      string label;
+
+      label = $sformatf("Finish of an open zone, append %0d cycles later", gap + 2);
+      write_zone(16, 100, 4000, ZONE_OPEN);
+      action = zone_send(16, ACTION_FINISH);
+      follower = append(16, 1, 0, gap);
+      drain(label, 2000);
+      if (gap == 0) note_spacing(action, follower, label);
+      expect_forwarded(action, label);
+      expect_rejected(follower, label);
+      read_zone(16);
+      expect_zone(16, 4000, 4000, ZONE_FULL, label);
+
+      label = $sformatf("Finish of an empty zone, append %0d cycles later", gap + 2);
+      write_zone(17, 0, 4000, ZONE_EMPTY);
+      action = zone_send(17, ACTION_FINISH);
+      follower = append(17, 3, 0, gap);
+      drain(label, 2000);
+      if (gap == 0) note_spacing(action, follower, label);
+      expect_rejected(follower, label);
+      read_zone(17);
+      expect_zone(17, 4000, 4000, ZONE_FULL, label);
+
+      label = $sformatf("Reset of a full zone, append %0d cycles later", gap + 2);
+      write_zone(18, 4000, 4000, ZONE_FULL);
+      action = zone_send(18, ACTION_RESET);
+      follower = append(18, 8, 0, gap);
+      second = append(18, 2);
+      drain(label, 2000);
+      if (gap == 0) note_spacing(action, follower, label);
+      expect_written_at(follower, zone_lba(18, 0), label);
+      expect_written_at(second, zone_lba(18, 8), label);
+      read_zone(18);
+      expect_zone(18, 10, 4000, ZONE_OPEN, label);
+
+      label = $sformatf("Reset of an open zone, write at the start %0d cycles later", gap + 2);
+      write_zone(19, 300, 4000, ZONE_OPEN);
+      action = zone_send(19, ACTION_RESET);
+      follower = write_lba(NSID_ZONED, zone_lba(19, 0), 4, 0, gap);
+      drain(label, 2000);
+      expect_written_at(follower, zone_lba(19, 0), label);
+      read_zone(19);
+      expect_zone(19, 4, 4000, ZONE_OPEN, label);
+
+      label = $sformatf("Offline of a read-only zone, append %0d cycles later", gap + 2);
+      write_zone(20, 5, 4000, ZONE_READ_ONLY);
+      action = zone_send(20, ACTION_OFFLINE);
+      follower = append(20, 1, 0, gap);
+      drain(label, 2000);
+      expect_rejected(follower, label);
+      read_zone(20);
+      expect_zone(20, 5, 4000, ZONE_OFFLINE, label);
+
+      label = $sformatf("Open of a closed zone and Close of an open one, append %0d cycles later", gap + 2);
+      write_zone(21, 10, 4000, ZONE_CLOSED);
+      void'(zone_send(21, ACTION_OPEN));
+      follower = append(21, 2, 0, gap);
+      void'(zone_send(21, ACTION_CLOSE));
+      second = append(21, 2, 0, gap);
+      drain(label, 2000);
+      expect_written_at(follower, zone_lba(21, 10), label);
+      expect_written_at(second, zone_lba(21, 12), label);
+      read_zone(21);
+      expect_zone(21, 14, 4000, ZONE_OPEN, label);
+
+      label = $sformatf("Reset, append, Finish, append on one zone %0d cycles apart", gap + 2);
+      write_zone(22, 64, 64, ZONE_FULL);
+      void'(zone_send(22, ACTION_RESET));
+      follower = append(22, 4, 0, gap);
+      void'(zone_send(22, ACTION_FINISH, 0, 0, gap));
+      second = append(22, 1, 0, gap);
+      drain(label, 2000);
+      expect_written_at(follower, zone_lba(22, 0), label);
+      expect_rejected(second, label);
+      read_zone(22);
+      expect_zone(22, 64, 64, ZONE_FULL, label);
+    end
+  endtask
+
+  // M1: the command right behind a Select All reads the walk's result, in the first and last rows
+
+  task automatic select_all_then_command();
+    int follower;
+    int second;
+    string label;
+    write_zone(1020, 7, 4000, ZONE_CLOSED);
+    write_zone(1021, 100, 4000, ZONE_OPEN);
+    write_zone(1022, 4000, 4000, ZONE_FULL);
+    write_zone(1023, 0, 4000, ZONE_READ_ONLY);
+    write_zone(0, 4000, 4000, ZONE_FULL);
+    write_zone(2, 50, 4000, ZONE_OPEN);
+
+    label = "append to the last row right behind a Select All Finish";
+    void'(zone_send(0, ACTION_FINISH, 1));
+    follower = append(1021, 1);
+    drain(label, 3000);
+    expect_rejected(follower, label);
+    read_zone(1021);
+    expect_zone(1021, 4000, 4000, ZONE_FULL, label);
+
+    label = "appends to the last row right behind a Select All Reset";
+    void'(zone_send(0, ACTION_RESET, 1));
+    follower = append(1022, 4);
+    second = append(1022, 4);
+    drain(label, 3000);
+    expect_written_at(follower, zone_lba(1022, 0), label);
+    expect_written_at(second, zone_lba(1022, 4), label);
+    read_zone(1022);
+    expect_zone(1022, 8, 4000, ZONE_OPEN, label);
+
+    label = "write to the first row right behind a Select All Finish";
+    write_zone(2, 50, 4000, ZONE_OPEN);
+    void'(zone_send(0, ACTION_FINISH, 1));
+    follower = write_lba(NSID_ZONED, zone_lba(2, 50), 1);
+    drain(label, 3000);
+    expect_rejected(follower, label);
+    read_zone(2);
+    expect_zone(2, 4000, 4000, ZONE_FULL, label);
+
+    label = "append to the last row right behind a Select All Offline";
+    void'(zone_send(0, ACTION_OFFLINE, 1));
+    follower = append(1023, 1);
+    drain(label, 3000);
+    expect_rejected(follower, label);
+    read_zone(1023);
+    expect_zone(1023, 0, 4000, ZONE_OFFLINE, label);
+
+    label = "append to the first row right behind a Select All Reset";
+    void'(zone_send(0, ACTION_RESET, 1));
+    follower = append(0, 2);
+    drain(label, 3000);
+    expect_written_at(follower, zone_lba(0, 0), label);
+    read_zone(0);
+    expect_zone(0, 2, 4000, ZONE_OPEN, label);
+
+    label = "Close of a last-row zone right behind a Select All Open";
+    void'(zone_send(0, ACTION_OPEN, 1));
+    follower = zone_send(1020, ACTION_CLOSE);
+    drain(label, 3000);
+    expect_forwarded(follower, label);
+    read_zone(1020);
+    expect_zone(1020, 0, 4000, ZONE_CLOSED, label);
+  endtask
+
+  // M1: the first commands and zone access after the walk after a core reset, in the last and first rows.
+  // ENABLE, the queue map and the namespace map are clear after a reset, so the capsules wait behind three
+  // APB writes; the zone read of zone 0 is the first access that the walk does not refuse.
+  task automatic reset_walk_then_command(int round);
+    int serials[$];
+    logic [31:0] data;
+    bit error;
+    int attempts;
+    longint walk_end;
+    longint zone_read_done;
+    string label = $sformatf("first commands after the walk after reset, round %0d", round);
+    write_zone(0, 12, 4000, ZONE_READ_ONLY);
+    write_zone(3, 40, 4000, ZONE_OPEN);
+    write_zone(1020, 100, 4000, ZONE_OPEN);
+    write_zone(1021, 4000, 4000, ZONE_FULL);
+    write_zone(1022, 30, 4000, ZONE_READ_ONLY);
+    write_zone(1023, 20, 4000, ZONE_CLOSED);
+    drain(label, 2000);
+
+    core_reset_now(8 + round);
+    walk_end = cycle + 256;
+
+    // zoned namespace 0 with fabric NSID 0, as the registers come out of reset
+    for (int k = 0; k < 4; k++) begin
+      int zone = 1020 + (round + k) % 4;
+      case (k)
+        0: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, 0, 32'h0, zone_lba(zone, 0), 1, ACTION_OPEN, 0)));
+        1: serials.push_back(send(make_capsule(OPCODE_ZONE_APPEND, 0, 32'h0, zone_lba(zone, 0), 1, 0, 0)));
+        2: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, 0, 32'h0, zone_lba(zone, 0), 1, ACTION_FINISH, 0)));
+        default: serials.push_back(send(make_capsule(OPCODE_WRITE, 0, 32'h0, zone_lba(zone, 0), 1, 0, 0)));
+      endcase
+    end
+    serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, 0, 32'h0, zone_lba(3, 0), 1, ACTION_CLOSE, 0)));
+
+    error = 1;
+    for (attempts = 0; attempts < 400 && error; attempts++) begin
+      apb_access(REG_ZONE_COMMAND, 1, 1, 4'hF, data, error);
+    end
+    if (error) bench_fail($sformatf("%s: no zone read was served after the walk", label));
+    zone_read_done = cycle;
+    apb_write(REG_QUEUE_BASE, 32'h8000_0010);
+    apb_write(REG_NS_BASE + 12'h008, 32'h0000_2003);
+    apb_write(REG_CONTROL, 1);
+    apb_read(REG_ZONE_POINTER, data);
+    apb_read(REG_ZONE_CAPACITY, data);
+    apb_read(REG_ZONE_STATE, data);
+    drain(label, 2000);
+    if (model.by_serial.exists(serials[0])) begin
+      $display("note: %s: zone read done %0d cycles and first capsule accepted %0d cycles after the walk", label,
+               zone_read_done - walk_end, model.by_serial[serials[0]].first_beat_cycle - walk_end);
+    end
+    expect_forwarded(serials[0], label);
+    expect_rejected(serials[1], label);
+    expect_forwarded(serials[2], label);
+    expect_rejected(serials[3], label);
+    expect_rejected(serials[4], label);
+    for (int zone = 1020; zone <= 1023; zone++) read_zone(zone);
+    read_zone(3);
+    expect_zone(1020 + round % 4, 0, 0, ZONE_OPEN, label);
+    expect_zone(1020 + (round + 2) % 4, 0, 0, ZONE_FULL, label);
+    expect_zone(3, 0, 0, ZONE_EMPTY, label);
+  endtask
+
   // zones: APB zone access during streams, fill then append, two queues, zone send actions
 
   task automatic test_zones();
@@ -606,6 +868,12 @@
     void'(append(12, 1));
     drain("Select All reset, offline and close", 8000);
     for (int z = 11; z <= 15; z++) read_zone(z);
+
+    zone_action_then_append();
+    select_all_then_command();
+    check_idle("zone actions and Select All");
+    for (int round = 0; round < 2; round++) reset_walk_then_command(round);
+    configure_standard(16);
     check_idle("zones");
   endtask
 
