@@ -15,6 +15,12 @@ repair_tie_fanout -separation 1 [lindex $tech_tie_low 0]/[lindex $tech_tie_low 1
 repair_tie_fanout -separation 1 [lindex $tech_tie_high 0]/[lindex $tech_tie_high 1]
 global_connect
 
+# timing repair at the slow corner
+# Aimed at the stage's own target and limited to the worst tenth of the violating
+# endpoints, since the later stages repair again with better parasitics.
+repair_timing -setup -setup_margin $place_setup_target_ps -repair_tns $place_repair_tns_pct -max_utilization $place_max_utilization_pct -skip_last_gasp
+global_connect
+
 # legalization
 detailed_placement
 optimize_mirroring

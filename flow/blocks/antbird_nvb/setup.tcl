@@ -103,6 +103,11 @@ set place_pad_right 1
 # critical paths, so placement leaves 80 ps for the clock tree stage's 40.
 set place_setup_target_ps 80
 
+# Placement repairs only the worst tenth of the violating endpoints, and stops short of
+# filling the rows, which the tree and hold buffers still need.
+set place_repair_tns_pct 10
+set place_max_utilization_pct 70
+
 # clock tree
 # Setup target after the tree and its repair. Global routing replaces the placer's
 # straight-line estimate with routes that detour around the macro row, so this stage
@@ -117,6 +122,46 @@ set hold_margin_ps 10
 # Setup target at global route. The estimate agrees with extraction within 20 ps on the
 # 200 worst endpoints, so 20 ps here keeps the extracted run at or above zero.
 set grt_setup_target_ps 20
+
+# Every routing layer keeps a quarter of its tracks back from the global router, so that
+# detailed routing has room for pin access in the rows and around the macro pin edges.
+set grt_layer_adjustment 0.25
+
+# detailed route
+# A route that still has violations after this many passes is stopped and reported
+# rather than left to run for hours.
+set drt_end_iteration 40
+
+# The specification's correlation of estimate to extraction, on the worst setup endpoints.
+set rc_endpoints 200
+set rc_agreement_ps 20
+
+# eco
+# The ECO repairs the last misses with extracted parasitics. Its margins are those of the
+# signed-off run: setup at zero and hold at the clock tree stage's margin.
+set eco_setup_margin_ps 0
+set eco_max_passes 2
+
+# finish
+# Fill uses the plain filler cells only. Decap cells placed after routing can break
+# spacing to the wires already drawn beside them.
+set fill_cells {FILLERxp5 FILLER}
+
+# checks
+# Port budgets count from the mean arrival of their clock, so a port register away from
+# the mean takes its offset out of the budget. SRAM clock pins away from the mean cost hold
+# buffers at their inputs, which all sit on one pin edge.
+set clock_port_offset_ps 30
+set clock_macro_offset_ps 50
+set clock_check_skip_ports {core_rst_n apb_rst_n scan_en}
+
+# The chip balances its tree to this block's mean arrival. With the 5% derate, the
+# unshared part of an insertion delay of 500 ps reaches the 25 ps of setup uncertainty.
+set clock_insertion_max_ps 500
+
+# Repair, the tree and hold cells take the starting 53% up by about a tenth of the core.
+# Above 65% the channels between macro pairs crowd and detailed routing no longer clears.
+set final_utilization_max 0.65
 
 # parasitics
 # Layer values are the kit's correlation over four designs, kept until extraction on this
