@@ -28,7 +28,7 @@ STAMPS := $(BUILD)/stamps
 LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails ci model clean FORCE
+.PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails ci model picture clean FORCE
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -55,6 +55,11 @@ ci:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-floorplan-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# layout picture of the placed design, committed under runs/
+picture: $(BUILD)/4_place.odb
+	DATABASE=$(BUILD)/4_place.odb PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 
 # protocol models, outside ci
 model:
