@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is setup at SS with 25 ps of uncertainty and 5% derate, and hold at FF, with ideal clocks before the clock tree. Cells are those of the synthesized netlist, area is the standard-cell area after the stage, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - place_01
+     - 9f59917
+     - detailed placement, no timing repair
+     - -804
+     - -390.6
+     - not run
+     - not run
+     - not run
+     - 66,639
+     - 10,514 before repair
+     - place_01.rst
+   * - place_02
+     - edba42f
+     - detailed placement with setup repair
+     - -37
+     - -3.9
+     - not run
+     - not run
+     - not run
+     - 66,639
+     - 11,438
+     - place_01.rst
