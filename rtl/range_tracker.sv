@@ -49,6 +49,9 @@ module range_tracker
         logic [2:0]  namespace_index;
         logic [47:0] first;
         logic [47:0] last;
+        logic [9:0]  first_zone;
+        logic [9:0]  last_zone;
+        logic        zone_wraps;
     } tracked_t;
 
     function automatic logic [WINDOW_ENTRIES-1:0] lowest(input logic [WINDOW_ENTRIES-1:0] candidates);
@@ -88,6 +91,26 @@ module range_tracker
         return index;
     endfunction
 
+    function automatic logic [9:0] zone_of(input logic [47:0] lba, input logic [15:0] select);
+        logic [9:0] zone;
+        zone = '0;
+        for (int size = 0; size < 16; size++) begin
+            if (select[size])
+                zone = zone | lba[12 + size +: 10];
+        end
+        return zone;
+    endfunction
+
+    // zone shift, one select line per zone size
+    // The decode is registered, since zone_shift comes from across the strip and changes
+    // only between commands.
+    logic [15:0] shift_select;
+
+    always_ff @(posedge clk) begin
+        for (int size = 0; size < 16; size++)
+            shift_select[size] <= (zone_shift == 5'(12 + size));
+    end
+
     // incoming result
     tracked_t incoming;
 
@@ -100,11 +123,16 @@ module range_tracker
         incoming.namespace_index = result_namespace;
         incoming.first = result_first_lba;
         incoming.last = result_last_lba;
+        incoming.first_zone = zone_of(result_first_lba, shift_select);
+        incoming.last_zone = zone_of(result_last_lba, shift_select);
+        incoming.zone_wraps = (incoming.last_zone < incoming.first_zone);
     end
 
     // queue ahead of the compare
     tracked_t [QUEUE_DEPTH-1:0] queue;
     logic [2:0]                 queue_count;
+    logic [2:0]                 queue_count_next;
+    logic                       queue_occupied;
     logic                       insert_busy;
     logic                       leave;
     logic                       compare;
@@ -112,26 +140,21 @@ module range_tracker
     logic                       pop;
     tracked_t                   head;
 
-    assign compare = !odd_cycle & !insert_busy & ((queue_count != 3'd0) | result_valid);
-    assign pop = compare & (queue_count != 3'd0);
-    assign push = result_valid & !(compare & (queue_count == 3'd0));
-    assign head = (queue_count != 3'd0) ? queue[0] : incoming;
-
-    // The end is taken from both sources ahead of the select, so that the increment does
-    // not follow the select and its fanout.
-    logic [48:0] queue_end;
-    logic [48:0] incoming_end;
-    logic [48:0] head_end;
-
-    assign queue_end = increment(queue[0].last);
-    assign incoming_end = increment(result_last_lba);
-    assign head_end = (queue_count != 3'd0) ? queue_end : incoming_end;
+    // The head select is kept in a flop of its own, because it steers every compare operand.
+    assign compare = !odd_cycle & !insert_busy & (queue_occupied | result_valid);
+    assign pop = compare & queue_occupied;
+    assign push = result_valid & !(compare & !queue_occupied);
+    assign head = queue_occupied ? queue[0] : incoming;
+    assign queue_count_next = queue_count + {2'd0, push} - {2'd0, pop};
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             queue_count <= 3'd0;
-        else
-            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+            queue_occupied <= 1'b0;
+        end else begin
+            queue_count <= queue_count_next;
+            queue_occupied <= (queue_count_next != 3'd0);
+        end
     end
 
     logic queue_clk;
@@ -153,59 +176,18 @@ module range_tracker
 
     // window compare, one registered hit bit per entry
     logic [WINDOW_ENTRIES-1:0] entry_match;
+    logic [WINDOW_ENTRIES-1:0] entry_grows_first;
+    logic [WINDOW_ENTRIES-1:0] entry_grows_end;
     logic [WINDOW_ENTRIES-1:0] entry_valid;
     logic [WINDOW_ENTRIES-1:0] entry_closed;
-    logic [WINDOW_ENTRIES-1:0] entry_freeing;
     logic [WINDOW_ENTRIES-1:0] entry_insert;
     logic [WINDOW_ENTRIES-1:0] entry_release;
 
-    // zones of the range, for the overflowed writes
-    logic [9:0] head_first_zone;
-    logic [9:0] head_last_zone;
-    logic       head_zone_wraps;
-
-    logic [4:0] zone_offset;
-    assign zone_offset = zone_shift - 5'd12;
-    assign head_first_zone = (queue_count != 3'd0) ? 10'(queue[0].first[47:12] >> zone_offset) : 10'(result_first_lba[47:12] >> zone_offset);
-    assign head_last_zone = (queue_count != 3'd0) ? 10'(queue[0].last[47:12] >> zone_offset) : 10'(result_last_lba[47:12] >> zone_offset);
-    assign head_zone_wraps = (head_last_zone < head_first_zone);
-
-    logic [TAGS-1:0]      overflow_flag;
-    logic [TAGS-1:0][2:0] overflow_namespace;
-    logic [TAGS-1:0][9:0] overflow_zone;
-    logic [TAGS-1:0]      overflow_match;
-
-    // Zones are kept to ten bits, so a zone past 1,023 of a namespace that is not zoned
-    // aliases and holds a read as if its zone matched.
-    for (genvar tag = 0; tag < TAGS; tag++) begin : g_match
-        logic below_first;
-        logic unused_first_equal;
-        logic above_last;
-        logic unused_last_equal;
-
-        magnitude_compare #(.WIDTH(10)) u_compare_first (
-            .left(head_first_zone),
-            .right(overflow_zone[tag]),
-            .greater(below_first),
-            .equal(unused_first_equal)
-        );
-
-        magnitude_compare #(.WIDTH(10)) u_compare_last (
-            .left(overflow_zone[tag]),
-            .right(head_last_zone),
-            .greater(above_last),
-            .equal(unused_last_equal)
-        );
-
-        assign overflow_match[tag] = (overflow_namespace[tag] == head.namespace_index) & (head_zone_wraps ? (!below_first | !above_last) : (!below_first & !above_last));
-    end
-
     // insert stage
     tracked_t                  waiting;
-    logic [9:0]                waiting_zone;
-    logic [48:0]               waiting_end;
     logic [WINDOW_ENTRIES-1:0] waiting_hit;
-    logic [TAGS-1:0]           waiting_overflow_hit;
+    logic [WINDOW_ENTRIES-1:0] waiting_grows_first;
+    logic [WINDOW_ENTRIES-1:0] waiting_grows_end;
 
     always_ff @(posedge clk) begin
         if (!reset_n)
@@ -224,10 +206,44 @@ module range_tracker
 
     always_ff @(posedge compare_clk) begin
         waiting <= head;
-        waiting_zone <= head_first_zone;
-        waiting_end <= head_end;
         waiting_hit <= entry_match;
-        waiting_overflow_hit <= overflow_match;
+        waiting_grows_first <= entry_grows_first;
+        waiting_grows_end <= entry_grows_end;
+    end
+
+    // overflowed writes
+    // They are compared in the insert cycle, against the zones registered with the command,
+    // because the shift and a compare at every tag do not fit the compare cycle together.
+    logic [TAGS-1:0]      overflow_flag;
+    logic [TAGS-1:0][2:0] overflow_namespace;
+    logic [TAGS-1:0][9:0] overflow_zone;
+    logic [TAGS-1:0]      overflow_hit;
+
+    // Zones are kept to ten bits, so a zone past 1,023 of a namespace that is not zoned
+    // aliases and holds a read as if its zone matched.
+    for (genvar tag = 0; tag < TAGS; tag++) begin : g_match
+        logic below_first;
+        logic unused_first_equal;
+        logic above_last;
+        logic unused_last_equal;
+        logic in_range;
+
+        magnitude_compare #(.WIDTH(10)) u_compare_first (
+            .left(waiting.first_zone),
+            .right(overflow_zone[tag]),
+            .greater(below_first),
+            .equal(unused_first_equal)
+        );
+
+        magnitude_compare #(.WIDTH(10)) u_compare_last (
+            .left(overflow_zone[tag]),
+            .right(waiting.last_zone),
+            .greater(above_last),
+            .equal(unused_last_equal)
+        );
+
+        assign in_range = waiting.zone_wraps ? (!below_first | !above_last) : (!below_first & !above_last);
+        assign overflow_hit[tag] = overflow_flag[tag] & (overflow_namespace[tag] == waiting.namespace_index) & in_range;
     end
 
     // Hits are masked with the current valid bits and flags in every cycle, because
@@ -237,7 +253,7 @@ module range_tracker
     logic read_blocked;
 
     assign entry_blocked = |(waiting_hit & entry_valid);
-    assign overflow_blocked = |(waiting_overflow_hit & overflow_flag);
+    assign overflow_blocked = |overflow_hit;
     assign read_blocked = waiting.read & (entry_blocked | overflow_blocked);
     assign leave = insert_busy & odd_cycle & release_ready & !read_blocked;
 
@@ -263,6 +279,9 @@ module range_tracker
     assign overflow = insert_write & !join_found & !free_found;
     assign entry_insert = insert_write ? choice : '0;
 
+    logic [48:0] insert_end;
+    assign insert_end = increment(waiting.last);
+
     for (genvar entry = 0; entry < WINDOW_ENTRIES; entry++) begin : g_entry
         window_entry u_entry (
             .clk(clk),
@@ -273,16 +292,18 @@ module range_tracker
             .compare_last(head.last),
             .compare_write(head.write),
             .match(entry_match[entry]),
+            .grows_first(entry_grows_first[entry]),
+            .grows_end(entry_grows_end[entry]),
             .insert(entry_insert[entry]),
             .insert_join(join_found),
+            .insert_grows_first(waiting_grows_first[entry]),
+            .insert_grows_end(waiting_grows_end[entry]),
             .insert_namespace(waiting.namespace_index),
             .insert_first(waiting.first),
-            .insert_last(waiting.last),
-            .insert_end(waiting_end),
+            .insert_end(insert_end),
             .release_write(entry_release[entry]),
             .valid(entry_valid[entry]),
-            .closed(entry_closed[entry]),
-            .freeing(entry_freeing[entry])
+            .closed(entry_closed[entry])
         );
     end
 
@@ -314,38 +335,41 @@ module range_tracker
     end
 
     // valid entries, counted a cycle after the change
-    logic entry_taken;
-    logic entry_freed;
+    logic [5:0] valid_total;
+
+    always_comb begin
+        valid_total = 6'd0;
+        for (int entry = 0; entry < WINDOW_ENTRIES; entry++)
+            valid_total = valid_total + 6'(entry_valid[entry]);
+    end
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            entry_taken <= 1'b0;
-            entry_freed <= 1'b0;
+        if (!reset_n)
             window_count <= 6'd0;
-        end else begin
-            entry_taken <= insert_write & !join_found & free_found;
-            entry_freed <= |entry_freeing;
-            if (entry_taken & !entry_freed)
-                window_count <= window_count + 6'd1;
-            else if (entry_freed & !entry_taken)
-                window_count <= window_count - 6'd1;
-        end
+        else
+            window_count <= valid_total;
     end
 
     // range table, written a slot after the insert and read by completions
     logic                  table_pending;
+    logic                  table_marking;
     logic [7:0]            table_tag;
     logic                  table_overflow;
+    logic [2:0]            table_namespace;
+    logic [9:0]            table_zone;
     logic [INDEX_BITS-1:0] table_entry;
     logic                  table_write;
 
     assign table_write = table_pending & odd_cycle;
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             table_pending <= 1'b0;
-        else
+            table_marking <= 1'b0;
+        end else begin
             table_pending <= insert_write | (table_pending & !table_write);
+            table_marking <= insert_write;
+        end
     end
 
     logic table_clk;
@@ -359,6 +383,8 @@ module range_tracker
     always_ff @(posedge table_clk) begin
         table_tag <= waiting.tag;
         table_overflow <= overflow;
+        table_namespace <= waiting.namespace_index;
+        table_zone <= waiting.first_zone;
         table_entry <= encode(choice);
     end
 
@@ -389,7 +415,10 @@ module range_tracker
         .read_data(odd_read_data)
     );
 
-    // per-tag guard, set by a write's insert and cleared by its first completion
+    // per-tag guard, set after a write's insert and cleared by its first completion
+    // The guard, flag and zone of a tag are marked in the cycle after the insert, from the
+    // table registers, to keep the insert's decisions off the 256 tags. The next command
+    // reads them no earlier than its insert cycle, and a completion comes much later.
     logic [TAGS-1:0] write_guard;
     logic            release_read;
     logic            release_odd;
@@ -400,7 +429,7 @@ module range_tracker
     for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
         logic set_here;
         logic clear_here;
-        assign set_here = insert_write & (waiting.tag == 8'(tag));
+        assign set_here = table_marking & (table_tag == 8'(tag));
         assign clear_here = completion_take & (completion_tag == 8'(tag));
 
         always_ff @(posedge clk) begin
@@ -412,14 +441,14 @@ module range_tracker
                 overflow_flag[tag] <= 1'b0;
             end else if (set_here) begin
                 write_guard[tag] <= 1'b1;
-                overflow_flag[tag] <= overflow;
+                overflow_flag[tag] <= table_overflow;
             end
         end
 
         logic overflow_clk;
         clock_gate u_gate_overflow (
             .clk(clk),
-            .enable(set_here & overflow),
+            .enable(set_here & table_overflow),
             .scan_en(scan_en),
             .gated_clk(overflow_clk)
         );
@@ -428,8 +457,8 @@ module range_tracker
         logic [9:0] stored_zone;
 
         always_ff @(posedge overflow_clk) begin
-            stored_namespace <= waiting.namespace_index;
-            stored_zone <= waiting_zone;
+            stored_namespace <= table_namespace;
+            stored_zone <= table_zone;
         end
 
         assign overflow_namespace[tag] = stored_namespace;

@@ -9,19 +9,21 @@ module window_entry (
     input  logic [47:0] compare_last,
     input  logic        compare_write,
     output logic        match,
+    output logic        grows_first,
+    output logic        grows_end,
 
     // insert and release
     input  logic        insert,
     input  logic        insert_join,
+    input  logic        insert_grows_first,
+    input  logic        insert_grows_end,
     input  logic [2:0]  insert_namespace,
     input  logic [47:0] insert_first,
-    input  logic [47:0] insert_last,
     input  logic [48:0] insert_end,
     input  logic        release_write,
 
     output logic        valid,
-    output logic        closed,
-    output logic        freeing
+    output logic        closed
 );
 
     logic [2:0]  namespace_index;
@@ -52,34 +54,33 @@ module window_entry (
 
     assign match = valid & (namespace_index == compare_namespace) & !first_above_last & !start_above_end & (!start_at_end | compare_write);
 
-    // widening on a join
-    logic widen_first;
+    // The widening of a join is decided against the same command in the compare cycle and
+    // registered by the tracker, so that no compare lies ahead of the insert's clock gates.
+    // The range cannot change in between, since only this command inserts.
     logic unused_first_equal;
     logic end_above_last;
     logic unused_end_equal;
-    logic widen_end;
 
     magnitude_compare #(.WIDTH(48)) u_widen_first (
         .left(first),
-        .right(insert_first),
-        .greater(widen_first),
+        .right(compare_first),
+        .greater(grows_first),
         .equal(unused_first_equal)
     );
 
     magnitude_compare #(.WIDTH(49)) u_widen_end (
         .left(end_lba),
-        .right({1'b0, insert_last}),
+        .right({1'b0, compare_last}),
         .greater(end_above_last),
         .equal(unused_end_equal)
     );
 
-    assign widen_end = !end_above_last;
+    assign grows_end = !end_above_last;
 
     // count and joins
     logic [4:0] count_next;
 
     assign count_next = count + {4'd0, insert} - {4'd0, release_write};
-    assign freeing = release_write & !insert & (count == 5'd1);
 
     logic count_clk;
     clock_gate u_gate_count (
@@ -106,7 +107,7 @@ module window_entry (
     logic first_clk;
     clock_gate u_gate_first (
         .clk(clk),
-        .enable(insert & (!insert_join | widen_first)),
+        .enable(insert & (!insert_join | insert_grows_first)),
         .scan_en(scan_en),
         .gated_clk(first_clk)
     );
@@ -119,7 +120,7 @@ module window_entry (
     logic end_clk;
     clock_gate u_gate_end (
         .clk(clk),
-        .enable(insert & (!insert_join | widen_end)),
+        .enable(insert & (!insert_join | insert_grows_end)),
         .scan_en(scan_en),
         .gated_clk(end_clk)
     );
