@@ -140,7 +140,7 @@ Protocol models
      - A command in the slot right after a walk step of its row read the bank before the walk wrote it back
      - serious
      - One empty issue slot follows every walk, the walk after reset included, and a Select All's own slot stays empty
-     - the pipeline model; bench test of a last-row zone in the first slot after each walk is open
+     - the pipeline model, and ``zones`` (last-row zones as soon as the walk after a core reset lets them in, first- and last-row commands right behind each kind of Select All)
    * - M2
      - The bridge is correct only if the drive executes one zone's writes in queue order
      - serious
@@ -150,4 +150,4 @@ Protocol models
      - A fill followed by an append gives Zone Is Full with or without the forwarded state, so that test alone cannot fail
      - minor
      - The test also reads the entry back over APB and appends two cycles after a Finish or a Reset
-     - ``zones`` (fill then append with APB read-back); append after Finish or Reset at two cycles is open
+     - ``zones`` (fill then append with APB read-back, appends two and four cycles behind a Finish, Reset, Offline, Open and Close of the same zone, every entry read back over APB)
