@@ -1,0 +1,53 @@
+# usage: tclsh scripts/check_margins.tcl SETUP REPORTS_DIR
+# Holds each stage's worst setup slack, as its own report gives it, to the stage's target
+# in the block's setup file, and each target to a written reason.
+
+lassign $argv setup_file reports
+source $setup_file
+
+set problems {}
+set channel [open $setup_file]
+set lines [split [read $channel] \n]
+close $channel
+
+foreach {stage target report} {
+    place place_setup_target_ps place_setup.txt
+    cts cts_setup_target_ps cts_timing.txt
+    grt grt_setup_target_ps grt_timing.txt
+} {
+    # the reason is the comment block right above the setting
+    set index [lsearch -regexp $lines "^set $target "]
+    if {$index < 1 || ![string match #* [lindex $lines [expr {$index - 1}]]]} {
+        lappend problems "$stage: $target has no reason written above it"
+    }
+
+    set path $reports/$report
+    if {![file exists $path]} {
+        lappend problems "$stage: $path is missing"
+        continue
+    }
+    set channel [open $path]
+    set slack ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^worst slack max (-?[0-9.]+)$} [string trim $line] -> value]} {
+            set slack $value
+            break
+        }
+    }
+    close $channel
+    if {$slack eq ""} {
+        lappend problems "$stage: no worst setup slack in $path"
+        continue
+    }
+    set goal [set $target]
+    if {$slack < $goal} {
+        lappend problems [format "%s: worst setup slack %.1f ps, target %d ps" $stage $slack $goal]
+    } else {
+        puts [format "check margins: ok %s %.1f ps, target %d ps" $stage $slack $goal]
+    }
+}
+
+foreach problem $problems {
+    puts "check margins: FAIL $problem"
+}
+exit [expr {[llength $problems] > 0}]
