@@ -29,6 +29,8 @@ LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
 .PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails ci model picture clean FORCE
+.PHONY: grt route eco finish views signoff checks checks-fail layer-rc
+.PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -37,6 +39,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_grt.odb
+route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
+finish: $(BUILD)/final.odb
 
 # CI: the flow through placement, stopping on an unconstrained endpoint, a constraint that
 # matches nothing, a misplaced macro or an unconnected supply, then the floorplan check.
@@ -97,6 +103,18 @@ $(STAMPS)/place.sha: $(BUILD)/4_1_place_gp.odb FORCE
 $(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(LIB)/cts.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/clock.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/4_place.odb,technology floorplan clock_tree parasitics)
 
+$(STAMPS)/grt.sha: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$(LIB)/grt.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/clock.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/5_cts.odb,technology floorplan clock_tree global_route parasitics)
+
+$(STAMPS)/route.sha: $(BUILD)/6_grt.odb FORCE
+	$(call stamp,$(LIB)/drt.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/6_grt.odb,technology floorplan detailed_route parasitics)
+
+$(STAMPS)/eco.sha: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
+
+$(STAMPS)/finish.sha: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco.odb,technology floorplan finish parasitics)
+
 # stages
 # The stage scripts print their own summary lines (stage: ...), which are shown here; the
 # whole log stays in the build folder.
@@ -133,6 +151,37 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call openroad_stage,cts.tcl,INPUT=$(BUILD)/4_place.odb,5_cts)
 
+# Global route stops on any overflow, and detailed route on any violation left after its
+# passes; each then writes a database named -failed beside its output.
+$(BUILD)/6_grt.odb: $(STAMPS)/grt.sha
+	$(call openroad_stage,grt.tcl,INPUT=$(BUILD)/5_cts.odb,6_grt)
+
+# The route stage also writes the extracted parasitics that the ECO starts from.
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb
+$(BUILD)/7_route.odb: $(STAMPS)/route.sha
+	$(call openroad_stage,drt.tcl,INPUT=$(BUILD)/6_grt.odb,7_route)
+
+$(BUILD)/8_eco.odb: $(STAMPS)/eco.sha
+	$(call openroad_stage,eco.tcl,INPUT=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef,8_eco)
+
+# fill, final database and GDS, and the views that need no corner
+VIEWS := $(BUILD)/views
+$(BUILD)/final.gds $(BUILD)/final.def: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	$(call openroad_stage,finish.tcl,INPUT=$(BUILD)/8_eco.odb VIEWS_DIR=$(VIEWS),9_finish)
+
+# hand-off views
+# Each corner's timing view is written in a session of its own.
+VIEW_CORNERS := ss tt ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib) $(VIEWS)/$(BLOCK).gds
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(LIB)/views.tcl
+	$(call openroad_stage,views.tcl,INPUT=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) CORNER=$*,10_views_$*)
+
+$(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
+	cp $< $@
+
 # floorplan and scan targets
 CHECK_DB ?= $(BUILD)/4_1_place_gp.odb
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
@@ -154,6 +203,118 @@ check-floorplan-fails: $(CHECK_DB)
 	    if ! grep -q -- "$$expected" $(LOGS)/$$(basename $$case .tcl).log; then echo "$$case: failed without '$$expected'"; exit 1; fi; \
 	    echo "$$case: failed as expected ($$expected)"; \
 	done
+
+# sign-off
+# The whole flow from a clean build folder, the sign-off command, and the project's own
+# checks. The sign-off configuration names the files of build/$(BLOCK).
+signoff:
+	@test "$(BUILD)" = "build/$(BLOCK)" || { echo "signoff: the configuration reads build/$(BLOCK), not $(BUILD)"; exit 1; }
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory finish views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# project checks
+# A check that fails while its name starts a row of signoff/pending is reported as open
+# and does not fail the run; any other failure does.
+PROJECT_CHECKS := check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
+checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then continue; fi; \
+	    if grep -qE "^$$check\b" signoff/pending 2>/dev/null; then echo "$$check: open, listed in signoff/pending"; \
+	    else failed="$$failed $$check"; fi; \
+	done; \
+	test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
+
+check-rc:
+	tclsh scripts/check_rc_correlation.tcl $(SETUP) $(REPORTS_DIR)/rc_endpoints.txt
+
+check-margins:
+	tclsh scripts/check_margins.tcl $(SETUP) $(REPORTS_DIR)
+
+check-utilization:
+	tclsh scripts/check_utilization.tcl $(SETUP) $(REPORTS_DIR)/finish_area.txt
+
+check-vt:
+	@mkdir -p $(LOGS)
+	DATABASE=$(BUILD)/8_eco.odb REPORT=$(REPORTS_DIR)/check_vt.txt $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/check_vt.log 2>&1 || \
+	    { grep -E '^check|Error' $(LOGS)/check_vt.log; exit 1; }
+	@grep -E '^check' $(LOGS)/check_vt.log
+
+# Clock arrivals are checked at the slow and the fast corner, one session each.
+check-clocks:
+	@mkdir -p $(LOGS)
+	@for corner in ss ff; do \
+	    DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl \
+	        > $(LOGS)/check_clocks_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^check|Error' $(LOGS)/check_clocks_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# gate simulations
+# Icarus runs the final netlist on the kit's RVT models, read in place, and the project's
+# SRAM models.
+SIM_DIR ?= $(BUILD)/sim
+SIM_NETLIST ?= $(VIEWS)/$(BLOCK).v
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+    AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+MACRO_MODELS := $(wildcard rtl/models/*.v)
+
+# netlist, bench, run name, plusargs
+define gate_sim
+	@mkdir -p $(SIM_DIR)
+	scripts/sim_netlist.sh $(1) $(SIM_DIR)/$(3).v
+	iverilog -g2012 -o $(SIM_DIR)/$(3).vvp -s $(2) scripts/sim_cells.sv scripts/$(2).sv $(SIM_DIR)/$(3).v \
+	    $(KIT_MODELS) $(MACRO_MODELS) > $(SIM_DIR)/$(3).compile.log 2>&1 || { grep -v 'sorry: ifnone' $(SIM_DIR)/$(3).compile.log | tail -20; exit 1; }
+	timeout 3600 vvp -n $(SIM_DIR)/$(3).vvp $(4) > $(SIM_DIR)/$(3).log 2>&1; \
+	    grep -E ' sim: ' $(SIM_DIR)/$(3).log | tail -12; grep -q ' sim: PASS' $(SIM_DIR)/$(3).log
+endef
+
+sim-reset:
+	$(call gate_sim,$(SIM_NETLIST),reset_sim_tb,reset)
+
+sim-scan:
+	$(call gate_sim,$(SIM_NETLIST),scan_sim_tb,scan,+chains=$(REPORTS_DIR)/scan_chains.txt)
+
+# layer rc fit
+# Fits the estimates' resistance and capacitance to this block's extraction, from the
+# database of the route stage. The result is a report; the setup file takes it by hand.
+layer-rc:
+	@mkdir -p $(LOGS)
+	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/layer_rc_nets.csv \
+	    $(OPENROAD) scripts/layer_rc_nets.tcl > $(LOGS)/layer_rc.log 2>&1 || { tail -20 $(LOGS)/layer_rc.log; exit 1; }
+	python3 scripts/fit_layer_rc.py $(REPORTS_DIR)/layer_rc_nets.csv $(REPORTS_DIR)/layer_rc_fit.txt
+
+# bad inputs
+# Each check is run once on its bad input from tests/cases and must fail with its own
+# complaint.
+CASE_DIR := $(BUILD)/cases
+
+# command, expected text, name
+define expect_failure
+	@mkdir -p $(CASE_DIR)
+	@if $(1) > $(CASE_DIR)/$(3).log 2>&1; then echo "$(3): check passed a bad input"; exit 1; fi
+	@grep -q -- "$(2)" $(CASE_DIR)/$(3).log || { echo "$(3): failed without '$(2)'"; tail -5 $(CASE_DIR)/$(3).log; exit 1; }
+	@echo "$(3): failed as expected ($(2))"
+endef
+
+checks-fail:
+	$(call expect_failure,tclsh scripts/check_rc_correlation.tcl $(SETUP) tests/cases/rc_endpoints_drift.txt,extracted 24.8 ps,rc_drift)
+	$(call expect_failure,tclsh scripts/check_margins.tcl $(SETUP) tests/cases/margins_missed,cts: worst setup slack,margins_missed)
+	$(call expect_failure,tclsh scripts/check_utilization.tcl $(SETUP) tests/cases/finish_area_crowded.txt,limit 65%,utilization_crowded)
+	$(call expect_failure,env DATABASE=$(BUILD)/8_eco.odb REPORT=$(CASE_DIR)/vt.txt CASE=tests/cases/vt_slvt_swap.tcl \
+	    $(OPENROAD) scripts/check_vt.tcl,above the cap,vt_slvt_swap)
+	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=ss CASE=tests/cases/clocks_late_sram.tcl \
+	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,SRAM u_context_store,clocks_late_sram)
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(CASE_DIR)/reset_lost.v CASE=tests/cases/reset_lost.tcl \
+	    $(OPENROAD) scripts/case_netlist.tcl > $(CASE_DIR)/reset_lost_netlist.log 2>&1
+	$(call expect_failure,$(MAKE) --no-print-directory sim-reset SIM_NETLIST=$(CASE_DIR)/reset_lost.v SIM_DIR=$(CASE_DIR)/sim,FAIL fab_rsp_tvalid is x,reset_lost)
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(CASE_DIR)/scan_cut.v CASE=tests/cases/scan_cut.tcl \
+	    $(OPENROAD) scripts/case_netlist.tcl > $(CASE_DIR)/scan_cut_netlist.log 2>&1
+	$(call expect_failure,$(MAKE) --no-print-directory sim-scan SIM_NETLIST=$(CASE_DIR)/scan_cut.v SIM_DIR=$(CASE_DIR)/sim,FAIL chain 3 gave,scan_cut)
 
 clean:
 	rm -rf $(BUILD)

@@ -123,9 +123,11 @@ set hold_margin_ps 10
 # 200 worst endpoints, so 20 ps here keeps the extracted run at or above zero.
 set grt_setup_target_ps 20
 
-# Every routing layer keeps a quarter of its tracks back from the global router, so that
-# detailed routing has room for pin access in the rows and around the macro pin edges.
-set grt_layer_adjustment 0.25
+# Share of each layer's tracks kept back from the global router for detailed routing.
+# Traffic along the strip is east-west, on M2, M4 and M6 alone, and M2 and M4 are closed
+# over the macro row, so the horizontal layers above M2 keep back less than the vertical
+# ones, which are lightly used. M2 keeps a quarter for pin access in the rows.
+set grt_layer_adjustment {M2 0.25 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # detailed route
 # A route that still has violations after this many passes is stopped and reported

@@ -1,0 +1,131 @@
+source $::env(SETUP)
+source $::env(TECH_DIR)/tech.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/vt_mix.tcl
+set_thread_count $threads
+set reports $::env(REPORTS_DIR)
+set spef [file rootname $::env(OUTPUT)].spef
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set timing_corners {ss ff}
+source [file dirname [info script]]/timing.tcl
+
+# The routed database's own extraction, at both corners.
+proc read_extraction {path} {
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $path
+    }
+}
+read_extraction $::env(SPEF)
+
+proc slacks {} {
+    return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# What each net connects, so that the nets an edit touched can be found afterwards.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]:[[[$iterm getInst] getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+lassign [slacks] setup_before hold_before
+puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps before repair" $setup_before $hold_before]
+set before [net_pins $block]
+
+# repair
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $eco_max_passes
+unset_dont_use $tech_hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps
+source $::env(BLOCK_DIR)/eco.tcl
+set_dont_use $tech_hold_cells
+global_connect
+
+# Cells that the repair left as they were are locked while the new and resized ones are
+# legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins, or the cells on them, changed are removed, so that the
+# router draws them again from the new guides.
+set after [net_pins $block]
+set changed 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed nets changed"
+
+set problems [concat [check_macros $block] [check_supplies $block]]
+if {$changed > 0} {
+    tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1}
+    set violations ""
+    foreach line [split $route_log \n] {
+        regexp {Number of violations = (\d+)} $line -> violations
+    }
+    if {$violations eq ""} {
+        lappend problems "the router reported no violation count"
+    } elseif {$violations > 0} {
+        lappend problems "$violations routing violations, see $reports/eco_drc.rpt"
+    }
+}
+if {![design_is_routed -verbose]} {
+    lappend problems "nets are left unrouted"
+}
+if {[llength $problems]} {
+    write_db [file rootname $::env(OUTPUT)]-failed.odb
+}
+stop_on_problems eco $problems
+write_db $::env(OUTPUT)
+
+# extraction after the database is written, since it drops the router's patches
+extract_parasitics -ext_model_file $tech_rcx_rules
+file delete $spef
+write_spef $spef
+if {![file exists $spef]} {
+    error "no parasitics were extracted"
+}
+read_extraction $spef
+lassign [slacks] setup_after hold_after
+report_worst_slack -max > $reports/eco_timing.txt
+report_tns -max >> $reports/eco_timing.txt
+report_worst_slack -min >> $reports/eco_timing.txt
+report_tns -min >> $reports/eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_timing.txt
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths.txt
+vt_mix $block $reports/eco_vt.txt
+
+puts [format "eco: extracted setup slack %.1f ps (was %.1f), hold slack %.1f ps (was %.1f)" \
+    $setup_after $setup_before $hold_after $hold_before]
