@@ -63,6 +63,23 @@ module antbird_nvb #(
         .reset_out_n(core_reset_n)
     );
 
+    // The port handshakes are gated by synchronizers of their own at each end of the strip,
+    // which drive nothing else, so that they fall at once without the unit reset fanout.
+    logic west_reset_n;
+    logic east_reset_n;
+
+    reset_sync u_reset_sync_west (
+        .clk(core_clk),
+        .reset_in_n(core_rst_n),
+        .reset_out_n(west_reset_n)
+    );
+
+    reset_sync u_reset_sync_east (
+        .clk(core_clk),
+        .reset_in_n(core_rst_n),
+        .reset_out_n(east_reset_n)
+    );
+
     reset_sync u_reset_sync_apb (
         .clk(apb_clk),
         .reset_in_n(apb_rst_n),
@@ -74,6 +91,30 @@ module antbird_nvb #(
         .reset_in_n(core_rst_n),
         .reset_out_n(core_reset_apb_n)
     );
+
+    // unit resets
+    // Each unit takes its synchronous reset from a registered copy placed near it, so that
+    // the synchronizer drives only these flops. The copies assert one cycle after the
+    // synchronizer and all release in the same cycle. They are kept apart in synthesis.
+    logic parser_reset_n;
+    logic translator_reset_n;
+    logic serializer_reset_n;
+    logic tracker_reset_n;
+    logic stage_reset_n;
+    logic builder_reset_n;
+    logic bridge_reset_n;
+    logic registers_reset_n;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+        parser_reset_n <= core_reset_n;
+        translator_reset_n <= core_reset_n;
+        serializer_reset_n <= core_reset_n;
+        tracker_reset_n <= core_reset_n;
+        stage_reset_n <= core_reset_n;
+        builder_reset_n <= core_reset_n;
+        bridge_reset_n <= core_reset_n;
+        registers_reset_n <= core_reset_n;
+    end
 
     // configuration
     logic              enable;
@@ -194,7 +235,8 @@ module antbird_nvb #(
 
     capsule_parser u_capsule_parser (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(parser_reset_n),
+        .port_reset_n(west_reset_n),
         .scan_en(scan_en),
         .fab_cap_tdata(fab_cap_tdata),
         .fab_cap_tuser(fab_cap_tuser),
@@ -232,7 +274,7 @@ module antbird_nvb #(
 
     command_translator u_command_translator (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(translator_reset_n),
         .scan_en(scan_en),
         .zone_shift(zone_shift),
         .namespace_fabric_nsid(namespace_fabric_nsid),
@@ -299,7 +341,7 @@ module antbird_nvb #(
 
     zone_serializer u_zone_serializer (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(serializer_reset_n),
         .scan_en(scan_en),
         .command_valid(command_valid),
         .command_tag(command_tag),
@@ -338,7 +380,7 @@ module antbird_nvb #(
         .WINDOW_ENTRIES(WINDOW_ENTRIES)
     ) u_range_tracker (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(tracker_reset_n),
         .scan_en(scan_en),
         .odd_cycle(odd_cycle),
         .zone_shift(zone_shift),
@@ -364,7 +406,8 @@ module antbird_nvb #(
 
     submission_stage u_submission_stage (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(stage_reset_n),
+        .port_reset_n(east_reset_n),
         .scan_en(scan_en),
         .odd_cycle(odd_cycle),
         .bus_valid(bus_valid),
@@ -386,7 +429,9 @@ module antbird_nvb #(
 
     completion_builder u_completion_builder (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(builder_reset_n),
+        .west_reset_n(west_reset_n),
+        .east_reset_n(east_reset_n),
         .scan_en(scan_en),
         .odd_cycle(odd_cycle),
         .walk_active(walk_active),
@@ -424,7 +469,7 @@ module antbird_nvb #(
         .apb_reset_n(apb_reset_n),
         .core_reset_apb_n(core_reset_apb_n),
         .core_clk(core_clk),
-        .core_reset_n(core_reset_n),
+        .core_reset_n(bridge_reset_n),
         .scan_en(scan_en),
         .apb_paddr(apb_paddr),
         .apb_psel(apb_psel),
@@ -448,7 +493,7 @@ module antbird_nvb #(
 
     control_registers u_control_registers (
         .clk(core_clk),
-        .reset_n(core_reset_n),
+        .reset_n(registers_reset_n),
         .scan_en(scan_en),
         .access_valid(access_valid),
         .access_write(access_write),

@@ -3,6 +3,7 @@ module capsule_parser
 (
     input  logic         clk,
     input  logic         reset_n,
+    input  logic         port_reset_n,
     input  logic         scan_en,
 
     // capsule stream
@@ -140,8 +141,9 @@ module capsule_parser
         .gated_clk(skid1_clk)
     );
 
+    // with two beats held, the first skid entry can only be loaded by a pop
     always_ff @(posedge skid0_clk) begin
-        skid_first <= (skid_pop & skid_count == 2'd2) ? skid_second : pin_beat;
+        skid_first <= (skid_count == 2'd2) ? skid_second : pin_beat;
     end
 
     always_ff @(posedge skid1_clk) begin
@@ -257,17 +259,22 @@ module capsule_parser
     end
 
     // zone masks from ZONE_SHIFT
+    // ZONE_SHIFT is copied into a local register, and the masks are registered too, so that
+    // the shifter and the masks start from flops beside them.
+    logic [4:0]  local_shift;
     logic [63:0] zone_high_mask;
     logic [27:0] zone_low_mask;
     logic [9:0]  next_zone;
-    always_comb begin
+
+    always_ff @(posedge clk) begin
+        local_shift <= zone_shift;
         for (int bit_index = 0; bit_index < 64; bit_index++)
-            zone_high_mask[bit_index] = (bit_index >= (32'(zone_shift) + 10));
+            zone_high_mask[bit_index] <= (bit_index >= (32'(zone_shift) + 10));
         for (int bit_index = 0; bit_index < 28; bit_index++)
-            zone_low_mask[bit_index] = (bit_index < 32'(zone_shift));
+            zone_low_mask[bit_index] <= (bit_index < 32'(zone_shift));
     end
 
-    assign next_zone = 10'(next_slba[47:0] >> zone_shift);
+    assign next_zone = 10'(next_slba[47:0] >> local_shift);
 
     // queue register, one capsule waiting for its issue slot
     logic queue_valid;
@@ -306,22 +313,37 @@ module capsule_parser
     hold_state_t hold_state;
     logic        issue_open;
     logic        slip;
+    logic        issue_phase;
+    logic        walk_seen;
 
-    assign issue_open = !walk_active & (hold_state == HOLD_NONE) & tag_available & (tracker_credits != 3'd0) & (error_credits != 4'd0);
-
-    // a zone access takes the next odd slot ahead of any waiting capsule
-    assign issue_zone = odd_cycle & zone_request & !zone_granted & !walk_active & (hold_state == HOLD_NONE);
-
-    // Move the issue parity when nothing is between the translator and the staging ring read, so that a capsule arriving alone never waits a cycle for its slot.
-    assign slip = !odd_cycle & queue_valid & issue_open & (tracker_credits == 3'(TRACKER_CREDITS)) & (quiet_cycles == 3'd7) & !zone_request;
-
-    assign issue = queue_valid & issue_open & ((odd_cycle & !issue_zone) | slip);
-
+    // The issue takes its parity and the walk from copies of its own, away from the wide
+    // fanout of odd_cycle and the long wire from the serializer. The walk is seen one cycle
+    // late, which only delays the first issue after it.
     always_ff @(posedge clk) begin
         if (!reset_n)
+            walk_seen <= 1'b1;
+        else
+            walk_seen <= walk_active;
+    end
+
+    assign issue_open = !walk_seen & (hold_state == HOLD_NONE) & tag_available & (tracker_credits != 3'd0) & (error_credits != 4'd0);
+
+    // a zone access takes the next odd slot ahead of any waiting capsule
+    assign issue_zone = issue_phase & zone_request & !zone_granted & !walk_seen & (hold_state == HOLD_NONE);
+
+    // Move the issue parity when nothing is between the translator and the staging ring read, so that a capsule arriving alone never waits a cycle for its slot.
+    assign slip = !issue_phase & queue_valid & issue_open & (tracker_credits == 3'(TRACKER_CREDITS)) & (quiet_cycles == 3'd7) & !zone_request;
+
+    assign issue = queue_valid & issue_open & ((issue_phase & !issue_zone) | slip);
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (!reset_n) begin
             odd_cycle <= 1'b0;
-        else if (!slip)
+            issue_phase <= 1'b0;
+        end else if (!slip) begin
             odd_cycle <= !odd_cycle;
+            issue_phase <= !issue_phase;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -384,11 +406,11 @@ module capsule_parser
                         hold_state <= HOLD_NONE;
                 end
                 HOLD_RISE: begin
-                    if (walk_active)
+                    if (walk_seen)
                         hold_state <= HOLD_FALL;
                 end
                 default: begin
-                    if (!walk_active)
+                    if (!walk_seen)
                         hold_state <= HOLD_NONE;
                 end
             endcase
@@ -403,6 +425,6 @@ module capsule_parser
             ready <= (skid_count_next == 2'd0) & !walk_active & (enable | (capsule_state_next != EXPECT_FIRST));
     end
 
-    assign fab_cap_tready = ready & reset_n;
+    assign fab_cap_tready = ready & port_reset_n;
 
 endmodule

@@ -112,9 +112,10 @@ module command_translator
     assign is_manage = (q_class == CLASS_MANAGE);
     assign zone_command = is_append | (is_manage & !select_all);
 
-    always_comb begin
+    // registered, since ZONE_SHIFT is static and comes from across the strip
+    always_ff @(posedge clk) begin
         for (int bit_index = 0; bit_index < 49; bit_index++)
-            zone_high_mask[bit_index] = (bit_index >= (32'(zone_shift) + 10));
+            zone_high_mask[bit_index] <= (bit_index >= (32'(zone_shift) + 10));
     end
 
     assign last_over_zones = ((q_last_lba & zone_high_mask) != 49'd0);
@@ -263,9 +264,13 @@ module command_translator
         rewritten_beat0[63:32] = namespace_local_nsid[namespace_index];
     end
 
+    // Beat 1 follows the issue by one cycle and never meets the next issue, so the data
+    // select needs only the registered bus state.
     logic bus_clk;
     logic bus_load;
-    assign bus_load = issue | (bus_valid & !bus_second);
+    logic bus_second_next;
+    assign bus_second_next = bus_valid & !bus_second;
+    assign bus_load = issue | bus_second_next;
 
     clock_gate u_gate_bus (
         .clk(clk),
@@ -280,7 +285,7 @@ module command_translator
     end
 
     always_ff @(posedge bus_clk) begin
-        bus_data <= issue ? rewritten_beat0 : beat1_hold;
+        bus_data <= bus_second_next ? beat1_hold : rewritten_beat0;
     end
 
     always_ff @(posedge clk) begin
@@ -288,8 +293,8 @@ module command_translator
             bus_valid <= 1'b0;
             bus_second <= 1'b0;
         end else begin
-            bus_valid <= issue | (bus_valid & !bus_second);
-            bus_second <= bus_valid & !bus_second;
+            bus_valid <= bus_load;
+            bus_second <= bus_second_next;
         end
     end
 

@@ -3,6 +3,8 @@ module completion_builder
 (
     input  logic         clk,
     input  logic         reset_n,
+    input  logic         west_reset_n,
+    input  logic         east_reset_n,
     input  logic         scan_en,
     input  logic         odd_cycle,
     input  logic         walk_active,
@@ -90,19 +92,42 @@ module completion_builder
     logic pin_valid;
     assign pin_valid = pin_tvalid & pin_ready;
 
-    // tag check against the tags whose entry was sent and not yet completed
+    // The pin register sits at the east edge, so the tag is looked up there and the check
+    // is registered before it reaches the queue and the 256 in-flight bits. A lookup that
+    // meets the completion ahead for the same tag sees it already taken.
     logic [255:0] in_flight;
-    logic         tag_in_flight;
+    logic         check_valid;
+    logic         check_in_flight;
+    logic [7:0]   check_tag;
+    logic [63:0]  check_dwords;
+    logic [14:0]  check_status;
     logic         check_pass;
-    assign tag_in_flight = (pin_cid[15:8] == 8'd0) & in_flight[pin_cid[7:0]];
-    assign check_pass = pin_valid & tag_in_flight;
+    logic         lookup_in_flight;
 
+    assign check_pass = check_valid & check_in_flight;
+    assign lookup_in_flight = (pin_cid[15:8] == 8'd0) & in_flight[pin_cid[7:0]] & !(check_pass & (check_tag == pin_cid[7:0]));
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            check_valid <= 1'b0;
+        else
+            check_valid <= pin_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        check_in_flight <= lookup_in_flight;
+        check_tag <= pin_cid[7:0];
+        check_dwords <= pin_dwords;
+        check_status <= pin_status;
+    end
+
+    // tags whose entry was sent and not yet completed
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             in_flight <= '0;
         end else begin
             for (int tag = 0; tag < 256; tag++) begin
-                if (check_pass && pin_cid[7:0] == 8'(tag))
+                if (check_pass && check_tag == 8'(tag))
                     in_flight[tag] <= 1'b0;
                 else if (sent_valid && sent_tag == 8'(tag))
                     in_flight[tag] <= 1'b1;
@@ -124,7 +149,7 @@ module completion_builder
 
     always_ff @(posedge clk) begin
         if (check_pass)
-            completion_entry[completion_write] <= {pin_cid[7:0], pin_dwords, pin_status};
+            completion_entry[completion_write] <= {check_tag, check_dwords, check_status};
     end
 
     // releases run ahead of the context reads, in the same order
@@ -155,16 +180,16 @@ module completion_builder
         if (!reset_n)
             ready <= 1'b0;
         else
-            ready <= started & ((completion_count + {2'd0, check_pass} - {2'd0, completion_pop}) <= 3'd2);
+            ready <= started & ((completion_count + {2'd0, check_pass} - {2'd0, completion_pop} + {2'd0, pin_valid}) <= 3'd2);
     end
 
-    assign drv_cq_ready = ready & reset_n;
+    assign drv_cq_ready = ready & east_reset_n;
 
     always_ff @(posedge clk) begin
         if (!reset_n)
             completion_dropped <= 1'b0;
         else
-            completion_dropped <= pin_valid & !tag_in_flight;
+            completion_dropped <= check_valid & !check_in_flight;
     end
 
     // local errors
@@ -363,6 +388,6 @@ module completion_builder
     assign fab_rsp_tdata = {128'd0, port_response[14:0], 1'b0, port_cid, 8'd0, port_queue, 16'd0, port_response[102:39]};
     assign fab_rsp_tuser = {20'd0, 4'd2, port_queue};
     assign fab_rsp_tlast = 1'b1;
-    assign fab_rsp_tvalid = port_valid & reset_n;
+    assign fab_rsp_tvalid = port_valid & west_reset_n;
 
 endmodule

@@ -206,8 +206,12 @@ module control_registers
     end
 
     // counters
+    // Each counter counts in three 16-bit parts. A part takes its carry from registered
+    // flags that the parts below it are all ones, so that no carry runs the whole 48 bits
+    // in one cycle.
     logic [7:0]  counter_event;
     logic [47:0] counter [8];
+    logic [1:0]  counter_ones [8];
     logic [15:0] counter_shadow [8];
 
     always_ff @(posedge clk) begin
@@ -222,10 +226,16 @@ module control_registers
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < 8; index++) begin
-            if (!reset_n)
+            if (!reset_n) begin
                 counter[index] <= 48'd0;
-            else if (counter_event[index])
-                counter[index] <= counter[index] + 48'd1;
+                counter_ones[index] <= 2'd0;
+            end else if (counter_event[index]) begin
+                counter[index][15:0] <= counter[index][15:0] + 16'd1;
+                counter[index][31:16] <= counter[index][31:16] + {15'd0, counter_ones[index][0]};
+                counter[index][47:32] <= counter[index][47:32] + {15'd0, &counter_ones[index]};
+                counter_ones[index][0] <= (counter[index][15:0] == 16'hfffe);
+                counter_ones[index][1] <= (counter_ones[index][0] & (counter[index][31:16] == 16'hfffe)) | (!counter_ones[index][0] & (counter[index][31:16] == 16'hffff));
+            end
         end
     end
 

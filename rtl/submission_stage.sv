@@ -1,6 +1,7 @@
 module submission_stage (
     input  logic         clk,
     input  logic         reset_n,
+    input  logic         port_reset_n,
     input  logic         scan_en,
     input  logic         odd_cycle,
 
@@ -265,8 +266,9 @@ module submission_stage (
         .gated_clk(hold1_clk)
     );
 
+    // with three slots full the first hold register is loaded only by a departure
     always_ff @(posedge hold0_clk) begin
-        hold_first <= (depart & output_count == 2'd3) ? hold_second : arrival_slot;
+        hold_first <= (output_count == 2'd3) ? hold_second : arrival_slot;
     end
 
     always_ff @(posedge hold1_clk) begin
@@ -289,7 +291,7 @@ module submission_stage (
     assign drv_sq_data = port_slot[255:0];
     assign drv_sq_queue = port_slot[263:256];
     assign drv_sq_last = port_slot[272];
-    assign drv_sq_valid = port_valid & reset_n;
+    assign drv_sq_valid = port_valid & port_reset_n;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -174,9 +174,15 @@ module zone_serializer
     logic        s2_pseudo;
     zone_entry_t s2_entry;
 
+    // The zone read at edge 4 is registered with it, so that the bank select of the read
+    // data comes from a local flop.
     logic [9:0]  s0_zone;
     zone_entry_t s0_entry;
-    assign s0_zone = s0_pseudo ? zone_access_index : command_zone;
+
+    always_ff @(posedge clk) begin
+        s0_zone <= read_zone;
+    end
+
     assign s0_entry = bank_entry[s0_zone[1:0]];
 
     logic        s1_forward;
@@ -188,6 +194,7 @@ module zone_serializer
     logic [2:0]  s1_namespace;
     logic [3:0]  s1_error;
     logic [47:0] s1_first_lba;
+    logic [19:0] s1_first_upper;
     logic [47:0] s1_last_lba;
     logic [15:0] s1_block_count;
     logic [16:0] s1_count;
@@ -217,10 +224,24 @@ module zone_serializer
         .gated_clk(stage1_clk)
     );
 
+    // The forward select drives every bit of the entry, so it is registered four times,
+    // for the checks, the entry, the moved pointer and the pointer before the move.
+    logic s0_forward;
+    logic s1_forward_entry;
+    logic s1_forward_next;
+    logic s1_forward_pointer;
+    assign s0_forward = s0_bank & s2_bank & (s0_zone == s1_zone);
+
+    (* keep *) always_ff @(posedge stage1_clk) begin
+        s1_forward <= s0_forward;
+        s1_forward_entry <= s0_forward;
+        s1_forward_next <= s0_forward;
+        s1_forward_pointer <= s0_forward;
+    end
+
     // The capacity less the count is taken here for both candidates, so that S2 compares
     // the pointer against it beside the add instead of after it.
     always_ff @(posedge stage1_clk) begin
-        s1_forward <= s0_bank & s2_bank & (s0_zone == s1_zone);
         s1_entry <= s0_entry;
         s1_limit_forward <= {1'b0, s2_entry.capacity} + {13'h1fff, ~command_block_count};
         s1_limit_read <= {1'b0, s0_entry.capacity} + {13'h1fff, ~command_block_count};
@@ -229,6 +250,7 @@ module zone_serializer
         s1_namespace <= command_namespace;
         s1_error <= s0_pseudo ? ERROR_NONE : command_error;
         s1_first_lba <= command_first_lba;
+        s1_first_upper <= command_first_lba[47:28] + 20'd1;
         s1_last_lba <= command_last_lba;
         s1_block_count <= command_block_count;
         s1_count <= {1'b0, command_block_count} + 17'd1;
@@ -243,7 +265,6 @@ module zone_serializer
     zone_entry_t [1:0] candidate;
     logic [1:0][28:0]  candidate_limit;
     logic [1:0][27:0]  candidate_next;
-    logic [1:0][27:0]  candidate_last;
     logic [1:0]        candidate_full;
     logic [1:0]        candidate_misplaced;
     logic [1:0]        candidate_beyond;
@@ -257,7 +278,6 @@ module zone_serializer
     always_comb begin
         for (int source = 0; source < 2; source++) begin
             candidate_next[source] = candidate[source].pointer + 28'(s1_count);
-            candidate_last[source] = candidate[source].pointer + 28'(s1_block_count);
             candidate_full[source] = (candidate[source].pointer == candidate[source].capacity);
             candidate_misplaced[source] = (s1_offset != candidate[source].pointer);
             candidate_beyond[source] = candidate_limit[source][28] | (candidate[source].pointer > candidate_limit[source][27:0]);
@@ -266,9 +286,13 @@ module zone_serializer
     end
 
     zone_entry_t current;
-    logic [27:0] pointer_last;
+    zone_entry_t current_entry;
+    logic [27:0] current_next;
+    logic [27:0] current_pointer;
     assign current = candidate[s1_forward];
-    assign pointer_last = candidate_last[s1_forward];
+    assign current_entry = candidate[s1_forward_entry];
+    assign current_next = candidate_next[s1_forward_next];
+    assign current_pointer = candidate[s1_forward_pointer].pointer;
 
     logic zone_offline;
     logic zone_read_only;
@@ -291,7 +315,7 @@ module zone_serializer
 
     always_comb begin
         zone_error = ERROR_NONE;
-        entry_next = current;
+        entry_next = current_entry;
         if (s1_pseudo) begin
             if (zone_access_write) begin
                 entry_next.state = zone_access_state;
@@ -300,7 +324,7 @@ module zone_serializer
             end
         end else if (s1_class == CLASS_MANAGE) begin
             if (transition_allowed)
-                entry_next = apply_action(current, s1_action);
+                entry_next = apply_action(current_entry, s1_action);
             else
                 zone_error = ERROR_ZONE_TRANSITION;
         end else if (zone_offline) begin
@@ -314,14 +338,13 @@ module zone_serializer
         end else if (beyond_capacity) begin
             zone_error = ERROR_ZONE_BOUNDARY;
         end else begin
-            entry_next.pointer = candidate_next[s1_forward];
+            entry_next.pointer = current_next;
             entry_next.state = reaches_capacity ? ZONE_FULL : ZONE_OPEN;
         end
     end
 
     logic [3:0]  s2_error;
     logic [27:0] s2_pointer;
-    logic [27:0] s2_pointer_last;
     logic        s2_walk;
 
     always_ff @(posedge clk) begin
@@ -350,8 +373,7 @@ module zone_serializer
 
     always_ff @(posedge entry_clk) begin
         s2_entry <= entry_next;
-        s2_pointer <= current.pointer;
-        s2_pointer_last <= pointer_last;
+        s2_pointer <= current_pointer;
     end
 
     logic stage2_clk;
@@ -371,9 +393,17 @@ module zone_serializer
     logic [47:0] assigned_first;
     logic [47:0] assigned_last;
 
+    // The pointer is added to the low 28 bits of the zone's first LBA, and the carry selects
+    // the upper bits or their increment from S1. The last LBA adds the block count in the
+    // same sum, which never carries twice for an append that passed the boundary check.
+    logic [28:0] assigned_first_low;
+    logic [28:0] assigned_last_low;
+
     assign assigned = s2_bank & (s1_class == CLASS_APPEND) & (s2_error == ERROR_NONE);
-    assign assigned_first = s1_first_lba + {20'd0, s2_pointer};
-    assign assigned_last = s1_first_lba + {20'd0, s2_pointer_last};
+    assign assigned_first_low = {1'b0, s1_first_lba[27:0]} + {1'b0, s2_pointer};
+    assign assigned_last_low = {1'b0, s1_first_lba[27:0]} + {1'b0, s2_pointer} + {13'd0, s1_block_count};
+    assign assigned_first = {assigned_first_low[28] ? s1_first_upper : s1_first_lba[47:28], assigned_first_low[27:0]};
+    assign assigned_last = {assigned_last_low[28] ? s1_first_upper : s1_first_lba[47:28], assigned_last_low[27:0]};
 
     // A Select All gives its result with the last row of its walk, from the stage
     // registers that nothing behind it can load while the walk runs.
