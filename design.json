@@ -13,6 +13,7 @@
     "rtl/context_store.sv",
     "rtl/window_entry.sv",
     "rtl/magnitude_compare.sv",
+    "rtl/overflow_group.sv",
     "rtl/zone_serializer.sv",
     "rtl/range_tracker.sv",
     "rtl/submission_stage.sv",

@@ -37,6 +37,8 @@ module range_tracker
 );
 
     localparam int TAGS = 256;
+    localparam int GROUPS = 8;
+    localparam int GROUP_TAGS = TAGS / GROUPS;
     localparam int QUEUE_DEPTH = TRACKER_CREDITS - 1;
     localparam int INDEX_BITS = 6;
 
@@ -188,6 +190,7 @@ module range_tracker
     logic [WINDOW_ENTRIES-1:0] waiting_hit;
     logic [WINDOW_ENTRIES-1:0] waiting_grows_first;
     logic [WINDOW_ENTRIES-1:0] waiting_grows_end;
+    logic [GROUPS-1:0]         group_hit;
 
     always_ff @(posedge clk) begin
         if (!reset_n)
@@ -211,41 +214,6 @@ module range_tracker
         waiting_grows_end <= entry_grows_end;
     end
 
-    // overflowed writes
-    // They are compared in the insert cycle, against the zones registered with the command,
-    // because the shift and a compare at every tag do not fit the compare cycle together.
-    logic [TAGS-1:0]      overflow_flag;
-    logic [TAGS-1:0][2:0] overflow_namespace;
-    logic [TAGS-1:0][9:0] overflow_zone;
-    logic [TAGS-1:0]      overflow_hit;
-
-    // Zones are kept to ten bits, so a zone past 1,023 of a namespace that is not zoned
-    // aliases and holds a read as if its zone matched.
-    for (genvar tag = 0; tag < TAGS; tag++) begin : g_match
-        logic below_first;
-        logic unused_first_equal;
-        logic above_last;
-        logic unused_last_equal;
-        logic in_range;
-
-        magnitude_compare #(.WIDTH(10)) u_compare_first (
-            .left(waiting.first_zone),
-            .right(overflow_zone[tag]),
-            .greater(below_first),
-            .equal(unused_first_equal)
-        );
-
-        magnitude_compare #(.WIDTH(10)) u_compare_last (
-            .left(overflow_zone[tag]),
-            .right(waiting.last_zone),
-            .greater(above_last),
-            .equal(unused_last_equal)
-        );
-
-        assign in_range = waiting.zone_wraps ? (!below_first | !above_last) : (!below_first & !above_last);
-        assign overflow_hit[tag] = overflow_flag[tag] & (overflow_namespace[tag] == waiting.namespace_index) & in_range;
-    end
-
     // Hits are masked with the current valid bits and flags in every cycle, because
     // entries and overflowed writes are only freed while a command waits here.
     logic entry_blocked;
@@ -253,7 +221,7 @@ module range_tracker
     logic read_blocked;
 
     assign entry_blocked = |(waiting_hit & entry_valid);
-    assign overflow_blocked = |overflow_hit;
+    assign overflow_blocked = |group_hit;
     assign read_blocked = waiting.read & (entry_blocked | overflow_blocked);
     assign leave = insert_busy & odd_cycle & release_ready & !read_blocked;
 
@@ -415,10 +383,37 @@ module range_tracker
         .read_data(odd_read_data)
     );
 
-    // per-tag guard, set after a write's insert and cleared by its first completion
+    // overflowed writes and per-tag guard
     // The guard, flag and zone of a tag are marked in the cycle after the insert, from the
     // table registers, to keep the insert's decisions off the 256 tags. The next command
-    // reads them no earlier than its insert cycle, and a completion comes much later.
+    // compares against them no earlier than its insert cycle, and a completion comes later.
+    // The overflowed writes are compared in the insert cycle, against the zones registered
+    // with the command, because the shift and a compare at every tag do not fit the compare
+    // cycle together.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        overflow_group #(
+            .FIRST_TAG(group * GROUP_TAGS),
+            .TAGS(GROUP_TAGS)
+        ) u_group (
+            .clk(clk),
+            .reset_n(reset_n),
+            .scan_en(scan_en),
+            .compare_clk(compare_clk),
+            .compare_namespace(head.namespace_index),
+            .compare_first_zone(head.first_zone),
+            .compare_last_zone(head.last_zone),
+            .compare_zone_wraps(head.zone_wraps),
+            .mark(table_marking),
+            .mark_tag(table_tag),
+            .mark_overflow(table_overflow),
+            .mark_namespace(table_namespace),
+            .mark_zone(table_zone),
+            .clear(completion_take),
+            .clear_tag(completion_tag),
+            .hit(group_hit[group])
+        );
+    end
+
     logic [TAGS-1:0] write_guard;
     logic            release_read;
     logic            release_odd;
@@ -433,36 +428,13 @@ module range_tracker
         assign clear_here = completion_take & (completion_tag == 8'(tag));
 
         always_ff @(posedge clk) begin
-            if (!reset_n) begin
+            if (!reset_n)
                 write_guard[tag] <= 1'b0;
-                overflow_flag[tag] <= 1'b0;
-            end else if (clear_here) begin
+            else if (clear_here)
                 write_guard[tag] <= 1'b0;
-                overflow_flag[tag] <= 1'b0;
-            end else if (set_here) begin
+            else if (set_here)
                 write_guard[tag] <= 1'b1;
-                overflow_flag[tag] <= table_overflow;
-            end
         end
-
-        logic overflow_clk;
-        clock_gate u_gate_overflow (
-            .clk(clk),
-            .enable(set_here & table_overflow),
-            .scan_en(scan_en),
-            .gated_clk(overflow_clk)
-        );
-
-        logic [2:0] stored_namespace;
-        logic [9:0] stored_zone;
-
-        always_ff @(posedge overflow_clk) begin
-            stored_namespace <= table_namespace;
-            stored_zone <= table_zone;
-        end
-
-        assign overflow_namespace[tag] = stored_namespace;
-        assign overflow_zone[tag] = stored_zone;
     end
 
     // The guard is read at the take and the record in the next, odd cycle, where the
