@@ -89,7 +89,7 @@ puts "eco: $changed nets changed"
 
 set problems [concat [check_macros $block] [check_supplies $block]]
 if {$changed > 0} {
-    tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1}
+    tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1]
     set violations ""
     foreach line [split $route_log \n] {
         regexp {Number of violations = (\d+)} $line -> violations

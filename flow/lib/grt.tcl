@@ -43,7 +43,7 @@ proc route_incremental {report_file} {
     file delete $report_file
     global_route -start_incremental
     detailed_placement
-    tee -quiet -variable log {global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_file}
+    tee -quiet -variable log [list global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_file]
     return [overflow_total $log $report_file]
 }
 
@@ -53,7 +53,7 @@ foreach {layer adjustment} $grt_layer_adjustment {
 }
 pin_access
 file delete $reports/grt_congestion.rpt
-tee -variable log {global_route -allow_congestion -verbose -congestion_report_file $reports/grt_congestion.rpt}
+tee -variable log [list global_route -allow_congestion -verbose -congestion_report_file $reports/grt_congestion.rpt]
 set overflow [overflow_total $log $reports/grt_congestion.rpt]
 puts "grt: overflow $overflow after the first global route"
 if {$overflow > 0} {
