@@ -52,14 +52,17 @@ if {$violations > 0} {
 if {![design_is_routed -verbose]} {
     lappend problems "nets are left unrouted"
 }
+# A route left with violations is still written, as -failed beside the output, extracted
+# and reported, and the stage stops at the end.
+set written $::env(OUTPUT)
 if {[llength $problems]} {
-    write_db [file rootname $::env(OUTPUT)]-failed.odb
+    set written [file rootname $::env(OUTPUT)]-failed.odb
+    set spef [file rootname $written].spef
 }
-stop_on_problems route $problems
 
 # Extraction drops the router's patches from the database in memory, so the database is
 # written first.
-write_db $::env(OUTPUT)
+write_db $written
 
 # extraction
 extract_parasitics -ext_model_file $tech_rcx_rules
@@ -100,5 +103,6 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fo
 report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/route_hold_paths.txt
 report_design_area > $reports/route_area.txt
 
-puts [format "route: no violations, extracted setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+puts [format "route: %s violations, extracted setup slack %.1f ps, hold slack %.1f ps" $violations $setup_slack $hold_slack]
 puts [format "route: %d worst endpoints, estimate and extraction differ by up to %.1f ps" [llength $estimated] $worst_difference]
+stop_on_problems route $problems
