@@ -141,6 +141,7 @@ module antbird_nvb #(
     logic         q_zone_over_index;
     logic         q_not_zone_start;
     logic         q_action_invalid;
+    logic [7:0]   q_namespace_match;
     logic [255:0] q_beat0;
     logic [255:0] q_beat1;
 
@@ -245,6 +246,8 @@ module antbird_nvb #(
         .fab_cap_tready(fab_cap_tready),
         .enable(enable),
         .zone_shift(zone_shift),
+        .namespace_fabric_nsid(namespace_fabric_nsid),
+        .namespace_valid(namespace_valid),
         .walk_active(walk_active),
         .select_all_walk(select_all_walk),
         .tag_available(tag_available),
@@ -266,6 +269,7 @@ module antbird_nvb #(
         .q_zone_over_index(q_zone_over_index),
         .q_not_zone_start(q_not_zone_start),
         .q_action_invalid(q_action_invalid),
+        .q_namespace_match(q_namespace_match),
         .q_beat0(q_beat0),
         .q_beat1(q_beat1),
         .capsule_received(capsule_received),
@@ -277,9 +281,7 @@ module antbird_nvb #(
         .reset_n(translator_reset_n),
         .scan_en(scan_en),
         .zone_shift(zone_shift),
-        .namespace_fabric_nsid(namespace_fabric_nsid),
         .namespace_local_nsid(namespace_local_nsid),
-        .namespace_valid(namespace_valid),
         .namespace_zoned(namespace_zoned),
         .namespace_queue(namespace_queue),
         .queue_valid(queue_valid),
@@ -296,6 +298,7 @@ module antbird_nvb #(
         .q_zone_over_index(q_zone_over_index),
         .q_not_zone_start(q_not_zone_start),
         .q_action_invalid(q_action_invalid),
+        .q_namespace_match(q_namespace_match),
         .q_beat0(q_beat0),
         .q_beat1(q_beat1),
         .tag_free_valid(tag_free_valid),

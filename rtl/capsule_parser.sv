@@ -16,6 +16,8 @@ module capsule_parser
     // configuration and state
     input  logic         enable,
     input  logic [4:0]   zone_shift,
+    input  logic [7:0][31:0] namespace_fabric_nsid,
+    input  logic [7:0]   namespace_valid,
     input  logic         walk_active,
     input  logic         select_all_walk,
     input  logic         tag_available,
@@ -43,6 +45,7 @@ module capsule_parser
     output logic         q_zone_over_index,
     output logic         q_not_zone_start,
     output logic         q_action_invalid,
+    output logic [7:0]   q_namespace_match,
     output logic [255:0] q_beat0,
     output logic [255:0] q_beat1,
 
@@ -303,6 +306,23 @@ module capsule_parser
         q_zone_over_index <= ((next_slba & zone_high_mask) != 64'd0);
         q_not_zone_start <= ((next_slba[27:0] & zone_low_mask) != 28'd0);
         q_action_invalid <= (next_action == 8'd0) | (next_action > 8'd5);
+    end
+
+    // namespace map match, one flag an entry
+    // The fabric NSID is compared here rather than at translation. The capsule held in the
+    // queue register is compared again every cycle, so that a change of the map reaches it
+    // one cycle later, as the other configuration does.
+    logic [7:0] next_match;
+    logic [7:0] held_match;
+    always_comb begin
+        for (int entry = 0; entry < 8; entry++) begin
+            next_match[entry] = namespace_valid[entry] & (namespace_fabric_nsid[entry] == next_beat0[63:32]);
+            held_match[entry] = namespace_valid[entry] & (namespace_fabric_nsid[entry] == q_beat0[63:32]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        q_namespace_match <= load_queue ? next_match : held_match;
     end
 
     // issue slot

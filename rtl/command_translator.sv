@@ -7,9 +7,7 @@ module command_translator
 
     // configuration
     input  logic [4:0]        zone_shift,
-    input  logic [7:0][31:0]  namespace_fabric_nsid,
     input  logic [7:0][31:0]  namespace_local_nsid,
-    input  logic [7:0]        namespace_valid,
     input  logic [7:0]        namespace_zoned,
     input  logic [7:0][7:0]   namespace_queue,
     input  logic [63:0]       queue_valid,
@@ -28,6 +26,7 @@ module command_translator
     input  logic              q_zone_over_index,
     input  logic              q_not_zone_start,
     input  logic              q_action_invalid,
+    input  logic [7:0]        q_namespace_match,
     input  logic [255:0]      q_beat0,
     input  logic [255:0]      q_beat1,
 
@@ -64,11 +63,9 @@ module command_translator
     // capsule fields
     logic [7:0]  opcode;
     logic [15:0] host_cid;
-    logic [31:0] fabric_nsid;
     logic        select_all;
     assign opcode = q_beat0[7:0];
     assign host_cid = q_beat0[31:16];
-    assign fabric_nsid = q_beat0[63:32];
     assign select_all = q_beat1[168];
 
     // queue map
@@ -81,10 +78,7 @@ module command_translator
     logic [7:0] namespace_match;
     logic [2:0] namespace_index;
     logic       namespace_error;
-    always_comb begin
-        for (int entry = 0; entry < 8; entry++)
-            namespace_match[entry] = namespace_valid[entry] & (namespace_fabric_nsid[entry] == fabric_nsid);
-    end
+    assign namespace_match = q_namespace_match;
 
     always_comb begin
         namespace_index = 3'd0;

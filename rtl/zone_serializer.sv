@@ -64,6 +64,17 @@ module zone_serializer
         return allowed;
     endfunction
 
+    // Capacity less the count (NLB + 1), bit 28 set when negative. The low 16 bits are
+    // subtracted and their borrow selects the upper bits or their decrement, so that the
+    // read candidate's carry runs 16 bits after the bank output.
+    function automatic logic [28:0] capacity_less_count(input logic [27:0] capacity, input logic [15:0] block_count);
+        logic [16:0] low;
+        logic [12:0] upper;
+        low = {1'b0, capacity[15:0]} + {1'b0, ~block_count};
+        upper = low[16] ? {1'b0, capacity[27:16]} : ({1'b0, capacity[27:16]} - 13'd1);
+        return {upper, low[15:0]};
+    endfunction
+
     function automatic zone_entry_t apply_action(input zone_entry_t entry, input logic [2:0] action);
         zone_entry_t changed;
         changed = entry;
@@ -196,6 +207,7 @@ module zone_serializer
     logic [47:0] s1_first_lba;
     logic [19:0] s1_first_upper;
     logic [47:0] s1_last_lba;
+    logic [19:0] s1_last_upper;
     logic [15:0] s1_block_count;
     logic [16:0] s1_count;
     logic [9:0]  s1_zone;
@@ -243,8 +255,8 @@ module zone_serializer
     // the pointer against it beside the add instead of after it.
     always_ff @(posedge stage1_clk) begin
         s1_entry <= s0_entry;
-        s1_limit_forward <= {1'b0, s2_entry.capacity} + {13'h1fff, ~command_block_count};
-        s1_limit_read <= {1'b0, s0_entry.capacity} + {13'h1fff, ~command_block_count};
+        s1_limit_forward <= capacity_less_count(s2_entry.capacity, command_block_count);
+        s1_limit_read <= capacity_less_count(s0_entry.capacity, command_block_count);
         s1_tag <= command_tag;
         s1_class <= command_class;
         s1_namespace <= command_namespace;
@@ -252,6 +264,7 @@ module zone_serializer
         s1_first_lba <= command_first_lba;
         s1_first_upper <= command_first_lba[47:28] + 20'd1;
         s1_last_lba <= command_last_lba;
+        s1_last_upper <= command_last_lba[47:28] + 20'd1;
         s1_block_count <= command_block_count;
         s1_count <= {1'b0, command_block_count} + 17'd1;
         s1_zone <= s0_zone;
@@ -393,17 +406,17 @@ module zone_serializer
     logic [47:0] assigned_first;
     logic [47:0] assigned_last;
 
-    // The pointer is added to the low 28 bits of the zone's first LBA, and the carry selects
-    // the upper bits or their increment from S1. The last LBA adds the block count in the
-    // same sum, which never carries twice for an append that passed the boundary check.
+    // The pointer is added to the low 28 bits of the range, and the carry selects the upper
+    // bits or their increment from S1. An append's last LBA from the translator is its first
+    // LBA plus NLB, so both ends take the same add.
     logic [28:0] assigned_first_low;
     logic [28:0] assigned_last_low;
 
     assign assigned = s2_bank & (s1_class == CLASS_APPEND) & (s2_error == ERROR_NONE);
     assign assigned_first_low = {1'b0, s1_first_lba[27:0]} + {1'b0, s2_pointer};
-    assign assigned_last_low = {1'b0, s1_first_lba[27:0]} + {1'b0, s2_pointer} + {13'd0, s1_block_count};
+    assign assigned_last_low = {1'b0, s1_last_lba[27:0]} + {1'b0, s2_pointer};
     assign assigned_first = {assigned_first_low[28] ? s1_first_upper : s1_first_lba[47:28], assigned_first_low[27:0]};
-    assign assigned_last = {assigned_last_low[28] ? s1_first_upper : s1_first_lba[47:28], assigned_last_low[27:0]};
+    assign assigned_last = {assigned_last_low[28] ? s1_last_upper : s1_last_lba[47:28], assigned_last_low[27:0]};
 
     // A Select All gives its result with the last row of its walk, from the stage
     // registers that nothing behind it can load while the walk runs.
