@@ -39,3 +39,25 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 66,639
      - 11,438
      - place_01.rst
+   * - place_03
+     - 6e94f09
+     - detailed placement with setup repair
+     - +62.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 67,510
+     - 11,411
+     - place_03.rst
+   * - cts_03
+     - 6e94f09
+     - clock tree, stopped during setup repair
+     - -251 (in repair)
+     - -116
+     - not reached
+     - not run
+     - not run
+     - 67,510
+     -
+     - place_03.rst
