@@ -49,7 +49,10 @@
       "+test=window",
       "+test=zones",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=tags",
+      "+test=overflow_zones",
+      "+test=walk_access"
     ]
   },
   "spec": "doc/interface.rst",

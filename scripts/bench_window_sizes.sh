@@ -1,13 +1,14 @@
 #!/bin/bash
-# Builds the top-level testbench at WINDOW_ENTRIES 16, 32 and 48 and runs the workload
-# and the window run at each size. Fails if a run fails or an interval is above 2.0.
+# Builds the top-level testbench at WINDOW_ENTRIES 16, 32 and 48 and runs the workload, window,
+# ordering, tags and overflow_zones runs at each size. Fails if a run fails, or if the workload
+# or window run prints no interval or one above 2.0.
 set -u
 cd "$(dirname "$0")/.."
 
 limit=${LIMIT:-2.0}
 sizes=${SIZES:-16 32 48}
 threads=${THREADS:-3}
-build=build/tb/window_sizes
+build=${BUILD:-build/tb/window_sizes}
 mkdir -p "$build"
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,7 +29,7 @@ EOF
 # the design's top file instead.
 top_file=rtl/antbird_nvb.sv
 status=0
-printf '%-16s %-10s %-12s %s\n' entries run interval result
+printf '%-10s %-16s %-12s %s\n' entries run interval result
 for entries in $sizes; do
   objects=$build/entries_$entries
   mkdir -p "$objects"
@@ -50,20 +51,23 @@ for entries in $sizes; do
     status=1
     continue
   fi
-  for run in workload window; do
+  for run in workload window ordering tags overflow_zones; do
     log=$objects.$run.log
     timeout 300 "$objects/antbird_nvb_tb" +test=$run +period_ns=1.25 > "$log" 2>&1
     interval=$(awk '/^FIGURE cmd_interval_cycles/ {value = $3} END {print value}' "$log")
     verdict=$(grep -v '^- ' "$log" | tail -n 1)
     result=pass
-    if [ "$verdict" != "BENCH PASS" ] || [ -z "$interval" ]; then
+    if [ "$verdict" != "BENCH PASS" ]; then
+      result="run failed, see $log"
+      status=1
+    elif [ -z "$interval" ] && { [ $run = workload ] || [ $run = window ]; }; then
       result="run failed, see $log"
       status=1
     elif awk -v value="$interval" -v limit="$limit" 'BEGIN {exit !(value > limit)}'; then
       result="above $limit"
       status=1
     fi
-    printf '%-16s %-10s %-12s %s\n' "$entries" "$run" "${interval:-none}" "$result"
+    printf '%-10s %-16s %-12s %s\n' "$entries" "$run" "${interval:-none}" "$result"
   done
 done
 

@@ -138,6 +138,7 @@ module antbird_nvb_tb;
   logic [31:0] rsp_prev_user;
   bit control_write_pending;
   longint select_all_until;
+  longint select_all_arrived;
 
   // rate over capsules marked as measured
   longint measure_first;
@@ -177,6 +178,7 @@ module antbird_nvb_tb;
     rsp_prev_user = 0;
     control_write_pending = 0;
     select_all_until = 0;
+    select_all_arrived = -1;
     measure_first = 0;
     measure_last = 0;
     measure_count = 0;
@@ -286,6 +288,7 @@ module antbird_nvb_tb;
           arrived = model.arrive(capsule_beats, capsule_header, capsule_first_cycle, cycle, $realtime);
           if (arrived != null && arrived.command_class == CLASS_ZONE && arrived.select_all && arrived.out[0].fate == FATE_FORWARD) begin
             select_all_until = ((select_all_until > cycle) ? select_all_until : cycle) + 700;
+            select_all_arrived = cycle;
           end
           capsule_beats.delete();
         end
@@ -397,6 +400,10 @@ module antbird_nvb_tb;
   bit apb_settling;
   bit apb_quiet;
   bit apb_float;
+  bit apb_back_to_back;
+  bit apb_follows;
+  int apb_longest_following;
+  longint apb_start_cycle;
   logic [31:0] apb_expected_before;
   longint apb_edges;
   int apb_longest_zone_access;
@@ -415,6 +422,9 @@ module antbird_nvb_tb;
     apb_settling = 1;
     apb_quiet = 0;
     apb_float = 0;
+    apb_back_to_back = 0;
+    apb_follows = 0;
+    apb_longest_following = 0;
     apb_expected_before = 0;
     apb_edges = 0;
     apb_longest_zone_access = 0;
@@ -438,6 +448,7 @@ module antbird_nvb_tb;
 
   function automatic void apb_start();
     apb_mode = core_state_for_apb();
+    apb_start_cycle = cycle;
     apb_reset_during = 0;
     apb_float = 0;
     apb_expected_before = model.stored_value(apb_current.address, model.first_alive());
@@ -452,6 +463,8 @@ module antbird_nvb_tb;
   function automatic void apb_finish(logic [31:0] data, bit error, int total_cycles);
     string direction = apb_current.write ? "write" : "read";
     string access = $sformatf("APB %s of 0x%03h", direction, apb_current.address);
+    // an access in flight when a Select All arrives may meet its walk
+    if (apb_mode == 0 && select_all_arrived >= apb_start_cycle) apb_mode = 2;
     if (verbose) $display("note: cycle %0d %s data 0x%08h pslverr %0d in %0d cycles (mode %0d)", cycle, access, apb_current.write ? apb_current.data : data, error, total_cycles, apb_mode);
     if (apb_current.unchecked) begin
       apb_settling = 0;
@@ -477,8 +490,11 @@ module antbird_nvb_tb;
       end else begin
         model.register_read(apb_current.address, data, error, apb_quiet);
       end
+      // an access that follows another at once finds the crossing still busy
       if (apb_current.address == REG_ZONE_COMMAND) begin
         if (total_cycles > apb_longest_zone_access) apb_longest_zone_access = total_cycles;
+      end else if (apb_follows) begin
+        if (total_cycles > apb_longest_following) apb_longest_following = total_cycles;
       end else if (!apb_settling && total_cycles > 6) begin
         bench_fail($sformatf("%s took %0d APB cycles, more than 6", access, total_cycles));
       end
@@ -488,6 +504,19 @@ module antbird_nvb_tb;
     else if (apb_float) model.float_end();
     apb_float = 0;
     if (apb_current.write && apb_current.address == REG_CONTROL) control_write_pending = 0;
+  endfunction
+
+  function automatic void apb_setup_next(bit follows);
+    apb_follows = follows;
+    apb_current = apb_queue.pop_front();
+    apb_start();
+    apb_paddr <= apb_current.address;
+    apb_pwrite <= apb_current.write;
+    apb_pwdata <= apb_current.data;
+    apb_pstrb <= apb_current.write ? apb_current.strobe : 4'h0;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_state = 1;
   endfunction
 
   always @(posedge apb_clk) begin
@@ -511,17 +540,7 @@ module antbird_nvb_tb;
     end else if (model != null) begin
       case (apb_state)
         0: begin
-          if (apb_queue.size() != 0) begin
-            apb_current = apb_queue.pop_front();
-            apb_start();
-            apb_paddr <= apb_current.address;
-            apb_pwrite <= apb_current.write;
-            apb_pwdata <= apb_current.data;
-            apb_pstrb <= apb_current.write ? apb_current.strobe : 4'h0;
-            apb_psel <= 1;
-            apb_penable <= 0;
-            apb_state = 1;
-          end
+          if (apb_queue.size() != 0) apb_setup_next(0);
         end
         1: begin
           apb_penable <= 1;
@@ -540,6 +559,8 @@ module antbird_nvb_tb;
             apb_psel <= 0;
             apb_penable <= 0;
             apb_state = 0;
+            // the next setup phase may follow the access phase at once, with psel held high
+            if (apb_back_to_back && apb_queue.size() != 0) apb_setup_next(1);
           end else if (apb_access_cycles > 400) begin
             bench_fail($sformatf("APB access to 0x%03h never completed", apb_current.address));
             apb_result_cut[apb_current.id] = 1;
@@ -600,6 +621,15 @@ module antbird_nvb_tb;
     apb_access(address, 0, 0, 4'h0, data, error);
   endtask
 
+  // accesses posted together, each setup phase right after the access before it
+  task automatic apb_wait_all(int ids[$]);
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    foreach (ids[i]) apb_wait(ids[i], data, error, cut);
+    apb_back_to_back = 0;
+  endtask
+
   // waiting
 
   task automatic wait_cycles(int count);
@@ -654,8 +684,11 @@ module antbird_nvb_tb;
     beat0[95:64] = next_serial;
     beat1[127:64] = slba;
     beat1[143:128] = 16'(count - 1);
-    beat1[167:160] = zsa[7:0];
-    beat1[168] = select_all;
+    // ZSA and Select All mean something only to Zone Management Send, so other opcodes carry noise there
+    if (opcode == OPCODE_ZONE_SEND) begin
+      beat1[167:160] = zsa[7:0];
+      beat1[168] = select_all;
+    end
     header[11:0] = {4'd1, queue[7:0]};
     capsule.beats = {beat0, beat1};
     capsule.header = header;

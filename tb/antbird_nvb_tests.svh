@@ -148,12 +148,12 @@
         end
         latency = int'(record.valid_cycle - record.first_beat_cycle);
         $display("note: latency %s, start parity %0d: %0d cycles", label, record.first_beat_cycle % 2, latency);
+        if (latency != 11) bench_fail($sformatf("latency: uncontended %s took %0d cycles where 11 is specified", label, latency));
         if (latency > worst) worst = latency;
       end
     end
     check_idle("latency");
     if (worst > 12) bench_fail($sformatf("latency %0d cycles, above the limit of 12", worst));
-    if (worst != 11) $display("note: worst latency %0d cycles where 11 is specified", worst);
     $display("FIGURE cmd_latency_cycles %0d", worst);
   endtask
 
@@ -272,6 +272,32 @@
     drain("APB reset with traffic running", 60000);
     read_counters(1);
 
+    // APB reset during zone reads, which wait in the core for a slot under a single-zone stream
+    write_zone(13, 0, 60000, ZONE_EMPTY);
+    write_zone(9, 77, 60000, ZONE_OPEN);
+    for (int i = 0; i < 2000; i++) void'(append(13, 1, random_queue()));
+    wait_for_arrivals(model.arrivals + 20, 2000);
+    for (int trial = 0; trial < 12; trial++) begin
+      int id = apb_post(REG_ZONE_COMMAND, 1, 1, 4'hF);
+      int next_id;
+      while (!(apb_state != 0 && apb_current.id == id)) @(posedge apb_clk);
+      repeat (1 + trial % 3) @(posedge apb_clk);
+      #(apb_period_ns * (0.1 + 0.2 * real'(trial / 3)));
+      apb_rst_n = 0;
+      repeat (3) @(posedge apb_clk);
+      #(apb_period_ns * 0.2);
+      apb_rst_n = 1;
+      next_id = apb_post(REG_ZONE_COMMAND, 1, 1, 4'hF);
+      apb_wait(id, data, error, cut);
+      apb_wait(next_id, data, error, cut);
+      if (cut || error) bench_fail($sformatf("zone read in the first cycle after an APB reset failed (cut %0d pslverr %0d)", cut, error));
+      apb_read(REG_ZONE_POINTER, data);
+      apb_read(REG_ZONE_CAPACITY, data);
+      apb_read(REG_ZONE_STATE, data);
+    end
+    if (source.normal.size() == 0) $display("note: the append stream ended before the zone reads cut by APB resets did");
+    drain("APB reset during zone reads", 20000);
+
     // core reset during an APB read; the read is refused or returns the register's own value
     for (int trial = 0; trial < 6; trial++) begin
       int id;
@@ -286,6 +312,20 @@
       $display("note: core reset trial %0d: the cut read gave pslverr %0d data 0x%08h", trial, error, data);
       apb_wait(after_id, data, error, cut);
       if (!error) bench_fail("APB access in the first cycle after a core reset was served during the walk");
+      wait_walk();
+    end
+
+    // core reset while an access waits for the crossing behind the access before it
+    for (int trial = 0; trial < 8; trial++) begin
+      int first_id;
+      int second_id;
+      apb_back_to_back = 1;
+      first_id = apb_post(REG_NS_BASE + 12'h060, 0, 0, 4'h0);
+      second_id = apb_post(REG_ID, 0, 0, 4'h0);
+      while (!(apb_state != 0 && apb_current.id == first_id)) @(negedge core_clk);
+      wait_cycles(30 + 4 * trial);
+      core_reset_now(48);
+      apb_wait_all({first_id, second_id});
       wait_walk();
     end
     configure_standard(16);
@@ -396,6 +436,14 @@
     if (counter_value[COUNTER_READ_STALL_CYCLES] - stalls_before < 250) begin
       bench_fail($sformatf("the read behind the held write waited only %0d cycles", counter_value[COUNTER_READ_STALL_CYCLES] - stalls_before));
     end
+
+    // exact entry edges, joins and closing, then a join in the cycle of the entry's last release
+    configure_namespace(5, 32'h0000_0066, 32'h0000_0066, 1, 0, 8'h26);
+    drive.round_trip = 20;
+    drive.jitter = 0;
+    for (int round = 0; round < 2; round++) window_edges(round);
+    window_insert_at_release();
+    check_idle("window edges");
   endtask
 
   // window: R2 rate with a long round trip, overflowed writes, reads of finished appends
@@ -655,6 +703,27 @@
     expect_zone(1020, 0, 4000, ZONE_CLOSED, label);
   endtask
 
+  // a Select All that arrives while an APB zone read crosses into the core
+  task automatic select_all_during_zone_access();
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    for (int trial = 0; trial < 12; trial++) begin
+      int id = apb_post(REG_ZONE_COMMAND, 1, 1, 4'hF);
+      while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
+      wait_cycles(3 * trial);
+      void'(zone_send(0, (trial % 2) ? ACTION_CLOSE : ACTION_OPEN, 1));
+      apb_wait(id, data, error, cut);
+      wait_until_idle("Select All during a zone read", 3000);
+
+      // the registers tell on which side of the walk the read fell
+      apb_read(REG_ZONE_POINTER, data);
+      apb_read(REG_ZONE_CAPACITY, data);
+      apb_read(REG_ZONE_STATE, data);
+      drain("Select All during a zone read", 3000);
+    end
+  endtask
+
   // M1: the first commands and zone access after the walk after a core reset, in the last and first rows.
   // ENABLE, the queue map and the namespace map are clear after a reset, so the capsules wait behind three
   // APB writes; the zone read of zone 0 is the first access that the walk does not refuse.
@@ -716,6 +785,486 @@
     expect_zone(1020 + round % 4, 0, 0, ZONE_OPEN, label);
     expect_zone(1020 + (round + 2) % 4, 0, 0, ZONE_FULL, label);
     expect_zone(3, 0, 0, ZONE_EMPTY, label);
+  endtask
+
+  // window bounds: exact entry edges, joins, closing, same-cycle insert and release
+
+  function automatic bit arrived_serial(int serial);
+    return model.by_serial.exists(serial);
+  endfunction
+
+  function automatic bit forwarded(int serial);
+    return model.by_serial.exists(serial) && model.by_serial[serial].valid_seen;
+  endfunction
+
+  task automatic wait_held(int serials[$], string label, int limit = 6000);
+    int waited = 0;
+    foreach (serials[i]) begin
+      while (!drive.holds(serials[i]) && waited < limit) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+    if (waited >= limit) bench_fail($sformatf("%s: the held commands did not all reach the drive", label));
+  endtask
+
+  task automatic wait_responded(int serials[$], string label, int limit = 6000);
+    int waited = 0;
+    foreach (serials[i]) begin
+      while (!(arrived_serial(serials[i]) && model.by_serial[serials[i]].responded) && waited < limit) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+    if (waited >= limit) begin
+      foreach (serials[i]) begin
+        if (!(arrived_serial(serials[i]) && model.by_serial[serials[i]].responded)) begin
+          bench_fail($sformatf("%s: serial %0d was not answered (arrived %0d)", label, serials[i], arrived_serial(serials[i])));
+          if (arrived_serial(serials[i])) $display("note: %s, LBA 0x%0h count %0d", model.by_serial[serials[i]].describe(), model.by_serial[serials[i]].slba, model.by_serial[serials[i]].count);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // everything answered but the commands that the drive holds
+  task automatic wait_until_idle_but_held(string label, int limit = 6000);
+    int waited = 0;
+    while (!(source.idle() && capsule_beats.size() == 0 && drive.fifo_entries == 0 && drive.pending.size() == 0 && !drive.cq_valid &&
+             model.outstanding() == drive.held.num()) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail($sformatf("%s: traffic other than the held commands did not drain", label));
+    wait_cycles(8);
+  endtask
+
+  function automatic string tag_span(int serials[$]);
+    int lowest = 256;
+    int highest = -1;
+    foreach (serials[i]) begin
+      int tag = model.by_serial[serials[i]].tag;
+      if (tag < lowest) lowest = tag;
+      if (tag > highest) highest = tag;
+    end
+    return $sformatf("%0d to %0d", lowest, highest);
+  endfunction
+
+  task automatic release_list(int serials[$]);
+    foreach (serials[i]) drive.release_held(serials[i], 0);
+  endtask
+
+  task automatic read_status(output int tags, output int entries);
+    logic [31:0] data;
+    apb_read(REG_STATUS, data);
+    tags = int'(data[16:8]);
+    entries = int'(data[29:24]);
+  endtask
+
+  task automatic read_counter(int index, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read(REG_COUNTER_BASE + 12'(8 * index), low);
+    apb_read(REG_COUNTER_BASE + 12'(8 * index + 4), high);
+    value = {high[15:0], low};
+  endtask
+
+  task automatic expect_status(int tags, int entries, string label);
+    int seen_tags;
+    int seen_entries;
+    read_status(seen_tags, seen_entries);
+    if (seen_tags != tags || seen_entries != entries) begin
+      bench_fail($sformatf("%s: STATUS shows %0d tags and %0d window entries, expected %0d and %0d", label, seen_tags, seen_entries, tags, entries));
+    end
+  endtask
+
+  // each read in turn must wait at the head of the queue until the writes of its own group are released
+  task automatic hold_then_release(int reads[$], int group_first[$], int group_count[$], int writes[$], string label);
+    foreach (reads[i]) begin
+      int waited = 0;
+      while (!(arrived_serial(reads[i]) && (i == 0 || forwarded(reads[i - 1]))) && waited < 8000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_cycles(12);
+      if (forwarded(reads[i])) begin
+        bench_fail($sformatf("%s: read %0d was forwarded while the write it overlaps was held", label, i));
+      end
+      for (int k = 0; k < group_count[i]; k++) drive.release_held(writes[group_first[i] + k], 0);
+    end
+  endtask
+
+  function automatic logic [63:0] aligned_lba(int low_bit, int high_bit);
+    int alignment = low_bit + int'(bench_random.below(high_bit - low_bit + 1));
+    logic [63:0] value = bench_random.next64() & 64'h0000_7FFF_FFFF_FFFF;
+    value = value | (64'd1 << (30 + bench_random.below(17)));
+    value = value & ~((64'd1 << alignment) - 1);
+    if (value < 64'h0100_0000) value = 64'd1 << 46;
+    return value;
+  endfunction
+
+  function automatic bit near_any(logic [63:0] first, logic [63:0] last, logic [63:0] firsts[$], logic [63:0] lasts[$]);
+    foreach (firsts[i]) begin
+      if (first <= lasts[i] + 64 && firsts[i] <= last + 64) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic window_edges(int round);
+    logic [63:0] firsts[$];
+    logic [63:0] lasts[$];
+    bit zoned_group[$];
+    int writes[$];
+    int group_first[$];
+    int group_count[$];
+    int reads[$];
+    int must_wait[$];
+    longint stalls_before;
+    longint stalls_after;
+    longint overflows_before;
+    longint overflows_after;
+    int append_zones[$];
+    string label = $sformatf("window edges, round %0d", round);
+
+    // append groups get their zones first, while the bridge is idle
+    for (int g = 0; g < 4; g++) begin
+      int zone = 100 + 200 * g + int'(bench_random.below(200));
+      longint pointer = (longint'(1) << (3 + bench_random.below(13))) - 3;
+      write_zone(zone, pointer, 65000, ZONE_OPEN);
+      append_zones.push_back(zone);
+    end
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    read_counter(COUNTER_WINDOW_OVERFLOWS, overflows_before);
+
+    // ten plain groups of three or four joined writes, with edges on aligned LBAs
+    for (int g = 0; g < 10; g++) begin
+      logic [63:0] first;
+      logic [63:0] last;
+      longint span = 6 + longint'(bench_random.below(30));
+      longint split = 1 + longint'(bench_random.below(span - 3));
+      do begin
+        if (bench_random.chance(50)) begin
+          first = aligned_lba(1, 40);
+          last = first + span - 1;
+        end else begin
+          last = aligned_lba(1, 40) - 1;
+          first = last - span + 1;
+        end
+      end while (near_any(first, last, firsts, lasts));
+      firsts.push_back(first);
+      lasts.push_back(last);
+      zoned_group.push_back(0);
+      group_first.push_back(writes.size());
+      writes.push_back(write_lba(NSID_PLAIN, first + split, 2));
+      if (bench_random.chance(50)) writes.push_back(write_lba(NSID_PLAIN, first + split + 2, int'(last - first - split - 1)));
+      else writes.push_back(write_lba(NSID_PLAIN, first + split + 1, int'(last - first - split)));
+      writes.push_back(write_lba(NSID_PLAIN, first, int'(split + 1)));
+      if (bench_random.chance(50)) writes.push_back(write_lba(NSID_PLAIN, first + 1, 1));
+      group_count.push_back(writes.size() - group_first[g]);
+    end
+
+    // seventeen adjacent writes: sixteen close one entry, the last takes another
+    begin
+      logic [63:0] first;
+      do first = aligned_lba(1, 30); while (near_any(first, first + 33, firsts, lasts));
+      firsts.push_back(first);
+      lasts.push_back(first + 31);
+      zoned_group.push_back(0);
+      group_first.push_back(writes.size());
+      for (int i = 0; i < 16; i++) writes.push_back(write_lba(NSID_PLAIN, first + 64'(2 * i), 2));
+      group_count.push_back(16);
+      firsts.push_back(first + 32);
+      lasts.push_back(first + 33);
+      zoned_group.push_back(0);
+      group_first.push_back(writes.size());
+      writes.push_back(write_lba(NSID_PLAIN, first + 32, 2));
+      group_count.push_back(1);
+    end
+
+    // two appends to each zone from a pointer just below a power of two
+    foreach (append_zones[g]) begin
+      int zone = append_zones[g];
+      logic [63:0] first = zone_lba(zone, model.zone_get(zone, model.first_alive()).pointer);
+      firsts.push_back(first);
+      lasts.push_back(first + 10);
+      zoned_group.push_back(1);
+      group_first.push_back(writes.size());
+      writes.push_back(append(zone, 5));
+      writes.push_back(append(zone, 6));
+      group_count.push_back(2);
+    end
+    foreach (writes[i]) drive.hold[writes[i]] = 1;
+    wait_held(writes, label);
+    expect_status(writes.size(), 16, label);
+
+    // reads next to every edge, and over every group in another namespace, wait for nothing;
+    // the two entries of the long run touch, so the edge between them is left out
+    foreach (firsts[g]) begin
+      logic [31:0] nsid = zoned_group[g] ? NSID_ZONED : NSID_PLAIN;
+      logic [31:0] other = zoned_group[g] ? NSID_PLAIN : 32'h0000_0066;
+      int below = 1 + int'(bench_random.below(4));
+      int above = 1 + int'(bench_random.below(4));
+      if (g != 11) reads.push_back(read_lba(nsid, firsts[g] - 64'(below), below));
+      if (g != 10) reads.push_back(read_lba(nsid, lasts[g] + 1, above));
+      reads.push_back(read_lba(other, firsts[g], int'(lasts[g] - firsts[g] + 1)));
+    end
+    wait_responded(reads, label);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    read_counter(COUNTER_WINDOW_OVERFLOWS, overflows_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("%s: reads beside the window's entries waited %0d cycles", label, stalls_after - stalls_before));
+    if (overflows_after != overflows_before) bench_fail($sformatf("%s: %0d writes overflowed a window with room for all", label, overflows_after - overflows_before));
+
+    // a read on an edge of each group waits for that group alone
+    foreach (firsts[g]) begin
+      logic [31:0] nsid = zoned_group[g] ? NSID_ZONED : NSID_PLAIN;
+      if (g == 10 || (g != 11 && (g + round) % 2 == 0)) must_wait.push_back(read_lba(nsid, firsts[g] - 2, 3));
+      else must_wait.push_back(read_lba(nsid, lasts[g], 3));
+    end
+    hold_then_release(must_wait, group_first, group_count, writes, label);
+    drain(label, 8000);
+  endtask
+
+  // a write joins an entry in the cycle in which the last write of that entry is released
+  task automatic window_insert_at_release();
+    int fillers[$];
+    logic [63:0] base = 64'h0000_2000_0000_0000;
+    for (int entry = 0; entry < 16; entry++) begin
+      for (int gap = 2; gap < 14; gap++) begin
+        int first_write;
+        int joining;
+        int read_serial;
+        int waited = 0;
+        base += 64'h1000;
+        first_write = write_lba(NSID_PLAIN, base, 4);
+        drive.latency_override[first_write] = 1;
+        joining = write_lba(NSID_PLAIN, base + 4, 4, 0, gap);
+        drive.hold[joining] = 1;
+        read_serial = read_lba(NSID_PLAIN, base + 5, 1);
+        while (!(drive.holds(joining) && arrived_serial(read_serial)) && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        wait_cycles(12);
+        if (forwarded(read_serial)) bench_fail($sformatf("write joining entry %0d at gap %0d: an overlapping read was not held", entry, gap));
+        drive.release_held(joining, 0);
+        wait_responded({read_serial}, "insert at release");
+      end
+
+      // hold this entry, so that the next round uses the one above it
+      base += 64'h1000;
+      fillers.push_back(write_lba(NSID_PLAIN, base, 1));
+      drive.hold[fillers[fillers.size() - 1]] = 1;
+      wait_held(fillers, "insert at release");
+    end
+    expect_status(16, 16, "insert at release");
+    release_list(fillers);
+    drain("insert at release", 4000);
+  endtask
+
+  // walk_access: a Select All that arrives while an APB zone read crosses into the core
+
+  task automatic test_walk_access();
+    bring_up(16);
+    write_zone(1020, 7, 4000, ZONE_CLOSED);
+    select_all_during_zone_access();
+    check_idle("walk_access");
+  endtask
+
+  // tags: every tag in flight, overflowed writes on each tag, reads beside their zones
+
+  // Overflowed zones are compared on bits 9:0, so each write gets its own value there, 1 modulo 4,
+  // and no read beside one write's zone reaches another's.
+  function automatic logic [63:0] spread_zone(int zone_bits, int index);
+    int alignment = int'(bench_random.below(zone_bits - 14));
+    logic [63:0] high = bench_random.next64() & ((64'd1 << (zone_bits - 10)) - 1);
+    high = bench_random.chance(50) ? (high & ~((64'd1 << alignment) - 1)) : (high | ((64'd1 << alignment) - 1));
+    if (high == 0) high = 1;
+    if (high == (64'd1 << (zone_bits - 10)) - 1) high = high - 1;
+    return (high << 10) | 64'((4 * index + 1) % 1024);
+  endfunction
+
+  // writes, each alone in its zone and held at the drive
+  task automatic overflow_writes(int total, int shift, ref int next_index, ref int writes[$], ref logic [63:0] zones[$],
+                                 ref logic [63:0] firsts[$], ref logic [63:0] lasts[$], input bit with_rejects);
+    for (int i = 0; i < total; i++) begin
+      logic [63:0] zone = spread_zone(48 - shift, next_index++);
+      int count = 1 + int'(bench_random.below(8));
+      logic [63:0] first = (zone << shift) + 64'(random_below((longint'(1) << shift) - 8));
+      int serial = write_lba(NSID_PLAIN, first, count);
+      drive.hold[serial] = 1;
+      writes.push_back(serial);
+      zones.push_back(zone);
+      firsts.push_back(first);
+      lasts.push_back(first + 64'(count - 1));
+      // a rejected command takes a tag and frees it in S3
+      if (with_rejects && i % 6 == 5) void'(append(1, 1));
+    end
+  endtask
+
+  // reads in the zones beside each write wait for nothing; a read over each write waits for it alone
+  task automatic overflow_reads(int shift, int writes[$], logic [63:0] zones[$], logic [63:0] firsts[$], logic [63:0] lasts[$], string label);
+    int reads[$];
+    int must_wait[$];
+    int group_first[$];
+    int group_count[$];
+    longint stalls_before;
+    longint stalls_after;
+    logic [63:0] zone_size = 64'd1 << shift;
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    foreach (writes[i]) begin
+      logic [63:0] start = zones[i] << shift;
+      int extra = int'(bench_random.below(8));
+      reads.push_back(read_lba(NSID_PLAIN, start - 64'(1 + extra), 1 + extra));
+      reads.push_back(read_lba(NSID_PLAIN, start + zone_size, 1 + extra));
+      reads.push_back(read_lba(NSID_PLAIN, start - zone_size - 3, 7));
+      reads.push_back(read_lba(NSID_PLAIN, start + 2 * zone_size - 4, 7));
+    end
+    wait_responded(reads, label, 40000);
+    if (verbose) foreach (writes[i]) $display("note: %s: write serial %0d tag %0d zone 0x%0h LBA 0x%0h to 0x%0h", label, writes[i], model.by_serial[writes[i]].tag, zones[i], firsts[i], lasts[i]);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("%s: reads of the zones beside overflowed writes waited %0d cycles", label, stalls_after - stalls_before));
+    foreach (writes[i]) begin
+      must_wait.push_back(read_lba(NSID_PLAIN, (i % 2) ? lasts[i] : firsts[i], 1));
+      group_first.push_back(i);
+      group_count.push_back(1);
+    end
+    hold_then_release(must_wait, group_first, group_count, writes, label);
+  endtask
+
+  // overflow_zones: an overflowed write holds reads of its own zones only, compared on ten zone bits
+
+  task automatic test_overflow_zones();
+    int next_index = 100;
+    int fillers[$];
+    logic [63:0] zones[$];
+    logic [63:0] firsts[$];
+    logic [63:0] lasts[$];
+    logic [63:0] zone = 64'h9_1234_56BC;
+    logic [63:0] wrap_zone = 64'h0_0345_67FC;
+    logic [63:0] low_zone = 64'h0_0456_7800;
+    logic [63:0] high_zone = 64'h0_0567_8BFF;
+    int held[$];
+    int reads[$];
+    int must_wait[$];
+    int group_first[$];
+    int group_count[$];
+    longint stalls_before;
+    longint stalls_after;
+    bring_up(12);
+    drive.round_trip = 6;
+    drive.jitter = 0;
+
+    // the window fills first, so that every write below overflows; filler zones end in 401 to 589
+    overflow_writes(48, 12, next_index, fillers, zones, firsts, lasts, 0);
+    wait_held(fillers, "overflow zones");
+    held.push_back(write_lba(NSID_PLAIN, (zone << 12) + 5, 1));
+    drive.hold[held[0]] = 1;
+    wait_held(held, "overflow zones");
+    wait_until_idle_but_held("overflow zones");
+
+    // zones that differ in bits 9:0, and a run of zones that wraps from 1,023 to 0, wait for nothing
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    for (int k = 0; k < 10; k++) reads.push_back(read_lba(NSID_PLAIN, ((zone ^ (64'd1 << k)) << 12) + 7, 1));
+    reads.push_back(read_lba(NSID_PLAIN, ((zone + 1) << 12), 10 * 4096));
+    reads.push_back(read_lba(NSID_PLAIN, ((zone - 10) << 12), 10 * 4096));
+    reads.push_back(read_lba(NSID_PLAIN, wrap_zone << 12, 8 * 4096));
+    reads.push_back(read_lba(NSID_PLAIN, (wrap_zone << 12) + 3 * 4096 - 2, 4));
+    wait_responded(reads, "overflow zones", 4000);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) begin
+      bench_fail($sformatf("reads of zones other than those of the overflowed writes, in ten bits, waited %0d cycles", stalls_after - stalls_before));
+    end
+
+    // reads over each write wait for it, also where their zones wrap from 1,023 to 0
+    held.push_back(write_lba(NSID_PLAIN, low_zone << 12, 2));
+    held.push_back(write_lba(NSID_PLAIN, (high_zone << 12) + 4094, 2));
+    drive.hold[held[1]] = 1;
+    drive.hold[held[2]] = 1;
+    wait_held(held, "overflow zones");
+    must_wait.push_back(read_lba(NSID_PLAIN, (zone << 12) + 4, 3));
+    must_wait.push_back(read_lba(NSID_PLAIN, (low_zone << 12) - 2, 3));
+    must_wait.push_back(read_lba(NSID_PLAIN, (high_zone << 12) + 4095, 3));
+    for (int i = 0; i < 3; i++) begin
+      group_first.push_back(i);
+      group_count.push_back(1);
+    end
+    hold_then_release(must_wait, group_first, group_count, held, "overflow zones");
+    release_list(fillers);
+    check_idle("overflow zones");
+  endtask
+
+  task automatic test_tags();
+    int next_index = 0;
+    int writes[$];
+    logic [63:0] zones[$];
+    logic [63:0] firsts[$];
+    logic [63:0] lasts[$];
+    longint overflows_before;
+    longint overflows_after;
+    int tags;
+    int entries;
+    int window_size;
+    bring_up(12);
+    write_zone(1, 64, 64, ZONE_FULL);
+    drive.round_trip = 6;
+    drive.jitter = 0;
+
+    // 240 writes in distinct zones; the window's size is what STATUS shows once it is full
+    read_counter(COUNTER_WINDOW_OVERFLOWS, overflows_before);
+    overflow_writes(240, 12, next_index, writes, zones, firsts, lasts, 1);
+    wait_held(writes, "overflowed writes");
+    wait_until_idle_but_held("overflowed writes");
+    read_status(tags, entries);
+    window_size = entries;
+    if (tags != 240) bench_fail($sformatf("STATUS shows %0d tags with 240 writes held", tags));
+    if (window_size < 16 || window_size > 48) bench_fail($sformatf("STATUS shows %0d window entries with 240 distinct writes held", window_size));
+    read_counter(COUNTER_WINDOW_OVERFLOWS, overflows_after);
+    if (overflows_after - overflows_before != 240 - window_size) begin
+      bench_fail($sformatf("%0d of 240 distinct writes overflowed a window of %0d entries", overflows_after - overflows_before, window_size));
+    end
+    $display("note: tags: 240 writes hold tags %s, window of %0d entries", tag_span(writes), window_size);
+    overflow_reads(12, writes, zones, firsts, lasts, "overflowed writes");
+    drain("overflowed writes", 8000);
+
+    // the lowest and highest tags on overflowed writes: reads hold tags 0 to 15 while the window fills
+    apb_write(REG_ZONE_CONFIG, 16);
+    begin
+      int low_reads[$];
+      int entry_writes[$];
+      int filler_reads[$];
+      int late_writes[$];
+      int first_fillers[$];
+      logic [63:0] unused_zones[$];
+      logic [63:0] unused_firsts[$];
+      logic [63:0] unused_lasts[$];
+      logic [63:0] late_zones[$];
+      logic [63:0] late_firsts[$];
+      logic [63:0] late_lasts[$];
+      next_index = 0;
+      for (int i = 0; i < 16; i++) low_reads.push_back(read_lba(NSID_PLAIN, 64'h0000_0100_0000_0000 + 64'(64 * i), 4));
+      foreach (low_reads[i]) drive.hold[low_reads[i]] = 1;
+      wait_held(low_reads, "lowest tags");
+      overflow_writes(window_size, 16, next_index, entry_writes, unused_zones, unused_firsts, unused_lasts, 0);
+      wait_held(entry_writes, "lowest tags");
+      for (int i = 0; i < 240 - 16 - window_size; i++) filler_reads.push_back(read_lba(NSID_PLAIN, 64'h0000_0200_0000_0000 + 64'(64 * i), 4));
+      foreach (filler_reads[i]) drive.hold[filler_reads[i]] = 1;
+      wait_held(filler_reads, "lowest tags");
+      for (int i = 0; i < 16; i++) void'(append(1, 1));
+      release_list(low_reads);
+      wait_responded(low_reads, "lowest tags");
+      overflow_writes(32, 16, next_index, late_writes, late_zones, late_firsts, late_lasts, 0);
+      wait_held(late_writes, "lowest tags");
+      wait_until_idle_but_held("lowest tags");
+      expect_status(256, window_size, "every tag in flight");
+      $display("note: tags: the late overflowed writes hold tags %s", tag_span(late_writes));
+      for (int i = 0; i < 16; i++) first_fillers.push_back(filler_reads[i]);
+      release_list(first_fillers);
+      wait_responded(first_fillers, "lowest tags");
+      overflow_reads(16, late_writes, late_zones, late_firsts, late_lasts, "lowest and highest tags");
+      for (int i = 16; i < filler_reads.size(); i++) drive.release_held(filler_reads[i], 0);
+      release_list(entry_writes);
+    end
+    check_idle("tags");
   endtask
 
   // zones: APB zone access during streams, fill then append, two queues, zone send actions
@@ -1019,18 +1568,22 @@
     int held;
     int serial;
     logic [11:0] writable[$];
+    int batch[$];
     int shift_values[$] = '{0, 11, 28, 31, 12, 27, 20, 16};
     logic [11:0] unmapped[$] = '{12'h024, 12'h030, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h180, 12'h1FC, 12'h340, 12'h3FC, 12'h400, 12'hFFC};
     while (!core_rst_n) @(negedge core_clk);
     wait_walk();
 
-    // reset values
+    // reset values, read back to back
     apb_quiet = 1;
-    for (logic [11:0] address = 0; address <= REG_ZONE_STATE; address += 4) apb_read(address, data);
+    apb_back_to_back = 1;
+    for (logic [11:0] address = 0; address <= REG_ZONE_STATE; address += 4) batch.push_back(apb_post(address, 0, 0, 4'h0));
     for (int n = 0; n < 8; n++) begin
-      for (int k = 0; k < 3; k++) apb_read(REG_NS_BASE + 12'(16 * n + 4 * k), data);
+      for (int k = 0; k < 3; k++) batch.push_back(apb_post(REG_NS_BASE + 12'(16 * n + 4 * k), 0, 0, 4'h0));
     end
-    for (int q = 0; q < 64; q++) apb_read(REG_QUEUE_BASE + 12'(4 * q), data);
+    for (int q = 0; q < 64; q++) batch.push_back(apb_post(REG_QUEUE_BASE + 12'(4 * q), 0, 0, 4'h0));
+    apb_wait_all(batch);
+    batch.delete();
     apb_quiet = 0;
     read_counters(1);
 
@@ -1043,11 +1596,17 @@
     foreach (writable[i]) begin
       apb_write(writable[i], 32'hFFFF_FFFF);
       apb_read(writable[i], data);
-      apb_write(writable[i], random_word());
-      apb_read(writable[i], data);
-      apb_write(writable[i], 32'h0);
-      apb_read(writable[i], data);
     end
+    apb_back_to_back = 1;
+    foreach (writable[i]) begin
+      batch.push_back(apb_post(writable[i], 1, random_word(), 4'hF));
+      batch.push_back(apb_post(writable[i], 0, 0, 4'h0));
+      batch.push_back(apb_post(writable[i], 1, 32'h0, 4'hF));
+      batch.push_back(apb_post(writable[i], 0, 0, 4'h0));
+    end
+    apb_wait_all(batch);
+    batch.delete();
+    $display("note: longest register access right behind another: %0d APB cycles", apb_longest_following);
 
     // byte strobes
     apb_write(REG_NS_BASE, 32'h1122_3344);
@@ -1144,6 +1703,9 @@
       "zones": test_zones();
       "errors": test_errors();
       "registers": test_registers();
+      "tags": test_tags();
+      "overflow_zones": test_overflow_zones();
+      "walk_access": test_walk_access();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
   endtask
