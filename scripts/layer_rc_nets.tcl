@@ -37,7 +37,7 @@ foreach net $nets {
 # Placement estimates every net at one value a micron (clocks at the clock layer's), so its
 # length is the estimated capacitance over that value.
 estimate_parasitics -placement
-set clock_c [lindex [dict get $layer_rc $clock_wire_layer] 1]
+set clock_c [lindex $layer_rc [expr {[lsearch -exact $layer_rc $clock_wire_layer] + 2}]]
 foreach net $nets {
     set c [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? $clock_c : [lindex $signal_wire_rc 1]}]
     set steiner($net) [expr {[lindex [wire_rc $net] 1] / $c}]
