@@ -224,7 +224,8 @@ proc scan_enable_buffer {block master name members parent {location {}}} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # the net takes its own name, since a Verilog netlist cannot give a net and a cell one name
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach member $members {
         set iterm [lindex $member 0]

@@ -96,21 +96,32 @@ proc ports_matching {block patterns} {
 }
 
 proc spread_pins {ports side layers first last} {
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
     set width [expr {[$die xMax] / double($dbu)}]
     set height [expr {[$die yMax] / double($dbu)}]
     set tech [[ord::get_db] getTech]
+    set length 0.4
     set step [expr {($last - $first) / double([llength $ports])}]
     set index 0
     foreach port $ports {
-        set position [expr {$first + ($index + 0.5) * $step}]
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        set wire [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+        set tech_layer [$tech findLayer $layer]
+        set wire [expr {[$tech_layer getWidth] / double($dbu)}]
+
+        # The pin sits wholly inside the die and centred on a routing track, since the
+        # router cannot reach a pin that straddles the edge or lies between tracks.
+        set grid [$block findTrackGrid $tech_layer]
+        set tracks [expr {$side eq "north" ? [$grid getGridX] : [$grid getGridY]}]
+        set wanted [expr {round(($first + ($index + 0.5) * $step) * $dbu)}]
+        set nearest [lsearch -sorted -integer -bisect $tracks $wanted]
+        set position [expr {[lindex $tracks [expr {max($nearest, 0)}]] / double($dbu)}]
+
         switch $side {
-            west {set location [list 0 $position]; set size [list 0.4 $wire]}
-            east {set location [list $width $position]; set size [list 0.4 $wire]}
-            north {set location [list $position $height]; set size [list $wire 0.4]}
+            west {set location [list [expr {$length / 2}] $position]; set size [list $length $wire]}
+            east {set location [list [expr {$width - $length / 2}] $position]; set size [list $length $wire]}
+            north {set location [list $position [expr {$height - $length / 2}]]; set size [list $wire $length]}
         }
         place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
         incr index
