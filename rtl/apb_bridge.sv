@@ -177,8 +177,10 @@ module apb_bridge (
                         apb_state <= APB_REQUEST;
                     end
                 end
+                // A request that has reached the core is answered by the core, which refuses
+                // it during a walk, so only a core reset gives it up here.
                 default: begin
-                    if (!core_usable) begin
+                    if (!core_reset_apb_n) begin
                         request_level <= 1'b0;
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;

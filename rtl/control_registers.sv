@@ -106,7 +106,7 @@ module control_registers
     assign zone_command_value = written;
     assign zone_command_write = request_write & (request_address == 10'd8) & (zone_command_value == 32'd1 || zone_command_value == 32'd2);
     assign zone_shift_bad = request_write & (request_address == 10'd2) & request_strobe[0] & ((request_data[4:0] < 5'd12) | (request_data[4:0] > 5'd27));
-    assign write_cycle = access_valid & request_write & address_valid & !read_only;
+    assign write_cycle = access_valid & request_write & address_valid & !read_only & core_available;
 
     logic decode_error;
     assign decode_error = !address_valid | (request_write & read_only) | zone_shift_bad | (request_write & (request_address == 10'd8) & !zone_command_write);
@@ -162,6 +162,14 @@ module control_registers
         end
     end
 
+    // Every access that reaches the core during a walk is refused and changes nothing. A
+    // zone access still waiting for its slot when a walk starts is refused as well, since
+    // its slot would come only after the walk, and the apb side waits for this answer.
+    logic zone_start;
+    logic zone_cancel;
+    assign zone_start = access_valid & zone_command_write & core_available;
+    assign zone_cancel = zone_request & !zone_grant & !core_available;
+
     // zone registers, also loaded by a zone read
     logic zone_read_load;
     assign zone_read_load = zone_access_done & !zone_access_write;
@@ -197,9 +205,9 @@ module control_registers
         if (!reset_n) begin
             zone_request <= 1'b0;
             zone_access_write <= 1'b0;
-        end else if (zone_grant) begin
+        end else if (zone_grant | zone_cancel) begin
             zone_request <= 1'b0;
-        end else if (access_valid & zone_command_write) begin
+        end else if (zone_start) begin
             zone_request <= 1'b1;
             zone_access_write <= (zone_command_value == 32'd2);
         end
@@ -222,7 +230,7 @@ module control_registers
     end
 
     logic counter_low_read;
-    assign counter_low_read = access_valid & !request_write & counter_register & !counter_high;
+    assign counter_low_read = access_valid & !request_write & counter_register & !counter_high & core_available;
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < 8; index++) begin
@@ -284,8 +292,8 @@ module control_registers
 
     always_ff @(posedge clk) begin
         if (access_valid) begin
-            group_error <= decode_error;
-            if (request_write | decode_error)
+            group_error <= decode_error | !core_available;
+            if (request_write | decode_error | !core_available)
                 group_read <= 32'd0;
             else if (misc_register)
                 group_read <= misc_read;
@@ -295,6 +303,8 @@ module control_registers
                 group_read <= queue_read;
             else
                 group_read <= counter_read;
+        end else if (zone_cancel) begin
+            group_error <= 1'b1;
         end
     end
 
@@ -304,8 +314,8 @@ module control_registers
             zone_waiting <= 1'b0;
             access_done <= 1'b0;
         end else begin
-            zone_waiting <= (zone_waiting & !zone_access_done) | (access_valid & zone_command_write);
-            access_done <= (access_valid & !zone_command_write) | (zone_waiting & zone_access_done);
+            zone_waiting <= (zone_waiting & !zone_access_done & !zone_cancel) | zone_start;
+            access_done <= (access_valid & !zone_start) | (zone_waiting & (zone_access_done | zone_cancel));
         end
     end
 
