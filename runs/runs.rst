@@ -61,3 +61,47 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,510
      -
      - place_03.rst
+   * - place_04
+     - f6ec937
+     - detailed placement with setup repair
+     - +28.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 67,844
+     - 11,434
+     - cts_04.rst
+   * - cts_04
+     - f6ec937
+     - clock tree with setup repair at SS and hold repair at FF
+     - -1.5
+     - -0.003
+     - -3.6
+     - not run
+     - not run
+     - 67,844
+     - 12,582
+     - cts_04.rst
+   * - place_05
+     - 35447eb
+     - detailed placement with setup repair, from a clean checkout as CI runs it
+     - +50.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 68,422
+     - 11,517
+     - cts_04.rst
+   * - grt_04
+     - f6ec937
+     - global route, in progress at the time of writing
+     -
+     -
+     -
+     -
+     - not run
+     - 67,844
+     -
+     - cts_04.rst

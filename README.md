@@ -4,24 +4,24 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![Placement density of the placed block](runs/layout.png)
 
-The block is not signed off. It has been taken through placement; clock tree, routing and the full sign-off run are still open (see Status).
+The block is not signed off. It has been placed and clock-treed; routing, extraction and the full sign-off run are still open (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS 0.63 V 100 C | placed WNS -37 ps (ideal clock) | place_02, edba42f |
-| Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | bench `workload`, `window`, window-size script |
+| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +50.8 ps after placement (ideal clocks); -1.5 ps after the clock tree (placement parasitics) | place_05, 35447eb; cts_04, f6ec937 |
+| Hold | at FF, uncertainty 8 ps | -3.6 ps after the clock tree, 6,572 delay cells | cts_04, f6ec937 |
+| Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | bench `workload` and `window`, window-size script |
 | Capsule to submission latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Size | about 50,000 cells | 66,639 cells at `WINDOW_ENTRIES` = 16 | place_01, 9f59917 |
-| Starting utilization | 53% | 53.0% (core 426.65 x 82.08 um) | place_01 |
-| SLVT share | at most 35% of cells | 6.3% | place_02 |
-| Hold at FF, uncertainty 8 ps | slack at least 0 | not run | |
+| Size | about 50,000 cells | 68,422 cells at `WINDOW_ENTRIES` = 16 | place_05, 35447eb |
+| Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% | place_05 |
+| SLVT share | at most 35% of cells | 2.4% after placement, 4.7% after the clock tree | place_05, cts_04 |
+| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.8 ps, clock tree -1.5 ps, global route not reached | place_05, cts_04 |
 | Static IR drop | 3% per rail, 3 mW per macro | not run | |
-| Layer RC correlation | 200 worst endpoints within 20 ps | not run | |
-| Stage margins | met at placement, clock tree and global route | placement 80 ps target missed by 117 ps | place_02 |
+| Layer RC correlation | 200 worst endpoints within 20 ps | not run, no routed block | |
 
-The bench figures come from `signoff run signoff/antbird_nvb.toml --only design,bench` on the RTL at the commit of the table. The run records are under runs/.
+The bench figures come from `signoff run signoff/antbird_nvb.toml --only design,bench` at the commit of this README. The run records are under runs/, and runs/runs.rst lists every run.
 
 ## Using it
 
@@ -31,6 +31,9 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 | --- | --- |
 | `make ci` | The test command. Runs `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, placement with scan stitching, into `build/antbird_nvb/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, fill and GDS, and the hand-off views (LEF, Liberty a corner at a time, netlist, SPEF, SDC) |
+| `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations), and each on its bad input |
+| `make signoff` | Rebuilds from a clean checkout to GDS, then runs `signoff run signoff/antbird_nvb.toml` and the project's checks; it takes hours and runs outside CI |
 | `make picture` | Redraws `runs/layout.png` from the placed database |
 | `make model` | Checks the two Murphi models of the ordering rules (outside CI, about 8 minutes) |
 | `scripts/bench_window_sizes.sh` | Runs the rate tests at 16, 32 and 48 window entries |
@@ -53,6 +56,6 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Closed: specification, protocol models, RTL, testbench (nine runs, all passing), technology set-up, constraints for both modes, floorplan, power grid and placement with scan chains, with placed setup within 5% of the period.
+Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, and placement with scan chains, with placed setup positive at SS.
 
-Open: the window entry count cannot bring the block near 50,000 cells (run place_01 gives the figures), the placement stage margin, clock tree, routing, hold, IR drop, RC correlation, and the full sign-off run. Each open sign-off item is listed in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: the cell count, which no window entry count brings near 50,000 (run place_01 gives the breakdown), the stage margins, hold after the clock tree, routing (the first detailed route stopped on pins that straddled the die edge, which are now placed inside the die on tracks, not yet rerouted), IR drop, RC correlation, the project's clock and utilization checks on a finished block, and the full sign-off run. Open items of the testbench are in `tb/pending` where there are any.
