@@ -50,3 +50,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into nine chains after placement, and scan_out is tied low in the RTL"
+
+# coverage
+[[coverage.exclude]]
+module = "zone_serializer"
+text = ["default: changed = entry;"]
+reason = "a zone action reaches the serializer only as 1 to 5; any other ZSA is rejected with Invalid Field in Command before the action is applied, for single zones and Select All alike"

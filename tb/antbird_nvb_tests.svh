@@ -284,7 +284,7 @@
       repeat (1 + trial % 3) @(posedge apb_clk);
       #(apb_period_ns * (0.1 + 0.2 * real'(trial / 3)));
       apb_rst_n = 0;
-      repeat (3) @(posedge apb_clk);
+      repeat (1 + 2 * (trial % 2)) @(posedge apb_clk);
       #(apb_period_ns * 0.2);
       apb_rst_n = 1;
       next_id = apb_post(REG_ZONE_COMMAND, 1, 1, 4'hF);
@@ -443,6 +443,8 @@
     drive.jitter = 0;
     for (int round = 0; round < 2; round++) window_edges(round);
     window_insert_at_release();
+    window_closing();
+    window_widen_sweep();
     check_idle("window edges");
   endtask
 
@@ -1022,6 +1024,97 @@
     end
     hold_then_release(must_wait, group_first, group_count, writes, label);
     drain(label, 8000);
+  endtask
+
+  // every bit of the widening compares, in every entry: a join across an edge aligned on bit b,
+  // widening the first LBA in one pass and the last in the other
+  task automatic window_widen_sweep();
+    for (int b = 1; b < 47; b++) begin
+      for (int widen_end = 0; widen_end < 2; widen_end++) begin
+        logic [63:0] firsts[$];
+        logic [63:0] lasts[$];
+        logic [63:0] edges[$];
+        int writes[$];
+        int group_first[$];
+        int group_count[$];
+        int outside[$];
+        int must_wait[$];
+        string label = $sformatf("widen %s across bit %0d", widen_end ? "last" : "first", b);
+        for (int g = 0; g < 16; g++) begin
+          logic [63:0] edge_lba;
+          int attempts = 0;
+          do begin
+            logic [63:0] high = bench_random.next64() & ((64'd1 << (47 - b)) - 1);
+            edge_lba = (high << (b + 1)) | (64'd1 << b);
+            attempts++;
+          end while ((edge_lba < 64'h100 || near_any(edge_lba - 4, edge_lba + 3, firsts, lasts)) && attempts < 20);
+          if (attempts >= 20) break;
+          edges.push_back(edge_lba);
+          firsts.push_back(edge_lba - 4);
+          lasts.push_back(edge_lba + 3);
+          group_first.push_back(writes.size());
+          if (widen_end) begin
+            writes.push_back(write_lba(NSID_PLAIN, edge_lba - 2, 2));
+            writes.push_back(write_lba(NSID_PLAIN, edge_lba, 2));
+            writes.push_back(write_lba(NSID_PLAIN, edge_lba - 4, 3));
+          end else begin
+            writes.push_back(write_lba(NSID_PLAIN, edge_lba, 2));
+            writes.push_back(write_lba(NSID_PLAIN, edge_lba - 2, 3));
+            writes.push_back(write_lba(NSID_PLAIN, edge_lba + 2, 2));
+          end
+          group_count.push_back(3);
+        end
+        foreach (writes[i]) drive.hold[writes[i]] = 1;
+        wait_held(writes, label);
+
+        // the union is [edge - 4, edge + 1] or [edge - 2, edge + 3]; a read just outside it waits for nothing
+        foreach (edges[g]) begin
+          if (widen_end) outside.push_back(read_lba(NSID_PLAIN, edges[g] + 2, 1));
+          else outside.push_back(read_lba(NSID_PLAIN, edges[g] - 3, 1));
+        end
+        wait_responded(outside, $sformatf("%s, reads beside the widened edge", label), 600);
+
+        // a read of the widened edge waits for its own group
+        foreach (edges[g]) begin
+          if (widen_end) must_wait.push_back(read_lba(NSID_PLAIN, edges[g] + 1, 1));
+          else must_wait.push_back(read_lba(NSID_PLAIN, edges[g] - 2, 1));
+        end
+        hold_then_release(must_wait, group_first, group_count, writes, label);
+        wait_responded(must_wait, label);
+      end
+    end
+    drain("widen sweep", 4000);
+  endtask
+
+  // an entry closes after exactly 16 writes, in every entry
+  task automatic window_closing();
+    int fillers[$];
+    logic [63:0] base = 64'h0000_3000_0000_0000;
+    for (int entry = 0; entry < 16; entry++) begin
+      int run[$];
+      for (int i = 0; i < 16; i++) run.push_back(write_lba(NSID_PLAIN, base + 64'(2 * i), 2));
+      foreach (run[i]) drive.hold[run[i]] = 1;
+      wait_held(run, "closing");
+      expect_status(entry + 16, entry + 1, $sformatf("sixteen writes joined in entry %0d", entry));
+      // the top entry of the smallest window has none above it for the seventeenth write
+      if (entry < 15) begin
+        run.push_back(write_lba(NSID_PLAIN, base + 32, 2));
+        drive.hold[run[16]] = 1;
+        wait_held(run, "closing");
+        expect_status(entry + 17, entry + 2, $sformatf("a seventeenth write beside entry %0d", entry));
+      end
+      release_list(run);
+      wait_until_idle_but_held("closing");
+
+      // hold this entry, so that the next run uses the one above it
+      base += 64'h1_0000;
+      fillers.push_back(write_lba(NSID_PLAIN, base, 1));
+      drive.hold[fillers[fillers.size() - 1]] = 1;
+      wait_held(fillers, "closing");
+      base += 64'h1_0000;
+    end
+    release_list(fillers);
+    drain("closing", 4000);
   endtask
 
   // a write joins an entry in the cycle in which the last write of that entry is released
