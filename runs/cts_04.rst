@@ -39,7 +39,21 @@ Lines from the stage's report::
 
 The setup target of 40 ps after the tree is missed by 41.5 ps and hold by 3.6 ps. The setup skew of 400 ps between the registered reset copy and the configuration clock gate shows that the tree is far from balanced. The tree was built with the settings of the block's clock file and the timing figures use placement parasitics. The output buffers of ``fab_rsp_tdata`` still break the 320 ps slew limit (29 pins, up to 509 ps), because the repair in placement and in this stage left them alone.
 
-Not done in this run: the macro clock pins were not moved to the register tree, insertion delay and skew at the port registers were not measured by the project's clock check, and global route was started afterwards as a separate run.
+Not done in this run: the macro clock pins were not moved to the register tree, and insertion delay and skew at the port registers were not measured by the project's clock check.
+
+Global route
+------------
+
+Run grt_04 routed the cts_04 database globally with the stage's repair. The first pass had no overflow, and the heaviest layers are M2, M4 and M6 at about 41 to 46%::
+
+    M2              733132        334151           45.58%             0 /  0 /  0
+    M4              879526        359175           40.84%             0 /  0 /  0
+    M6              786698        320694           40.76%             0 /  0 /  0
+    Total          4859718       1482799           30.51%             0 /  0 /  0
+    grt: worst setup slack -43.4 ps against a target of 20 ps: not met
+    grt: worst hold slack 7.8 ps, no overflow
+
+Hold is met at FF after this stage's repair. The worst setup paths start at ``scan_en`` and end at clock-gate test pins (``u_zone_serializer.u_gate_stage1``, -43.4 ps, and ``u_submission_stage.u_gate_input``, -29.9 ps). Sign-off holds ``scan_en`` at 0 in the func mode, so these paths exist only in the flow's own reading of the constraints, which keeps ``scan_en`` free for hold repair and bounds it by its 500 ps input budget into the core flops. Whether the flow should time ``scan_en`` into the core clock gates by the shift period too is open. The figures rest on global-route parasitics, not extraction. Detailed routing was not started on this database, because its port pins straddle the die edge, the cause of the router's stop on the earlier trial.
 
 Placement from a clean checkout
 -------------------------------

@@ -96,12 +96,12 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - cts_04.rst
    * - grt_04
      - f6ec937
-     - global route, in progress at the time of writing
-     -
-     -
-     -
-     -
+     - global route with repair
+     - -43.4
+     - -0.227
+     - +7.8
+     - 0
      - not run
      - 67,844
-     -
+     - 12,658
      - cts_04.rst

@@ -16,8 +16,8 @@ The block is not signed off. It has been placed and clock-treed; routing, extrac
 | Capsule to submission latency | at most 12 cycles | 11 cycles | bench `latency` |
 | Size | about 50,000 cells | 68,422 cells at `WINDOW_ENTRIES` = 16 | place_05, 35447eb |
 | Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% | place_05 |
-| SLVT share | at most 35% of cells | 2.4% after placement, 4.7% after the clock tree | place_05, cts_04 |
-| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.8 ps, clock tree -1.5 ps, global route not reached | place_05, cts_04 |
+| SLVT share | at most 35% of cells | 2.4% after placement, 4.7% after the clock tree | place_05, cts_04, grt_04 |
+| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.8 ps, clock tree -1.5 ps, global route -43.4 ps (hold +7.8 ps, no overflow) | place_05, cts_04, grt_04 |
 | Static IR drop | 3% per rail, 3 mW per macro | not run | |
 | Layer RC correlation | 200 worst endpoints within 20 ps | not run, no routed block | |
 
