@@ -110,4 +110,4 @@ Scan
 In ``func`` sign-off holds ``scan_en`` at 0, and in ``shift`` at 1. Note that OpenSTA passes no clock edge
 through an ICG whose test enable is held at 1, so registers behind clock gates are untimed when the flow's
 own tools read the ``shift`` file. Sign-off times them. The flow times shift paths through the ``func``
-file with ``scan_en`` free instead.
+file with ``scan_en`` free instead. In that reading ``scan_en`` keeps its 500 ps input budget into the core flops, and into the APB flops it is bounded by the shift period of 10 ns, because it changes only in shift, where both clocks run at 10 ns. Without that bound the one-period limit between the clocks applied to it and held the clock tree stage's repair at -457 ps.

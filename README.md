@@ -4,7 +4,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![Placement density of the placed block](runs/layout.png)
 
-The block is not signed off. It has been placed and clock-treed; routing, extraction and the full sign-off run are still open (see Status).
+The block is not signed off. It has been placed, clock-treed and globally routed, and detailed routing, extraction and the full sign-off run are still open (see Status).
 
 ## Targets and results
 
