@@ -19,7 +19,7 @@ First review
      - A read compared once at cycle 8 against a window that the write ahead of it had not yet entered, so a later read overtook an overlapping write (W1, R1 stalls, W2, R2 compared before W2 is inserted)
      - serious
      - Compare and insert interlocked, and a waiting read's hit bits masked by the entries' current valid bits every cycle
-     - ``ordering`` (R1 sequences with writes and with appends, an entry freed in the compare cycle), and the R1 fault variant of the pipeline model
+     - ``ordering`` (R1 sequences with writes and with appends, an entry freed in the compare cycle, entry edges and joins on every LBA bit), and the R1 fault variant of the pipeline model
    * - R2
      - One window entry held per unfinished write, so the rate fell to one command in 6.3 cycles at 32 entries with a 200-cycle round trip
      - serious
@@ -117,7 +117,7 @@ Second review
      - Window overflow stalled every read, so the rate depended on the window size
      - serious
      - A flag and zone a tag for overflowed writes; a read waits only when such a write lies in its zones
-     - ``window`` (more write ranges than entries with reads of other zones)
+     - ``window`` (more write ranges than entries with reads of other zones), ``tags`` (every tag in flight with overflowed writes) and ``overflow_zones`` (the ten-bit zone compare and its wrap)
    * - S5
      - A growing entry held reads of data whose writes had finished
      - serious
