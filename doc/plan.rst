@@ -157,7 +157,7 @@ Scan uses nine chains, 0 to 7 on ``core_clk`` and 8 on ``apb_clk``, each clock d
 Floorplan
 ---------
 
-The outline is a 5:1 strip between the data-buffer block and the PCIe controller. The core is derived as (cell area at the start of placement + macro area) / 0.53, where the cell area is that of the synthesized netlist with scan flops, before repair. The macro area is 8,047 um\ :sup:`2`.
+The outline is a 5:1 strip between the data-buffer block and the PCIe controller. The core is derived as (cell area at the start of placement + macro area) / 0.53, where the cell area is that of the synthesized netlist with scan flops, before repair. The macro area is 8,047 um\ :sup:`2`. In run place_05 the synthesized cells with scan flops take 10,731 um\ :sup:`2`, which gives (10,731 + 8,048) / 0.53 = 35,433 um\ :sup:`2` of core, or 430.27 x 82.35 um once rounded to rows and sites, inside a die of 434.59 x 86.67 um (5.01:1).
 
 The macros are 21.6 to 46.8 um tall, with every pin on their west edge on M4 and obstructions on M1 to M4. They sit in one row along the south edge, flush with the core edge, in data-flow order from west to east.
 
