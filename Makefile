@@ -53,7 +53,7 @@ ci-place: $(BUILD)/4_place.odb
 # The README's test command. The function checks and the early constraint check each get
 # their own out folder, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES := 8
 
 ci:

@@ -110,4 +110,13 @@ Scan
 In ``func`` sign-off holds ``scan_en`` at 0, and in ``shift`` at 1. Note that OpenSTA passes no clock edge
 through an ICG whose test enable is held at 1, so registers behind clock gates are untimed when the flow's
 own tools read the ``shift`` file. Sign-off times them. The flow times shift paths through the ``func``
-file with ``scan_en`` free instead. In that reading ``scan_en`` keeps its 500 ps input budget into the core flops, and into the APB flops it is bounded by the shift period of 10 ns, because it changes only in shift, where both clocks run at 10 ns. Without that bound the one-period limit between the clocks applied to it and held the clock tree stage's repair at -457 ps.
+file with ``scan_en`` free instead. In that reading ``scan_en`` is bounded into every flop and clock gate
+by the shift period of 10 ns, because it changes only in shift, where both clocks run at 10 ns. Its hold
+check against the input's minimum delay of 0 stays, so that shift paths get hold repair. With the one-period
+limit between the clocks on it, the clock tree stage's repair started at -457 ps (run cts_03), and with the
+core port budget of 500 ps it left -43.4 ps at the clock gates' test pins after global route (run grt_04),
+on paths that neither sign-off mode times.
+
+Note that a change of ``scan_en`` is timed by neither sign-off mode, and the scan shift simulation holds it
+at 1 throughout. A tester must therefore change it with a full shift period of settling before the next
+clock edge. This is an open weakness of the test set-up, not a closed check.

@@ -9,9 +9,9 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # scan_en is static in this mode and moves only in shift, where both clocks run at 10 ns.
-    # The flow therefore bounds it into the APB flops by the shift period, in place of the
-    # one-period bound between the clocks, which only a changing signal needs.
-    set_max_delay $apb_period -from [get_ports scan_en] -to [get_clocks apb_clk]
+    # The flow therefore bounds it into every flop and clock gate by the shift period, in
+    # place of the core port budget, which only a changing signal needs.
+    set_max_delay $apb_period -from [get_ports scan_en]
 }
 
 # port budgets from the mean clock arrival

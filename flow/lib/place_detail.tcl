@@ -8,8 +8,41 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 source [file dirname [info script]]/timing.tcl
 
+# constant outputs
+# Synthesis drives a constant port through a buffer from a tie cell, and global placement
+# leaves that buffer beside the tie, up to the block's width from its pin. Neither
+# repair_design nor buffer_ports touches such a net, so the buffer is moved to its pin.
+set tie_masters [list [lindex $tech_tie_low 0] [lindex $tech_tie_high 0]]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    set inputs {}
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend inputs $pin
+        }
+    }
+    if {[llength $inputs] != 1 || [[$inputs getNet] getFirstOutput] eq "NULL"} continue
+    set source [[[$inputs getNet] getFirstOutput] getInst]
+    if {[[$source getMaster] getName] ni $tie_masters} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "place_detail: $moved constant output buffers moved to their pins"
+
 # electrical repair
+# Output ports get a buffer at the pin, because repair_design leaves nets that end on a
+# port alone and the response bus runs the block's length.
 estimate_parasitics -placement
+buffer_ports -outputs -buffer_cell $port_buffer
 repair_design
 repair_tie_fanout -separation 1 [lindex $tech_tie_low 0]/[lindex $tech_tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tech_tie_high 0]/[lindex $tech_tie_high 1]

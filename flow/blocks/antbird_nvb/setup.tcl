@@ -1,5 +1,5 @@
 set design antbird_nvb
-set threads 4
+set threads 8
 
 # technology
 set vt_flavours {R L SL}
@@ -97,6 +97,10 @@ set m8_m9_cut_pitch {0.114 0.114}
 set place_density 0.62
 set place_pad_left 1
 set place_pad_right 1
+
+# Every output port gets this buffer at its pin. It drives the 4 fF load of the
+# specification and the wire to the next repeater.
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Setup target at the end of placement, with ideal clocks. The built tree brings skew
 # between gated and free branches, and hold repair and legalization move cells on the

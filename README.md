@@ -29,7 +29,7 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command. Runs `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
+| `make ci` | The test command. Runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, placement with scan stitching, into `build/antbird_nvb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, fill and GDS, and the hand-off views (LEF, Liberty a corner at a time, netlist, SPEF, SDC) |
 | `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations), and each on its bad input |
