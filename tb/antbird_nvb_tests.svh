@@ -1782,6 +1782,25 @@
     error = 1;
     for (int i = 0; i < 40 && (error || data[0]); i++) apb_access(REG_STATUS, 0, 0, 4'h0, data, error);
     if (error || data[0]) bench_fail("the walk of a Select All never ended");
+
+    // configuration writes that meet a walk are refused and change nothing
+    begin
+      logic [11:0] targets[$] = '{REG_ZONE_CONFIG, REG_NS_BASE + 12'h060, REG_NS_BASE + 12'h064, REG_NS_BASE + 12'h068,
+                                  REG_NS_BASE + 12'h070, REG_NS_BASE + 12'h074, REG_NS_BASE + 12'h078,
+                                  REG_QUEUE_BASE + 12'h0F8, REG_QUEUE_BASE + 12'h0FC};
+      int refused = 0;
+      void'(zone_send(0, ACTION_OPEN, 1));
+      wait_for_arrivals(model.arrivals + 1, 200);
+      for (int i = 0; i < 18; i++) begin
+        logic [11:0] address = targets[i % targets.size()];
+        logic [31:0] value = (address == REG_ZONE_CONFIG) ? 32'(12 + bench_random.below(16)) : random_word();
+        apb_access(address, 1, value, 4'hF, data, error);
+        if (error) refused++;
+      end
+      if (refused == 0) bench_fail("no configuration write met the walk of a Select All");
+      while (cycle < select_all_until) @(negedge core_clk);
+      foreach (targets[i]) apb_read(targets[i], data);
+    end
     check_idle("registers");
   endtask
 
