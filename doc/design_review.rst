@@ -177,4 +177,4 @@ The mutant runs of the sign-off command leave seven faults uncaught, four of 30 
    * - ``select_all_issue`` taken for any command class
      - the one extra check cycle falls on the off-parity slot, in which no capsule or zone access can issue, and the translator checks the class itself
 
-The configuration clock gate's enable held on, the eighth survivor of the previous round, is now caught by the ``registers`` run, which writes configuration registers during a Select All walk and reads them back after it. The table's reasons for the first four rest on reading the RTL lines that use the signals; the last three were compared cycle by cycle against the unmutated RTL in the bench runs named in their rows of the mutant report.
+The configuration clock gate's enable held on, the eighth survivor of the previous round, is now caught by the ``registers`` run, which writes configuration registers during a Select All walk and reads them back after it. The table's reasons for the first four rest on reading the RTL lines that use the signals; the last three were also compared cycle by cycle with the unmutated RTL, in simulations of the ``ordering``, ``core_reset``, ``zones``, ``errors`` and ``workload`` runs outside the sign-off command.
