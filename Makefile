@@ -112,8 +112,10 @@ $(STAMPS)/route.sha: $(BUILD)/6_grt.odb FORCE
 $(STAMPS)/eco.sha: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
 
-$(STAMPS)/finish.sha: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco.odb,technology floorplan finish parasitics)
+# FINISH_INPUT names the routed database to finish, the ECO's by default.
+FINISH_INPUT ?= $(BUILD)/8_eco.odb
+$(STAMPS)/finish.sha: $(FINISH_INPUT) FORCE
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(FINISH_INPUT),technology floorplan finish parasitics)
 
 # stages
 # The stage scripts print their own summary lines (stage: ...), which are shown here; the
@@ -168,7 +170,7 @@ $(BUILD)/8_eco.odb: $(STAMPS)/eco.sha
 VIEWS := $(BUILD)/views
 $(BUILD)/final.gds $(BUILD)/final.def: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
-	$(call openroad_stage,finish.tcl,INPUT=$(BUILD)/8_eco.odb VIEWS_DIR=$(VIEWS),9_finish)
+	$(call openroad_stage,finish.tcl,INPUT=$(FINISH_INPUT) VIEWS_DIR=$(VIEWS),9_finish)
 
 # hand-off views
 # Each corner's timing view is written in a session of its own.
@@ -240,7 +242,7 @@ check-utilization:
 
 check-vt:
 	@mkdir -p $(LOGS)
-	DATABASE=$(BUILD)/8_eco.odb REPORT=$(REPORTS_DIR)/check_vt.txt $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/check_vt.log 2>&1 || \
+	DATABASE=$(BUILD)/final.odb REPORT=$(REPORTS_DIR)/check_vt.txt $(OPENROAD) scripts/check_vt.tcl > $(LOGS)/check_vt.log 2>&1 || \
 	    { grep -E '^check|Error' $(LOGS)/check_vt.log; exit 1; }
 	@grep -E '^check' $(LOGS)/check_vt.log
 
