@@ -105,3 +105,91 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,844
      - 12,658
      - cts_04.rst
+   * - place_06
+     - cfa4bc3
+     - detailed placement with output buffers at the pins
+     - +50.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 68,412
+     - not recorded
+     - route_01.rst
+   * - cts_05
+     - cfa4bc3
+     - clock tree with repair
+     - -31.3
+     - -0.220
+     - -39.7
+     - not run
+     - not run
+     - 68,412
+     - not recorded
+     - route_01.rst
+   * - cts_06
+     - cfa4bc3 with a trial script
+     - clock tree with buffers ahead of early clock gates, stopped
+     - -63.6
+     - -0.224
+     - -39.1
+     - not run
+     - not run
+     - 68,412
+     - not recorded
+     - route_01.rst
+   * - grt_05
+     - cfa4bc3
+     - global route with repair
+     - -0.2
+     - -0.000
+     - -29.0
+     - 0
+     - not run
+     - 68,412
+     - 20,986 with macros
+     - route_01.rst
+   * - route_01
+     - cfa4bc3
+     - detailed route, extracted
+     - -58.8
+     - -0.257
+     - -24.6
+     - 0
+     - 0
+     - 68,412
+     - not recorded
+     - route_01.rst
+   * - eco_01
+     - e1be86f
+     - ECO on the routed database, stopped at DRT-1231
+     - not reached
+     - -
+     - not reached
+     - -
+     - -
+     - 68,412
+     - -
+     - route_01.rst
+   * - finish_01
+     - e1be86f
+     - fill and GDS from route_01
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,412
+     - 12,938 without macros
+     - route_01.rst
+   * - signoff_01
+     - e1be86f
+     - full sign-off run, func and shift, every corner
+     - -58.8
+     - -
+     - -32.6
+     - -
+     - 0
+     - 68,412
+     - 12,811 without macros
+     - route_01.rst

@@ -4,24 +4,26 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![Placement density of the placed block](runs/layout.png)
 
-The block is not signed off. It has been placed, clock-treed and globally routed, and detailed routing, extraction and the full sign-off run are still open (see Status).
+The block is not signed off. It has been taken to GDS and through one full sign-off run in both modes (run signoff_01), which passes DRC, LVS, routing, IR drop, power, the gate-level simulation and equivalence, and leaves slack, clocks, electrical, rtl, structure and crossings open (see Status). The finished block's density is in `runs/layout_final.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +50.8 ps after placement (ideal clocks); -1.5 ps after the clock tree (placement parasitics) | place_05, 35447eb; cts_04, f6ec937 |
-| Hold | at FF, uncertainty 8 ps | -3.6 ps after the clock tree, 6,572 delay cells | cts_04, f6ec937 |
+| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | -58.8 ps at SS on the routed, extracted block, +203 ps at TT | signoff_01 |
+| Hold | at every corner, uncertainty 8 ps | -32.6 ps at SS, -19.1 ps at TT, -24.6 ps at FF | signoff_01 |
 | Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | bench `workload` and `window`, window-size script |
 | Capsule to submission latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Size | about 50,000 cells | 68,422 cells at `WINDOW_ENTRIES` = 16 | place_05, 35447eb |
-| Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% | place_05 |
-| SLVT share | at most 35% of cells | 2.4% after placement, 4.7% after the clock tree | place_05, cts_04, grt_04 |
-| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.8 ps, clock tree -1.5 ps, global route -43.4 ps (hold +7.8 ps, no overflow) | place_05, cts_04, grt_04 |
-| Static IR drop | 3% per rail, 3 mW per macro | not run | |
-| Layer RC correlation | 200 worst endpoints within 20 ps | not run, no routed block | |
+| Size | about 50,000 cells | 68,412 cells at `WINDOW_ENTRIES` = 16 | signoff_01 |
+| Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% starting, 59.2% finished | place_05, signoff_01 |
+| SLVT share | at most 35% of cells | 5.6% on the finished block | finish_01 |
+| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.3 ps, clock tree -31.3 ps, global route -0.2 ps (no overflow) | place_06, cts_05, grt_05 |
+| Static IR drop | 3% per rail, 3 mW per macro | 1.11% (7.8 mV) | signoff_01 |
+| Power | reported | 65.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_01 |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | signoff_01 |
+| Layer RC correlation | 200 worst endpoints within 20 ps | 53 beyond, up to 401.5 ps; per-layer fit not run | route_01 |
 
-The bench figures come from `signoff run signoff/antbird_nvb.toml --only design,bench` at the commit of this README. The run records are under runs/, and runs/runs.rst lists every run.
+The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The run records are under runs/, and runs/runs.rst lists every run.
 
 ## Using it
 
@@ -56,6 +58,10 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, and placement with scan chains, with placed setup positive at SS.
+Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS. The full sign-off run signoff_01 passes lock, size, design, bench, coverage, mutants, goals, gatesim, equiv, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions.
 
-Open, each with its figure in `signoff/pending`: the cell count, which no window entry count brings near 50,000 (run place_01 gives the breakdown), the stage margins, hold after the clock tree, routing (the first detailed route stopped on pins that straddled the die edge, which are now placed inside the die on tracks, not yet rerouted), IR drop, RC correlation, the project's clock and utilization checks on a finished block, and the full sign-off run. Open items of the testbench are in `tb/pending` where there are any.
+Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl and structure checks, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the reset and scan simulations on the final netlist. The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`, and `make signoff` stops at that ECO until it is fixed. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+
+## RTL freeze
+
+RTL is frozen at commit cfa4bc3, whose RTL files are unchanged since 921e60c. At 53% starting utilization and a 5:1 outline the block is 434.59 um wide and 86.67 um high, 37,666 um2 of die (core 430.27 x 82.35 um, 35,433 um2), as run signoff_01 measured it. A later RTL change needs a reason from a report, a review row or a failing test.
