@@ -81,6 +81,8 @@ Run signoff_01 read the final database, its GDS and the synthesized netlist, in 
    * - Open
      - slack, clocks, electrical, rtl, structure, crossings
 
+The structure check's 178 constant outputs and 55 unread inputs are fields that the interface fixes or leaves unread (SQHD, the upper SQID byte, the phase bit and the upper half of a response capsule, its one-beat tlast and header, the APB byte address bits, the drive's SQHD, SQID and phase bits, and the reserved capsule header bits). With them listed under [[allow]], run structure_01 (`signoff run --only structure`) passes.
+
 Setup misses only at SS, on the 1,250 ps bound from apb_clk into the control registers' read data, where hold cells inserted for core-domain paths share the read mux. Hold misses by up to 32.6 ps, on scan inputs into SI pins at SS and TT and on configuration registers into the parser's namespace match at FF. The configuration registers hang from a clock gate whose branch arrives 146 ps before the ungated registers, and the match registers' other inputs come from the fabric port, so hold repair could not delay them at the endpoint.
 
 Project checks on finish_01

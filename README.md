@@ -4,7 +4,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![Placement density of the placed block](runs/layout.png)
 
-The block is not signed off. It has been taken to GDS and through one full sign-off run in both modes (run signoff_01), which passes DRC, LVS, routing, IR drop, power, the gate-level simulation and equivalence, and leaves slack, clocks, electrical, rtl, structure and crossings open (see Status). The finished block's density is in `runs/layout_final.png`.
+The block is not signed off. It has been taken to GDS and through one full sign-off run in both modes (run signoff_01), which passes DRC, LVS, routing, IR drop, power, the gate-level simulation and equivalence, and leaves slack, clocks, electrical, rtl and crossings open (see Status). The structure check, which failed there on unlisted constant outputs and unread inputs, passes since they are listed with their reasons (run structure_01). The finished block's density is in `runs/layout_final.png`.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS. The full sign-off run signoff_01 passes lock, size, design, bench, coverage, mutants, goals, gatesim, equiv, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions.
 
-Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl and structure checks, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the reset and scan simulations on the final netlist. The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`, and `make signoff` stops at that ECO until it is fixed. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the reset and scan simulations on the final netlist. The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`, and `make signoff` stops at that ECO until it is fixed. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
 ## RTL freeze
 
