@@ -90,19 +90,25 @@ Signal                                     From      To        Structure
 =========================================  ========  ========  ==================
 request level                              apb_clk   core_clk  two-flop sync_cell
 acknowledge level                          core_clk  apb_clk   two-flop sync_cell
+core ready level                           core_clk  apb_clk   two-flop sync_cell
 address, write data, strobes, direction    apb_clk   core_clk  hold registers
 read data                                  core_clk  apb_clk   hold registers
 =========================================  ========  ========  ==================
 
-Every path between the clocks is bounded by ``set_max_delay 1250 -ignore_clock_latency`` in both directions
-and has no hold check. There is no full false path or clock group between the clocks, because either
-would remove the bound. Clock latency is left out because the phase between the clocks is arbitrary.
+Every path between the clocks is bounded by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+There is no full false path or clock group between the clocks, because either would remove the bound. Clock
+latency is left out because the phase between the clocks is arbitrary. Paths from ``core_clk`` into
+``apb_clk`` are bounded by one core period (1250 ps), and paths from ``apb_clk`` into ``core_clk`` by two
+(2500 ps).
 
 A hold register is loaded no later than the level that announces it, and the receiving side samples it
-only after the level has passed both synchronizer stages. In the core domain that is at least two core
-edges after the first stage can see the level. With the level's and the register's paths both within one
-core period, the register has settled at least one core period before it is sampled. In the APB domain
-the same order leaves at least one APB period.
+only after the level has passed both synchronizer stages. The first stage cannot see the level before it
+is launched, the second takes it one core edge later, and the access is decoded and applied at the edge
+after that (``access_valid`` is combinational from the second stage). A register in the core domain that
+reads the APB hold registers therefore captures them no earlier than two core periods after their launch,
+which is the bound. ``hold_read_data``, which takes the decoded read data from the same addresses, is
+loaded a cycle later still. In the APB domain the same order leaves at least two APB periods, far more than the
+bound.
 
 Scan
 ----

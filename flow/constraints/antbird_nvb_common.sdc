@@ -49,10 +49,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # apb_bridge handshake
-# Every path between the clocks is bounded by one core period. The request and acknowledge levels cross through two-flop synchronizers, and each hold register is sampled two stages after its level, so it has settled by then.
+# Every path between the clocks is bounded. The request and acknowledge levels cross through two-flop synchronizers, and each hold register is sampled only after its level has passed both stages, so it has settled by then.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# the same bound from apb_clk into core_clk
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The core samples the apb hold registers no earlier than two core edges after the first synchronizer stage can see the request level, and that stage sees it no earlier than it is launched, so their paths have two core periods.
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # no hold check between asynchronous clocks
