@@ -36,13 +36,15 @@ reason = "asserted asynchronously at the pins and released through reset_sync in
 # apb_bridge handshake levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request_level", "u_apb_bridge.acknowledge_level"]
-reason = "four-phase handshake, each level through a two-flop sync_cell in the receiving domain"
+from = ["u_apb_bridge.request_level", "u_apb_bridge.acknowledge_level", "u_apb_bridge.core_ready_level"]
+reason = "four-phase handshake and the core's ready level, each level through a two-flop sync_cell in the receiving domain"
 
 # apb_bridge hold registers
+# Synthesis names the apb side's hold registers after the access outputs that they drive
+# (the RTL assigns access_* = hold_*), so the entry names them so.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write_data", "u_apb_bridge.hold_strobe", "u_apb_bridge.hold_write", "u_apb_bridge.hold_read_data"]
+from = ["u_apb_bridge.access_address", "u_apb_bridge.access_write_data", "u_apb_bridge.access_strobe", "u_apb_bridge.access_write", "u_apb_bridge.hold_read_data", "u_apb_bridge.hold_read_error"]
 reason = "loaded before the level changes and held until the synchronized acknowledge, so they are stable while they are sampled"
 
 [[inserted]]
