@@ -11,6 +11,29 @@ set timing_corners {ss ff}
 source [file dirname [info script]]/timing.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 
+# macro clock pins off the tree
+# The tree builder gives the macros a tree of their own, balanced apart from the registers.
+# Their clock pins are taken off before the tree is built and joined to the register tree's
+# nearest leaf afterwards.
+set macro_clock_pins {}
+if {$clock_macros_on_register_tree} {
+    foreach port $clock_ports {
+        set net [[$block findBTerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macro_clock_pins [list $iterm [$net getName]]
+            }
+        }
+    }
+    if {![llength $macro_clock_pins]} {
+        error "cts: no macro clock pin found on the clock ports' nets"
+    }
+    foreach entry $macro_clock_pins {
+        [lindex $entry 0] disconnect
+    }
+    puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+}
+
 # clock tree
 foreach cell [concat $clock_tree_buffers [list $clock_root_buffer]] {
     if {$cell ni $tech_clock_buffers} {
@@ -19,6 +42,63 @@ foreach cell [concat $clock_tree_buffers [list $clock_root_buffer]] {
 }
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer {*}$clock_tree_args
 global_connect
+
+# Leaves are the nets below the root that tree buffers drive and that reach a register.
+# Clock gates are not followed, so each macro joins its clock's free branches.
+proc clock_leaves {root} {
+    set buffers [concat $::tech_clock_buffers $::tech_clock_inverters]
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set registers 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master getName] in $buffers} {
+                    foreach term [$inst getITerms] {
+                        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                            lappend next [$term getNet]
+                        }
+                    }
+                } elseif {[$master getName] ni $::tech_clock_gates && ![$master isBlock]} {
+                    incr registers
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$registers > 0 && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $buffers} {
+                lappend leaves $net
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+    }
+    set best ""
+    foreach leaf [clock_leaves [$block findNet $root_name]] {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $root_name found for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "cts: [[$iterm getInst] getName] clocked from %s, %.1f um from its driver" \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+}
 
 # Port budgets count from the mean clock arrival, which the constraints take from the tree
 # once it is built, so they are read again here.

@@ -48,6 +48,10 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Extraction finds longer slews than the global-route estimate did, so slew and load are
+# repaired again first, with a margin.
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $eco_max_passes
 unset_dont_use $tech_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps
@@ -58,12 +62,15 @@ global_connect
 # Cells that the repair left as they were are locked while the new and resized ones are
 # legalized, so that only those move.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend moving $inst
     }
 }
 detailed_placement
@@ -84,12 +91,85 @@ dict for {name pins} $after {
     }
     incr changed
 }
+
+# A new or resized cell can take the access points of its neighbours' pins, and the router
+# then stops with DRT-1231 on a net that was not touched. The wires of every signal net on
+# a cell within eco_neighbour_um of a new or resized one are therefore drawn again too,
+# from their old guides.
+proc destroy_wire {net} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    if {[$net getWire] eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy [$net getWire]
+    return 1
+}
+set bin_dbu [ord::microns_to_dbu 5.0]
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin_dbu}]} {$bx <= [$box xMax] / $bin_dbu} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin_dbu}]} {$by <= [$box yMax] / $bin_dbu} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+set reach [ord::microns_to_dbu $eco_neighbour_um]
+set neighbour_nets 0
+set seen {}
+foreach inst $moving {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin_dbu}]} {$bx <= $x1 / $bin_dbu} {incr bx} {
+        for {set by [expr {$y0 / $bin_dbu}]} {$by <= $y1 / $bin_dbu} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                if {[dict exists $seen [$other getName]]} continue
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                dict set seen [$other getName] 1
+                if {[[$other getMaster] isBlock]} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL"} {
+                        incr neighbour_nets [destroy_wire $net]
+                    }
+                }
+            }
+        }
+    }
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: $changed nets changed"
+puts "eco: $changed nets changed, [llength $moving] cells new or resized, wires of $neighbour_nets neighbouring nets removed"
 
 set problems [concat [check_macros $block] [check_supplies $block]]
 if {$changed > 0} {
-    tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1]
+    # Should the router still find a pin without an access point, that pin's net loses its
+    # wires as well and the route runs again, a few times at most.
+    set attempt 0
+    while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
+            -droute_end_iter $drt_end_iteration -verbose 1]} message]} {
+        incr attempt
+        if {$attempt > $eco_route_retries ||
+            ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+            error $message
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "eco: no net found for the pin in: $message"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        puts "eco: route attempt $attempt stopped at [$net getName] ($message); its wires are removed and the route runs again"
+        destroy_wire $net
+    }
     set violations ""
     foreach line [split $route_log \n] {
         regexp {Number of violations = (\d+)} $line -> violations

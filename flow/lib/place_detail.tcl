@@ -39,9 +39,12 @@ foreach bterm [$block getBTerms] {
 puts "place_detail: $moved constant output buffers moved to their pins"
 
 # electrical repair
-# Output ports get a buffer at the pin, because repair_design leaves nets that end on a
-# port alone and the response bus runs the block's length.
+# Every port gets a buffer at its pin: outputs, because repair_design leaves nets that end
+# on a port alone and the response bus runs the block's length; inputs other than clocks,
+# so that each input pin sees one known load, as the electrical check asks of the APB
+# inputs.
 estimate_parasitics -placement
+buffer_ports -inputs -buffer_cell $port_buffer
 buffer_ports -outputs -buffer_cell $port_buffer
 repair_design
 repair_tie_fanout -separation 1 [lindex $tech_tie_low 0]/[lindex $tech_tie_low 1]

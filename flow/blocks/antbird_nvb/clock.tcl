@@ -18,3 +18,12 @@ set clock_tree_args {
     -sink_clustering_max_diameter 40
     -dont_use_dummy_load
 }
+
+# The SRAM clock pins join the register tree's nearest leaf after the tree is built. On a
+# macro tree of their own they arrived up to 68 ps from the mean, and their inputs, all on
+# one pin edge, then needed hold buffers.
+set clock_macros_on_register_tree 1
+
+# Levels are kept even across the clock gates, since the gated branches came out up to
+# 146 ps earlier than the free ones.
+lappend clock_tree_args -balance_levels

@@ -1,6 +1,8 @@
 # Hold repair can leave a few endpoints short (RSZ-0064), mostly at the SRAM inputs, whose
-# pins all sit on one edge. Each endpoint still under the margin at the fast corner gets a
+# pins all sit on one edge. Each endpoint still under the margin at either corner gets a
 # delay cell of its own in front of its pin, where setup at the slow corner leaves room.
+# Misses are taken at both corners, since port registers late on the tree miss hold at
+# the slow one too.
 # Path ends are turned into pin names before the first edit, since an edit invalidates them.
 
 set eco_hold_cell HB2xp67_ASAP7_75t_R
@@ -9,7 +11,7 @@ set eco_hold_endpoints 100
 
 proc hold_misses {count per_endpoint margin_ps} {
     set misses {}
-    foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count $count \
+    foreach path_end [find_timing_paths -path_delay min -group_path_count $count \
             -endpoint_path_count $per_endpoint -slack_max [expr {$margin_ps - 0.5}]] {
         lappend misses [list [get_full_name [get_property $path_end endpoint]] \
             [get_full_name [get_property $path_end startpoint]]]

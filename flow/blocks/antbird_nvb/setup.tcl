@@ -98,8 +98,8 @@ set place_density 0.62
 set place_pad_left 1
 set place_pad_right 1
 
-# Every output port gets this buffer at its pin. It drives the 4 fF load of the
-# specification and the wire to the next repeater.
+# Every port but the clocks gets this buffer at its pin. It drives the 4 fF load of the
+# specification and the wire to the next repeater, and gives each input one known load.
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Setup target at the end of placement, with ideal clocks. The built tree brings skew
@@ -147,6 +147,13 @@ set rc_agreement_ps 20
 # signed-off run: setup at zero and hold at the clock tree stage's margin.
 set eco_setup_margin_ps 0
 set eco_max_passes 2
+set eco_slew_margin_pct 10
+
+# A new or resized cell can leave a neighbour's pin without an access point, on a net the
+# repair did not touch (DRT-1231). Nets on cells this close to an edit are routed again,
+# and a route that still stops so loses that pin's net too and runs again.
+set eco_neighbour_um 1.0
+set eco_route_retries 3
 
 # finish
 # Fill uses the plain filler cells only. Decap cells placed after routing can break
