@@ -29,7 +29,7 @@ LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
 .PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails ci model picture clean FORCE
-.PHONY: grt route eco finish views signoff checks checks-fail layer-rc
+.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 all: place
 
@@ -289,6 +289,14 @@ layer-rc:
 	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/layer_rc_nets.csv \
 	    $(OPENROAD) scripts/layer_rc_nets.tcl > $(LOGS)/layer_rc.log 2>&1 || { tail -20 $(LOGS)/layer_rc.log; exit 1; }
 	python3 scripts/fit_layer_rc.py $(REPORTS_DIR)/layer_rc_nets.csv $(REPORTS_DIR)/layer_rc_fit.txt
+
+# The worst endpoints' estimate against extraction again, under the setup file's present
+# layer values, from the route stage's database.
+rc-endpoints:
+	@mkdir -p $(LOGS)
+	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/rc_endpoints_refit.txt \
+	    $(OPENROAD) scripts/rc_compare.tcl > $(LOGS)/rc_compare.log 2>&1 || { tail -20 $(LOGS)/rc_compare.log; exit 1; }
+	tclsh scripts/check_rc_correlation.tcl $(SETUP) $(REPORTS_DIR)/rc_endpoints_refit.txt
 
 # bad inputs
 # Each check is run once on its bad input from tests/cases and must fail with its own
