@@ -110,7 +110,7 @@ $(STAMPS)/route.sha: $(BUILD)/6_grt.odb FORCE
 	$(call stamp,$(LIB)/drt.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/6_grt.odb,technology floorplan detailed_route parasitics)
 
 $(STAMPS)/eco.sha: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
 
 # FINISH_INPUT names the routed database to finish, the ECO's by default.
 FINISH_INPUT ?= $(BUILD)/8_eco.odb

@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The block's clock edits come first, since they move the arrivals that the repairs read.
+set clock_edits $::env(BLOCK_DIR)/eco_clock.tcl
+if {[file exists $clock_edits]} {
+    source $clock_edits
+}
+
 # Extraction finds longer slews than the global-route estimate did, so slew and load are
 # repaired again first, with a margin.
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
