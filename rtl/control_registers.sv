@@ -219,7 +219,9 @@ module control_registers
     // in one cycle.
     logic [7:0]  counter_event;
     logic [47:0] counter [8];
-    logic [1:0]  counter_ones [8];
+    // Packed, because Yosys widens an unpacked array of this size as a memory and its
+    // flops then carry names of other entries.
+    logic [7:0][1:0] counter_ones;
     logic [15:0] counter_shadow [8];
 
     always_ff @(posedge clk) begin
