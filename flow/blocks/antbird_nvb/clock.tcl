@@ -23,7 +23,3 @@ set clock_tree_args {
 # macro tree of their own they arrived up to 68 ps from the mean, and their inputs, all on
 # one pin edge, then needed hold buffers.
 set clock_macros_on_register_tree 1
-
-# Levels are kept even across the clock gates, since the gated branches came out up to
-# 146 ps earlier than the free ones.
-lappend clock_tree_args -balance_levels
