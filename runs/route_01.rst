@@ -103,8 +103,10 @@ Project checks on finish_01
      - fail: 53 of 200 endpoints beyond 20 ps, up to 401.5 ps at the configuration clock gate's enable
    * - clock arrival
      - fail at SS: 778 problems, port registers up to 91 ps and SRAM clock pins up to 68 ps from the mean; FF not run, since the check stops at the first corner that fails
-   * - reset and scan simulations
-     - not run on this netlist
+   * - reset simulation
+     - pass (run sim_reset_01): 503 core cycles on the final netlist, and the eight control outputs are known from cycle 24
+   * - scan shift simulation
+     - started on this netlist, result not kept
 
 Clock gate balancing trial
 --------------------------

@@ -193,3 +193,124 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 68,412
      - 12,811 without macros
      - route_01.rst
+   * - place_07
+     - f6c2fd0
+     - detailed placement with setup repair, every port buffered
+     - +50.3
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 68,422
+     - 19,659 with macros
+     - route_02.rst
+   * - cts_07
+     - f6c2fd0
+     - clock tree with SRAM clock pins on the register tree, repair
+     - -50.6
+     - -0.102
+     - -38.8
+     - not run
+     - not run
+     - 68,422
+     - 20,838 with macros
+     - route_02.rst
+   * - cts_08
+     - f6c2fd0
+     - trial: cts_07 without -balance_levels, stopped after the tree
+     - -50.6
+     - -0.102
+     - -38.8
+     - not run
+     - not run
+     - 68,422
+     - same tree as cts_07
+     - route_02.rst
+   * - cts_09
+     - f6c2fd0
+     - trial: cts_08 with -no_insertion_delay, stopped after the tree
+     - -133.9
+     - -
+     - -0.6
+     - not run
+     - not run
+     - 68,422
+     - -
+     - route_02.rst
+   * - grt_06
+     - f6c2fd0
+     - global route with repair
+     - -56.2
+     - -0.568
+     - -22.8
+     - 0
+     - not run
+     - 68,422
+     - 21,031 with macros
+     - route_02.rst
+   * - rtl_01
+     - f6c2fd0
+     - rtl check alone on the floorplan database of place_07
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,422
+     - fail, 577 registers
+     - route_02.rst
+   * - rtl_02
+     - f6c2fd0
+     - rtl check alone, the same database with 16 counter_ones flops renamed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,422
+     - pass
+     - route_02.rst
+   * - rtl_03
+     - 2619f65
+     - rtl check alone on the packed-array RTL, synthesized without scan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - pass
+     - route_02.rst
+   * - early_02
+     - ff0b1e6
+     - signoff --early on the globally placed database of place_07
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,422
+     - pass, 5 checks
+     - route_02.rst
+   * - crossings_01
+     - 46328de
+     - crossings check alone on the database of grt_06
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,422
+     - pass, 5 of 5
+     - route_02.rst
+   * - route_02
+     - f6c2fd0
+     - detailed route, stopped in the third pass
+     - not reached
+     - -
+     - not reached
+     - 0
+     - 6,423 after two passes
+     - 68,422
+     - -
+     - route_02.rst

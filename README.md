@@ -17,13 +17,13 @@ The block is not signed off. It has been taken to GDS and through one full sign-
 | Size | about 50,000 cells | 68,412 cells at `WINDOW_ENTRIES` = 16 | signoff_01 |
 | Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% starting, 59.2% finished | place_05, signoff_01 |
 | SLVT share | at most 35% of cells | 5.6% on the finished block | finish_01 |
-| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.3 ps, clock tree -31.3 ps, global route -0.2 ps (no overflow) | place_06, cts_05, grt_05 |
+| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.3 ps, clock tree -50.6 ps, global route -56.2 ps (no overflow) | place_07, cts_07, grt_06 |
 | Static IR drop | 3% per rail, 3 mW per macro | 1.11% (7.8 mV) | signoff_01 |
 | Power | reported | 65.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_01 |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | signoff_01 |
 | Layer RC correlation | 200 worst endpoints within 20 ps | 53 beyond, up to 401.5 ps; per-layer fit not run | route_01 |
 
-The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The run records are under runs/, and runs/runs.rst lists every run.
+The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The second pass through the flow (runs place_07 to route_02, commit f6c2fd0) stopped in detailed routing, so it has no sign-off run; its stage figures are in runs/route_02.rst. The run records are under runs/, and runs/runs.rst lists every run.
 
 ## Using it
 
@@ -60,8 +60,10 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS. The full sign-off run signoff_01 passes lock, size, design, bench, coverage, mutants, goals, gatesim, equiv, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions.
 
-Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the reset and scan simulations on the final netlist. The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`, and `make signoff` stops at that ECO until it is fixed. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the scan simulation on the final netlist. The reset simulation passed on the final netlist of finish_01 (run sim_reset_01). The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block of signoff_01 is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`. The flow has since changed to answer several of these items (input port buffers, the bound between the clocks, the crossing entries, SRAM clock buffers and clock driver sizing in the ECO, and an ECO route that reroutes the nets beside each edit and retries after DRT-1231), but no block built with these changes has been routed to the end, so none of them is yet shown to close its item; runs/route_02.rst says what each was tried on. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
 ## RTL freeze
 
 RTL is frozen at commit cfa4bc3, whose RTL files are unchanged since 921e60c. At 53% starting utilization and a 5:1 outline the block is 434.59 um wide and 86.67 um high, 37,666 um2 of die (core 430.27 x 82.35 um, 35,433 um2), as run signoff_01 measured it. A later RTL change needs a reason from a report, a review row or a failing test.
+
+One RTL change has been made since the freeze, at commit 2619f65: `counter_ones` in `control_registers` is declared as a packed array. Yosys widened the unpacked array as a memory, and two of its flops took names that the rtl check paired with the wrong RTL entries, which is the rtl check's failure in signoff_01 (runs rtl_01 to rtl_03 in runs/route_02.rst). Behaviour is unchanged, and the bench, coverage and mutant results are the same on the new RTL. No layout has yet been built from it.
