@@ -40,7 +40,7 @@ Stages
      - detailed route
      - not reached
      - not reached
-     - 35,324 violations after the first pass and 6,423 after the second, stopped in the third
+     - 35,324, 6,423 and 4,745 violations after the first three passes, stopped in the fourth
 
 Placement came out as in place_06 (+50.3 ps), so the input buffers cost nothing there. The clock tree and global route stages came out 19 and 56 ps worse on setup than cts_05 and grt_05, on the paths that the next section describes.
 
@@ -66,8 +66,9 @@ The route stage ran far slower than route_01, which took 2 h 26 min to none. Her
 
     [INFO DRT-0199]   Number of violations = 35324.
     [INFO DRT-0199]   Number of violations = 6423.
+    [INFO DRT-0199]   Number of violations = 4745.
 
-The third pass was at 20% after 16 minutes when the run was stopped, so that the work could land within the session. There is therefore no extracted timing, ECO, GDS or sign-off run of this pass, and the ECO's new steps (clock buffers at the SRAMs, clock driver sizing, the reroute of neighbouring nets and the retry after DRT-1231) have run only on the global-routed database, without their detailed route. The cause of the slower route has not been looked into. The input port buffers and the SRAM clock wires are the parts of the layout that route_01 did not have.
+The third pass took about 70 minutes and left 4,745 violations, so the route was converging far more slowly than route_01 and was stopped in the fourth pass, so that the work could land within the session. There is therefore no extracted timing, ECO, GDS or sign-off run of this pass, and the ECO's new steps (clock buffers at the SRAMs, clock driver sizing, the reroute of neighbouring nets and the retry after DRT-1231) have run only on the global-routed database, without their detailed route. The cause of the slower route has not been looked into. The input port buffers and the SRAM clock wires are the parts of the layout that route_01 did not have.
 
 Sign-off
 --------

@@ -305,12 +305,12 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - route_02.rst
    * - route_02
      - f6c2fd0
-     - detailed route, stopped in the third pass
+     - detailed route, stopped in the fourth pass
      - not reached
      - -
      - not reached
      - 0
-     - 6,423 after two passes
+     - 4,745 after three passes
      - 68,422
      - -
      - route_02.rst

@@ -23,7 +23,7 @@ The block is not signed off. It has been taken to GDS and through one full sign-
 | DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | signoff_01 |
 | Layer RC correlation | 200 worst endpoints within 20 ps | 53 beyond, up to 401.5 ps; per-layer fit not run | route_01 |
 
-The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The second pass through the flow (runs place_07 to route_02, commit f6c2fd0) stopped in detailed routing, so it has no sign-off run; its stage figures are in runs/route_02.rst. The run records are under runs/, and runs/runs.rst lists every run.
+The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The second pass through the flow (runs place_07 to route_02, commit f6c2fd0) was stopped in detailed routing with 4,745 violations after three passes, so it has no sign-off run; its stage figures are in runs/route_02.rst. The run records are under runs/, and runs/runs.rst lists every run.
 
 ## Using it
 
