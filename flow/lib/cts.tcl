@@ -77,6 +77,10 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+set macro_buffers 0
+if {$clock_macro_buffer ne "" && $clock_macro_buffer ni $tech_clock_buffers} {
+    error "cts: $clock_macro_buffer is not on the clock cell list"
+}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -95,9 +99,41 @@ foreach entry $macro_clock_pins {
     if {$best eq ""} {
         error "cts: no leaf of $root_name found for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
     puts [format "cts: [[$iterm getInst] getName] clocked from %s, %.1f um from its driver" \
         [$best getName] [ord::dbu_to_microns $best_distance]]
+    if {$clock_macro_buffer eq ""} {
+        $iterm connect $best
+        continue
+    }
+    # A buffer of its own, just outside the macro's pin edge, so that the leaf sees one
+    # small input in place of the macro's clock pin. It is made in the database, since
+    # insert_buffer's legalization stops with a division by zero beside a macro; the
+    # stage's legalization places it.
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set offset [ord::microns_to_dbu $clock_macro_buffer_offset_um]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set buffer_x [expr {[$box xMin] - $offset}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $offset}]
+    }
+    set name clock_macro_buffer_[incr macro_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $iterm connect $net
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $best
+        } elseif {[$term isOutputSignal]} {
+            $term connect $net
+        }
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+}
+if {[llength $macro_clock_pins]} {
+    puts "cts: $macro_buffers macro clock buffers"
 }
 
 # Port budgets count from the mean clock arrival, which the constraints take from the tree

@@ -2,6 +2,9 @@ source $::env(SETUP)
 source $::env(TECH_DIR)/tech.tcl
 source [file dirname [info script]]/checks.tcl
 set_thread_count $threads
+if {[info exists route_threads]} {
+    set_thread_count $route_threads
+}
 set reports $::env(REPORTS_DIR)
 set spef [file rootname $::env(OUTPUT)].spef
 

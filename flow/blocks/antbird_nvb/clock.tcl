@@ -23,3 +23,9 @@ set clock_tree_args {
 # macro tree of their own they arrived up to 68 ps from the mean, and their inputs, all on
 # one pin edge, then needed hold buffers.
 set clock_macros_on_register_tree 1
+
+# Each SRAM clock pin (25 fF in the macro's view) is driven by a buffer of its own, 3 um
+# outside the pin edge. Hung on a leaf directly, it took every register on nine leaves over
+# the 60 ps clock slew limit at TT (run grt_06). An empty name connects the pin directly.
+set clock_macro_buffer BUFx8_ASAP7_75t_R
+set clock_macro_buffer_offset_um 3.0

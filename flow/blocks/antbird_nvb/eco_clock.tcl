@@ -1,8 +1,8 @@
 # SRAM clock buffers
-# The tree stage joins each SRAM clock pin (25 fF) to the nearest leaf of the register tree,
-# which left every register on those leaves over the 60 ps clock slew limit at TT. Each SRAM
-# clock pin gets a clock buffer of its own, just outside the macro's pin edge, so that its
-# leaf sees one small input.
+# An SRAM clock pin (25 fF) hung on a leaf of the register tree directly took every register
+# on that leaf over the 60 ps clock slew limit at TT. The tree stage now gives each pin a
+# buffer of its own; a pin that still shares its net with other sinks, as on databases built
+# before that, gets one here, just outside the macro's pin edge.
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_pin clk
 set sram_clock_offset_um 3.0
@@ -15,6 +15,13 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco: [$inst getName] has no connected $sram_clock_pin pin"
     }
+    set sinks 0
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 1} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         error "eco: [$inst getName]/$sram_clock_pin has no shape"
@@ -46,7 +53,7 @@ foreach inst [$block getInsts] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
-puts "eco: $sram_clock_buffers of $macros SRAM clock pins buffered"
+puts "eco: $sram_clock_buffers of $macros SRAM clock pins buffered here, the others had a buffer of their own"
 
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate

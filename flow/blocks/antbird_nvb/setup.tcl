@@ -138,6 +138,11 @@ set grt_layer_adjustment {M2 0.25 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 # rather than left to run for hours.
 set drt_end_iteration 40
 
+# Detailed routing is most of the flow's time (route_02: 58 minutes and 31 GB for the first
+# pass at 8 threads), and nothing else of the flow runs beside it, so it takes 12 of the
+# machine's 15 cores. The count is fixed, since the router repeats exactly only at one count.
+set route_threads 12
+
 # The specification's correlation of estimate to extraction, on the worst setup endpoints.
 set rc_endpoints 200
 set rc_agreement_ps 20
