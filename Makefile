@@ -312,6 +312,7 @@ define expect_failure
 endef
 
 checks-fail:
+	$(call expect_failure,python3 scripts/fit_layer_rc.py tests/cases/layer_rc_unextracted.csv,no net a positive resistance,layer_rc_unextracted)
 	$(call expect_failure,tclsh scripts/check_rc_correlation.tcl $(SETUP) tests/cases/rc_endpoints_drift.txt,extracted 24.8 ps,rc_drift)
 	$(call expect_failure,tclsh scripts/check_margins.tcl $(SETUP) tests/cases/margins_missed,cts: worst setup slack,margins_missed)
 	$(call expect_failure,tclsh scripts/check_utilization.tcl $(SETUP) tests/cases/finish_area_crowded.txt,limit 65%,utilization_crowded)

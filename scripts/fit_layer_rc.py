@@ -58,6 +58,9 @@ def main():
     kind = np.array([row[1] for row in rows])
     data = np.array([[float(value) for value in row[2:]] for row in rows])
     resistance, capacitance, steiner, routed = data[:, 0], data[:, 1], data[:, 2], data[:, 3:]
+    for name, values in (("resistance", resistance), ("capacitance", capacitance), ("routed length", routed)):
+        if not (values > 0).any():
+            sys.exit(f"fit: {sys.argv[1]} gives no net a positive {name}")
 
     lines = []
     layer_r = fit_layers(routed, resistance, layers)
