@@ -34,6 +34,100 @@ if {$clock_macros_on_register_tree} {
     puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 }
 
+# clock gate split
+# A gate whose registers spread along the strip drives a deep tree of its own, so its
+# clock pin arrives long before its registers' and its enable path loses that time.
+# Each gate is split by its registers' x into stretches of clock_gate_split_um, one gate
+# for each, placed at the stretch's centre; the copies share the enable and test inputs.
+proc split_clock_gates {block width_um} {
+    set width [ord::microns_to_dbu $width_um]
+    set copies 0
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni $::tech_clock_gates} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq ""} continue
+        set net [$output getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output || ![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength $sinks] < 2} continue
+        set sinks [lsort -integer -index 1 $sinks]
+        set x0 [lindex $sinks 0 1]
+        if {[lindex $sinks end 1] - $x0 <= $width} continue
+        set groups {}
+        set group {}
+        set start $x0
+        foreach sink $sinks {
+            if {[lindex $sink 1] - $start > $width && [llength $group]} {
+                lappend groups $group
+                set group {}
+                set start [lindex $sink 1]
+            }
+            lappend group $sink
+        }
+        lappend groups $group
+        if {[llength $groups] < 2} continue
+        incr split
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [list [[$iterm getMTerm] getName] [$iterm getNet]]
+            }
+        }
+        # The first stretch keeps the original gate, which moves to its centre.
+        set index 0
+        foreach group $groups {
+            set sx 0
+            set sy 0
+            foreach sink $group {
+                incr sx [lindex $sink 1]
+                incr sy [lindex $sink 2]
+            }
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            if {$index == 0} {
+                $inst setLocation $cx $cy
+            } else {
+                set name "[$inst getName]_split$index"
+                set copy [odb::dbInst_create $block $master $name]
+                set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+                $copy_net setSigType [$net getSigType]
+                foreach input $inputs {
+                    set input_net [lindex $input 1]
+                    set held [$input_net isDoNotTouch]
+                    $input_net setDoNotTouch 0
+                    [$copy findITerm [lindex $input 0]] connect $input_net
+                    $input_net setDoNotTouch $held
+                }
+                [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                $copy setLocation $cx $cy
+                $copy setPlacementStatus PLACED
+                incr copies
+            }
+            incr index
+        }
+    }
+    puts "cts: $split clock gates split, $copies copies added"
+}
+if {[info exists clock_gate_split_um] && $clock_gate_split_um > 0} {
+    split_clock_gates $block $clock_gate_split_um
+}
+
 # clock tree
 foreach cell [concat $clock_tree_buffers [list $clock_root_buffer]] {
     if {$cell ni $tech_clock_buffers} {
@@ -119,7 +213,7 @@ foreach entry $macro_clock_pins {
     }
     set name clock_macro_buffer_[incr macro_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $iterm connect $net
     foreach term [$buffer getITerms] {

@@ -29,3 +29,14 @@ set clock_macros_on_register_tree 1
 # the 60 ps clock slew limit at TT (run grt_06). An empty name connects the pin directly.
 set clock_macro_buffer BUFx8_ASAP7_75t_R
 set clock_macro_buffer_offset_um 3.0
+
+# Flat synthesis gives one clock gate to each enable, and placement spreads a gate's
+# registers along the strip (the translator's command gate: 385 registers over 305 um).
+# Below such a gate the tree builder grows a deep tree, so the gate's clock pin arrives
+# 250 to 400 ps before its registers and the enable path loses that time, and the gated
+# branches are balanced only coarsely, which hold repair pays for. A gate whose registers
+# spread wider than this in x is split into one gate for each such stretch, placed among
+# its registers. On the placement of place_08, 20 um took the tree stage from -22.9 to
+# +14.5 ps of setup and from -41.4 to +1.9 ps of hold, with 5,042 delay cells in place of
+# 6,649 (runs cts_10 and cts_13); 40 um gave -0.9 and +1.9 ps (cts_12).
+set clock_gate_split_um 20.0
