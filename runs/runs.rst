@@ -314,3 +314,146 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 68,422
      - -
      - route_02.rst
+   * - place_08
+     - 644e39b
+     - detailed placement with setup repair, packed-array RTL
+     - +60.5
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 67,857
+     - 19,564 with macros
+     - route_03.rst
+   * - cts_10
+     - 9335ac3
+     - clock tree, SRAM clock pins buffered on the register tree, repair
+     - -22.9
+     - -0.070
+     - -41.4
+     - not run
+     - not run
+     - 67,857
+     - 20,713 with macros
+     - route_03.rst
+   * - cts_11
+     - 9335ac3
+     - trial: the tree stage of cts_10 on the database of place_07
+     - -43.7
+     - -
+     - -38.8
+     - not run
+     - not run
+     - 68,422
+     - -
+     - route_03.rst
+   * - grt_07
+     - 9335ac3
+     - global route with repair
+     - -15.6
+     - -0.016
+     - +3.9
+     - 0
+     - not run
+     - 67,857
+     - 20,836 with macros
+     - route_03.rst
+   * - sim_scan_01
+     - 9335ac3
+     - scan shift simulation on the placed netlist of place_08
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - pass, 9 chains
+     - route_03.rst
+   * - cts_12
+     - 9335ac3 and the clock gate split
+     - trial: cts_10 with every clock gate split into 40 um stretches of its registers
+     - -0.9
+     - -0.001
+     - +1.9
+     - not run
+     - not run
+     - 67,857
+     - 20,697 with macros
+     - route_03.rst
+   * - grt_08
+     - 9335ac3 and the clock gate split
+     - trial: global route with repair on cts_12
+     - +11.2
+     - 0.000
+     - +9.8
+     - 0
+     - not run
+     - 67,857
+     - 20,751 with macros
+     - route_03.rst
+   * - rtl_04
+     - 9335ac3 and the clock gate split
+     - rtl check alone on the database of grt_08, nets named apart from cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - pass, 7 of 7
+     - route_03.rst
+   * - crossings_02
+     - 9335ac3 and the clock gate split
+     - crossings check alone on the same database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - pass, 5 of 5
+     - route_03.rst
+   * - cts_13
+     - 9335ac3 and the clock gate split
+     - trial: cts_12 with 20 um stretches
+     - +14.5
+     - 0.000
+     - +1.9
+     - not run
+     - not run
+     - 67,857
+     - 20,866 with macros
+     - route_03.rst
+   * - rc_fit_00
+     - 5058a31
+     - layer fit run on grt_08 with the global-route estimate written as SPEF in place of extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - runs end to end
+     - route_03.rst
+   * - route_03
+     - 9335ac3
+     - detailed route on 12 threads, stopped in the third pass
+     - not reached
+     - -
+     - not reached
+     - 0
+     - 5,606 at 70% of the third pass
+     - 67,857
+     - -
+     - route_03.rst
+   * - grt_09
+     - 9335ac3 and the clock gate split
+     - trial: global route with repair on cts_13
+     - +14.4
+     - 0.000
+     - +10.0
+     - 0
+     - not run
+     - 67,857
+     - 20,914 with macros
+     - route_03.rst

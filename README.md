@@ -14,16 +14,16 @@ The block is not signed off. It has been taken to GDS and through one full sign-
 | Hold | at every corner, uncertainty 8 ps | -32.6 ps at SS, -19.1 ps at TT, -24.6 ps at FF | signoff_01 |
 | Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | bench `workload` and `window`, window-size script |
 | Capsule to submission latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Size | about 50,000 cells | 68,412 cells at `WINDOW_ENTRIES` = 16 | signoff_01 |
+| Size | about 50,000 cells | 68,412 cells at `WINDOW_ENTRIES` = 16; 67,857 with the packed-array RTL | signoff_01, place_08 |
 | Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% starting, 59.2% finished | place_05, signoff_01 |
 | SLVT share | at most 35% of cells | 5.6% on the finished block | finish_01 |
-| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +50.3 ps, clock tree -50.6 ps, global route -56.2 ps (no overflow) | place_07, cts_07, grt_06 |
+| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +60.5 ps, clock tree -22.9 ps, global route -15.6 ps (no overflow); with split clock gates, clock tree +14.5 ps and global route +11.2 to +14.4 ps (trials) | place_08, cts_10, grt_07; trials cts_13, grt_08, grt_09 |
 | Static IR drop | 3% per rail, 3 mW per macro | 1.11% (7.8 mV) | signoff_01 |
 | Power | reported | 65.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_01 |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | signoff_01 |
-| Layer RC correlation | 200 worst endpoints within 20 ps | 53 beyond, up to 401.5 ps; per-layer fit not run | route_01 |
+| Layer RC correlation | 200 worst endpoints within 20 ps | 53 beyond, up to 401.5 ps; the per-layer fit has run only on a global-route estimate, not on extraction | route_01, rc_fit_00 |
 
-The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The second pass through the flow (runs place_07 to route_02, commit f6c2fd0) was stopped in detailed routing with 4,745 violations after three passes, so it has no sign-off run; its stage figures are in runs/route_02.rst. The run records are under runs/, and runs/runs.rst lists every run.
+The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The second and third passes through the flow (runs place_07 to route_02, commit f6c2fd0, and place_08 to route_03, commit 9335ac3 on the packed-array RTL) were both stopped in detailed routing, with 4,745 violations after three passes and 5,606 at 70% of the third, so neither has a sign-off run; their stage figures are in runs/route_02.rst and runs/route_03.rst. The run records are under runs/, and runs/runs.rst lists every run.
 
 ## Using it
 
@@ -35,6 +35,7 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 | `make place` | Synthesis, floorplan, power grid, placement with scan stitching, into `build/antbird_nvb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, fill and GDS, and the hand-off views (LEF, Liberty a corner at a time, netlist, SPEF, SDC) |
 | `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations), and each on its bad input |
+| `make layer-rc`, `make rc-endpoints` | Fit the estimates' per-layer resistance and capacitance to the route stage's extraction (a report; the setup file takes the values by hand), and compare the 200 worst endpoints' estimate with extraction under the setup file's present values |
 | `make signoff` | Rebuilds from a clean checkout to GDS, then runs `signoff run signoff/antbird_nvb.toml` and the project's checks; it takes hours and runs outside CI |
 | `make picture` | Redraws `runs/layout.png` from the placed database |
 | `make model` | Checks the two Murphi models of the ordering rules (outside CI, about 8 minutes) |
@@ -60,10 +61,12 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS. The full sign-off run signoff_01 passes lock, size, design, bench, coverage, mutants, goals, gatesim, equiv, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions.
 
-Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the scan simulation on the final netlist. The reset simulation passed on the final netlist of finish_01 (run sim_reset_01). The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block of signoff_01 is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`. The flow has since changed to answer several of these items (input port buffers, the bound between the clocks, the crossing entries, SRAM clock buffers and clock driver sizing in the ECO, and an ECO route that reroutes the nets beside each edit and retries after DRT-1231), but no block built with these changes has been routed to the end, so none of them is yet shown to close its item; runs/route_02.rst says what each was tried on. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the scan simulation on a finished netlist. The reset simulation passed on the final netlist of finish_01 (run sim_reset_01), and the scan shift simulation passes through all nine chains on the placed netlist of place_08 (run sim_scan_01). The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block of signoff_01 is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`.
+
+The flow has since changed to answer several of these items: every input port is buffered, the bound between the clocks is two core periods, the crossing entries name the hold registers as synthesis does, each SRAM clock pin gets a clock buffer of its own in the tree stage, the tree stage splits each clock gate into one gate for every 20 um stretch of its registers, and the ECO sizes up clock drivers, reroutes the nets beside each edit and retries after DRT-1231. No block built with these changes has been routed to the end, so none of them is yet shown to close its item. The split gates took the tree stage from -22.9 to +14.5 ps of setup and from -41.4 to +1.9 ps of hold, and global route to +14.4 ps (runs cts_10, cts_13, grt_09); the rtl and crossings checks pass on a global-routed database with split gates (runs rtl_04, crossings_02). Detailed routing is the open problem of the flow: the second and third passes were stopped after three passes with thousands of violations, most of them on M2 (runs/route_03.rst). Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
 ## RTL freeze
 
 RTL is frozen at commit cfa4bc3, whose RTL files are unchanged since 921e60c. At 53% starting utilization and a 5:1 outline the block is 434.59 um wide and 86.67 um high, 37,666 um2 of die (core 430.27 x 82.35 um, 35,433 um2), as run signoff_01 measured it. A later RTL change needs a reason from a report, a review row or a failing test.
 
-One RTL change has been made since the freeze, at commit 2619f65: `counter_ones` in `control_registers` is declared as a packed array. Yosys widened the unpacked array as a memory, and two of its flops took names that the rtl check paired with the wrong RTL entries, which is the rtl check's failure in signoff_01 (runs rtl_01 to rtl_03 in runs/route_02.rst). Behaviour is unchanged, and the bench, coverage and mutant results are the same on the new RTL. Synthesis of the new RTL gives fewer cells, so at the same 53% and 5:1 the floorplan now derives a die of 433.08 x 86.67 um (37,535 um2), 1.51 um narrower than the frozen outline (`make ci` at commit 1623e2d, floorplan check). No layout beyond placement has yet been built from it.
+One RTL change has been made since the freeze, at commit 2619f65: `counter_ones` in `control_registers` is declared as a packed array. Yosys widened the unpacked array as a memory, and two of its flops took names that the rtl check paired with the wrong RTL entries, which is the rtl check's failure in signoff_01 (runs rtl_01 to rtl_03 in runs/route_02.rst). Behaviour is unchanged, and the bench, coverage and mutant results are the same on the new RTL. Synthesis of the new RTL gives fewer cells, so at the same 53% and 5:1 the floorplan now derives a die of 433.08 x 86.67 um (37,535 um2), 1.51 um narrower than the frozen outline (`make ci` at commit 1623e2d, floorplan check). Layout has been built from it through global routing (runs place_08 to grt_07); its detailed route was stopped (route_03).
