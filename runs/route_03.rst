@@ -161,3 +161,27 @@ After the second pass M2 still holds 3,300 of the 6,782 (1,914 end-of-line keep-
     M7              616094          2687            0.44%             0 /  0 /  0
 
 So the global router's choice of layers, with only a quarter of M2 and M3 held back, crowds the pin layer, and the detailed router spends its passes there.
+
+Layer adjustment trial
+----------------------
+
+Run grt_10 repeated the global route stage of grt_07, from the same tree (cts_10), with half of M2 and 40% of M3 held back from the global router in place of a quarter each; the other layers kept their values. Demand moved off the pin layers and up::
+
+    M2              486216        254752           52.39%             0 /  0 /  0
+    M3              777132        357323           45.98%             0 /  0 /  0
+    M4              879526        402927           45.81%             0 /  0 /  0
+    M5              828095        116106           14.02%             0 /  0 /  0
+    M6              786698        344684           43.81%             0 /  0 /  0
+    M7              616094          5391            0.88%             0 /  0 /  0
+
+M2 demand fell by a quarter (342,169 to 254,752) and M3 by 9%, while M5 rose from 71,078 to 116,106, for 1% more wire (1,013 mm). There was no overflow. Setup after repair came to -22.6 ps and hold to +1.9 ps, against -15.6 and +3.9 ps in grt_07.
+
+Run route_04 then ran the first pass of detailed routing on it, alone on 12 threads as route_03 was::
+
+    [INFO DRT-0199]   Number of violations = 28579.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Recheck             29   4322      0   2544      0    656      0    149      0     72      0      3
+    Short                0   1847     50    242     23   1266     46    183     24    299      7      6
+    eolKeepOut           0   7827      0    739      0   1304      0    153      0     51      0     12
+
+The first pass ended with 28,579 violations in 42 minutes, against 35,155 in 48 minutes in route_03: 19% fewer violations and 12% less time. The M2 violations fell from 20,641 to 15,836, shorts on M2 by half, while M4 to M6 gained a little. The run was stopped after its first pass, as planned, so whether the later passes converge faster is not known, and the setup slack at global route is 7 ps worse. The setup file keeps a quarter on M2 and M3 until a full route with the new values has been run; the values of grt_10 are the next pass's first candidate.

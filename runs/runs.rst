@@ -457,3 +457,25 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,857
      - 20,914 with macros
      - route_03.rst
+   * - grt_10
+     - 5b6d5b0
+     - trial: grt_07's stage from cts_10, half of M2 and 40% of M3 held back
+     - -22.6
+     - -0.202
+     - +1.9
+     - 0
+     - not run
+     - 67,857
+     - 20,881 with macros
+     - route_03.rst
+   * - route_04
+     - 5b6d5b0
+     - trial: first detailed route pass on grt_10, 12 threads
+     - not reached
+     - -
+     - not reached
+     - 0
+     - 28,579 after the first pass (42 min)
+     - 67,857
+     - -
+     - route_03.rst

@@ -63,7 +63,7 @@ Closed: specification, protocol models, RTL, testbench, technology set-up, const
 
 Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the cell count, the stage margins, RC correlation, the clock arrival check, and the scan simulation on a finished netlist. The reset simulation passed on the final netlist of finish_01 (run sim_reset_01), and the scan shift simulation passes through all nine chains on the placed netlist of place_08 (run sim_scan_01). The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block of signoff_01 is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`.
 
-The flow has since changed to answer several of these items: every input port is buffered, the bound between the clocks is two core periods, the crossing entries name the hold registers as synthesis does, each SRAM clock pin gets a clock buffer of its own in the tree stage, the tree stage splits each clock gate into one gate for every 20 um stretch of its registers, and the ECO sizes up clock drivers, reroutes the nets beside each edit and retries after DRT-1231. No block built with these changes has been routed to the end, so none of them is yet shown to close its item. The split gates took the tree stage from -22.9 to +14.5 ps of setup and from -41.4 to +1.9 ps of hold, and global route to +14.4 ps (runs cts_10, cts_13, grt_09); the rtl and crossings checks pass on a global-routed database with split gates (runs rtl_04, crossings_02). Detailed routing is the open problem of the flow: the second and third passes were stopped after three passes with thousands of violations, most of them on M2 (runs/route_03.rst). Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+The flow has since changed to answer several of these items: every input port is buffered, the bound between the clocks is two core periods, the crossing entries name the hold registers as synthesis does, each SRAM clock pin gets a clock buffer of its own in the tree stage, the tree stage splits each clock gate into one gate for every 20 um stretch of its registers, and the ECO sizes up clock drivers, reroutes the nets beside each edit and retries after DRT-1231. No block built with these changes has been routed to the end, so none of them is yet shown to close its item. The split gates took the tree stage from -22.9 to +14.5 ps of setup and from -41.4 to +1.9 ps of hold, and global route to +14.4 ps (runs cts_10, cts_13, grt_09); the rtl and crossings checks pass on a global-routed database with split gates (runs rtl_04, crossings_02). Detailed routing is the open problem of the flow: the second and third passes were stopped after three passes with thousands of violations, most of them on M2 (runs/route_03.rst). Holding back half of M2 and 40% of M3 from the global router cut the first pass's violations from 35,155 to 28,579 and its time from 48 to 42 minutes (trials grt_10 and route_04), not yet tried past the first pass. Seven mutants survive, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
 ## RTL freeze
 
