@@ -28,7 +28,7 @@ STAMPS := $(BUILD)/stamps
 LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan pdn place cts ci-place check-floorplan check-floorplan-fails ci model picture clean FORCE
+.PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture clean FORCE
 .PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 all: place
@@ -56,8 +56,15 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES := 8
 
+# The function checks and the flow share no file, so they run side by side.
 ci:
+	scripts/check_shared_flow.sh $(BLOCK)
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-floorplan-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
@@ -312,6 +319,7 @@ define expect_failure
 endef
 
 checks-fail:
+	$(call expect_failure,scripts/check_shared_flow.sh $(BLOCK) tests/cases/shared_flow_named,timing.tcl:33: fakeram7_64x256,shared_flow_named)
 	$(call expect_failure,python3 scripts/fit_layer_rc.py tests/cases/layer_rc_unextracted.csv,no net a positive resistance,layer_rc_unextracted)
 	$(call expect_failure,tclsh scripts/check_rc_correlation.tcl $(SETUP) tests/cases/rc_endpoints_drift.txt,extracted 24.8 ps,rc_drift)
 	$(call expect_failure,tclsh scripts/check_margins.tcl $(SETUP) tests/cases/margins_missed,cts: worst setup slack,margins_missed)

@@ -92,7 +92,7 @@ foreach vt $vt_flavours {
     lappend gds_files $tech_platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 puts [exec klayout -zz -rd design=$design -rd def_file=$output.def -rd out_file=$output.gds \
-    -rd tech_file=$tech_platform/KLayout/asap7.lyt -rd empty_cells=fakeram.* \
+    -rd tech_file=$tech_platform/KLayout/asap7.lyt -rd empty_cells=[join $macro_masters |] \
     -rd "lef_files=[join [concat [list $tech_lef] $tech_cell_lefs $tech_macro_lefs]]" \
     -rd "gds_files=[join $gds_files]" -r [file dirname [info script]]/stream.py 2>@1]
 write_verilog -remove_cells [concat $fillers [list $tech_tap_cell]] $views/$design.v

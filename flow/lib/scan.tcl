@@ -22,11 +22,11 @@ proc scan_flops {block} {
 
 # swap
 # Each plain flop is rebuilt under its own name as the scan flop, with the same clock,
-# data and output nets, and its scan enable on the scan_en port.
+# data and output nets, and its scan enable on the scan enable port.
 proc scan_swap {block} {
     set db [ord::get_db]
     set scan_master [$db findMaster $::tech_scan_flop]
-    set scan_enable [[$block findBTerm scan_en] getNet]
+    set scan_enable [[$block findBTerm $::scan_enable_port] getNet]
     set swapped 0
     set kept 0
     foreach inst [$block getInsts] {
@@ -118,7 +118,7 @@ proc scan_remove_dead_drivers {net} {
 
 # stitch
 # Flops of each clock domain are cut into equal groups by x, and each group is walked in
-# bands of rows, alternating direction, from its scan_in to its scan_out port.
+# bands of rows, alternating direction, from its scan input port to its scan output port.
 proc scan_stitch {block report_file} {
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {round(10.0 * $dbu)}]
@@ -159,7 +159,7 @@ proc scan_stitch {block report_file} {
             }
             set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
-            set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set previous [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
             foreach entry $ordered {
                 set flop [lindex $entry 0]
                 [$flop findITerm SI] connect $previous
@@ -170,7 +170,7 @@ proc scan_stitch {block report_file} {
                 }
             }
 
-            set output [$block findBTerm "scan_out\[$chain\]"]
+            set output [$block findBTerm "$::scan_out_port\[$chain\]"]
             set old [$output getNet]
             $output disconnect
             scan_remove_dead_drivers $old
@@ -239,7 +239,7 @@ proc scan_enable_buffer {block master name members parent {location {}}} {
 proc scan_enable_tree {block} {
     set db [ord::get_db]
     set core [$block getCoreArea]
-    set port [$block findBTerm scan_en]
+    set port [$block findBTerm $::scan_enable_port]
     set port_net [$port getNet]
 
     set loads {}

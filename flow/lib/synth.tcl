@@ -10,7 +10,7 @@ file mkdir $reports
 # block stays out of both the flop map and abc.
 set map_libs {}
 foreach path $tech_libs_ss {
-    if {[string match *fakeram* $path]} continue
+    if {[file rootname [file tail $path]] in $macro_masters} continue
     regexp {_(RVT|LVT|SLVT)_} $path -> flavour
     if {[string range $flavour 0 end-2] in $synth_vt} {
         lappend map_libs $path
@@ -59,7 +59,7 @@ opt -purge
 # Reset synchronizers are the one exception: they must assert at once, stay off the
 # chains, and are mapped here to the kit's flop with asynchronous set and reset.
 select -set asynchronous t:\$_DFFSR_* t:\$_DFFSRE_* t:\$_DFF_?N?_ t:\$_DFF_?P?_ t:\$_DFFE_?N??_ t:\$_DFFE_?P??_ t:\$_ALDFF* t:\$_DLATCH*
-set asynchronous [tee -q -s result.string select -list @asynchronous reset_sync* %d]
+set asynchronous [tee -q -s result.string select -list @asynchronous $synth_reset_synchronizer* %d]
 if {[llength $asynchronous]} {
     puts "synthesis: flops with an asynchronous set or reset, or latches:"
     puts $asynchronous
@@ -70,8 +70,8 @@ set reset_sync_args {}
 foreach cell [lsearch -all -inline -not -exact $tech_dont_use $reset_sync_flop] {
     lappend reset_sync_args -dont_use $cell
 }
-dfflibmap -liberty $seq_lib {*}$reset_sync_args reset_sync*
-select -assert-none reset_sync*/t:\$_*DFF*
+dfflibmap -liberty $seq_lib {*}$reset_sync_args $synth_reset_synchronizer*
+select -assert-none $synth_reset_synchronizer*/t:\$_*DFF*
 
 # flop names
 # Each flop takes the name of the bit it drives, so the floorplan and the equivalence

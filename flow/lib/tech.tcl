@@ -67,7 +67,7 @@ foreach macro $macro_masters {
 # cell classes
 set all_cells {}
 foreach path $libs(ss) {
-    if {[string match *fakeram* $path]} continue
+    if {[file rootname [file tail $path]] in $macro_masters} continue
     lappend all_cells {*}[liberty_cells $path]
 }
 set all_cells [lsort -unique $all_cells]

@@ -16,6 +16,10 @@ set synth_driver BUFx2_ASAP7_75t_R
 set synth_load_ff 3.9
 set synth_keep {clock_gate sync_cell reset_sync}
 
+# The reset synchronizer module keeps its flops with asynchronous set and reset off the scan
+# chains.
+set synth_reset_synchronizer reset_sync
+
 # Adders and comparators are built as parallel-prefix trees. The default ripple carry left
 # 48-bit compares over a nanosecond long, and abc does not restructure them.
 set synth_adder kogge-stone
@@ -64,6 +68,9 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # scan
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
 set scan_exclude {*u_sync_* *u_reset_sync_*}
 set scan_chains {core_clk 8 apb_clk 1}
 set scan_enable_fanout 24
