@@ -40,7 +40,7 @@ set estimated [worst_endpoints $rc_endpoints]
 
 # detailed route
 tee -variable route_log [list detailed_route -output_drc $reports/route_drc.rpt \
-    -droute_end_iter $drt_end_iteration -drc_report_iter_step 5 -verbose 1]
+    -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1]
 set violations ""
 foreach line [split $route_log \n] {
     regexp {Number of violations = (\d+)} $line -> violations

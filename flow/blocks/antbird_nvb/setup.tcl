@@ -80,10 +80,16 @@ set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # Straps are width, pitch and offset in um. The upper straps repeat every 10.8 um, because
 # the M7 straps carry the whole block down to M6: at 21.6 um the estimated static drop,
 # with 3 mW in each macro, was 2.4% at the range table macros, and at 10.8 um it is 1.1%.
+# M5 and M6 repeat every 10.8 um too. Each M5 strap reaches the rails through a V2 to V4
+# stack at every other row, which closes the M3 and M4 tracks under it, and at 5.4 um these
+# stacks held a share of the first routing pass's violations well above their share of
+# the area (runs/route_05.rst). The rails' own drop between straps 10.8 um apart is under
+# 0.1 mV at the block's 0.6 uA/um2 of logic current, so the drop stays with the upper
+# straps and the macros.
 set supply_pin_layer M9
 set rail_width_um 0.018
-set m5_strap {0.12 5.4 0.30}
-set m6_strap {0.288 5.4 0.513}
+set m5_strap {0.12 10.8 0.30}
+set m6_strap {0.288 10.8 0.513}
 set m7_strap {0.544 10.8 4.0}
 set m8_strap {1.6 10.8 6.0}
 set m9_strap {1.6 10.8 10.0}
@@ -137,8 +143,11 @@ set grt_setup_target_ps 20
 # Share of each layer's tracks kept back from the global router for detailed routing.
 # Traffic along the strip is east-west, on M2, M4 and M6 alone, and M2 and M4 are closed
 # over the macro row, so the horizontal layers above M2 keep back less than the vertical
-# ones, which are lightly used. M2 keeps a quarter for pin access in the rows.
-set grt_layer_adjustment {M2 0.25 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+# ones, which are lightly used. M2 keeps half for pin access in the rows and M3 40% for the
+# vias up from it: with a quarter on each, three fifths of the first routing pass's
+# violations were on M2, and these shares moved a quarter of the M2 demand up and cut that
+# pass's violations by a fifth, for 7 ps of setup at global route (runs/route_03.rst).
+set grt_layer_adjustment {M2 0.50 M3 0.40 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # detailed route
 # A route that still has violations after this many passes is stopped and reported
