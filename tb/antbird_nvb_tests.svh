@@ -1804,6 +1804,73 @@
     check_idle("registers");
   endtask
 
+  // counter_carry: COUNTER_HI before and after a carry into bits 47:32, and after a core reset
+
+  // The counter is deposited just below 2^32 by the bench that holds this one, a testbench
+  // shortcut to the high word without 2^32 events. This bench never reaches inside the
+  // design, so run alone the test stops at the deposit and fails.
+  bit counter_deposit_wanted = 0;
+  bit counter_deposit_done = 0;
+  int counter_deposit_index = 0;
+  logic [47:0] counter_deposit_value = '0;
+
+  task automatic expect_counter_word(int index, bit high, logic [31:0] expected, string label);
+    logic [31:0] data;
+    apb_quiet = 1;
+    apb_read(REG_COUNTER_BASE + 12'(8 * index + (high ? 4 : 0)), data);
+    apb_quiet = 0;
+    if (data != expected) begin
+      bench_fail($sformatf("counter_carry: %s: COUNTER_%s %0d read 0x%08h, expected 0x%08h", label, high ? "HI" : "LO", index, data, expected));
+    end
+  endtask
+
+  task automatic test_counter_carry();
+    int index = COUNTER_CAPSULES_RECEIVED;
+    logic [47:0] start = 48'h0000_FFFF_FFFD;
+    int waited = 0;
+    bring_up(16);
+
+    // reset value, before any capture
+    expect_counter_word(index, 1, 32'h0, "after reset");
+
+    // deposit, then capture the high word below the carry
+    drain("counter_carry, before the deposit", 2000);
+    counter_deposit_index = index;
+    counter_deposit_value = start;
+    counter_deposit_done = 0;
+    counter_deposit_wanted = 1;
+    while (!counter_deposit_done && waited < 20) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!counter_deposit_done) begin
+      bench_fail("counter_carry: no counter was deposited; the run needs the bench that reaches inside the design");
+      return;
+    end
+    model.counter[index] = 64'(start);
+    expect_counter_word(index, 0, start[31:0], "deposited");
+    expect_counter_word(index, 1, 32'h0, "deposited");
+
+    // five capsules carry the counter into bits 47:32
+    for (int i = 0; i < 5; i++) void'(read_lba(NSID_PLAIN, 64'h100 + 64'(i), 1));
+    drain("counter_carry, across the carry", 2000);
+    if (model.counter[index] != 64'h1_0000_0002) bench_fail($sformatf("counter_carry: the model counted to 0x%0h", model.counter[index]));
+
+    // the high word changes only with a read of the low word
+    expect_counter_word(index, 1, 32'h0, "carried, before a low read");
+    expect_counter_word(index, 0, 32'h2, "carried");
+    expect_counter_word(index, 1, 32'h1, "carried");
+    expect_counter_word(index, 1, 32'h1, "carried, read again");
+
+    // a core reset clears the captured high word as well as the counter
+    core_reset_now(10);
+    bring_up(16);
+    expect_counter_word(index, 1, 32'h0, "after a core reset, before a low read");
+    expect_counter_word(index, 0, 32'h0, "after a core reset");
+    expect_counter_word(index, 1, 32'h0, "after a core reset");
+    check_idle("counter_carry");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1818,6 +1885,7 @@
       "tags": test_tags();
       "overflow_zones": test_overflow_zones();
       "walk_access": test_walk_access();
+      "counter_carry": test_counter_carry();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
   endtask
