@@ -28,8 +28,8 @@ STAMPS := $(BUILD)/stamps
 LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture clean FORCE
-.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints
+.PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
+.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 all: place
 
@@ -69,10 +69,17 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
-# layout picture of the placed design, committed under runs/
+# pictures under runs/: placement density, and the finished block with its routing and
+# with its clock nets alone
 picture: $(BUILD)/4_place.odb
-	DATABASE=$(BUILD)/4_place.odb PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	DATABASE=$(BUILD)/4_place.odb PICTURE=runs/layout.png KIND=density QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+
+picture-final: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb PICTURE=runs/layout_final.png KIND=layout QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -5 $(LOGS)/picture_final.log; exit 1; }
+	DATABASE=$(BUILD)/final.odb PICTURE=runs/clock_tree.png KIND=clock QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture_clock.log 2>&1 || { tail -5 $(LOGS)/picture_clock.log; exit 1; }
 
 # protocol models, outside ci
 model:
@@ -228,7 +235,7 @@ signoff:
 # project checks
 # A check that fails while its name starts a row of signoff/pending is reported as open
 # and does not fail the run; any other failure does.
-PROJECT_CHECKS := check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
+PROJECT_CHECKS := check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan bench-internal
 checks:
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \
@@ -297,6 +304,19 @@ layer-rc:
 	    $(OPENROAD) scripts/layer_rc_nets.tcl > $(LOGS)/layer_rc.log 2>&1 || { tail -20 $(LOGS)/layer_rc.log; exit 1; }
 	python3 scripts/fit_layer_rc.py $(REPORTS_DIR)/layer_rc_nets.csv $(REPORTS_DIR)/layer_rc_fit.txt
 
+# Map of a detailed route's violations against the placed objects, from the route stage's
+# report (ROUTE_REPORT names another, such as one pass's) and the global-routed database.
+PYTHON_EXE ?= python3
+ROUTE_REPORT ?= $(REPORTS_DIR)/route_drc.rpt
+MAP_NAME ?= route_map
+violation-map:
+	@mkdir -p $(LOGS)
+	DATABASE=$(BUILD)/6_grt.odb CONTEXT=$(REPORTS_DIR)/route_context.txt \
+	    $(OPENROAD) scripts/route_context.tcl > $(LOGS)/route_context.log 2>&1 || { tail -20 $(LOGS)/route_context.log; exit 1; }
+	$(PYTHON_EXE) scripts/route_violation_map.py $(REPORTS_DIR)/route_context.txt $(ROUTE_REPORT) \
+	    $(REPORTS_DIR)/$(MAP_NAME).txt runs/$(MAP_NAME).png
+	@cat $(REPORTS_DIR)/$(MAP_NAME).txt
+
 # The worst endpoints' estimate against extraction again, under the setup file's present
 # layer values, from the route stage's database.
 rc-endpoints:
@@ -304,6 +324,12 @@ rc-endpoints:
 	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/rc_endpoints_refit.txt \
 	    $(OPENROAD) scripts/rc_compare.tcl > $(LOGS)/rc_compare.log 2>&1 || { tail -20 $(LOGS)/rc_compare.log; exit 1; }
 	tclsh scripts/check_rc_correlation.tcl $(SETUP) $(REPORTS_DIR)/rc_endpoints_refit.txt
+
+# Checks that reach inside the design, outside the sign-off bench, which must not: the order
+# of the APB bridge's capture against its synchronizer, and the counters' high words from a
+# deposit just below 2^32.
+bench-internal:
+	THREADS=4 BUILD=$(BUILD)/bench_internal scripts/bench_internal.sh
 
 # bad inputs
 # Each check is run once on its bad input from tests/cases and must fail with its own
@@ -319,6 +345,7 @@ define expect_failure
 endef
 
 checks-fail:
+	$(call expect_failure,env BUILD=$(CASE_DIR)/early_capture scripts/bench_internal.sh rtl/apb_bridge.sv=tests/cases/apb_bridge_early_capture.sv,after the first synchronizer stage could see the request level,apb_bridge_early_capture)
 	$(call expect_failure,scripts/check_shared_flow.sh $(BLOCK) tests/cases/shared_flow_named,timing.tcl:33: fakeram7_64x256,shared_flow_named)
 	$(call expect_failure,python3 scripts/fit_layer_rc.py tests/cases/layer_rc_unextracted.csv,no net a positive resistance,layer_rc_unextracted)
 	$(call expect_failure,tclsh scripts/check_rc_correlation.tcl $(SETUP) tests/cases/rc_endpoints_drift.txt,extracted 24.8 ps,rc_drift)

@@ -479,3 +479,58 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,857
      - -
      - route_03.rst
+   * - route_05
+     - 5b6d5b0
+     - trial: one detailed route pass on grt_09, 10 threads, violation map
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 35,807 after the first pass (77 min)
+     - 67,857
+     - -
+     - route_05.rst
+   * - rc_fit_01
+     - 5b6d5b0
+     - layer fit to route_05's extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - -
+     - route_05.rst
+   * - place_09
+     - 1e93d47
+     - detailed placement, from an empty build folder, M5 and M6 straps at 10.8 um
+     - +60.5
+     - -
+     - not run
+     - -
+     - -
+     - 67,857
+     - 19,564 with macros
+     - route_06.rst
+   * - cts_14
+     - 1e93d47
+     - clock tree and repair, clock gates split at 20 um
+     - +14.5
+     - 0
+     - +1.9
+     - -
+     - -
+     - 67,857
+     - 20,866 with macros
+     - route_06.rst
+   * - grt_11
+     - 1e93d47
+     - global route and repair, half of M2 and 40% of M3 held back
+     - +17.9
+     - 0
+     - +3.6
+     - 0
+     - -
+     - 67,857
+     - 20,915 with macros
+     - route_06.rst

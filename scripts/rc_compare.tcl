@@ -26,7 +26,11 @@ set channel [open $::env(OUTPUT) w]
 puts $channel "# endpoint estimated_ps extracted_ps difference_ps"
 foreach pair $estimated {
     lassign $pair name before
-    set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+        set endpoint [get_ports $name]
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
     if {$path_end eq ""} {
         error "rc compare: no path to $name after extraction"
     }
