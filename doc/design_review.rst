@@ -152,10 +152,65 @@ Protocol models
      - The test also reads the entry back over APB and appends two cycles after a Finish or a Reset
      - ``zones`` (fill then append with APB read-back, appends two and four cycles behind a Finish, Reset, Offline, Open and Close of the same zone, every entry read back over APB)
 
+Layout and runs
+---------------
+
+These cases come from working the layout scripts and the run records through against the requirements. A row whose fix has not yet been run is open, with what will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The reasons for the stage margins in the setup file rest on estimates that agree with extraction within 20 ps, which no run shows. In route_01, 53 of the 200 worst endpoints differed by more than 20 ps, up to 401.5 ps at the configuration clock gate's enable
+     - serious
+     - Fit the layer resistance and capacitance to this block's extraction, and derive each stage's target from the measured change between that stage and extraction
+     - open: the fit to one router pass's extraction (rc_fit_01) put 42 of the 200 worst endpoints beyond 20 ps, against 131 with the kit's values; a route made with the fitted values, and the stage targets derived from it, are still to run
+   * - L2
+     - The power grid is denser than the static drop needs (M5 and M6 straps every 5.4 um, a V2 to V4 stack at every rail crossing, for 1.11% in signoff_01 against 3%), and what it costs in routing tracks is not measured
+     - minor
+     - M5 and M6 straps every 10.8 um, half the V2 to V4 stacks. Within 0.15 um of a stack lay 22.9% of the first pass's violations, in 11.2% of the free core (route_05)
+     - route_06's first pass: M3 violations fell from 7,817 to 4,777, with the layer adjustment of the same pass; the drop is measured by the next full sign-off run
+   * - L3
+     - The ECO stage has never completed on a routed database. Run eco_01 stopped at DRT-1231 on the pin of a net that the ECO had not touched
+     - serious
+     - The ECO removes and reroutes the nets of pins left without an access point, and routes again
+     - open: no routed database of the current flow has reached the ECO yet
+   * - L4
+     - The bound of two core periods from ``apb_clk`` into ``core_clk`` holds only if the core captures the hold registers no earlier than two core edges after the first synchronizer stage can see the request level. No test checks that order
+     - serious
+     - An assertion checks the order on every APB access, accesses cut by either reset included. It reaches inside the design, which the sign-off bench must not, so it stands in a testbench that wraps the sign-off bench (``make bench-internal``)
+     - ``make bench-internal``: 2,521 accesses checked over the bench's runs, 18 cut by an APB reset and 5 by a core reset, closest capture 2 core edges. It fails on tests/cases/apb_bridge_early_capture.sv, a bridge that captures one edge early (``make checks-fail``)
+   * - L5
+     - The clock distribution below the split clock gates is what the tree builder made, not a structure designed from the floorplan
+     - minor
+     - open
+     - open
+   * - L6
+     - The ``counter_shadow`` survivor is listed as out of reach of any test, but a counter deposited just below 2\ :sup:`32` carries into COUNTER_HI within a few events
+     - minor
+     - The ``counter_carry`` run deposits 0xFFFF_FFFD into counter 0 from the wrapping testbench, counts five capsules and reads COUNTER_HI before and after the carry and after a core reset
+     - ``make bench-internal``, which fails with the survivor's fault applied. The sign-off command's mutant run cannot use the deposit, because its bench must not reach inside the design, so the survivor stays in its count
+   * - L7
+     - The picture at the head of the README is a density map, not the finished block
+     - minor
+     - Pictures kept with the run records: the finished block (macros, cells, pins and routing), the violation map of the first detailed route pass, and the clock tree
+     - open: the pictures of the next routed block
+   * - L8
+     - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
+     - minor
+     - open, until it is measured. From the fourth pass's stage times, synthesis to global route takes about 1 h 10 min and detailed routing over 3 h, which is most of the run
+     - open: a timed ``make signoff`` from a clean checkout
+
 Surviving mutants
 -----------------
 
-The mutant runs of the sign-off command leave seven faults uncaught, four of 30 in the whole design and three of 20 in control logic, both above their bars. Each was looked at for a test that the specification allows, and none was found, because the fault changes no port while that port's valid is high. The reasons are listed here so that a later change of the design or the specification can reopen them.
+The mutant runs of the sign-off command leave seven faults uncaught, four of 30 in the whole design and three of 20 in control logic, both above their bars. Each was looked at for a test that the specification allows. For six of them none was found, because the fault changes no port while that port's valid is high. The seventh, ``counter_shadow``, changes COUNTER_HI only once a counter has passed 2\ :sup:`32` events, which a test can reach by depositing a counter just below that value (row L6). The reasons are listed here so that a later change of the design or the specification can reopen them.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +218,7 @@ The mutant runs of the sign-off command leave seven faults uncaught, four of 30 
    * - Fault
      - Why no test sees it
    * - ``counter_shadow`` reset inverted in control_registers
-     - COUNTER_HI then reads 0, which is also the correct value until a counter passes 2^32 events, seconds of simulated time away
+     - COUNTER_HI then reads 0, which is also the correct value until a counter passes 2^32 events, seconds of simulated time away from reset. A test that deposits a counter just below 2^32 would see it (row L6, open)
    * - clock inverted at the overflow clock gate of one tag
      - the gate clocks only the tag's stored zone and namespace, which then take the same values half a cycle early and are read only once the overflow flag, on the ungated clock, is set
    * - range-table read bit 35 stuck at 0

@@ -129,6 +129,73 @@ A read waits at the tracker while it overlaps a valid entry, or while an unfinis
 
 The compare (cycle 8) and the insert (cycle 9) are interlocked. A command enters the compare only in the cycle after the command ahead has left the insert, and the hit bits of a waiting read are masked with each entry's current valid bit in every cycle. An insert and a release on one entry in the same cycle both apply to its count. A drive completion reads the range table at its tag on its way west through the centre, and lowers the count of its entry or clears the overflow flag of its tag. The entry is freed at zero. One bit a tag, set when a write is inserted and cleared by its first completion, guards the release, so a stray or repeated completion lowers nothing.
 
+Size
+----
+
+The requirements' size of about 50,000 cells was estimated before trial synthesis. The planned size is 67,857 cells, which is the flat synthesized netlist at ``WINDOW_ENTRIES`` = 16 (run place_08). Of the 16 to 48 entries that the requirements accept, 16 is the setting nearest the estimate. The difference is mostly the per-tag overflow marks and the closing join rule of the overlap window, which the second review added (Antbird-NVB design review, Second review, rows S4 and S5) and which cost about 16,000 cells. Neither function is cut to reach the estimate, and no logic is added to reach a size. The sign-off limits hold the block to a ceiling of 100,000 cells.
+
+The same synthesis also maps each unit on its own and reports it. The units then sum to 88,658 cells, more than the flat netlist, because the flat mapping works across unit boundaries. Flops are the DFFHQNx1 flops that become scan flops. The reset synchronizers' flops have an asynchronous set and reset and count only as cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um\ :sup:`2`)
+   * - top level
+     - 16
+     - 8
+     - 2.7
+   * - ``u_apb_bridge``
+     - 424
+     - 182
+     - 68.8
+   * - ``u_capsule_parser``
+     - 6,077
+     - 1,787
+     - 873.4
+   * - ``u_command_translator``
+     - 5,295
+     - 950
+     - 643.8
+   * - ``u_completion_builder``
+     - 5,594
+     - 1,249
+     - 766.8
+   * - ``u_context_store``
+     - 47
+     - 0
+     - 3.7
+   * - ``u_control_registers``
+     - 10,589
+     - 1,817
+     - 1,320.3
+   * - ``u_range_tracker``
+     - 50,962
+     - 6,746
+     - 6,012.7
+   * - ``u_reset_sync_apb``, ``_core``, ``_core_apb``, ``_east``, ``_west``
+     - 4 each
+     - 0
+     - 0.8 each
+   * - ``u_submission_stage``
+     - 5,005
+     - 1,272
+     - 684.6
+   * - ``u_zone_serializer``
+     - 4,629
+     - 831
+     - 608.2
+   * - sum of units
+     - 88,658
+     - 14,842
+     - 10,989.0
+   * - flat netlist
+     - 67,857
+     -
+     -
+
 Clocks and resets
 -----------------
 

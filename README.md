@@ -14,7 +14,7 @@ The block is not signed off. It has been taken to GDS and through one full sign-
 | Hold | at every corner, uncertainty 8 ps | -32.6 ps at SS, -19.1 ps at TT, -24.6 ps at FF | signoff_01 |
 | Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | bench `workload` and `window`, window-size script |
 | Capsule to submission latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Size | about 50,000 cells | 68,412 cells at `WINDOW_ENTRIES` = 16; 67,857 with the packed-array RTL | signoff_01, place_08 |
+| Size | about 50,000 cells, estimated before trial synthesis; planned 67,857 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 67,857 cells in the synthesized netlist | place_08, place_09 |
 | Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% starting, 59.2% finished | place_05, signoff_01 |
 | SLVT share | at most 35% of cells | 5.6% on the finished block | finish_01 |
 | Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +60.5 ps, clock tree -22.9 ps, global route -15.6 ps (no overflow); with split clock gates, clock tree +14.5 ps and global route +11.2 to +14.4 ps (trials) | place_08, cts_10, grt_07; trials cts_13, grt_08, grt_09 |
