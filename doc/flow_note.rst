@@ -45,56 +45,55 @@ Synthesis maps only to RVT and LVT (``synth_vt``), so SLVT enters only through t
 RC tables
 ---------
 
-Every stage sets these values before it reads the constraints, so placement, the tree and global route estimate wires with them. They are the kit's correlation over four designs (aes, cva6, ibex and riscv32i), kept until extraction on this block replaces them. M1 capacitance is a token positive value, because the kit's fit gave a negative one. M8 and M9 carry only supply and take the extraction rules' values, because the kit gives them none and the grid analysis stops without them.
+Every stage sets the setup file's layer values before it reads the constraints, so placement, the tree and global route estimate wires with them. Up to the fourth pass they were the kit's correlation over four designs. M1 capacitance is a token positive value, because the kit's fit gave a negative one. M8 and M9 carry only supply and take the extraction rules' values (8.4e-03 and 8.9e-03 kohm/um), because the kit gives them none and the grid analysis stops without them. Via resistance is the kit's (1.72e-02 kohm for V1 to V3, 1.18e-02 for V4 and V5, 8.20e-03 for V6 and V7, 6.30e-03 for V8). Clock nets are estimated on M5 before routing.
+
+The fit to this block's extraction comes from ``make layer-rc``, which reads the route stage's database and extraction. Its first run (rc_fit_01) read the extraction of one router pass and gave these values, which the setup file now holds for M2 to M6 and the placement estimate. No pass has yet run with them.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Resistance (kohm/um)
-     - Capacitance (fF/um)
-   * - M1
-     - 7.04175e-02
-     - 1e-10
+     - Kit R (kohm/um)
+     - Kit C (fF/um)
+     - Fitted R
+     - Fitted C
    * - M2
-     - 4.62311e-02
-     - 1.84542e-01
+     - 4.62e-02
+     - 0.185
+     - 5.42e-02
+     - 0.158
    * - M3
-     - 3.63251e-02
-     - 1.53955e-01
+     - 3.63e-02
+     - 0.154
+     - 5.27e-02
+     - 0.169
    * - M4
-     - 2.03083e-02
-     - 1.89434e-01
+     - 2.03e-02
+     - 0.189
+     - 2.23e-02
+     - 0.209
    * - M5
-     - 1.93005e-02
-     - 1.71593e-01
+     - 1.93e-02
+     - 0.172
+     - 2.50e-02
+     - 0.128
    * - M6
-     - 1.18619e-02
-     - 1.76146e-01
-   * - M7
-     - 1.25311e-02
-     - 1.47030e-01
-   * - M8
-     - 8.4e-03
-     - 1.47030e-01
-   * - M9
-     - 8.9e-03
-     - 1.47030e-01
-   * - Signal wire, placement estimate
-     - 3.23151e-02
-     - 1.73323e-01
-   * - Clock wire, placement estimate
-     - as M5
-     - as M5
+     - 1.19e-02
+     - 0.176
+     - 1.30e-02
+     - 0.215
+   * - placement estimate
+     - 3.23e-02
+     - 0.173
+     - 3.00e-02
+     - 0.205
 
-Via resistance is 1.72e-02 kohm for V1 to V3, 1.18e-02 for V4 and V5, 8.20e-03 for V6 and V7, and 6.30e-03 for V8, as in the kit. Clock nets are estimated on M5, which carries the tree's trunks, in place of the kit's clock average of 51 ohm/um.
-
-These values do not yet meet the requirement. After routing, 53 of the 200 worst setup endpoints differed by more than 20 ps between estimate and extraction, up to 401.5 ps (route_01). The per-layer fit (``make layer-rc``) has run end to end only on a global-route estimate written as SPEF (rc_fit_00), not on extraction. The values fitted to a routed block's extraction, with the run that fitted them, will replace this table.
+On that pass's 200 worst setup endpoints, the kit's values put 131 beyond the specification's 20 ps between estimate and extraction and the fitted values 42, up to 81.2 ps. The agreement is not yet met, and its remaining part comes from single nets whose global-route guides overstate their length (runs/route_05.rst).
 
 Stage margins
 -------------
 
-Each target is a setup slack at SS that the stage's repair aims for, with the reason that the setup file gives. Hold is repaired at FF to 10 ps at every stage that repairs it, because the block's hold reads 4 to 6 ps worse in flat timing with its neighbours than alone. No run has yet met a target.
+Each target is a setup slack at SS that the stage's repair aims for, and the setup file gives its reason. The targets below are derived from the third pass's databases, timed under the fitted layer values, against the extraction of one router pass over them (route_05). Since the fourth pass ran with the kit's values and the earlier targets of 80, 40 and 20 ps, its figures show the stages' results, not whether the new targets hold. Hold is repaired at FF to 10 ps at every stage that repairs it, because the block's hold reads 4 to 6 ps worse in flat timing with its neighbours than alone.
 
 .. list-table::
    :header-rows: 1
@@ -102,207 +101,62 @@ Each target is a setup slack at SS that the stage's repair aims for, with the re
    * - Stage
      - Target
      - Reason
-     - Latest
+     - Fourth pass (kit values)
    * - Placement, ideal clocks
-     - 80 ps
-     - The built tree brings skew between gated and free branches, and hold repair and legalization move cells on the critical paths, so placement leaves 80 ps for the tree stage's 40
-     - +60.5 ps (place_08)
+     - 45 ps
+     - -1.6 ps at placement against -41.9 ps extracted: 40 ps taken by the tree, hold repair and routing
+     - +60.5 ps (place_09)
    * - Clock tree
-     - 40 ps
-     - Global routing replaces the placer's straight-line estimate with routes that detour around the macro row, so the tree stage leaves 40 ps for global route's 20
-     - -22.9 ps (cts_10), +14.5 ps with split clock gates (trial cts_13)
+     - 10 ps
+     - -48.5 ps after the tree against -41.9 ps extracted, so no margin for routing, and 10 ps for the hold repair at global route
+     - +14.5 ps (cts_14)
    * - Global route
-     - 20 ps
-     - The estimate agrees with extraction within 20 ps on the 200 worst endpoints, so 20 ps keeps the extracted run at or above zero
-     - -15.6 ps (grt_07), +14.4 ps with split clock gates (trial grt_09)
+     - 30 ps
+     - the 200 worst endpoints read 31.4 ps more slack than extraction at the 5th percentile, 7.9 ps at the median
+     - +17.9 ps (grt_11)
    * - ECO, extracted
      - 0 ps
-     - The ECO's margins are those of the signed-off run
-     - not reached (eco_01 stopped), -58.8 ps on the routed block before it (route_01)
-
-The reason for the global route target rests on an agreement that no run shows yet (Antbird-NVB design review, Layout and runs, row L1). The targets will be derived again from the measured change between each stage and extraction.
+     - the signed-off run's margins
+     - not reached
 
 Setup keys
 ----------
 
-A block's setup file gives every key below. The lower-case label lines (``# technology``, ``# synthesis`` and so on) are the sections that make hashes for each stage, so a key must stand under the label of the stage that reads it, or a change to it will not rerun that stage. ``design`` and ``threads`` stand ahead of the first label.
+A block's setup file gives these keys, each under the label line of the stage that reads it (``# technology``, ``# synthesis`` and so on), since make hashes each stage's sections and reruns a stage only when they change. ``design`` and ``threads`` stand ahead of the first label.
 
 .. list-table::
    :header-rows: 1
 
-   * - Key
-     - Stage
-     - Meaning
-   * - ``design``
-     - synthesis on
-     - top module and level name
-   * - ``threads``
-     - every stage
-     - threads of each OpenROAD stage
-   * - ``vt_flavours``
-     - technology
-     - flavours whose libraries and LEFs are loaded
-   * - ``primary_vt``
-     - technology
-     - flavour of flops, clock cells, ties, taps and hold cells
-   * - ``macro_masters``
-     - technology
-     - SRAM masters, read from the kit and kept out of mapping
-   * - ``slvt_max_pct``
-     - technology
-     - SLVT cap as a share of all cells
-   * - ``synth_vt``
-     - synthesis
-     - flavours synthesis maps to
-   * - ``synth_delay_ps``
-     - synthesis
-     - delay target of the mapper
-   * - ``synth_driver``, ``synth_load_ff``
-     - synthesis
-     - input driver and output load seen by the mapper
-   * - ``synth_keep``
-     - synthesis
-     - wrapper modules whose cells are kept (clock gates, synchronizers)
-   * - ``synth_reset_synchronizer``
-     - synthesis
-     - module whose flops keep an asynchronous set and reset, off the chains
-   * - ``synth_adder``
-     - synthesis
-     - adder and comparator structure
-   * - ``core_utilization``, ``outline_aspect``
-     - floorplan
-     - starting utilization and die aspect, from which the core is derived
-   * - ``core_margin_um``
-     - floorplan
-     - die to core distance
-   * - ``macro_halo_x_um``, ``macro_halo_y_um``
-     - floorplan
-     - halo around each macro, also cut from the rows and the macro grid
-   * - ``west_free_um``, ``east_free_um``
-     - floorplan
-     - core kept free of macros at each end
-   * - ``channel_min_um``
-     - floorplan
-     - narrowest channel between macro pairs
-   * - ``macro_groups``
-     - floorplan
-     - group name, master, instance pattern and count, west to east
-   * - ``tap_row_min_um``, ``tap_distance_um``
-     - floorplan
-     - narrowest row that gets taps, and the tap spacing
-   * - ``pin_sides``
-     - floorplan
-     - port patterns of each edge, in order
-   * - ``pin_layers_horizontal``, ``pin_layers_vertical``
-     - floorplan
-     - the two layers of the east and west edges, and of the north edge
-   * - ``north_pin_span_um``
-     - floorplan
-     - span of the north pins, centred on the core
-   * - ``signal_layers``, ``clock_layers``
-     - floorplan
-     - lowest and highest routing layer of signal and clock nets
-   * - ``scan_in_port``, ``scan_out_port``, ``scan_enable_port``
-     - scan
-     - scan ports
-   * - ``scan_exclude``
-     - scan
-     - instance patterns kept off the chains
-   * - ``scan_chains``
-     - scan
-     - clock and chain count, in chain order
-   * - ``scan_enable_fanout``, ``scan_enable_buffers``
-     - scan
-     - fanout and cells of the scan enable tree
-   * - ``supply_pin_layer``
-     - power grid
-     - layer of the supply pins
-   * - ``rail_width_um``
-     - power grid
-     - M1 and M2 rail width
-   * - ``m5_strap`` to ``m9_strap``, ``macro_m5_strap``
-     - power grid
-     - width, pitch and offset of each strap layer, and of the M5 straps over macros
-   * - ``m6_m7_cut_pitch``, ``m8_m9_cut_pitch``
-     - power grid
-     - cut pitch of the via arrays between those layers
-   * - ``place_density``, ``place_pad_left``, ``place_pad_right``
-     - placement
-     - global placement density and cell padding in sites
-   * - ``port_buffer``
-     - placement
-     - buffer at every port but the clocks
-   * - ``place_setup_target_ps``
-     - placement
-     - stage margin
-   * - ``place_repair_tns_pct``, ``place_max_utilization_pct``
-     - placement
-     - share of violating endpoints repaired, and the utilization that repair stops at
-   * - ``cts_setup_target_ps``
-     - clock tree
-     - stage margin
-   * - ``hold_margin_ps``
-     - clock tree
-     - hold repair margin at FF, also at global route and in the ECO
-   * - ``grt_setup_target_ps``
-     - global route
-     - stage margin
-   * - ``grt_layer_adjustment``
-     - global route
-     - share of each layer's tracks held back from the global router
-   * - ``drt_end_iteration``
-     - detailed route
-     - passes after which a route with violations stops
-   * - ``route_threads``
-     - detailed route
-     - threads of the router, if given
-   * - ``rc_endpoints``, ``rc_agreement_ps``
-     - detailed route
-     - worst endpoints compared between estimate and extraction, and their allowed difference
-   * - ``eco_setup_margin_ps``, ``eco_max_passes``, ``eco_slew_margin_pct``
-     - eco
-     - setup margin, repair passes, and slew and load margin of the ECO's repair
-   * - ``eco_neighbour_um``, ``eco_route_retries``
-     - eco
-     - distance from an edit within which nets are routed again, and routes after DRT-1231
-   * - ``fill_cells``
-     - finish
-     - filler cells, in every flavour in use
-   * - ``clock_port_offset_ps``, ``clock_macro_offset_ps``
-     - checks
-     - allowed distance of port registers and SRAM clock pins from the mean arrival
-   * - ``clock_check_skip_ports``
-     - checks
-     - inputs without a port budget
-   * - ``clock_insertion_max_ps``
-     - checks
-     - largest insertion delay allowed
-   * - ``final_utilization_max``
-     - checks
-     - largest utilization of the finished block
-   * - ``layer_rc``, ``via_resistance``, ``signal_wire_rc``, ``clock_wire_layer``
-     - parasitics
-     - the RC tables above
+   * - Section
+     - Keys
+   * - technology
+     - ``vt_flavours``, ``primary_vt``, ``macro_masters``, ``slvt_max_pct``
+   * - synthesis
+     - ``synth_vt``, ``synth_delay_ps``, ``synth_driver``, ``synth_load_ff``, ``synth_keep``, ``synth_reset_synchronizer``, ``synth_adder``
+   * - floorplan
+     - ``core_utilization``, ``outline_aspect``, ``core_margin_um``, ``macro_halo_x_um``, ``macro_halo_y_um``, ``west_free_um``, ``east_free_um``, ``channel_min_um``, ``macro_groups``, ``tap_row_min_um``, ``tap_distance_um``, ``pin_sides``, ``pin_layers_horizontal``, ``pin_layers_vertical``, ``north_pin_span_um``, ``signal_layers``, ``clock_layers``
+   * - scan
+     - ``scan_in_port``, ``scan_out_port``, ``scan_enable_port``, ``scan_exclude``, ``scan_chains``, ``scan_enable_fanout``, ``scan_enable_buffers``
+   * - power grid
+     - ``supply_pin_layer``, ``rail_width_um``, ``m5_strap`` to ``m9_strap``, ``macro_m5_strap``, ``m6_m7_cut_pitch``, ``m8_m9_cut_pitch``
+   * - placement
+     - ``place_density``, ``place_pad_left``, ``place_pad_right``, ``port_buffer``, ``place_setup_target_ps``, ``place_repair_tns_pct``, ``place_max_utilization_pct``
+   * - clock tree
+     - ``cts_setup_target_ps``, ``hold_margin_ps``
+   * - global route
+     - ``grt_setup_target_ps``, ``grt_layer_adjustment``
+   * - detailed route
+     - ``drt_end_iteration``, ``route_threads``, ``rc_endpoints``, ``rc_agreement_ps``
+   * - eco
+     - ``eco_setup_margin_ps``, ``eco_max_passes``, ``eco_slew_margin_pct``, ``eco_neighbour_um``, ``eco_route_retries``
+   * - finish
+     - ``fill_cells``
+   * - checks
+     - ``clock_port_offset_ps``, ``clock_macro_offset_ps``, ``clock_check_skip_ports``, ``clock_insertion_max_ps``, ``final_utilization_max``
+   * - parasitics
+     - ``layer_rc``, ``via_resistance``, ``signal_wire_rc``, ``clock_wire_layer``
 
-The block's clock file gives the keys of the tree stage, which global route and the checks also read.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Key
-     - Meaning
-   * - ``clock_ports``
-     - clock ports
-   * - ``clock_root_buffer``, ``clock_tree_buffers``
-     - root buffer and tree buffers, all on the clock list
-   * - ``clock_tree_args``
-     - further arguments of the tree builder
-   * - ``clock_macros_on_register_tree``
-     - SRAM clock pins joined to the register tree's nearest leaf
-   * - ``clock_macro_buffer``, ``clock_macro_buffer_offset_um``
-     - buffer of each SRAM clock pin and its distance outside the pin edge (an empty name connects the pin directly)
-   * - ``clock_gate_split_um``
-     - stretch of registers for one clock gate, if given
+The block's clock file gives ``clock_ports``, ``clock_root_buffer``, ``clock_tree_buffers``, ``clock_tree_args``, ``clock_macros_on_register_tree``, ``clock_macro_buffer``, ``clock_macro_buffer_offset_um`` and, where clock gates are split, ``clock_gate_split_um``. The meaning of each key is given beside it in this block's files.
 
 A block's folder
 ----------------

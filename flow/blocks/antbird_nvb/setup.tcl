@@ -115,10 +115,11 @@ set place_pad_right 1
 # specification and the wire to the next repeater, and gives each input one known load.
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Setup target at the end of placement, with ideal clocks. The built tree brings skew
-# between gated and free branches, and hold repair and legalization move cells on the
-# critical paths, so placement leaves 80 ps for the clock tree stage's 40.
-set place_setup_target_ps 80
+# Setup target at the end of placement, with ideal clocks. Under the layer values below,
+# the third pass's placement read -1.6 ps at its worst endpoint and its extraction after
+# one router pass -41.9 ps (place_08, route_05), so placement leaves the 40 ps that the
+# tree, hold repair and routing took, and 5 ps more.
+set place_setup_target_ps 45
 
 # Placement repairs only the worst tenth of the violating endpoints, and stops short of
 # filling the rows, which the tree and hold buffers still need.
@@ -126,19 +127,22 @@ set place_repair_tns_pct 10
 set place_max_utilization_pct 70
 
 # clock tree
-# Setup target after the tree and its repair. Global routing replaces the placer's
-# straight-line estimate with routes that detour around the macro row, so this stage
-# leaves 40 ps for global route's 20.
-set cts_setup_target_ps 40
+# Setup target after the tree and its repair. Under the layer values below the tree
+# stage read 6.6 ps worse than that extraction (-48.5 against -41.9 ps, cts_13 and
+# route_05), so it needs no margin of its own for routing, and 10 ps covers the hold repair
+# at global route, which took 2.2 ps of setup in grt_11.
+set cts_setup_target_ps 10
 
 # Hold is repaired at the fast corner with this margin, because the block's hold reads
 # 4 to 6 ps worse in flat timing with its neighbours than alone.
 set hold_margin_ps 10
 
 # global route
-# Setup target at global route. The estimate agrees with extraction within 20 ps on the
-# 200 worst endpoints, so 20 ps here keeps the extracted run at or above zero.
-set grt_setup_target_ps 20
+# Setup target at global route. Under the layer values below the global-route estimate
+# of the 200 worst endpoints read 7.9 ps more slack than extraction after one router pass
+# at the median and 31.4 ps more at the 5th percentile (rc_fit_01), so 30 ps keeps nearly
+# all of them at or above zero once extracted.
+set grt_setup_target_ps 30
 
 # Share of each layer's tracks kept back from the global router for detailed routing.
 # Traffic along the strip is east-west, on M2, M4 and M6 alone, and M2 and M4 are closed
@@ -198,18 +202,22 @@ set clock_insertion_max_ps 500
 set final_utilization_max 0.65
 
 # parasitics
-# Layer values are the kit's correlation over four designs, kept until extraction on this
-# block replaces them. M1 capacitance is a token positive value because the kit's fit gave
-# a negative one. Clock nets are estimated on M5, which carries the tree's trunks, in place
-# of the kit's average of 51 ohm/um. M8 and M9 carry only supply and take the extraction
-# rules' values, because the kit gives them none and the grid analysis stops without them.
+# The values of M2 to M6 and the placement estimate's signal value are fitted to this
+# block's extraction after one router pass (rc_fit_01 on route_05). On that pass they put
+# 42 of the 200 worst setup endpoints more than 20 ps from extraction, against 131 with
+# the kit's correlation over four designs. M1 and M7 carry under 0.2% of the routed
+# length, so the fit leaves them open and they keep the kit's values, M1 capacitance a
+# token positive one because the kit's fit gave a negative value. Via resistance is the
+# kit's. Clock nets are estimated on M5, which carries the tree's trunks, in place of the
+# kit's average of 51 ohm/um. M8 and M9 carry only supply and take the extraction rules'
+# values, because the kit gives them none and the grid analysis stops without them.
 set layer_rc {
     M1 7.04175e-02 1e-10
-    M2 4.62311e-02 1.84542e-01
-    M3 3.63251e-02 1.53955e-01
-    M4 2.03083e-02 1.89434e-01
-    M5 1.93005e-02 1.71593e-01
-    M6 1.18619e-02 1.76146e-01
+    M2 5.41703e-02 1.58229e-01
+    M3 5.26707e-02 1.68962e-01
+    M4 2.22561e-02 2.08734e-01
+    M5 2.50148e-02 1.28199e-01
+    M6 1.30130e-02 2.14767e-01
     M7 1.25311e-02 1.47030e-01
     M8 8.4e-03 1.47030e-01
     M9 8.9e-03 1.47030e-01
@@ -218,5 +226,5 @@ set via_resistance {
     V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02
     V5 1.18e-02 V6 8.20e-03 V7 8.20e-03 V8 6.30e-03
 }
-set signal_wire_rc {3.23151e-02 1.73323e-01}
+set signal_wire_rc {2.99503e-02 2.04542e-01}
 set clock_wire_layer M5
