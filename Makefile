@@ -29,7 +29,7 @@ LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
-.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal
+.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 all: place
 
@@ -197,6 +197,14 @@ $(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(LIB)/views.tcl
 
 $(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
 	cp $< $@
+
+# hand-off folder
+# The sign-off run is read from its default out folder and is not rebuilt here, since it
+# takes hours; the script fails if the run or any of its reports is missing.
+HANDOFF ?= build/handoff
+handoff: $(BUILD)/final.odb $(VIEW_FILES)
+	rm -rf $(HANDOFF)
+	BLOCK=$(BLOCK) scripts/handoff.sh $(BUILD) build/signoff/$(BLOCK) $(HANDOFF)
 
 # floorplan and scan targets
 CHECK_DB ?= $(BUILD)/4_1_place_gp.odb

@@ -502,7 +502,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - route_05.rst
    * - place_09
-     - 1e93d47
+     - 831aeb4
      - detailed placement, from an empty build folder, M5 and M6 straps at 10.8 um
      - +60.5
      - -
@@ -513,7 +513,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 19,564 with macros
      - route_06.rst
    * - cts_14
-     - 1e93d47
+     - 831aeb4
      - clock tree and repair, clock gates split at 20 um
      - +14.5
      - 0
@@ -524,7 +524,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 20,866 with macros
      - route_06.rst
    * - grt_11
-     - 1e93d47
+     - 831aeb4
      - global route and repair, half of M2 and 40% of M3 held back
      - +17.9
      - 0
@@ -533,4 +533,15 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - 67,857
      - 20,915 with macros
+     - route_06.rst
+   * - route_06
+     - 831aeb4
+     - detailed route, 12 threads, stopped in the second pass
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 26,091 after the first pass (55 min)
+     - 67,857
+     - -
      - route_06.rst

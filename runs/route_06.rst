@@ -1,0 +1,90 @@
+Fourth pass through the flow
+============================
+
+Runs place_09 to route_06 took the packed-array RTL from an empty build folder through the flow at commit 831aeb4. Two changes answer the first-pass violation map of runs/route_05.rst: the M5 and M6 straps stand every 10.8 um instead of 5.4 um, which halves the grid's V2 to V4 stacks, and the global router holds back half of M2 and 40% of M3 instead of a quarter of each. The shared flow also takes the scan ports, the reset synchronizer and the macro libraries from the setup file now, which changes no result. Synthesis, placement and the tree came out exactly as in the third pass and its trials (67,857 cells, +60.5 ps at placement, +14.5 ps and 5,042 delay cells after the tree, as in place_08 and cts_13), since the grid is not seen before global routing.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other figures
+   * - place_09
+     - detailed placement
+     - +60.5 (ideal clocks)
+     - not run
+     - 3.1% SLVT, 19,564 um2 with macros
+   * - cts_14
+     - clock tree and repair, gates split at 20 um
+     - +14.5
+     - +1.9
+     - 143 gates split into 282 copies, 5,042 delay cells, 20,866 um2
+   * - grt_11
+     - global route and repair
+     - +17.9
+     - +3.6
+     - overflow 0, 3.7% SLVT, 20,915 um2; -42.5 ps before the stage's repair
+   * - route_06
+     - detailed route, 12 threads
+     - not reached
+     - not reached
+     - 26,091 violations after the first pass (55 minutes, 32.1 GB peak)
+
+Global route moved demand off M2 as route_04 did, and the thinner grid gave M4 and M6 more room:
+
+::
+
+    grt_09 (third pass's trial)               grt_11
+    M2  732442  340595  46.50%               M2  485986  251476  51.75%
+    M3 1015418  393909  38.79%               M3  791826  359529  45.41%
+    M4  879526  361103  41.06%               M4  885697  399328  45.09%
+    M5  828095   76483   9.24%               M5  850820  109734  12.90%
+    M6  786698  293962  37.37%               M6  849902  343380  40.40%
+
+First routing pass
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - route_05 (grid at 5.4 um, a quarter held back)
+     - route_04 (grid at 5.4 um, adjusted)
+     - route_06 (grid at 10.8 um, adjusted)
+   * - M2
+     - 20,768
+     - 15,836
+     - 15,362
+   * - M3
+     - 7,817
+     - not kept
+     - 4,777
+   * - M4
+     - 5,003
+     - not kept
+     - 3,928
+   * - all
+     - 35,807
+     - 28,579
+     - 26,091
+
+The adjustment accounts for most of the change on M2, where route_04 had already brought it, and the grid for the change on M3, where Metal Spacing fell from 2,642 to 1,265 and eolKeepOut from 1,453 to 692. The first pass has about three quarters of the third pass's violations, not the third that was aimed at. Its time is not comparable with route_03's 48 minutes, because other jobs shared the machine.
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    421      0    297      0     51      0      7      0
+    EOL                  0   1155      0    181      0    199      0     25      0      8      0      2
+    Metal Spacing      227    573      0   1265      0   1073      0    155      0     57      0      2
+    Recheck             26   4160      0   2377      0    707      0    156      0     28      0      1
+    Short                0   1800     50    262     14    897     50    134      8    146      4      2
+    eolKeepOut           0   7674      0    692      0   1052      0    123      0     24      0      6
+
+The router writes no report after its first pass even with ``-drc_report_iter_step 1``, so no location map of route_06's first pass exists.
+
+The route was stopped 30 minutes into its second pass, at 10% of the pass, to free the machine for trial route_07 below. No ECO, finish or sign-off run followed, so the fourth pass has no extracted timing.
