@@ -201,6 +201,11 @@ These cases come from working the layout scripts and the run records through aga
      - minor
      - Pictures kept with the run records: the finished block (macros, cells, pins and routing), the violation map of the first detailed route pass, and the clock tree
      - open: the pictures of the next routed block
+   * - L9
+     - The tree builder puts a double-spacing rule on 1,208 clock nets, among them the root of every split clock gate's tree, in the middle of the logic. Those root nets were named in 1,911 of the first routing pass's violations (route_05)
+     - minor
+     - The clock file builds the tree without a non-default rule
+     - trial route_07 on grt_11's database: 21,970 violations after the first pass against 26,091 with the rule (route_06); the next pass builds its tree so
    * - L8
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor

@@ -88,3 +88,57 @@ The adjustment accounts for most of the change on M2, where route_04 had already
 The router writes no report after its first pass even with ``-drc_report_iter_step 1``, so no location map of route_06's first pass exists.
 
 The route was stopped 30 minutes into its second pass, at 10% of the pass, to free the machine for trial route_07 below. No ECO, finish or sign-off run followed, so the fourth pass has no extracted timing.
+
+Clock nets without the double-spacing rule
+------------------------------------------
+
+Trial route_07 took grt_11's database, cleared the non-default rule that the tree builder had put on 1,208 clock nets, and ran one router pass (13 threads, with nothing else on the machine for most of it). Its guides are grt_11's, so only the spacing rule differs from route_06.
+
+::
+
+    ndr: rule cleared on 1208 nets
+    [INFO DRT-0199]   Number of violations = 21970.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    179      0     88      0     41      0      5      0
+    EOL                  0   1119      0    127      0    122      0      3      0      4      0      1
+    Metal Spacing      226    497      0    750      0    358      0      7      0     37      0      1
+    Recheck             31   4088      0   2318      0    562      0     85      0     29      0      2
+    Short                0   1721     52    197     17    463     11     45      7    125      5      2
+    eolKeepOut           0   7518      0    468      0    635      0      9      0     12      0      3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - route_05
+     - route_06
+     - route_07
+   * - M2
+     - 20,768
+     - 15,362
+     - 14,943
+   * - M3
+     - 7,817
+     - 4,777
+     - 3,860
+   * - M4
+     - 5,003
+     - 3,928
+     - 2,140
+   * - all
+     - 35,807
+     - 26,091
+     - 21,970
+
+The rule's cost was on M3 and M4, where the trees run: Metal Spacing on M4 fell from 1,073 to 358 and Shorts from 897 to 463. The pass took 21 minutes of routing against route_06's 55, though route_06 shared the machine. Near the clock gates the markers fell to 1.54 times their share of the area, from 2.45 in route_05. The clock file now builds the tree without the rule, which the next pass will show.
+
+.. figure:: route_07_map.png
+
+   Markers of route_07's first pass, drawn as in runs/route_05.rst. The lines under the M5 straps now stand every 10.8 um.
+
+After the three changes the first pass has 61% of route_05's violations, not the third that was aimed at. M2 holds two thirds of them, 7,518 as end-of-line keep-outs beside the cells' pins, and the markers near the grid's stacks are still 2.6 times their share of the area (14.6% of them in 5.7% of the core).
+
+Placement under the fitted layer values
+---------------------------------------
+
+Run place_10 took commit 9c9a476, whose setup file holds the fitted layer values and the derived targets, through placement from an empty build folder. The same netlist and placement steps now read -17.1 ps at the worst endpoint, against a target of 45 ps, where the kit's values read +60.5 ps (place_09). The change is the estimate's, since the fitted placement value carries 18% more capacitance a micron, and it is of the size that extraction showed: the same endpoints read -41.9 ps after one router pass (route_05). Placement repairs only the worst tenth of the violating endpoints, so it does not reach the new target, and the tree stage and global route have not yet run under the fitted values.

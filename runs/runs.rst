@@ -545,3 +545,25 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,857
      - -
      - route_06.rst
+   * - route_07
+     - 831aeb4
+     - trial: one detailed route pass on grt_11 with the clock nets' spacing rule cleared, 13 threads
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 21,970 after the first pass (21 min)
+     - 67,857
+     - -
+     - route_06.rst
+   * - place_10
+     - 9c9a476
+     - detailed placement under the fitted layer values and the 45 ps target, from an empty build folder
+     - -17.1
+     - -
+     - not run
+     - -
+     - -
+     - 67,857
+     - see route_06.rst
+     - route_06.rst

@@ -12,11 +12,17 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Sinks are clustered so that each leaf buffer drives a compact group of flops, which keeps
 # the clock-pin slew under the kit's 60 ps at the typical corner. Dummy loads are left out
 # because the tree builder picks them in SLVT, off the clock cell list.
+# The tree's nets take no non-default rule. The builder gave 1,208 of them double spacing,
+# each split gate's root among them, in the middle of the logic, and those root nets were
+# named in 1,911 of the first routing pass's violations (route_05). With the rule taken
+# off the same database, the first pass fell from 26,091 to 21,970 violations and from 55
+# to 21 minutes (route_06 against route_07).
 set clock_tree_args {
     -sink_clustering_enable
     -sink_clustering_size 20
     -sink_clustering_max_diameter 40
     -dont_use_dummy_load
+    -apply_ndr none
 }
 
 # The SRAM clock pins join the register tree's nearest leaf after the tree is built. On a
