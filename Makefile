@@ -313,7 +313,8 @@ layer-rc:
 	python3 scripts/fit_layer_rc.py $(REPORTS_DIR)/layer_rc_nets.csv $(REPORTS_DIR)/layer_rc_fit.txt
 
 # Map of a detailed route's violations against the placed objects, from the route stage's
-# report (ROUTE_REPORT names another, such as one pass's) and the global-routed database.
+# report (ROUTE_REPORT names another, such as route_drc.rpt-1.rpt, which the router writes
+# after its second pass) and the global-routed database.
 PYTHON_EXE ?= python3
 ROUTE_REPORT ?= $(REPORTS_DIR)/route_drc.rpt
 MAP_NAME ?= route_map

@@ -85,7 +85,7 @@ The adjustment accounts for most of the change on M2, where route_04 had already
     Short                0   1800     50    262     14    897     50    134      8    146      4      2
     eolKeepOut           0   7674      0    692      0   1052      0    123      0     24      0      6
 
-The router writes no report after its first pass even with ``-drc_report_iter_step 1``, so no location map of route_06's first pass exists.
+The router writes its report after every pass from the second on (``route_drc.rpt-1.rpt`` and so on), but none after the first, even with ``-drc_report_iter_step 1``, so no location map of route_06's first pass exists.
 
 The route was stopped 30 minutes into its second pass, at 10% of the pass, to free the machine for trial route_07 below. No ECO, finish or sign-off run followed, so the fourth pass has no extracted timing.
 
@@ -142,3 +142,25 @@ Placement under the fitted layer values
 ---------------------------------------
 
 Run place_10 took commit 9c9a476, whose setup file holds the fitted layer values and the derived targets, through placement from an empty build folder. The same netlist and placement steps now read -17.1 ps at the worst endpoint, against a target of 45 ps, where the kit's values read +60.5 ps (place_09). The change is the estimate's, since the fitted placement value carries 18% more capacitance a micron, and it is of the size that extraction showed: the same endpoints read -41.9 ps after one router pass (route_05). Placement repairs only the worst tenth of the violating endpoints, so it does not reach the new target, and the tree stage and global route have not yet run under the fitted values.
+
+Convergence without the rule
+----------------------------
+
+Trial route_08 ran the router again on the same cleared database at the same 13 threads, for up to three passes. Its first pass repeated route_07 exactly (21,970 violations), and the second pass left 2,915 in 20 minutes, where route_03 had left 6,782 after its second pass, which took 68 minutes on 12 threads.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 2915.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0     73      0     30      0     11      0      2
+    EOL                  0    196      0     25      0     39      0      0      0      0      0
+    Metal Spacing       67     36      0    267      0     60      0      0      0      0      0
+    Recheck             17    465      0    292      0     29      0      0      0      0      0
+    Short                0     85      1     12      0     49      0      1      0      4      0
+    eolKeepOut           0    915      0     82      0    154      0      3      0      0      0
+
+.. figure:: route_08_map.png
+
+   Markers left after route_08's second pass, drawn as in runs/route_05.rst.
+
+Of the 2,915 left, 19% lie within 0.15 um of the grid's stacks, in 5.7% of the core (3.35 times their share, most on M3), and only 52 name a clock net. The stacks are the next cause to work on.
