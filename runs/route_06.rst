@@ -146,7 +146,7 @@ Run place_10 took commit 9c9a476, whose setup file holds the fitted layer values
 Convergence without the rule
 ----------------------------
 
-Trial route_08 ran the router again on the same cleared database at the same 13 threads, for up to three passes. Its first pass repeated route_07 exactly (21,970 violations), and the second pass left 2,915 in 20 minutes, where route_03 had left 6,782 after its second pass, which took 68 minutes on 12 threads.
+Trial route_08 ran the router again on the same cleared database at the same 13 threads, for three passes, the ones that route every net again. Its first pass repeated route_07 exactly (21,970 violations), the second left 2,915 in 20 minutes, where route_03 had left 6,782 after its second pass, which took 68 minutes on 12 threads, and the third left 1,738 in 10 minutes, 54 minutes of routing in all. The passes after the third work only around the violations that are left; they were not run, so a route to zero is not yet shown.
 
 ::
 

@@ -569,12 +569,12 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - route_06.rst
    * - route_08
      - 831aeb4
-     - trial: detailed route on grt_11 with the clock nets' spacing rule cleared, 13 threads, stopped in the third pass
+     - trial: three detailed route passes on grt_11 with the clock nets' spacing rule cleared, 13 threads
      - not reached
      - not reached
      - not reached
      - 0
-     - 21,970 and 2,915 after the first two passes (23 and 20 min)
+     - 21,970, 2,915 and 1,738 after the three passes (54 min of routing)
      - 67,857
      - -
      - route_06.rst
