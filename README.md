@@ -68,7 +68,7 @@ Open, each with its figure and run in `signoff/pending`: setup and hold slack, c
 
 The flow has since changed to answer several of these items: every input port is buffered, the bound between the clocks is two core periods, the crossing entries name the hold registers as synthesis does, each SRAM clock pin gets a clock buffer of its own in the tree stage, the tree stage splits each clock gate into one gate for every 20 um stretch of its registers, and the ECO sizes up clock drivers, reroutes the nets beside each edit and retries after DRT-1231. No block built with these changes has been routed to the end, so none of them is yet shown to close its item. In the fourth pass the tree stage gave +14.5 ps of setup and +1.9 ps of hold and global route +17.9 ps and +3.6 ps with no overflow (runs cts_14 and grt_11); the rtl and crossings checks pass on a global-routed database with split gates (runs rtl_04, crossings_02).
 
-Detailed routing is the open problem of the flow. A map of the first routing pass's violations (runs/route_05.rst) put a fifth of them within 0.15 um of the grid's V2 to V4 stacks, in a ninth of the core, and ruled out the port buffers, the macro pin channels, the taps and pin access. The M5 and M6 straps now stand every 10.8 um instead of 5.4 um, and the global router holds back half of M2 and 40% of M3. With both, the first pass fell from 35,807 to 26,091 violations (runs route_05 and route_06). The map also showed the tree's root nets, which carried a double-spacing rule, in 1,911 violations, and with the rule cleared on the same database the first pass fell to 21,970 violations in 21 minutes the second to 2,915 and the third to 1,738, in 54 minutes of routing for the three, where the third pass of the flow had left 6,782 after its second in 116 minutes (trials route_07 and route_08, runs route_03); the clock file now builds the tree without it. The fourth pass's route was stopped before it reached the ECO (runs/route_06.rst). The static drop has not been measured on the thinner grid; the rails' own drop between straps stays under 0.1 mV by calculation.
+Detailed routing is the open problem of the flow. A map of the first routing pass's violations (runs/route_05.rst) put a fifth of them within 0.15 um of the grid's V2 to V4 stacks, in a ninth of the core, and ruled out the port buffers, the macro pin channels, the taps and pin access. The M5 and M6 straps now stand every 10.8 um instead of 5.4 um, and the global router holds back half of M2 and 40% of M3. With both, the first pass fell from 35,807 to 26,091 violations (runs route_05 and route_06). The map also showed the tree's root nets, which carried a double-spacing rule, in 1,911 violations. With the rule cleared on the same database, the first pass left 21,970 violations, the second 2,915 and the third 1,738, in 54 minutes of routing for the three (trials route_07 and route_08). The third pass of the flow had left 6,782 after its second, in 116 minutes (route_03). The clock file now builds the tree without the rule. The fourth pass's route was stopped before it reached the ECO (runs/route_06.rst). The static drop has not been measured on the thinner grid; the rails' own drop between straps stays under 0.1 mV by calculation.
 
 The fourth pass ran with the kit's layer values. Values fitted to the extraction of one router pass (run rc_fit_01) put 42 of the 200 worst endpoints beyond 20 ps on that pass, against 131 with the kit's values, and the setup file now holds them, with stage targets derived from the same pass under them (45 ps at placement, 10 ps after the tree, 30 ps at global route). No pass has yet run with the fitted values, the new targets or the tree without its spacing rule.
 
