@@ -230,14 +230,23 @@ check-floorplan-fails: $(CHECK_DB)
 
 # sign-off
 # The whole flow from a clean build folder, the sign-off command, and the project's own
-# checks. The sign-off configuration names the files of build/$(BLOCK).
+# checks. The sign-off configuration names the files of build/$(BLOCK). Nothing else runs
+# beside the sign-off command here, so it takes 12 cores, and it records its figures in
+# runs/signoff.csv. Each step's start and end are written to the build folder's
+# signoff_times.txt.
+SIGNOFF_RUN_CORES := 12
 signoff:
 	@test "$(BUILD)" = "build/$(BLOCK)" || { echo "signoff: the configuration reads build/$(BLOCK), not $(BUILD)"; exit 1; }
 	$(MAKE) --no-print-directory clean
+	@mkdir -p $(BUILD)
+	@echo "flow start $$(date -u +%FT%TZ)" > $(BUILD)/signoff_times.txt
 	$(MAKE) --no-print-directory finish views
+	@echo "flow end $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --record || status=1; \
+	echo "signoff end $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	echo "checks end $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	exit $$status
 
 # project checks
