@@ -38,11 +38,104 @@ if {$clock_macros_on_register_tree} {
 # A gate whose registers spread along the strip drives a deep tree of its own, so its
 # clock pin arrives long before its registers' and its enable path loses that time.
 # Each gate is split by its registers' x into stretches of clock_gate_split_um, one gate
-# for each, placed at the stretch's centre; the copies share the enable and test inputs.
+# for each, placed at the stretch's centre; the copies share the enable input.
+#
+# A do-not-touch input net is a leaf of the scan enable tree, built for the gate's place
+# after placement. A gate that moves takes its test enable from the leaf of that level
+# whose buffer is nearest, since the leaf's own wire would otherwise stretch along the strip
+# with nothing to repair it (SE pins up to 634 ps at SS on route_08).
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc tree_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# every net of the tree at the given net's depth, as pairs of net and driver
+proc tree_level {net} {
+    set depth 0
+    set top $net
+    while {[set driver [tree_driver $top]] ne "" && [set parent [tree_input_net $driver]] ne ""} {
+        set top $parent
+        incr depth
+    }
+    set level [list $top]
+    for {set step 0} {$step < $depth} {incr step} {
+        set next {}
+        foreach upper $level {
+            foreach iterm [$upper getITerms] {
+                if {![$iterm isInputSignal]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] isDoNotTouch]} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    set pairs {}
+    foreach leaf $level {
+        set driver [tree_driver $leaf]
+        if {$driver ne ""} {
+            lappend pairs [list $leaf $driver]
+        }
+    }
+    return $pairs
+}
+
+proc nearest_leaf_net {net x y} {
+    if {![dict exists $::tree_levels [$net getName]]} {
+        set pairs [tree_level $net]
+        foreach pair $pairs {
+            dict set ::tree_levels [[lindex $pair 0] getName] $pairs
+        }
+        dict set ::tree_levels [$net getName] $pairs
+    }
+    set best $net
+    set best_distance ""
+    foreach pair [dict get $::tree_levels [$net getName]] {
+        lassign [[lindex $pair 1] getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [lindex $pair 0]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set tree_levels {}
+
+proc connect_held {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
 proc split_clock_gates {block width_um} {
     set width [ord::microns_to_dbu $width_um]
     set copies 0
     set split 0
+    set moved_enables 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getName] ni $::tech_clock_gates} continue
@@ -97,6 +190,15 @@ proc split_clock_gates {block width_um} {
             set cy [expr {$sy / [llength $group]}]
             if {$index == 0} {
                 $inst setLocation $cx $cy
+                foreach input $inputs {
+                    set input_net [lindex $input 1]
+                    if {![$input_net isDoNotTouch]} continue
+                    set leaf [nearest_leaf_net $input_net $cx $cy]
+                    if {$leaf ne $input_net} {
+                        connect_held [$inst findITerm [lindex $input 0]] $leaf
+                        incr moved_enables
+                    }
+                }
             } else {
                 set name "[$inst getName]_split$index"
                 set copy [odb::dbInst_create $block $master $name]
@@ -104,10 +206,10 @@ proc split_clock_gates {block width_um} {
                 $copy_net setSigType [$net getSigType]
                 foreach input $inputs {
                     set input_net [lindex $input 1]
-                    set held [$input_net isDoNotTouch]
-                    $input_net setDoNotTouch 0
-                    [$copy findITerm [lindex $input 0]] connect $input_net
-                    $input_net setDoNotTouch $held
+                    if {[$input_net isDoNotTouch]} {
+                        set input_net [nearest_leaf_net $input_net $cx $cy]
+                    }
+                    connect_held [$copy findITerm [lindex $input 0]] $input_net
                 }
                 [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
                 foreach sink $group {
@@ -122,7 +224,7 @@ proc split_clock_gates {block width_um} {
             incr index
         }
     }
-    puts "cts: $split clock gates split, $copies copies added"
+    puts "cts: $split clock gates split, $copies copies added, $moved_enables moved gates given a nearer test enable"
 }
 if {[info exists clock_gate_split_um] && $clock_gate_split_um > 0} {
     split_clock_gates $block $clock_gate_split_um
