@@ -31,6 +31,7 @@ SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/sig
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
 .PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
+.PHONY: check-views compare-views
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -198,6 +199,30 @@ $(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(LIB)/views.tcl
 $(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
 	cp $< $@
 
+# view read-back
+# The abstract, netlist, SPEF, hand-off SDC and the three timing views are read back in
+# OpenROAD, and the GDS in KLayout.
+check-views:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) scripts/check_views.tcl > $(LOGS)/check_views.log 2>&1 || status=1; \
+	grep -E '^check views|Error' $(LOGS)/check_views.log; \
+	VIEWS=$(VIEWS) GDS=$(VIEWS)/$(BLOCK).gds $(PYTHON_EXE) scripts/check_gds.py || status=1; \
+	exit $$status
+
+# Each corner's timing view against the flat netlist with the SPEF, in a session of its
+# own. Every corner is compared before the target fails.
+STA := sta -threads $(THREADS) -no_init -exit
+compare-views:
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEWS=$(VIEWS) CORNER=$$corner WORK=$(BUILD)/compare_views $(STA) scripts/compare_views.tcl \
+	        > $(LOGS)/compare_views_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	    grep -E '^compare views|Error' $(LOGS)/compare_views_$$corner.log; \
+	done; \
+	test -z "$$failed" || { echo "compare views: failed at$$failed"; exit 1; }
+
 # hand-off folder
 # The sign-off run is read from its default out folder and is not rebuilt here, since it
 # takes hours; the script fails if the run or any of its reports is missing.
@@ -250,14 +275,21 @@ signoff:
 	exit $$status
 
 # project checks
-# A check that fails while its name starts a row of signoff/pending is reported as open
-# and does not fail the run; any other failure does.
-PROJECT_CHECKS := check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan bench-internal
+# A check that fails while one of its rows is in signoff/pending is reported as open and
+# does not fail the run; any other failure does. Each check names its rows there.
+PROJECT_CHECKS := check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan bench-internal check-views compare-views
+PENDING_ROWS := check-rc=rc_correlation check-margins=stage_margin_place check-margins=stage_margin_cts \
+    check-margins=stage_margin_grt check-clocks=clock_arrival sim-scan=scan_shift_sim compare-views=view_timing
 checks:
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then continue; fi; \
-	    if grep -qE "^$$check\b" signoff/pending 2>/dev/null; then echo "$$check: open, listed in signoff/pending"; \
+	    open=""; \
+	    for row in $(PENDING_ROWS); do \
+	        test "$${row%%=*}" = "$$check" || continue; \
+	        if grep -qE "^$${row#*=}\b" signoff/pending 2>/dev/null; then open="$$open $${row#*=}"; fi; \
+	    done; \
+	    if [ -n "$$open" ]; then echo "$$check: open, listed in signoff/pending as$$open"; \
 	    else failed="$$failed $$check"; fi; \
 	done; \
 	test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
@@ -379,6 +411,9 @@ checks-fail:
 	DATABASE=$(BUILD)/final.odb OUTPUT=$(CASE_DIR)/scan_cut.v CASE=tests/cases/scan_cut.tcl \
 	    $(OPENROAD) scripts/case_netlist.tcl > $(CASE_DIR)/scan_cut_netlist.log 2>&1
 	$(call expect_failure,$(MAKE) --no-print-directory sim-scan SIM_NETLIST=$(CASE_DIR)/scan_cut.v SIM_DIR=$(CASE_DIR)/sim,FAIL chain 3 gave,scan_cut)
+	tclsh tests/cases/views_late_output.tcl $(VIEWS)/$(BLOCK)_ss.lib $(CASE_DIR)/views_late_output.lib
+	$(call expect_failure,env VIEWS=$(VIEWS) CORNER=ss WORK=$(CASE_DIR)/views_late_output LIBERTY=$(CASE_DIR)/views_late_output.lib \
+	    $(STA) scripts/compare_views.tcl,drv_sq_data\[0\]: setup slack,views_late_output)
 
 clean:
 	rm -rf $(BUILD)

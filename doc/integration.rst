@@ -151,6 +151,11 @@ Run signoff_01, on the finished block of the frozen RTL, is the only measurement
 
 The port buffers added since then (run place_07) have not yet been measured on a finished block.
 
+Timing views
+------------
+
+Each Liberty view is compared with the flat netlist and its SPEF at its own corner, under the same constraints, by ``make compare-views``. The view is timed in a wrapper that ties each of its pins to a top port of the same name. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss. No finished block has been compared yet.
+
 Resets
 ------
 
