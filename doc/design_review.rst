@@ -206,6 +206,11 @@ These cases come from working the layout scripts and the run records through aga
      - minor
      - The clock file builds the tree without a non-default rule
      - trial route_07 on grt_11's database: 21,970 violations after the first pass against 26,091 with the rule (route_06); the next pass builds its tree so
+   * - L10
+     - The tree stage gave each copy of a split clock gate the original's test enable net, a leaf of the scan enable tree that is kept from repair, and moved the original to its first stretch. Those leaves then ran along the strip, and 196 SE pins of gates and scan flops reached up to 634 ps of slew at SS against 320 ps (run clocks_01, on route_08)
+     - major
+     - Each moved or copied gate takes its test enable from the nearest leaf of the same level of the tree. On place_09's placement the tree's half-perimeter wire falls from 15,088 to 10,695 um
+     - the electrical check of the next sign-off run
    * - L8
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor

@@ -578,3 +578,14 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,857
      - -
      - route_06.rst
+   * - clocks_01
+     - 831aeb4
+     - trial: sign-off clocks and electrical checks alone on route_08's database (no ECO, 1,738 routing violations)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1,738
+     - 67,857
+     - -
+     - clocks_01.rst
