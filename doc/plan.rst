@@ -199,7 +199,7 @@ The same synthesis also maps each unit on its own and reports it. The units then
 Clocks and resets
 -----------------
 
-``core_clk`` enters at mid-north and feeds one tree with clock gates per unit and per window entry. ``apb_clk`` feeds only ``apb_bridge`` and the APB side of the handshake, next to the pins. Every configuration register and counter is in the core domain, so only the handshake crosses. The request and acknowledge levels cross through two-flop synchronizers, and address, write data, strobes, direction and read data sit in hold registers without reset that are stable while they cross. Crossings are bounded by one core period with ``set_max_delay`` and have no hold check.
+``core_clk`` enters at mid-north and feeds one tree with clock gates per unit and per window entry. ``apb_clk`` feeds only ``apb_bridge`` and the APB side of the handshake, next to the pins. Every configuration register and counter is in the core domain, so only the handshake crosses. The request and acknowledge levels cross through two-flop synchronizers, and address, write data, strobes, direction and read data sit in hold registers without reset that are stable while they cross. Crossings into ``apb_clk`` are bounded by one core period with ``set_max_delay``, crossings into ``core_clk`` by two, and none has a hold check.
 
 Each reset is asserted asynchronously and released through a reset synchronizer in its own domain. All functional flops use a synchronous reset from their synchronizer, because no ASAP7 scan flop has an asynchronous reset. ``fab_cap_tready`` and ``drv_cq_ready`` are gated by the synchronizer's output, which asserts at once, so no beat is accepted at the first edge of a reset. A copy of the core reset is synchronized into the ``apb_clk`` domain so that ``apb_bridge`` answers with ``apb_pslverr`` at once while the core is in reset or walking. An APB reset holds the request low for at least one APB period, the core drops an access whose request falls before it acts, and after the reset the APB side waits for the synchronized acknowledge to be seen low before its first request. An access cut by either reset therefore takes effect at most once, and never with another access's data.
 

@@ -156,13 +156,14 @@ puts "eco: $changed nets changed, [llength $moving] cells new or resized, wires 
 set problems [concat [check_macros $block] [check_supplies $block]]
 if {$changed > 0} {
     # Should the router still find a pin without an access point, that pin's net loses its
-    # wires as well and the route runs again, a few times at most.
+    # wires as well and the route runs again, a few times at most. The error itself carries
+    # only its number, so the pin is read from the router's log.
     set attempt 0
     while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
             -droute_end_iter $drt_end_iteration -verbose 1]} message]} {
         incr attempt
         if {$attempt > $eco_route_retries ||
-            ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+            ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
             error $message
         }
         set inst [$block findInst $inst_name]
