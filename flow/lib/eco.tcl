@@ -155,9 +155,11 @@ puts "eco: $changed nets changed, [llength $moving] cells new or resized, wires 
 
 set problems [concat [check_macros $block] [check_supplies $block]]
 if {$changed > 0} {
-    # Should the router still find a pin without an access point, that pin's net loses its
-    # wires as well and the route runs again, a few times at most. The error itself carries
-    # only its number, so the pin is read from the router's log.
+    # A new or resized cell can still leave a pin without an access point on a net that
+    # was not touched (DRT-1231). Rerouting that net alone met another such pin in the next
+    # attempt, and the third attempt stalled at 7,604 violations (eco_02). On such a stop
+    # every signal wire is removed and the whole block is routed again from its guides. The error carries only its number, so the pin
+    # is read from the router's log.
     set attempt 0
     while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
             -droute_end_iter $drt_end_iteration -verbose 1]} message]} {
@@ -166,16 +168,11 @@ if {$changed > 0} {
             ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
             error $message
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        set removed 0
+        foreach net [$block getNets] {
+            incr removed [destroy_wire $net]
         }
-        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-            error "eco: no net found for the pin in: $message"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        puts "eco: route attempt $attempt stopped at [$net getName] ($message); its wires are removed and the route runs again"
-        destroy_wire $net
+        puts "eco: route attempt $attempt stopped at $inst_name/$pin_name ($message); the wires of all $removed signal nets are removed and the block is routed again"
     }
     set violations ""
     foreach line [split $route_log \n] {
