@@ -179,8 +179,8 @@ These cases come from working the layout scripts and the run records through aga
    * - L3
      - The ECO stage has never completed on a routed database. Run eco_01 stopped at DRT-1231 on the pin of a net that the ECO had not touched
      - serious
-     - The ECO removes and reroutes the nets of pins left without an access point, and routes again
-     - open: no routed database of the current flow has reached the ECO yet
+     - On DRT-1231 the ECO routes the whole block again from its guides. Rerouting the named net alone met another such pin and then stalled at 7,604 violations (eco_02)
+     - open: eco_02 failed, and the full-route retry has not finished a run yet
    * - L4
      - The bound of two core periods from ``apb_clk`` into ``core_clk`` holds only if the core captures the hold registers no earlier than two core edges after the first synchronizer stage can see the request level. No test checks that order
      - serious
@@ -210,12 +210,12 @@ These cases come from working the layout scripts and the run records through aga
      - The tree stage gave each copy of a split clock gate the original's test enable net, a leaf of the scan enable tree that is kept from repair, and moved the original to its first stretch. Those leaves then ran along the strip, and 196 SE pins of gates and scan flops reached up to 634 ps of slew at SS against 320 ps (run clocks_01, on route_08)
      - major
      - Each moved or copied gate takes its test enable from the nearest leaf of the same level of the tree. On place_09's placement the tree's half-perimeter wire falls from 15,088 to 10,695 um
-     - the electrical check of the next sign-off run
+     - signoff_02: no SE pin among the 97 pins over the limit at SS, worst 370.6 ps
    * - L8
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor
-     - open, until it is measured. From the fourth pass's stage times, synthesis to global route takes about 1 h 10 min and detailed routing over 3 h, which is most of the run
-     - open: a timed ``make signoff`` from a clean checkout
+     - Partly measured. From a clean checkout, synthesis to the routed and extracted database took 75 minutes, detailed routing 22 of them. The ECO then stopped, so no single run has reached the end
+     - the fifth pass (runs/route_09.rst); open until one ``make signoff`` runs to its end
 
 Surviving mutants
 -----------------

@@ -589,3 +589,69 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,857
      - -
      - clocks_01.rst
+   * - place_11
+     - bef20c3
+     - detailed placement, fifth pass, from a clean checkout
+     - -17.1
+     - -
+     - not run
+     - -
+     - -
+     - 67,857
+     - -
+     - route_09.rst
+   * - cts_15
+     - bef20c3
+     - clock tree and repair
+     - -1.8
+     - -
+     - +4.2
+     - -
+     - -
+     - 67,857
+     - -
+     - route_09.rst
+   * - grt_12
+     - bef20c3
+     - global route and repair
+     - +11.0
+     - -
+     - +10.0
+     - 0
+     - -
+     - 67,857
+     - 21,018
+     - route_09.rst
+   * - route_09
+     - bef20c3
+     - detailed route (five passes, 22 min at 12 threads) and extraction
+     - +11.8
+     - -
+     - -1.9
+     - 0
+     - 0
+     - 67,857
+     - -
+     - route_09.rst
+   * - eco_02
+     - e55881c
+     - ECO on route_09: stopped twice on DRT-1231, then stalled
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 7,604
+     - 67,857
+     - -
+     - route_09.rst
+   * - signoff_02
+     - e55881c
+     - sign-off of route_09 finished without the ECO
+     - +11.8
+     - -
+     - -1.9 at FF
+     - 0
+     - 0
+     - 67,847
+     - 12,844 cells without macros
+     - route_09.rst

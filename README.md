@@ -4,26 +4,26 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![Placement density of the placed block](runs/layout.png)
 
-The block is not signed off. It has been taken to GDS and through one full sign-off run in both modes (run signoff_01), which passes DRC, LVS, routing, IR drop, power, the gate-level simulation and equivalence, and leaves slack, clocks, electrical, rtl and crossings open (see Status). The structure check, which failed there on unlisted constant outputs and unread inputs, passes since they are listed with their reasons (run structure_01). The finished block's density is in `runs/layout_final.png`.
+The block is not signed off. The latest full sign-off run (signoff_02, on the routed block of commit bef20c3 finished without the ECO) passes every check except three that stay open: hold at FF (-1.9 ps on 7 endpoints), clock pin slew at TT (50 pins up to 94.7 ps) and pin slew at SS (97 pins up to 370.6 ps). The ECO that is to repair them did not complete (run eco_02). The picture above is the placement density; a picture of the finished block has not been drawn yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | -58.8 ps at SS on the routed, extracted block, +203 ps at TT | signoff_01 |
-| Hold | at every corner, uncertainty 8 ps | -32.6 ps at SS, -19.1 ps at TT, -24.6 ps at FF | signoff_01 |
+| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +11.8 ps at SS, +229 ps at TT, +345 ps at FF | signoff_02 (e55881c) |
+| Hold | at every corner, uncertainty 8 ps | +9.4 ps at SS, +5.2 ps at TT, -1.9 ps at FF (7 endpoints) | signoff_02 |
 | Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | bench `workload` and `window`, window-size script |
 | Capsule to submission latency | at most 12 cycles | 11 cycles | bench `latency` |
 | Size | about 50,000 cells, estimated before trial synthesis; planned 67,857 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 67,857 cells in the synthesized netlist | place_08, place_09 |
-| Outline and starting utilization | 5:1 strip, 53% | 434.59 x 86.67 um die (5.01:1), 53.6% starting, 59.2% finished | place_05, signoff_01 |
-| SLVT share | at most 35% of cells | 5.6% on the finished block | finish_01 |
-| Stage margins | setup targets met at placement (80 ps), clock tree (40 ps) and global route (20 ps) | placement +60.5 ps, clock tree +14.5 ps, global route +17.9 ps (no overflow) | place_09, cts_14, grt_11 (831aeb4) |
-| Static IR drop | 3% per rail, 3 mW per macro | 1.11% (7.8 mV) with M5 and M6 straps every 5.4 um; not yet measured on the present grid (10.8 um) | signoff_01 |
-| Power | reported | 65.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_01 |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | signoff_01 |
-| Layer RC correlation | 200 worst endpoints within 20 ps | 53 beyond, up to 401.5 ps, with the kit's layer values; on one router pass's extraction, 131 beyond with the kit's values and 42 with values fitted to it | route_01; route_05, rc_fit_01 |
+| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | 433.08 x 86.67 um die (37,535 um2), 59.5% finished | signoff_02 |
+| SLVT share | at most 35% of cells | 3.8% on the finished block | signoff_02's block |
+| Stage margins | setup targets met at placement (45 ps), clock tree (10 ps) and global route (30 ps) | placement -17.1 ps, clock tree -1.8 ps, global route +11.0 ps (no overflow) | place_11, cts_15, grt_12 (bef20c3) |
+| Static IR drop | 3% per rail, 3 mW per macro | 2.13% VDD, 2.10% VSS (14.9 mV) with M5 and M6 straps every 10.8 um | signoff_02 |
+| Power | reported | 66.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_02 |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations after five passes in 22 minutes at 12 threads | signoff_02, route_09 |
+| Layer RC correlation | 200 worst endpoints within 20 ps | 57 beyond, up to 63.6 ps, the estimate pessimistic, under values fitted to one router pass (rc_fit_01) | route_09 |
 
-The bench and sign-off figures come from run signoff_01, `signoff run signoff/antbird_nvb.toml -j 12 --record` on the finished block of commit cfa4bc3. The second, third and fourth passes through the flow (runs place_07 to route_02 at commit f6c2fd0, place_08 to route_03 at 9335ac3, and place_09 to route_06 at 831aeb4, the last two on the packed-array RTL) were each stopped in detailed routing, so none has a sign-off run; their stage figures are in runs/route_02.rst, runs/route_03.rst and runs/route_06.rst. The run records are under runs/, and runs/runs.rst lists every run.
+The bench and sign-off figures come from run signoff_02, `signoff run signoff/antbird_nvb.toml -j 6 --record` on the block of the fifth pass, built from a clean checkout at commit bef20c3 through detailed routing and finished without the ECO at commit e55881c; runs/route_09.rst records that pass. Run signoff_01 (commit cfa4bc3) was the first full sign-off run. The run records are under runs/, and runs/runs.rst lists every run.
 
 ## Using it
 
@@ -34,7 +34,7 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 | `make ci` | The test command. Checks that no shared flow file names the block, then runs `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, placement with scan stitching, into `build/antbird_nvb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, fill and GDS, and the hand-off views (LEF, Liberty a corner at a time, netlist, SPEF, SDC) |
-| `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations, and the testbench that reaches inside the design), and each on its bad input |
+| `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations, the testbench that reaches inside the design, the views' read-back and their comparison with flat timing within 4 ps), and each on its bad input |
 | `make bench-internal` | The bench's runs in a testbench that wraps the sign-off bench and reaches inside the design: the APB bridge's capture order and the counters' carry into their high words |
 | `make violation-map` | Maps a detailed route's violations against macros, port buffers, clock gates, taps and the grid's via stacks, as a table and a picture under `runs/` |
 | `make layer-rc`, `make rc-endpoints` | Fit the estimates' per-layer resistance and capacitance to the route stage's extraction (a report; the setup file takes the values by hand), and compare the 200 worst endpoints' estimate with extraction under the setup file's present values |
@@ -62,17 +62,13 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS. The full sign-off run signoff_01 passes lock, size, design, bench, coverage, mutants, goals, gatesim, equiv, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions.
+Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS, and the hand-off views' read-back. Run signoff_02 passes size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals. It ran from a separate checkout, where the lock comparison had nothing to compare and is not applicable; `make ci` runs it on every landing.
 
-Open, each with its figure and run in `signoff/pending`: setup and hold slack, clock port skew and clock slew, pin slew and unbuffered APB inputs, the rtl check, the crossing entries, the stage margins, RC correlation, the clock arrival check, and the scan simulation on a finished netlist. The reset simulation passed on the final netlist of finish_01 (run sim_reset_01), and the scan shift simulation passes through all nine chains on the placed netlist of place_08 (run sim_scan_01). The ECO on the routed database stopped at DRT-1231 (run eco_01), so the finished block of signoff_01 is the route stage's, made with `make finish FINISH_INPUT=build/antbird_nvb/7_route.odb`. The ECO has not run on a routed database since.
+Open, each with its figure and run in `signoff/pending`: hold at FF, clock pin slew at TT and pin slew at SS (the ECO's work), the three stage margins, RC correlation, the clock arrival check, the views' comparison with flat timing, and the scan simulation on a finished netlist. The ECO on a routed database stopped twice on pins without an access point and then stalled (run eco_02); on that error it now routes the whole block again, which no run has finished yet. No single `make signoff` has run to its end; synthesis to the routed database takes 75 minutes from a clean checkout (runs/route_09.rst).
 
-The flow has since changed to answer several of these items: every input port is buffered, the bound between the clocks is two core periods, the crossing entries name the hold registers as synthesis does, each SRAM clock pin gets a clock buffer of its own in the tree stage, the tree stage splits each clock gate into one gate for every 20 um stretch of its registers, and the ECO sizes up clock drivers, reroutes the nets beside each edit and retries after DRT-1231. No block built with these changes has been routed to the end, so none of them is yet shown to close its item. In the fourth pass the tree stage gave +14.5 ps of setup and +1.9 ps of hold and global route +17.9 ps and +3.6 ps with no overflow (runs cts_14 and grt_11); the rtl and crossings checks pass on a global-routed database with split gates (runs rtl_04, crossings_02).
+Detailed routing now converges: with the M5 and M6 straps every 10.8 um, half of M2 and 40% of M3 held back from the global router, and the tree built without its spacing rule, route_09 reached zero violations in five passes and 22 minutes at 12 threads (22,982, 3,002, 1,861, 16 and 0 after each pass), where route_01 took 2 h 26 min. The tree below split clock gates keeps every port register within 62.5 ps of the mean at every corner (signoff_02), so no trunk of its own has been built; the project's stricter clock arrival check (30 ps for port registers, 50 ps for SRAM clock pins, 500 ps of insertion) still fails.
 
-Detailed routing is the open problem of the flow. A map of the first routing pass's violations (runs/route_05.rst) put a fifth of them within 0.15 um of the grid's V2 to V4 stacks, in a ninth of the core, and ruled out the port buffers, the macro pin channels, the taps and pin access. The M5 and M6 straps now stand every 10.8 um instead of 5.4 um, and the global router holds back half of M2 and 40% of M3. With both, the first pass fell from 35,807 to 26,091 violations (runs route_05 and route_06). The map also showed the tree's root nets, which carried a double-spacing rule, in 1,911 violations. With the rule cleared on the same database, the first pass left 21,970 violations, the second 2,915 and the third 1,738, in 54 minutes of routing for the three (trials route_07 and route_08). The third pass of the flow had left 6,782 after its second, in 116 minutes (route_03). The clock file now builds the tree without the rule. The fourth pass's route was stopped before it reached the ECO (runs/route_06.rst). The static drop has not been measured on the thinner grid; the rails' own drop between straps stays under 0.1 mV by calculation.
-
-The fourth pass ran with the kit's layer values. Values fitted to the extraction of one router pass (run rc_fit_01) put 42 of the 200 worst endpoints beyond 20 ps on that pass, against 131 with the kit's values, and the setup file now holds them, with stage targets derived from the same pass under them (45 ps at placement, 10 ps after the tree, 30 ps at global route). No pass has yet run with the fitted values, the new targets or the tree without its spacing rule.
-
-The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on 2,521 accesses including 23 cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so seven mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on 2,521 accesses including 23 cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
 ## RTL freeze
 
