@@ -1,6 +1,6 @@
 # usage: tclsh scripts/check_margins.tcl SETUP REPORTS_DIR
-# Holds each stage's worst setup slack, as its own report gives it, to the stage's target
-# in the block's setup file, and each target to a written reason.
+# Holds each stage's worst setup slack, as its own report gives it, to the stage's margin
+# in the block's setup file, and each margin to a written reason.
 
 lassign $argv setup_file reports
 source $setup_file
@@ -11,13 +11,17 @@ set lines [split [read $channel] \n]
 close $channel
 
 foreach {stage target report} {
-    place place_setup_target_ps place_setup.txt
-    cts cts_setup_target_ps cts_timing.txt
-    grt grt_setup_target_ps grt_timing.txt
+    place place_stage_margin_ps place_setup.txt
+    cts cts_stage_margin_ps cts_timing.txt
+    grt grt_stage_margin_ps grt_timing.txt
 } {
-    # the reason is the comment block right above the setting
+    # the reason is the comment block above the setting, or above the group it opens
     set index [lsearch -regexp $lines "^set $target "]
-    if {$index < 1 || ![string match #* [lindex $lines [expr {$index - 1}]]]} {
+    set above [expr {$index - 1}]
+    while {$above > 0 && [string match {set *_stage_margin_ps *} [lindex $lines $above]]} {
+        incr above -1
+    }
+    if {$index < 1 || ![string match #* [lindex $lines $above]]} {
         lappend problems "$stage: $target has no reason written above it"
     }
 
@@ -41,9 +45,9 @@ foreach {stage target report} {
     }
     set goal [set $target]
     if {$slack < $goal} {
-        lappend problems [format "%s: worst setup slack %.1f ps, target %d ps" $stage $slack $goal]
+        lappend problems [format "%s: worst setup slack %.1f ps, margin %d ps" $stage $slack $goal]
     } else {
-        puts [format "check margins: ok %s %.1f ps, target %d ps" $stage $slack $goal]
+        puts [format "check margins: ok %s %.1f ps, margin %d ps" $stage $slack $goal]
     }
 }
 

@@ -1,7 +1,7 @@
 # Writes a picture of a database for the README and the run records.
 # Usage: DATABASE=... PICTURE=... KIND=density|layout|clock openroad -no_init -exit scripts/layout_picture.tcl
 # density: placement density heat map, since cells are below a pixel at this size
-# layout: macros, cells, pins and signal routing, without supply and fill
+# layout: macros, cells, pins and the vertical signal layers (M3, M5, M7), without supply and fill
 # clock: the clock nets alone over the cell outlines
 read_db $::env(DATABASE)
 set kind density
@@ -21,7 +21,12 @@ switch $kind {
             -display_option {Misc/Instances/Pins false} -display_option {Heat\ Maps/Placement\ Density true}
     }
     layout {
+        # The buses along the strip fill every horizontal track at this scale and hide the
+        # macros, so only the vertical layers are drawn.
         lappend options -display_option {Misc/Instances/Pins false}
+        foreach layer {M1 V1 M2 V2 V3 M4 V4 V5 M6 V6} {
+            lappend options -display_option "Layers/$layer false"
+        }
     }
     clock {
         lappend options -display_option {Nets/Signal false} -display_option {Misc/Instances/Pins false} \

@@ -115,10 +115,11 @@ set place_pad_right 1
 # specification and the wire to the next repeater, and gives each input one known load.
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Setup target at the end of placement, with ideal clocks. Under the layer values below,
-# the third pass's placement read -1.6 ps at its worst endpoint and its extraction after
-# one router pass -41.9 ps (place_08, route_05), so placement leaves the 40 ps that the
-# tree, hold repair and routing took, and 5 ps more.
+# Placement's repair aims at this slack, with ideal clocks. In the third pass the tree,
+# hold repair and routing took 40 ps (-1.6 ps placed, -41.9 ps after one router pass,
+# place_08 and route_05), and the aim keeps that and 5 ps more. The repair stops short of
+# it, since it takes only the worst tenth of the endpoints, and the slack that the stage
+# must leave is its margin under checks.
 set place_setup_target_ps 45
 
 # Placement repairs only the worst tenth of the violating endpoints, and stops short of
@@ -127,10 +128,10 @@ set place_repair_tns_pct 10
 set place_max_utilization_pct 70
 
 # clock tree
-# Setup target after the tree and its repair. Under the layer values below the tree
-# stage read 6.6 ps worse than that extraction (-48.5 against -41.9 ps, cts_13 and
-# route_05), so it needs no margin of its own for routing, and 10 ps covers the hold repair
-# at global route, which took 2.2 ps of setup in grt_11.
+# The tree stage's repair aims at this slack. In the third pass the tree stage read
+# 6.6 ps worse than extraction (-48.5 against -41.9 ps, cts_13 and route_05), and 10 ps
+# covers the hold repair at global route, which took 2.2 ps of setup in grt_11. The
+# stage's margin is under checks.
 set cts_setup_target_ps 10
 
 # Hold is repaired at the fast corner with this margin, because the block's hold reads
@@ -138,10 +139,10 @@ set cts_setup_target_ps 10
 set hold_margin_ps 10
 
 # global route
-# Setup target at global route. Under the layer values below the global-route estimate
-# of the 200 worst endpoints read 7.9 ps more slack than extraction after one router pass
-# at the median and 31.4 ps more at the 5th percentile (rc_fit_01), so 30 ps keeps nearly
-# all of them at or above zero once extracted.
+# Global route's repair aims at this slack. The global-route estimate of the 200 worst
+# endpoints read 7.9 ps more slack than extraction after one router pass at the median and
+# 31.4 ps more at the 5th percentile (rc_fit_01), so 30 ps keeps nearly all of them at or
+# above zero once extracted. The stage's margin is under checks.
 set grt_setup_target_ps 30
 
 # Share of each layer's tracks kept back from the global router for detailed routing.
@@ -200,6 +201,15 @@ set clock_insertion_max_ps 500
 # Repair, the tree and hold cells take the starting 53% up by about a tenth of the core.
 # Above 65% the channels between macro pairs crowd and detailed routing no longer clears.
 set final_utilization_max 0.65
+
+# Stage margins, the worst setup slack at SS that each stage must leave. Every later stage
+# repairs again, and in the fifth pass the slack rose by 28.9 ps from placement to the
+# routed block's extraction, by 13.6 ps from the tree and by 0.8 ps from global route
+# (place_11, cts_15 and grt_12 against route_09). Each margin keeps 10 ps of that rise
+# back, rounded up to a whole ps, so a stage that meets it leaves about 10 ps at routing.
+set place_stage_margin_ps -18
+set cts_stage_margin_ps -3
+set grt_stage_margin_ps 10
 
 # parasitics
 # The values of M2 to M6 and the placement estimate's signal value are fitted to this
