@@ -148,7 +148,7 @@ A block's setup file gives these keys, each under the label line of the stage th
    * - detailed route
      - ``drt_end_iteration``, ``route_threads``, ``rc_endpoints``, ``rc_agreement_ps``
    * - eco
-     - ``eco_setup_margin_ps``, ``eco_max_passes``, ``eco_slew_margin_pct``, ``eco_neighbour_um``, ``eco_route_retries``
+     - ``eco_setup_margin_ps``, ``eco_max_passes``, ``eco_slew_margin_pct``
    * - finish
      - ``fill_cells``
    * - checks

@@ -98,10 +98,13 @@ dict for {name pins} $after {
     incr changed
 }
 
-# A new or resized cell can take the access points of its neighbours' pins, and the router
-# then stops with DRT-1231 on a net that was not touched. The wires of every signal net on
-# a cell within eco_neighbour_um of a new or resized one are therefore drawn again too,
-# from their old guides.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Every signal net is routed again from its guides. Routing only the changed nets and
+# their neighbours stopped on DRT-1231 at pins that the ECO had not touched (eco_01 to
+# eco_03), and a second detailed_route in the same session kept the stopped pass's 7,059
+# markers, which no later pass cleared (eco_03). Guides of the untouched nets are those
+# of the route stage.
 proc destroy_wire {net} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         return 0
@@ -112,77 +115,26 @@ proc destroy_wire {net} {
     odb::dbWire_destroy [$net getWire]
     return 1
 }
-set bin_dbu [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin_dbu}]} {$bx <= [$box xMax] / $bin_dbu} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin_dbu}]} {$by <= [$box yMax] / $bin_dbu} {incr by} {
-            dict lappend bins $bx,$by $inst
-        }
-    }
+set removed 0
+foreach net [$block getNets] {
+    incr removed [destroy_wire $net]
 }
-set reach [ord::microns_to_dbu $eco_neighbour_um]
-set neighbour_nets 0
-set seen {}
-foreach inst $moving {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bin_dbu}]} {$bx <= $x1 / $bin_dbu} {incr bx} {
-        for {set by [expr {$y0 / $bin_dbu}]} {$by <= $y1 / $bin_dbu} {incr by} {
-            if {![dict exists $bins $bx,$by]} continue
-            foreach other [dict get $bins $bx,$by] {
-                if {[dict exists $seen [$other getName]]} continue
-                set obox [$other getBBox]
-                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-                dict set seen [$other getName] 1
-                if {[[$other getMaster] isBlock]} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL"} {
-                        incr neighbour_nets [destroy_wire $net]
-                    }
-                }
-            }
-        }
-    }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: $changed nets changed, [llength $moving] cells new or resized, wires of $neighbour_nets neighbouring nets removed"
+puts "eco: $changed nets changed, [llength $moving] cells new or resized, wires of all $removed signal nets removed"
 
 set problems [concat [check_macros $block] [check_supplies $block]]
-if {$changed > 0} {
-    # A new or resized cell can still leave a pin without an access point on a net that
-    # was not touched (DRT-1231). Rerouting that net alone met another such pin in the next
-    # attempt, and the third attempt stalled at 7,604 violations (eco_02). On such a stop
-    # every signal wire is removed and the whole block is routed again from its guides. The error carries only its number, so the pin
-    # is read from the router's log.
-    set attempt 0
-    while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
-            -droute_end_iter $drt_end_iteration -verbose 1]} message]} {
-        incr attempt
-        if {$attempt > $eco_route_retries ||
-            ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
-            error $message
-        }
-        set removed 0
-        foreach net [$block getNets] {
-            incr removed [destroy_wire $net]
-        }
-        puts "eco: route attempt $attempt stopped at $inst_name/$pin_name ($message); the wires of all $removed signal nets are removed and the block is routed again"
-    }
-    set violations ""
-    foreach line [split $route_log \n] {
-        regexp {Number of violations = (\d+)} $line -> violations
-    }
-    if {$violations eq ""} {
-        lappend problems "the router reported no violation count"
-    } elseif {$violations > 0} {
-        lappend problems "$violations routing violations, see $reports/eco_drc.rpt"
-    }
+if {[info exists route_threads]} {
+    set_thread_count $route_threads
+}
+tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1}
+set_thread_count $threads
+set violations ""
+foreach line [split $route_log \n] {
+    regexp {Number of violations = (\d+)} $line -> violations
+}
+if {$violations eq ""} {
+    lappend problems "the router reported no violation count"
+} elseif {$violations > 0} {
+    lappend problems "$violations routing violations, see $reports/eco_drc.rpt"
 }
 if {![design_is_routed -verbose]} {
     lappend problems "nets are left unrouted"

@@ -175,12 +175,6 @@ set eco_setup_margin_ps 0
 set eco_max_passes 2
 set eco_slew_margin_pct 10
 
-# A new or resized cell can leave a neighbour's pin without an access point, on a net the
-# repair did not touch (DRT-1231). Nets on cells this close to an edit are routed again,
-# and a route that still stops so is run again on the whole block from its guides, once.
-set eco_neighbour_um 1.0
-set eco_route_retries 1
-
 # finish
 # Fill uses the plain filler cells only. Decap cells placed after routing can break
 # spacing to the wires already drawn beside them.
