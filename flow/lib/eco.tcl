@@ -125,7 +125,7 @@ set problems [concat [check_macros $block] [check_supplies $block]]
 if {[info exists route_threads]} {
     set_thread_count $route_threads
 }
-tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1}
+tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1]
 set_thread_count $threads
 set violations ""
 foreach line [split $route_log \n] {
