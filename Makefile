@@ -188,12 +188,12 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call openroad_stage,finish.tcl,INPUT=$(FINISH_INPUT) VIEWS_DIR=$(VIEWS),9_finish)
 
 # hand-off views
-# Each corner's timing view is written in a session of its own.
+# Each corner's early and late timing views are written together, in a session of their own.
 VIEW_CORNERS := ss tt ff
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib) $(VIEWS)/$(BLOCK).gds
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner)_late.lib $(VIEWS)/$(BLOCK)_$(corner)_early.lib) $(VIEWS)/$(BLOCK).gds
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(LIB)/views.tcl
+$(VIEWS)/$(BLOCK)_%_late.lib $(VIEWS)/$(BLOCK)_%_early.lib: $(BUILD)/final.odb $(LIB)/views.tcl
 	$(call openroad_stage,views.tcl,INPUT=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) CORNER=$*,10_views_$*)
 
 $(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
@@ -210,7 +210,7 @@ check-views:
 	VIEWS=$(VIEWS) GDS=$(VIEWS)/$(BLOCK).gds $(PYTHON_EXE) scripts/check_gds.py || status=1; \
 	exit $$status
 
-# Each corner's timing view against the flat netlist with the SPEF, in a session of its
+# Each corner's timing views against the flat netlist with the SPEF, in a session of its
 # own. Every corner is compared before the target fails.
 STA := sta -threads $(THREADS) -no_init -exit
 compare-views:
@@ -411,7 +411,7 @@ checks-fail:
 	DATABASE=$(BUILD)/final.odb OUTPUT=$(CASE_DIR)/scan_cut.v CASE=tests/cases/scan_cut.tcl \
 	    $(OPENROAD) scripts/case_netlist.tcl > $(CASE_DIR)/scan_cut_netlist.log 2>&1
 	$(call expect_failure,$(MAKE) --no-print-directory sim-scan SIM_NETLIST=$(CASE_DIR)/scan_cut.v SIM_DIR=$(CASE_DIR)/sim,FAIL chain 3 gave,scan_cut)
-	tclsh tests/cases/views_late_output.tcl $(VIEWS)/$(BLOCK)_ss.lib $(CASE_DIR)/views_late_output.lib
+	tclsh tests/cases/views_late_output.tcl $(VIEWS)/$(BLOCK)_ss_late.lib $(CASE_DIR)/views_late_output.lib
 	$(call expect_failure,env VIEWS=$(VIEWS) CORNER=ss WORK=$(CASE_DIR)/views_late_output LIBERTY=$(CASE_DIR)/views_late_output.lib \
 	    $(STA) scripts/compare_views.tcl,drv_sq_data\[0\]: setup slack,views_late_output)
 

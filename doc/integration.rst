@@ -1,7 +1,7 @@
 Antbird-NVB integration
 =======================
 
-Antbird-NVB is hardened flat as one level, ``antbird_nvb``, and is placed in the storage enclosure bridge chip as a hard block, twice, one copy for each 200G fabric port. Each copy sits as a 5:1 strip between the data-buffer block and the PCIe controller, with the fabric streams on its west edge, the drive side on its east edge, and APB, clocks, resets and scan at mid-north. The block is handed over as GDS, an abstract LEF, Liberty views at SS, TT and FF, a netlist, SPEF and the hand-off SDC. The abstract is written with ``-bloat_occupied_layers``, which covers every layer that the block uses, M1 to M9, with one obstruction over the outline, so the chip routes nothing across the block.
+Antbird-NVB is hardened flat as one level, ``antbird_nvb``, and is placed in the storage enclosure bridge chip as a hard block, twice, one copy for each 200G fabric port. Each copy sits as a 5:1 strip between the data-buffer block and the PCIe controller, with the fabric streams on its west edge, the drive side on its east edge, and APB, clocks, resets and scan at mid-north. The block is handed over as GDS, an abstract LEF, early and late Liberty views at SS, TT and FF, a netlist, SPEF and the hand-off SDC. The abstract is written with ``-bloat_occupied_layers``, which covers every layer that the block uses, M1 to M9, with one obstruction over the outline, so the chip routes nothing across the block.
 
 The block is not signed off. Every figure below names the run that produced it, and the figures of the release run will replace them. What is seen at the ports is specified in the Antbird-NVB interface document, and the constraints in the Constraints document.
 
@@ -154,7 +154,63 @@ The port buffers added since then (run place_07) have not yet been measured on a
 Timing views
 ------------
 
-Each Liberty view is compared with the flat netlist and its SPEF at its own corner, under the same constraints, by ``make compare-views``. The view is timed in a wrapper that ties each of its pins to a top port of the same name. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss. No finished block has been compared yet.
+Each corner has two Liberty views of the cell ``antbird_nvb``, written from the finished block with its extracted parasitics by ``make views``. The chip reads them as the corner's maximum and minimum libraries (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Analysis
+     - Contents
+   * - ``antbird_nvb_<corner>_late.lib``
+     - setup
+     - input setup and hold arcs, latest clock-to-output at each output
+   * - ``antbird_nvb_<corner>_early.lib``
+     - hold
+     - the same input arcs, earliest clock-to-output at each output
+   * - ``antbird_nvb_<corner>.sdc``
+     - both
+     - the hand-off SDC without driving cells, under which the views are written and compared
+
+Two views are needed because ``write_timing_model`` keeps one clock-to-output delay, the latest. The early view takes each clock-to-output table of the late view, moved by the earliest arrival at that output less the latest one in flat timing.
+
+The views already contain the block's derates, 5% on cell and net delays and 10% on SRAM cell delays (Constraints, Clocks). ``write_timing_model`` sets derates aside, and a derate applied at the chip cannot rebuild a setup or hold arc, because such an arc mixes data and clock delays. The derated delays are therefore written as SDF and read back before the views are written. The chip must not derate the views again, so it sets ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_lib_cells */antbird_nvb]``, while its own cells and nets keep their derates.
+
+The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_latency`` (Constraints, Resets), which a setup arc counted from the clock pin cannot express, since the block's clock latency is already taken off inside it. The setup arcs of ``apb_rst_n`` and ``core_rst_n`` are therefore set to the block's own part of the bound, the bound less the flat slack, which is the delay from the pin to the slowest synchronizer with its recovery time. The chip must time its reset into these pins with ``set_max_delay -ignore_clock_latency`` and no hold check, as the block does. Timed as an ordinary clocked recovery check instead, these arcs are pessimistic by the block's clock latency.
+
+Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
+
+On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. A positive difference means that the view reads more slack than flat timing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - SS
+     - TT
+     - FF
+   * - Input setup
+     - 0.0 to +0.3 ps
+     - 0.0 to +0.6 ps
+     - 0.0 ps
+   * - Input hold
+     - +0.4 to +3.3 ps
+     - +0.2 to +2.5 ps
+     - +0.1 to +2.9 ps
+   * - Output setup
+     - +0.6 to +0.8 ps
+     - +0.5 to +0.6 ps
+     - +0.4 to +0.6 ps
+   * - Output hold
+     - -0.1 to +0.3 ps
+     - -0.2 to +0.1 ps
+     - -0.3 to 0.0 ps
+   * - Reset bound
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+The output setup difference comes from the view's load tables. ``write_timing_model`` adds the change of the output buffer's delay with the external load straight from the cell library, without the derate, so about 5% of that change (under 1 ps at 4 fF) is missing. The largest input hold difference is at ``drv_sq_ready``, whose path passes a NAND2, an AO21 and an OA21 before its register. Its cause has not been traced, and it takes most of the 4 ps limit. Nine sampled ports are timed on neither side: ``apb_paddr[0]``, ``drv_cq_data[64]``, ``fab_cap_tuser[16]`` and ``fab_cap_tuser[31]`` have no loads, and ``fab_rsp_tdata[128]``, ``fab_rsp_tdata[255]``, ``fab_rsp_tlast``, ``fab_rsp_tuser[16]`` and ``fab_rsp_tuser[31]`` are tied.
 
 Resets
 ------

@@ -40,7 +40,7 @@ proc stop_on_problems {} {
     }
 }
 
-foreach file [concat [list $design.v $design.sdc $design.lef $design.spef] [lmap corner $corners {string cat ${design}_$corner.lib}]] {
+foreach file [concat [list $design.v $design.sdc $design.lef $design.spef] [concat {*}[lmap corner $corners {list ${design}_${corner}_late.lib ${design}_${corner}_early.lib}]]] {
     if {![file exists $views/$file]} {
         lappend problems "$file: missing"
     }
@@ -165,10 +165,9 @@ report_checks -path_delay min_max
 puts "check views: timing at ss with the SPEF and SDC, worst setup slack [lindex $worst 0] ps, worst hold slack [lindex $worst 1] ps"
 
 # timing views
-# Each corner's view is read after the netlist is linked, so that it never stands in for
+# Each corner's early and late views are read after the netlist is linked, so that it never stands in for
 # the netlist's top module.
-foreach corner $corners {
-    set library ${design}_$corner
+foreach library [concat {*}[lmap corner $corners {list ${design}_${corner}_late ${design}_${corner}_early}]] {
     if {![read_view $library.lib [list read_liberty $views/$library.lib]]} continue
     set cells [get_lib_cells -quiet $library/$design]
     if {[llength $cells] == 0} {
@@ -188,4 +187,4 @@ foreach corner $corners {
 }
 
 stop_on_problems
-puts "check views: ok, abstract, netlist, SPEF, SDC and [llength $corners] timing views read back"
+puts "check views: ok, abstract, netlist, SPEF, SDC and [expr {2 * [llength $corners]}] timing views read back"

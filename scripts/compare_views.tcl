@@ -4,20 +4,23 @@ set views $::env(VIEWS)
 set corner $::env(CORNER)
 set work $::env(WORK)
 file mkdir $work
-set liberty $views/${design}_$corner.lib
+set late $views/${design}_${corner}_late.lib
 if {[info exists ::env(LIBERTY)]} {
-    set liberty $::env(LIBERTY)
+    set late $::env(LIBERTY)
 }
+set early $views/${design}_${corner}_early.lib
 
 # the hold margin left to the chip, in ps
 set tolerance 4.0
 
-# The block's view is read ahead of any netlist, so that the wrapper's instance binds to
-# the Liberty cell and not to the netlist's module of the same name.
+# The block's views are read ahead of any netlist, so that the wrapper's instance binds to
+# the Liberty cell and not to the netlist's module of the same name. The late view times
+# setup and the early one hold, as at the chip.
 foreach lib [set tech_libs_$corner] {
     read_liberty $lib
 }
-read_liberty $liberty
+read_liberty -max $late
+read_liberty -min $early
 
 # flat
 read_verilog $views/$design.v
@@ -87,11 +90,38 @@ foreach name $sample {
     lappend streams($stream) $name
 }
 
+# A port that neither side times must be an input without loads or an output driven by a
+# tie cell through buffers, found by walking the flat netlist.
+proc untimed_reason {name direction} {
+    set net [get_nets -quiet $name]
+    if {$direction eq "input"} {
+        if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+            return "input without loads"
+        }
+        return ""
+    }
+    for {set step 0} {$step < 16 && [llength $net]} {incr step} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} break
+        set cell [get_cells -of_objects $drivers]
+        set reference [get_property $cell ref_name]
+        if {[string match TIE* $reference]} {
+            return "output tied by $reference"
+        }
+        if {![regexp {^(BUF|INV)} $reference]} break
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+    return ""
+}
+
 foreach name $sample {
     regsub {\[[0-9]+\]$} $name {} base
     set port [get_ports $name]
     set flat_setup($name) [worst_slack $port $direction($base) max]
     set flat_hold($name) [worst_slack $port $direction($base) min]
+    if {$flat_setup($name) eq "" && $flat_hold($name) eq ""} {
+        set untimed($name) [untimed_reason $name $direction($base)]
+    }
 }
 
 # The port budgets count from a register's clock pin (-reference_pin), which the model
@@ -110,6 +140,11 @@ while {[gets $source line] >= 0} {
         set line [format "%s %.4f %s %s" $command [expr {$value + $shift}] $options $rest]
     }
     puts $target $line
+}
+
+# The views already hold the block's derates, so the chip must not derate their arcs again.
+foreach side {early late} {
+    puts $target "set_timing_derate -cell_delay -$side 1.0 \[get_lib_cells */$design\]"
 }
 close $source
 close $target
@@ -156,11 +191,19 @@ proc slack_text {slack} {
 }
 
 set problems {}
+set unused {}
 puts [format "compare views: %-4s %-20s %-8s %10s %10s %7s %10s %10s %7s" \
     corner port stream "setup flat" model diff "hold flat" model diff]
 foreach stream [lsort [array names streams]] {
     foreach name $streams($stream) {
         set row [format "compare views: %-4s %-20s %-8s" $corner $name $stream]
+        if {[info exists untimed($name)] && $model_setup($name) eq "" && $model_hold($name) eq ""} {
+            if {$untimed($name) eq ""} {
+                lappend problems "$name: timed on neither side, but not an input without loads or a tied output"
+            } else {
+                lappend unused "$name ($untimed($name))"
+            }
+        }
         foreach check {setup hold} {
             set flat [set flat_${check}($name)]
             set model [set model_${check}($name)]
@@ -182,6 +225,9 @@ foreach stream [lsort [array names streams]] {
     }
 }
 
+if {[llength $unused]} {
+    puts "compare views: $corner timed on neither side: [join $unused {, }]"
+}
 foreach problem $problems {
     puts "compare views: FAIL $corner $problem"
 }

@@ -14,9 +14,16 @@ read_db $::env(INPUT)
 # at the chip level.
 set source [open $views/$design.sdc]
 set kept [open $views/${design}_$corner.sdc w]
+set commands {}
+set command ""
 while {[gets $source line] >= 0} {
     if {![string match set_driving_cell* $line]} {
         puts $kept $line
+    }
+    append command [string trimright $line \\]
+    if {[string index $line end] ne "\\"} {
+        lappend commands $command
+        set command ""
     }
 }
 close $source
@@ -25,5 +32,182 @@ set ::env(SDC) $views/${design}_$corner.sdc
 source [file dirname [info script]]/timing.tcl
 read_spef $views/$design.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUTPUT)
-puts "views: $corner timing view written to $::env(OUTPUT)"
+# derates
+# write_timing_model sets the constraints' derates aside, and a derate at the chip cannot
+# rebuild a setup or hold arc, which mixes data and clock delays. The derates are folded
+# into the delays instead: the corner's delays are written as SDF, the early and late
+# values scaled, and read back in place of the derates.
+array set derate {cell,early 1.0 cell,late 1.0 net,early 1.0 net,late 1.0}
+foreach command $commands {
+    if {![string match set_timing_derate* $command]} continue
+    if {![regexp {^set_timing_derate((?: -[a-z_]+)+) ([0-9.]+)(?: \[get_lib_cells \{([^\}]+)\}\])?$} \
+              $command -> options value cells]
+        || [regexp -- {-(rise|fall|clock|data|cell_check)\M} $options]} {
+        error "views: derate not folded into the view: $command"
+    }
+    set side [expr {[string match *-early* $options] ? "early" : "late"}]
+    set kinds [regexp -all -inline {cell|net} $options]
+    if {[llength $kinds] == 0} {
+        set kinds {cell net}
+    }
+    foreach kind $kinds {
+        if {$cells eq ""} {
+            set derate($kind,$side) $value
+        } else {
+            foreach cell $cells {
+                set derate($kind,[file tail $cell],$side) $value
+            }
+        }
+    }
+}
+puts "views: $corner derates [lmap key [lsort [array names derate]] {string cat $key=$derate($key)}]"
+
+# The delays are written without the outputs' external load, which write_timing_model also
+# sets aside, because a fixed delay would count that load again in the view's load tables.
+set sdf $views/${design}_$corner.sdf
+set_load 0 [all_outputs]
+write_sdf -digits 6 -no_timestamp $sdf.raw
+set source [open $sdf.raw]
+set target [open $sdf w]
+set kind net
+set checks 0
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
+        set kind [expr {$cell_type eq $design ? "net" : "cell"}]
+    } elseif {[string match "*(TIMINGCHECK*" $line]} {
+        set checks 1
+    } elseif {[string match "*(DELAY*" $line]} {
+        set checks 0
+    } elseif {!$checks && [string match "*::*" $line]} {
+        set early $derate($kind,early)
+        set late $derate($kind,late)
+        if {$kind eq "cell" && [info exists derate(cell,$cell_type,early)]} {
+            set early $derate(cell,$cell_type,early)
+            set late $derate(cell,$cell_type,late)
+        }
+        set scaled ""
+        while {[regexp -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line match low high]} {
+            append scaled [string range $line 0 [lindex $match 0]-1]
+            set low [expr {[string range $line {*}$low] * $early}]
+            set high [expr {[string range $line {*}$high] * $late}]
+            append scaled [format "(%.6f::%.6f)" $low $high]
+            set line [string range $line [lindex $match 1]+1 end]
+        }
+        set line $scaled$line
+    }
+    puts $target $line
+}
+close $source
+close $target
+file delete $sdf.raw
+# The SDF holds every conditional arc of a cell, but the timing graph only the default one,
+# so the others are not found when it is read back.
+suppress_message STA 191
+read_sdf $sdf
+unsuppress_message STA 191
+file delete $sdf
+unset_timing_derate
+
+# reset bound
+# A reset pin is bounded with set_max_delay -ignore_clock_latency, but the view counts its
+# setup arc from the clock pin, with the block's clock latency taken off. The arc is set
+# to the pin's own part of the bound instead, the bound less the flat slack, so the chip
+# gets the same slack under the same constraint.
+array set reset_arc {}
+set bounded_ports {}
+foreach command $commands {
+    if {![regexp {^set_max_delay -ignore_clock_latency\s+-from (.*) ([0-9.]+)$} $command -> from bound]
+        || ![string match "*get_ports*" $from]} continue
+    if {[regexp -- {-(to|through)\M} $from]} {
+        error "views: bound not carried into the view: $command"
+    }
+    foreach {-> name} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+        lappend bounded_ports $name
+        foreach rf {rise fall} {
+            foreach path [find_timing_paths -${rf}_from [get_ports $name] -path_delay max \
+                              -group_path_count 10000 -endpoint_path_count 1] {
+                set clock [get_name [get_property $path endpoint_clock]]
+                set value [expr {$bound - [get_property $path slack]}]
+                set key $name,$clock,$rf
+                if {![info exists reset_arc($key)] || $value > $reset_arc($key)} {
+                    set reset_arc($key) $value
+                }
+            }
+        }
+    }
+}
+
+# early clock-to-output
+# write_timing_model keeps the late clock-to-output alone. The early view takes each
+# output's table moved by the early arrival less the late one.
+array set output_shift {}
+foreach rf {rise fall} {
+    foreach delay {min max} {
+        foreach path [find_timing_paths -${rf}_to [all_outputs] -path_delay $delay \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set port [get_full_name [get_property $path endpoint]]
+            set clock [get_name [get_property $path startpoint_clock]]
+            set arrival($delay,$port,$clock,$rf) [get_property [lindex [get_property $path points] end] arrival]
+        }
+    }
+}
+foreach key [array names arrival min,*] {
+    set late max,[string range $key 4 end]
+    if {![info exists arrival($late)]} {
+        error "views: no late arrival for [string range $key 4 end]"
+    }
+    set output_shift([string range $key 4 end]) [expr {$arrival($key) - $arrival($late)}]
+}
+puts "views: [array size output_shift] early clock-to-output shifts, [array size reset_arc] reset arcs"
+
+# views
+set model $views/${design}_${corner}_model.lib
+write_timing_model -library_name ${design}_${corner}_late -cell_name $design $model
+set source [open $model]
+set text [split [read $source] \n]
+close $source
+file delete $model
+
+foreach side {late early} {
+    set target [open $views/${design}_${corner}_$side.lib w]
+    set pin ""
+    set clock ""
+    set type ""
+    set rf ""
+    set reset_done 0
+    set shift_done 0
+    foreach line $text {
+        if {[regexp {^library \(} $line]} {
+            set line "library (${design}_${corner}_$side) \{"
+        }
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {^\s*related_pin : "([^"]+)"} $line -> clock
+        regexp {^\s*timing_type : (\w+)} $line -> type
+        if {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\(} $line -> first second]} {
+            set rf [expr {$second eq "constraint" ? $first : $second}]
+        }
+        if {$rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+            if {$pin in $bounded_ports && $type eq "setup_rising"} {
+                if {![info exists reset_arc($pin,$clock,$rf)]} {
+                    error "views: no flat slack for the $rf setup arc of $pin to $clock"
+                }
+                set line $head[format %.5f $reset_arc($pin,$clock,$rf)]$tail
+                incr reset_done
+            } elseif {$side eq "early" && $type in {rising_edge falling_edge}} {
+                if {![info exists output_shift($pin,$clock,$rf)]} {
+                    error "views: no early arrival for the $rf arc of $pin from $clock"
+                }
+                set shift $output_shift($pin,$clock,$rf)
+                set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
+                incr shift_done
+            }
+            set rf ""
+        }
+        puts $target $line
+    }
+    close $target
+    if {$reset_done != [array size reset_arc]} {
+        error "views: $reset_done of [array size reset_arc] reset arcs set in the $side view"
+    }
+    puts "views: $corner $side timing view written, $reset_done reset arcs, $shift_done early tables"
+}

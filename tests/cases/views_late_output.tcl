@@ -1,5 +1,5 @@
 # usage: tclsh tests/cases/views_late_output.tcl VIEW COPY
-# A copy of a timing view whose clock-to-output arc at drv_sq_data[0] is 30 ps late, rising
+# A copy of a late timing view whose clock-to-output arc at drv_sq_data[0] is 30 ps late, rising
 # and falling, so the view reads about 30 ps less setup slack there than the flat netlist.
 lassign $argv view copy
 file mkdir [file dirname $copy]
