@@ -170,7 +170,7 @@ These cases come from working the layout scripts and the run records through aga
      - The reasons for the stage margins in the setup file rest on estimates that agree with extraction within 20 ps, which no run shows. In route_01, 53 of the 200 worst endpoints differed by more than 20 ps, up to 401.5 ps at the configuration clock gate's enable
      - serious
      - Fit the layer resistance and capacitance to this block's extraction, and derive each stage's target from the measured change between that stage and extraction
-     - open: the fit to one router pass's extraction (rc_fit_01) put 42 of the 200 worst endpoints beyond 20 ps, against 131 with the kit's values; a route made with the fitted values, and the stage targets derived from it, are still to run
+     - open: with the fitted values the release pass has 39 of the 200 worst endpoints beyond 20 ps, up to 52.9 ps at one clock gate's enables (route_10). The stage margins are now derived from the fifth pass's measured change to extraction and are met in the release pass (make check-margins)
    * - L2
      - The power grid is denser than the static drop needs (M5 and M6 straps every 5.4 um, a V2 to V4 stack at every rail crossing, for 1.11% in signoff_01 against 3%), and what it costs in routing tracks is not measured
      - minor
@@ -179,8 +179,8 @@ These cases come from working the layout scripts and the run records through aga
    * - L3
      - The ECO stage has never completed on a routed database. Run eco_01 stopped at DRT-1231 on the pin of a net that the ECO had not touched
      - serious
-     - On DRT-1231 the ECO routes the whole block again from its guides. Rerouting the named net alone met another such pin and then stalled at 7,604 violations (eco_02)
-     - open: eco_02 failed, and the full-route retry has not finished a run yet
+     - The ECO removes every signal wire after its edits and routes the block once from its guides. A retry in the same session kept the stopped pass's markers and stalled on them (eco_03)
+     - eco_06 completed with zero violations on route_10's database. Open: its repairs timed the nets that they made without wires, and its extraction read -55.4 ps setup and -30.4 ps hold against +9.0 and -3.8 ps before it, so the release block is finished without it (runs/route_10.rst)
    * - L4
      - The bound of two core periods from ``apb_clk`` into ``core_clk`` holds only if the core captures the hold registers no earlier than two core edges after the first synchronizer stage can see the request level. No test checks that order
      - serious
@@ -189,8 +189,8 @@ These cases come from working the layout scripts and the run records through aga
    * - L5
      - The clock distribution below the split clock gates is what the tree builder made, not a structure designed from the floorplan
      - minor
-     - open
-     - open
+     - Shown from the runs instead of a trunk: doc/plan.rst gives the tree and its figures
+     - open: port register skew passed at every corner in signoff_02 (62.3 ps at SS against 62.5 ps), but misses at SS in signoff_03 (65.1 ps, 11 of 776 registers) while TT and FF pass, so the present tree does not meet it with margin
    * - L6
      - The ``counter_shadow`` survivor is listed as out of reach of any test, but a counter deposited just below 2\ :sup:`32` carries into COUNTER_HI within a few events
      - minor
@@ -200,7 +200,7 @@ These cases come from working the layout scripts and the run records through aga
      - The picture at the head of the README is a density map, not the finished block
      - minor
      - Pictures kept with the run records: the finished block (macros, cells, pins and routing), the violation map of the first detailed route pass, and the clock tree
-     - open: the pictures of the next routed block
+     - runs/layout_final.png (the README's picture) and runs/clock_tree.png from the release block, ``make picture-final``; the first-pass violation maps are runs/route_05_map.png, runs/route_07_map.png and runs/route_08_map.png
    * - L9
      - The tree builder puts a double-spacing rule on 1,208 clock nets, among them the root of every split clock gate's tree, in the middle of the logic. Those root nets were named in 1,911 of the first routing pass's violations (route_05)
      - minor
@@ -214,8 +214,8 @@ These cases come from working the layout scripts and the run records through aga
    * - L8
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor
-     - Partly measured. From a clean checkout, synthesis to the routed and extracted database took 75 minutes, detailed routing 22 of them. The ECO then stopped, so no single run has reached the end
-     - the fifth pass (runs/route_09.rst); open until one ``make signoff`` runs to its end
+     - Measured in the release pass: 94 minutes to the routed and extracted database, 47 for the ECO, 19 for finish and views, and about an hour for the sign-off command, about four hours in all
+     - the release pass (runs/route_10.rst, doc/release.rst). Its ECO stopped once on a script error and was run again, and the block was finished without the ECO, so the four hours are the sum of its steps, not one uninterrupted command
 
 Surviving mutants
 -----------------

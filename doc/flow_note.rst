@@ -40,7 +40,7 @@ Drives below x2 are kept off clock nets by the clock list and by the stages that
 
 Delay cells are barred in every stage. They are freed for the hold repair of the tree stage, global route and the ECO (with the block's ECO file, which places delay cells of its own), and barred again as soon as it ends.
 
-Synthesis maps only to RVT and LVT (``synth_vt``), so SLVT enters only through timing repair. After placement, the tree stage, global route and the ECO, the flow counts every instance that is not a macro (taps and endcaps included), writes the share of each flavour, and stops the stage when SLVT is above ``slvt_max_pct`` (35%). ``make checks`` holds the routed block before fill to the same count. The latest figures are 3.1% after placement (place_08), 3.6% at global route (grt_09), and 5.6% on the last finished block (finish_01).
+Synthesis maps only to RVT and LVT (``synth_vt``), so SLVT enters only through timing repair. After placement, the tree stage, global route and the ECO, the flow counts every instance that is not a macro (taps and endcaps included), writes the share of each flavour, and stops the stage when SLVT is above ``slvt_max_pct`` (35%). ``make checks`` holds the routed block before fill to the same count. In the release pass the share is 3.4% after placement (place_12), 3.6% after the tree (cts_16) and 3.9% at global route (grt_13).
 
 RC tables
 ---------
@@ -88,36 +88,43 @@ The fit to this block's extraction comes from ``make layer-rc``, which reads the
      - 3.00e-02
      - 0.205
 
-On that pass's 200 worst setup endpoints, the kit's values put 131 beyond the specification's 20 ps between estimate and extraction and the fitted values 42, up to 81.2 ps. The agreement is not yet met, and its remaining part comes from single nets whose global-route guides overstate their length (runs/route_05.rst).
+On that pass's 200 worst setup endpoints, the kit's values put 131 beyond the specification's 20 ps between estimate and extraction and the fitted values 42, up to 81.2 ps. The fifth and the release pass ran with the fitted values. In the release pass 39 of the 200 worst endpoints differ by more than 20 ps, the estimate pessimistic by 11.3 ps on average and by up to 52.9 ps at the enables of one clock gate and its split copies (route_10). A fit to the fifth pass's full route (rc_fit_02) moved only M2 and M5 capacitance by more than 8%, so the setup file keeps rc_fit_01's values. The agreement is not met. Its remaining part lies at clock gate enables, whose required time follows the estimate of the clock nets, and on single nets whose global-route guides overstate their length (runs/route_05.rst, runs/route_10.rst).
 
 Stage margins
 -------------
 
-Each target is a setup slack at SS that the stage's repair aims for, and the setup file gives its reason. The targets below are derived from the third pass's databases, timed under the fitted layer values, against the extraction of one router pass over them (route_05). Since the fourth pass ran with the kit's values and the earlier targets of 80, 40 and 20 ps, its figures show the stages' results, not whether the new targets hold. Hold is repaired at FF to 10 ps at every stage that repairs it, because the block's hold reads 4 to 6 ps worse in flat timing with its neighbours than alone.
+Each stage has a margin, the worst setup slack at SS that it must leave, under ``# checks`` in the setup file, and ``make check-margins`` holds each stage's own report to it. The margins come from the fifth pass (place_11, cts_15 and grt_12 against route_09, commit bef20c3). Every later stage repairs again, so the slack rose from each stage to the routed block's extraction, and each margin keeps 10 ps of that rise back. The repairs of the three stages aim higher than the margins (45, 10 and 30 ps, with their reasons beside them), because each repair stops short of its aim. Hold is repaired at FF to 10 ps at every stage that repairs it, because the block's hold reads 4 to 6 ps worse in flat timing with its neighbours than alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Target
-     - Reason
-     - Fourth pass (kit values)
+     - Rise to extraction, fifth pass
+     - Margin
+     - Release pass
+     - Rise to extraction, release pass
    * - Placement, ideal clocks
-     - 45 ps
-     - -1.6 ps at placement against -41.9 ps extracted: 40 ps taken by the tree, hold repair and routing
-     - +60.5 ps (place_09)
+     - +28.9 ps
+     - -18 ps
+     - -17.1 ps (place_12)
+     - +26.1 ps
    * - Clock tree
-     - 10 ps
-     - -48.5 ps after the tree against -41.9 ps extracted, so no margin for routing, and 10 ps for the hold repair at global route
-     - +14.5 ps (cts_14)
+     - +13.6 ps
+     - -3 ps
+     - -1.8 ps (cts_16)
+     - +10.8 ps
    * - Global route
-     - 30 ps
-     - the 200 worst endpoints read 31.4 ps more slack than extraction at the 5th percentile, 7.9 ps at the median
-     - +17.9 ps (grt_11)
-   * - ECO, extracted
+     - +0.8 ps
+     - +10 ps
+     - +17.8 ps (grt_13)
+     - -8.8 ps
+   * - Detailed route, extracted
+     - -
      - 0 ps
-     - the signed-off run's margins
-     - not reached
+     - +9.0 ps (route_10)
+     - -
+
+All three margins are met in the release pass, and its routed block ends at +9.0 ps. Global route read 6.8 ps more than in the fifth pass, from a tree stage that is not exactly repeatable, and lost it again in routing. The margins therefore hold for this flow and these layer values only. A change of either needs a pass of its own to derive them again.
 
 Setup keys
 ----------
@@ -152,7 +159,7 @@ A block's setup file gives these keys, each under the label line of the stage th
    * - finish
      - ``fill_cells``
    * - checks
-     - ``clock_port_offset_ps``, ``clock_macro_offset_ps``, ``clock_check_skip_ports``, ``clock_insertion_max_ps``, ``final_utilization_max``
+     - ``clock_port_offset_ps``, ``clock_macro_offset_ps``, ``clock_check_skip_ports``, ``clock_insertion_max_ps``, ``final_utilization_max``, ``place_stage_margin_ps``, ``cts_stage_margin_ps``, ``grt_stage_margin_ps``
    * - parasitics
      - ``layer_rc``, ``via_resistance``, ``signal_wire_rc``, ``clock_wire_layer``
 

@@ -3,7 +3,7 @@ Antbird-NVB integration
 
 Antbird-NVB is hardened flat as one level, ``antbird_nvb``, and is placed in the storage enclosure bridge chip as a hard block, twice, one copy for each 200G fabric port. Each copy sits as a 5:1 strip between the data-buffer block and the PCIe controller, with the fabric streams on its west edge, the drive side on its east edge, and APB, clocks, resets and scan at mid-north. The block is handed over as GDS, an abstract LEF, early and late Liberty views at SS, TT and FF, a netlist, SPEF and the hand-off SDC. The abstract is written with ``-bloat_occupied_layers``, which covers every layer that the block uses, M1 to M9, with one obstruction over the outline, so the chip routes nothing across the block.
 
-The block is not signed off. Every figure below names the run that produced it, and the figures of the release run will replace them. What is seen at the ports is specified in the Antbird-NVB interface document, and the constraints in the Constraints document.
+The block is not signed off. Every figure below names the run that produced it, and release 1.0 is described in the Antbird-NVB release document. What is seen at the ports is specified in the Antbird-NVB interface document, and the constraints in the Constraints document.
 
 Outline and origin
 ------------------
@@ -64,33 +64,28 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-No finished block of the current flow, with its clock gates split, has been measured yet. The figures that exist are register clock arrivals on ``core_clk`` after the tree stage, with placement parasitics, so they are tree-stage figures only. The latest arrival of cts_13 is already above the 500 ps limit.
+The figures below are from the release block, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_03), and the latest arrival and the spreads at SS are the block's own check (check_clocks_03).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, corner
-     - Mean arrival
-     - 5th to 95th percentile
-     - Latest
+   * - Clock
+     - Mean arrival, SS
+     - Mean arrival, TT
+     - Mean arrival, FF
      - Run
-   * - ``core_clk``, SS
-     - 487 ps
-     - 455 to 522 ps
-     - 590 ps
-     - cts_13 (trial, tree stage)
-   * - ``core_clk``, TT and FF
-     - not yet measured
-     -
-     -
-     -
-   * - ``apb_clk``, every corner
-     - not yet measured
-     -
-     -
-     -
+   * - ``core_clk``
+     - 467.1 ps
+     - 334.2 ps
+     - 259.7 ps
+     - signoff_03
+   * - ``apb_clk``
+     - 184.7 ps
+     - 129.2 ps
+     - 99.1 ps
+     - signoff_03
 
-On the finished block of the previous flow, the clock arrival check found port registers up to 91 ps and SRAM clock pins up to 68 ps from the mean at SS (finish_01). The check stops at the first corner that fails, so TT and FF were not reached.
+At SS the latest ``core_clk`` insertion is 625.0 ps, above the block check's 500 ps. The ``core_clk`` port registers lie within 65.1 ps of the mean at SS, 61.4 ps at TT and 57.1 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 10 ps at every corner. The block check's 30 ps for port registers and 50 ps for SRAM clock pins are missed at SS, by port registers up to +69.1 ps and SRAM clock pins up to +122.0 ps (check_clocks_03).
 
 Port budgets
 ------------
@@ -125,31 +120,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-Run signoff_01, on the finished block of the frozen RTL, is the only measurement against these budgets. No setup miss there was at a port, since all 16 setup misses lay on the bound from ``apb_clk`` into ``core_clk``. Hold missed on scan inputs into SI pins at SS and TT. The skew of the port registers failed, and it comes out of the budgets, because they count from the mean arrival.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-     - Limit
-     - Run
-   * - Port register skew on ``core_clk``
-     - 134 ps (501 of 776 port registers over)
-     - 96 ps
-     - 74 ps
-     - 62.5 ps
-     - signoff_01
-   * - APB inputs reaching logic with no buffer
-     - 11
-     -
-     -
-     - 0
-     - signoff_01
-
-The port buffers added since then (run place_07) have not yet been measured on a finished block.
+On the release block (signoff_03) every output budget is met at every corner in both modes, and so is setup from every input. The worst output setup slack is +87.7 ps at SS at ``drv_cq_ready``, and the worst output hold slack +74.8 ps at FF at ``scan_out[8]``. Hold misses at FF on two endpoints, the worst an SI pin between two internal registers (-3.8 ps), and whether the other lies on an input path has not been read out. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 65.1 ps at SS against the 62.5 ps allowed (11 of 776 port registers over), 61.4 ps at TT and 57.1 ps at FF.
 
 Timing views
 ------------
@@ -256,13 +227,13 @@ The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps are 
      - Value
      - Run
    * - Static drop, 3 mW in each SRAM macro
-     - 1.11% (7.8 mV)
-     - signoff_01
+     - 2.13% (14.9 mV), with M5 and M6 straps every 10.8 um
+     - signoff_03
    * - Power on the bench workload
-     - 65.1 mW, 52.9 mW of it in the macros (an estimate, from the macros' typical-only view)
-     - signoff_01
+     - 66.1 mW, 52.9 mW of it in the macros (an estimate, from the macros' typical-only view)
+     - signoff_03
 
-The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 1.11% taken inside the block, 1.89% is left to the chip from its supply to the block's M9 pins. The grid has not changed since signoff_01, but the drop has not been measured on a later block.
+The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.13% taken inside the block, 0.87% is left to the chip from its supply to the block's M9 pins.
 
 Halos and keep-outs
 -------------------

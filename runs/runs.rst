@@ -655,3 +655,113 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,844 cells without macros
      - route_09.rst
+   * - eco_03
+     - f5c7e31
+     - ECO on route_09: stopped on DRT-1231, and the full route in the same session stalled on the stopped pass's markers; stopped by hand
+     - not reached
+     - -
+     - not reached
+     - -
+     - 7,059
+     - 67,857
+     - -
+     - route_10.rst
+   * - eco_04
+     - a95abdf
+     - ECO on route_09 with a full route from the guides: the route call stopped on a script error (STA-0574)
+     - not reached
+     - -
+     - not reached
+     - -
+     - -
+     - 67,857
+     - -
+     - route_10.rst
+   * - place_12
+     - 35e2496
+     - detailed placement, release pass, from a clean checkout
+     - -17.1
+     - -
+     - not run
+     - -
+     - -
+     - 67,857
+     - -
+     - route_10.rst
+   * - cts_16
+     - 35e2496
+     - clock tree and repair
+     - -1.8
+     - -
+     - +4.2
+     - -
+     - -
+     - 67,857
+     - -
+     - route_10.rst
+   * - grt_13
+     - 35e2496
+     - global route and repair
+     - +17.8
+     - -
+     - +9.7
+     - 0
+     - -
+     - 67,857
+     - 21,022
+     - route_10.rst
+   * - route_10
+     - 35e2496
+     - detailed route (eight passes, 31 min at 12 threads, partly beside eco_03) and extraction
+     - +9.0
+     - -
+     - -3.8
+     - 0
+     - 0
+     - 67,857
+     - -
+     - route_10.rst
+   * - eco_05
+     - a95abdf
+     - ECO on route_10: the route call stopped on the same script error (STA-0574)
+     - not reached
+     - -
+     - not reached
+     - -
+     - -
+     - 67,857
+     - -
+     - route_10.rst
+   * - eco_06
+     - 210abbd
+     - ECO on route_10, every signal net routed again from the guides (eight passes, 35 min at 12 threads); not used, since its extraction reads worse
+     - -55.4
+     - -0.354
+     - -30.4
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_10.rst
+   * - signoff_03
+     - f7c0e1f
+     - sign-off of route_10 finished without the ECO, release block: SIGNOFF OPEN, 25 passed
+     - +9.0
+     - -
+     - -3.8 at FF
+     - 0
+     - 0
+     - 67,847
+     - 12,848 cells without macros
+     - route_10.rst
+   * - release_01
+     - f7c0e1f
+     - ``signoff run --release`` on the same block: SIGNOFF FAIL, 26 passed; slack, clocks and electrical failed
+     - +9.0
+     - -
+     - -3.8 at FF
+     - 0
+     - 0
+     - 67,847
+     - -
+     - release.rst

@@ -1,0 +1,96 @@
+Antbird-NVB release 1.0
+=======================
+
+Release 1.0 is commit f7c0e1f, tagged ``v1.0``. It holds the RTL frozen at commit cfa4bc3 (with the packed ``counter_ones`` of commit 2619f65), its testbench and reference model, the flow library, this block's setup, floorplan, clock and ECO files, the constraints of both modes, the sign-off configuration with the locked limits, and the documents. The block is not signed off.
+
+Release run
+-----------
+
+The release pass (runs/route_10.rst) ran ``make signoff`` from a clean checkout of commit 35e2496 with an empty build folder. Commits a95abdf, 210abbd and f7c0e1f were pulled into that checkout during the run. They change only the ECO, the hand-off views and the project's checks, and no input of synthesis to detailed routing. The ECO stopped first on a script error, then completed on the second run, but its extraction read worse than the routed database, so the block was finished from the routed database without it (``make finish views FINISH_INPUT=build/antbird_nvb/7_route.odb``). The sign-off command and the project's checks then ran on that block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis to the routed, extracted database
+     - 15:35
+     - 94 min, detailed routing partly beside another run
+   * - ECO, first run, stopped on STA-0574 (eco_05)
+     - 17:09
+     - 10 min
+   * - ECO, second run (eco_06), not used
+     - 17:34
+     - 47 min
+   * - finish from the routed database, and the views
+     - 18:29
+     - 19 min
+   * - ``signoff run signoff/antbird_nvb.toml -j 7 --record`` (signoff_03)
+     - 18:49
+     - 60 min, beside the release run below
+   * - ``signoff run signoff/antbird_nvb.toml --release -j 7``
+     - 18:50
+     - 73 min
+   * - ``make checks``
+     - 19:49
+     - see runs/route_10.rst
+
+A single ``make signoff`` with one ECO run therefore takes about four hours, within one session.
+
+Verdicts
+--------
+
+signoff_03 gives ``SIGNOFF OPEN antbird_nvb (not signed off): 25 passed; open: slack, clocks, electrical``. The release run gives ``SIGNOFF FAIL antbird_nvb (not signed off): 26 passed; failed: slack, clocks, electrical``, since nothing may be open under the release bars.
+
+Passed in signoff_03: lock, size, structure, design, placement, crossings, equiv, lvs, grid, parasitics, corners, bench, coverage, power, macros, ir, exceptions, constrained, sdc, gatesim, routing, drc, mutants, rtl and goals. Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record.
+
+What stays open
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - hold at FF
+     - -3.8 ps on 2 of 31,218 endpoints, in func and shift
+     - signoff_03
+   * - port register skew at SS
+     - 65.1 ps against 62.5 ps, 11 of 776 registers
+     - signoff_03
+   * - clock pin slew at TT
+     - 100.3 ps against 60 ps, 42 of 14,852 pins
+     - signoff_03
+   * - pin slew at SS
+     - 366 ps against 320 ps, 79 pins
+     - signoff_03
+   * - layer RC correlation (requirement 5)
+     - 39 of the 200 worst endpoints beyond 20 ps, up to 52.9 ps
+     - route_10
+   * - clock arrival, the project's check
+     - insertion up to 625.0 ps against 500 ps, port registers up to +69.1 ps against 30 ps, SRAM clock pins up to +122.0 ps against 50 ps
+     - check_clocks_03
+   * - ECO
+     - completes with zero router violations, but reads -55.4 ps setup and -30.4 ps hold once extracted
+     - eco_06
+
+The three stage margins of requirement 6 are met in the release pass (-17.1 ps against -18 ps, -1.8 ps against -3 ps, +17.8 ps against +10 ps). Because requirement 5 is not met in the same run, the exit criterion of both in one signed-off run is not reached. signoff/pending gives each open row with its cause.
+
+Hand-off
+--------
+
+``make handoff`` gathers the routed and finished databases, the views, the stage and sign-off reports into ``build/handoff`` with a manifest of sizes and SHA-256 sums. The manifest of the release block, written by scripts/handoff.sh, is runs/handoff_manifest.txt. It marks the checkout as modified because the recording sign-off run had rewritten runs/signoff.csv there. The databases, GDS, SPEF and netlists are not kept in the repository, and the same commit rebuilds them.
+
+Rebuilding
+----------
+
+From a clean checkout of ``v1.0`` on the team's ASAP7 machine::
+
+    make signoff
+    make finish views FINISH_INPUT=build/antbird_nvb/7_route.odb
+    signoff run signoff/antbird_nvb.toml --record
+    make checks FINISH_INPUT=build/antbird_nvb/7_route.odb
+
+``make signoff`` builds every stage, the ECO included, and runs the sign-off command and the checks on the block finished from the ECO. The second line finishes the block from the routed database instead, as the release did, and the last two lines repeat the sign-off run and the project's checks on it. The clock tree stage is not exactly repeatable, so a rebuild gives figures close to these but not equal to them.
