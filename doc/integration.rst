@@ -151,7 +151,7 @@ The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_la
 
 Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
 
-On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. A positive difference means that the view reads more slack than flat timing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release block (compare_views_04) SS and TT agree at every port, and FF at every port but ``drv_sq_ready``, whose input hold reads 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic, so the chip must keep its own hold margin on that pin until the cause is found. A positive difference means that the view reads more slack than flat timing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,7 @@ The release pass (runs/route_10.rst) ran ``make signoff`` from a clean checkout 
      - 73 min
    * - ``make checks``
      - 19:49
-     - see runs/route_10.rst
+     - 39 min, beside the release run
 
 A single ``make signoff`` with one ECO run therefore takes about four hours, within one session.
 
@@ -75,8 +75,11 @@ What stays open
    * - ECO
      - completes with zero router violations, but reads -55.4 ps setup and -30.4 ps hold once extracted
      - eco_06
+   * - hand-off views against flat timing
+     - input hold of ``drv_sq_ready`` at FF 8.7 ps optimistic in the early view, every other sampled slack within 4 ps
+     - compare_views_04
 
-The three stage margins of requirement 6 are met in the release pass (-17.1 ps against -18 ps, -1.8 ps against -3 ps, +17.8 ps against +10 ps). Because requirement 5 is not met in the same run, the exit criterion of both in one signed-off run is not reached. signoff/pending gives each open row with its cause.
+The project's checks of utilization, SLVT share, stage margins, the reset and scan shift simulations, the testbench that reaches inside the design and the views' read-back pass on the release block. The three stage margins of requirement 6 are met in the release pass (-17.1 ps against -18 ps, -1.8 ps against -3 ps, +17.8 ps against +10 ps). Because requirement 5 is not met in the same run, the exit criterion of both in one signed-off run is not reached. signoff/pending gives each open row with its cause.
 
 Hand-off
 --------

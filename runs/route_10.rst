@@ -128,4 +128,10 @@ Port register skew at SS had passed by 0.2 ps in signoff_02 and now misses by 2.
 Project checks
 --------------
 
-``make checks`` on the release block: stage margins pass (-17.1, -1.8 and +17.8 ps against -18, -3 and +10 ps), SLVT 3.7% against 35% passes, the reset simulation passes (503 core cycles, 8 control outputs known from cycle 24), and the scan shift simulation passes through all nine chains of the final netlist. RC correlation fails with 39 problems, and the clock arrival check (check_clocks_03) fails with 157 problems at SS: core_clk insertion up to 625.0 ps against 500 ps (mean 503.0 ps), port registers up to +69.1 ps from the mean against 30 ps, and SRAM clock pins up to +122.0 ps against 50 ps.
+``make checks`` on the release block: stage margins pass (-17.1, -1.8 and +17.8 ps against -18, -3 and +10 ps), SLVT 3.7% against 35% passes, the reset simulation passes (503 core cycles, 8 control outputs known from cycle 24), and the scan shift simulation passes through all nine chains of the final netlist. RC correlation fails with 39 problems, and the clock arrival check (check_clocks_03) fails with 157 problems at SS: core_clk insertion up to 625.0 ps against 500 ps (mean 503.0 ps), port registers up to +69.1 ps from the mean against 30 ps, and SRAM clock pins up to +122.0 ps against 50 ps. The testbench that reaches inside the design passes every run (``make bench-internal``), utilization is 59.5% against 65%, and the read-back of every view passes (check_views_04, with the GDS matching the abstract's outline). The comparison of the early and late views with flat timing (compare_views_04) passes at SS and TT and fails at FF on one of 116 slacks, the input hold of ``drv_sq_ready``, 49.0 ps in the view against 40.3 ps flat::
+
+    compare views: ok at ss, 58 ports within 4.0 ps
+    compare views: ok at tt, 58 ports within 4.0 ps
+    compare views: FAIL ff drv_sq_ready: hold slack 49.0 ps in the model against 40.3 ps flat, +8.7 ps apart
+
+The checks took 39 minutes, beside the release run.

@@ -765,3 +765,14 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - release.rst
+   * - compare_views_04
+     - f7c0e1f
+     - early and late views of the release block against flat timing: SS and TT within 4 ps, FF 1 of 116 slacks apart (drv_sq_ready hold, +8.7 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_10.rst

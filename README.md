@@ -67,9 +67,9 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f (tag `v1.0`, doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS, the hand-off views and their read-back, and the stage margins of requirement 6, met in the release pass. signoff_03 passes lock, size, structure, design, placement, crossings, equiv, lvs, grid, parasitics, corners, bench, coverage, power, macros, ir, exceptions, constrained, sdc, gatesim, routing, drc, mutants, rtl and goals. The reset and scan shift simulations pass on the final netlist.
+Release 1.0 is commit f7c0e1f (tag `v1.0`, doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS, the hand-off views and their read-back, the testbench that reaches inside the design on every run, and the stage margins of requirement 6, met in the release pass. signoff_03 passes lock, size, structure, design, placement, crossings, equiv, lvs, grid, parasitics, corners, bench, coverage, power, macros, ir, exceptions, constrained, sdc, gatesim, routing, drc, mutants, rtl and goals. The reset and scan shift simulations pass on the final netlist.
 
-Open, each with its figure and run in `signoff/pending`: hold at FF (-3.8 ps on 2 endpoints), port register skew at SS (65.1 ps against 62.5 ps), clock pin slew at TT and pin slew at SS, the RC correlation of requirement 5, and the project's clock arrival check. The ECO now completes with zero router violations (eco_06), because it routes every signal net again from its guides, but its repairs time the nets that they create without wires, and its extraction read -55.4 ps of setup and -30.4 ps of hold. The release block is therefore finished without it. Timing the new nets with an estimate and repairing once more on the ECO's own extraction is the next step (runs/route_10.rst).
+Open, each with its figure and run in `signoff/pending`: hold at FF (-3.8 ps on 2 endpoints), port register skew at SS (65.1 ps against 62.5 ps), clock pin slew at TT and pin slew at SS, the RC correlation of requirement 5, the project's clock arrival check, and one port (`drv_sq_ready`, input hold at FF, 8.7 ps) where the early view reads more slack than flat timing. The ECO now completes with zero router violations (eco_06), because it routes every signal net again from its guides, but its repairs time the nets that they create without wires, and its extraction read -55.4 ps of setup and -30.4 ps of hold. The release block is therefore finished without it. Timing the new nets with an estimate and repairing once more on the ECO's own extraction is the next step (runs/route_10.rst).
 
 `make signoff` from a clean checkout takes about four hours with one ECO run: 94 minutes to the routed database, 47 for the ECO, 19 for finish and views, and about an hour each for the sign-off command and, in parallel, the release run (doc/release.rst).
 
