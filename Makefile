@@ -42,7 +42,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/7_route.odb
-eco: $(BUILD)/8_eco.odb
+eco: $(BUILD)/8_eco_2.odb
 finish: $(BUILD)/final.odb
 
 # CI: the flow through placement, stopping on an unconstrained endpoint, a constraint that
@@ -127,8 +127,12 @@ $(STAMPS)/route.sha: $(BUILD)/6_grt.odb FORCE
 $(STAMPS)/eco.sha: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
 
-# FINISH_INPUT names the routed database to finish, the ECO's by default.
-FINISH_INPUT ?= $(BUILD)/8_eco.odb
+# The ECO's second round starts from the first round's database and its own extraction.
+$(STAMPS)/eco_2.sha: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef,technology floorplan clock_tree detailed_route eco parasitics)
+
+# FINISH_INPUT names the routed database to finish, the ECO's second round by default.
+FINISH_INPUT ?= $(BUILD)/8_eco_2.odb
 $(STAMPS)/finish.sha: $(FINISH_INPUT) FORCE
 	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(FINISH_INPUT),technology floorplan finish parasitics)
 
@@ -178,8 +182,15 @@ $(BUILD)/7_route.spef: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(STAMPS)/route.sha
 	$(call openroad_stage,drt.tcl,INPUT=$(BUILD)/6_grt.odb,7_route)
 
+# The ECO runs twice. The first round's repairs read the route's extraction, and its own
+# route moves the arrivals of the clock nets that it changed (eco_08: a leaf 30 ps later
+# at FF, hold -7.4 ps); the second round repairs what its extraction still shows.
+$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(STAMPS)/eco.sha
-	$(call openroad_stage,eco.tcl,INPUT=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef,8_eco)
+	$(call openroad_stage,eco.tcl,INPUT=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef ECO_ROUND=1,8_eco)
+
+$(BUILD)/8_eco_2.odb: $(STAMPS)/eco_2.sha
+	$(call openroad_stage,eco.tcl,INPUT=$(BUILD)/8_eco.odb SPEF=$(BUILD)/8_eco.spef ECO_ROUND=2,8_eco_2)
 
 # fill, final database and GDS, and the views that need no corner
 VIEWS := $(BUILD)/views

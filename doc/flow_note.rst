@@ -36,7 +36,7 @@ Cell list
      - for example ``ICGx1``, latches, LVT flops
      - barred
 
-Drives below x2 are kept off clock nets by the clock list and by the stages that use it. The tree stage stops when a buffer named in the block's clock file is not on the clock list, and it repairs the clock nets with every other buffer and inverter barred. After the tree stage and after global route, every clock is walked from its port through buffers, inverters and gates, and the stage stops on any cell that is not on the list. The ECO only sizes clock drivers up.
+Drives below x2 are kept off clock nets by the clock list and by the stages that use it. The tree stage stops when a buffer named in the block's clock file is not on the clock list, and it repairs the clock nets with every other buffer and inverter barred. After the tree stage and after global route, every clock is walked from its port through buffers, inverters and gates, and the stage stops on any cell that is not on the list. The ECO itself adds no clock cell. This block's clock edits in the ECO size clock drivers up and move a register that lies far from its leaf driver to a nearer leaf of the same tree, one whose arrival is within 10 ps.
 
 Delay cells are barred in every stage. They are freed for the hold repair of the tree stage, global route and the ECO (with the block's ECO file, which places delay cells of its own), and barred again as soon as it ends.
 
@@ -184,6 +184,6 @@ A block is the folder ``flow/blocks/<block>``, built with ``make BLOCK=<block>``
    * - ``eco.tcl``
      - sourced within the ECO's hold repair, with the delay cells free
    * - ``eco_clock.tcl``
-     - optional, clock edits sourced ahead of the ECO's repair
+     - optional, clock edits sourced ahead of the repair in each of the ECO's two rounds
 
 The constraints are ``flow/constraints/<block>_<mode>.sdc``, one file for each mode. The flow reads ``<block>_func.sdc`` and reruns a stage when any of them changes. ``design.json`` at the top of the checkout lists the RTL files and include folders that synthesis reads. No second block is kept in this repository.

@@ -4,6 +4,9 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/vt_mix.tcl
 set_thread_count $threads
 set reports $::env(REPORTS_DIR)
+# Each round writes its reports under its own name: eco_ for the first, eco_2_ for the second.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag [expr {$eco_round == 1 ? "eco" : "eco_$eco_round"}]
 set spef [file rootname $::env(OUTPUT)].spef
 
 read_db $::env(INPUT)
@@ -18,6 +21,7 @@ proc read_extraction {path} {
         read_spef -corner $corner $path
     }
 }
+global_route -start_incremental
 read_extraction $::env(SPEF)
 
 proc slacks {} {
@@ -39,7 +43,7 @@ proc net_pins {block} {
 }
 
 lassign [slacks] setup_before hold_before
-puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps before repair" $setup_before $hold_before]
+puts [format "eco: round %d, extracted setup slack %.1f ps, hold slack %.1f ps before repair" $eco_round $setup_before $hold_before]
 set before [net_pins $block]
 
 # repair
@@ -47,13 +51,22 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # The block's clock edits come first, since they move the arrivals that the repairs read.
 set clock_edits $::env(BLOCK_DIR)/eco_clock.tcl
 if {[file exists $clock_edits]} {
     source $clock_edits
 }
+
+# Then every net is estimated from its global route, and the extraction replaces the
+# estimate on every net that it holds. A net that a repair creates, splits or reconnects is
+# estimated again from its new global route. Without the estimate, repair_design warned
+# EST-0027 and timed such nets as if they had no wire: eco_06's slew buffers and the hold
+# buffers behind them read 55 ps of setup and 30 ps of hold worse once extracted. The
+# estimate comes after the clock edits, since edits made once it stands leave nets marked
+# for a new estimate, and the repairs then stop on EST-0104 (eco_07).
+estimate_parasitics -global_routing
+read_extraction $::env(SPEF)
 
 # Extraction finds longer slews than the global-route estimate did, so slew and load are
 # repaired again first, with a margin.
@@ -98,15 +111,17 @@ dict for {name pins} $after {
     incr changed
 }
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # Every signal net is routed again from its guides. Routing only the changed nets and
 # their neighbours stopped on DRT-1231 at pins that the ECO had not touched (eco_01 to
 # eco_03), and a second detailed_route in the same session kept the stopped pass's 7,059
 # markers, which no later pass cleared (eco_03). Guides of the untouched nets are those
-# of the route stage.
+# of the route stage. Clock nets that the ECO left as they were keep their wires, so that
+# the tree's arrivals, which the repairs read, stay as extracted; those whose pins or
+# cells changed were cleared above.
 proc destroy_wire {net} {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         return 0
     }
     if {[$net getWire] eq "NULL"} {
@@ -119,13 +134,13 @@ set removed 0
 foreach net [$block getNets] {
     incr removed [destroy_wire $net]
 }
-puts "eco: $changed nets changed, [llength $moving] cells new or resized, wires of all $removed signal nets removed"
+puts "eco: round $eco_round, $changed nets changed, [llength $moving] cells new or resized, wires of $removed other signal nets removed, unchanged clock nets kept"
 
 set problems [concat [check_macros $block] [check_supplies $block]]
 if {[info exists route_threads]} {
     set_thread_count $route_threads
 }
-tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1]
+tee -variable route_log [list detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1]
 set_thread_count $threads
 set violations ""
 foreach line [split $route_log \n] {
@@ -134,7 +149,7 @@ foreach line [split $route_log \n] {
 if {$violations eq ""} {
     lappend problems "the router reported no violation count"
 } elseif {$violations > 0} {
-    lappend problems "$violations routing violations, see $reports/eco_drc.rpt"
+    lappend problems "$violations routing violations, see $reports/${tag}_drc.rpt"
 }
 if {![design_is_routed -verbose]} {
     lappend problems "nets are left unrouted"
@@ -154,14 +169,14 @@ if {![file exists $spef]} {
 }
 read_extraction $spef
 lassign [slacks] setup_after hold_after
-report_worst_slack -max > $reports/eco_timing.txt
-report_tns -max >> $reports/eco_timing.txt
-report_worst_slack -min >> $reports/eco_timing.txt
-report_tns -min >> $reports/eco_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_timing.txt
-report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths.txt
-vt_mix $block $reports/eco_vt.txt
+report_worst_slack -max > $reports/${tag}_timing.txt
+report_tns -max >> $reports/${tag}_timing.txt
+report_worst_slack -min >> $reports/${tag}_timing.txt
+report_tns -min >> $reports/${tag}_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${tag}_timing.txt
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${tag}_hold_paths.txt
+vt_mix $block $reports/${tag}_vt.txt
 
-puts [format "eco: extracted setup slack %.1f ps (was %.1f), hold slack %.1f ps (was %.1f)" \
-    $setup_after $setup_before $hold_after $hold_before]
+puts [format "eco: round %d, extracted setup slack %.1f ps (was %.1f), hold slack %.1f ps (was %.1f)" \
+    $eco_round $setup_after $setup_before $hold_after $hold_before]

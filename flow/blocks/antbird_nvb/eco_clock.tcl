@@ -55,11 +55,132 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_clock_buffers of $macros SRAM clock pins buffered here, the others had a buffer of their own"
 
+# stray clock sinks
+# A register far from its leaf driver sees the wire's slew, which no size of the driver
+# mends. In eco_08, u_range_tracker.table_marking sat 96 um west of a BUFx24 whose other
+# 15 sinks lie within 20 um of it, at 87 ps of clock slew at TT, and
+# u_completion_builder.error_credit_result 60 um west of another. A register clock pin
+# over eco_clock_slew_ps at SS and farther than eco_stray_sink_um from its driver moves to
+# the nearest leaf of the same tree within that distance: a leaf whose chain of clock
+# buffers starts at the same net, so that no clock gate is added or left out, and whose
+# driver's output arrives within eco_stray_arrival_ps of the old one's at SS, so that the
+# register keeps its place in the tree. The register tree and the clock gates' tree both
+# start at the clock port, 100 ps or more apart.
+set eco_stray_sink_um 40
+set eco_stray_arrival_ps 10
+set eco_clock_slew_ps 65
+proc clock_buffer_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+proc clock_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+# the net where a chain of clock buffers starts
+proc clock_tree_root {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $::tech_clock_buffers} {
+            return [$net getName]
+        }
+        set net [clock_buffer_input_net $driver]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+# a register or clock gate: a standard cell that is not a clock buffer
+proc clock_sink {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getType] eq "CORE" && [$master getName] ni $::tech_clock_buffers}]
+}
+proc output_arrival {inst} {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+    return [get_property $pin arrival_max_rise]
+}
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# leaves: clock buffers that drive registers or clock gates
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech_clock_buffers} continue
+    set net [clock_output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [clock_sink [$iterm getInst]]} {
+            set registers 1
+            break
+        }
+    }
+    if {$registers} {
+        dict lappend leaves [clock_tree_root $net] $inst
+    }
+}
+set limit [ord::microns_to_dbu $eco_stray_sink_um]
+set moved 0
+set stranded 0
+dict for {root drivers} $leaves {
+    if {$root eq ""} continue
+    foreach driver $drivers {
+        set net [clock_output_net $driver]
+        lassign [inst_center $driver] dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![clock_sink [$iterm getInst]]} continue
+            set register [$iterm getInst]
+            lassign [inst_center $register] rx ry
+            if {abs($rx - $dx) + abs($ry - $dy) <= $limit} continue
+            set pin [get_pins -quiet "[$register getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![get_property $pin is_clock]
+                || [get_property $pin slew_max] * 1.0 <= $eco_clock_slew_ps} continue
+            set best ""
+            set best_distance $limit
+            set arrival [output_arrival $driver]
+            foreach other $drivers {
+                if {$other eq $driver} continue
+                if {abs([output_arrival $other] - $arrival) > $eco_stray_arrival_ps} continue
+                lassign [inst_center $other] ox oy
+                set distance [expr {abs($rx - $ox) + abs($ry - $oy)}]
+                if {$distance <= $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                incr stranded
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [clock_output_net $best]
+            incr moved
+            puts [format "eco: %s moved from %s to %s, %.1f um from its new driver" [$register getName] \
+                [$driver getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+        }
+    }
+}
+puts "eco: $moved stray clock sinks moved to a nearer leaf of their tree, $stranded with no leaf within $eco_stray_sink_um um"
+
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate
 # whose sinks see more than eco_clock_slew_ps at SS, about 60 ps at TT, takes the next
 # size up.
-set eco_clock_slew_ps 65
 set clock_ladders [list \
     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
     {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}]
@@ -101,4 +222,109 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
     }
     puts "eco: round $round, $resized clock drivers sized up for sink slew over $eco_clock_slew_ps ps at SS, $unresolved already at the largest size"
     if {$resized == 0} break
+}
+
+# port register skew
+# Sign-off holds each register on a port path within 62.5 ps (5% of the period) of its
+# clock's mean register arrival, at every corner, and the slow corner is the widest: in
+# signoff_03, 11 of 776 core_clk port registers were up to 65.1 ps late at SS, all at the
+# ends of the strip. The leaf driver of each port register later than the mean by more
+# than eco_port_skew_ps at SS takes the next size up, which shortens its own delay and its
+# wire's; a driver already at the largest size is counted. Early port registers are left
+# alone, since a smaller driver would break the clock slew limit.
+set eco_port_skew_ps 50
+set eco_port_skew_rounds 4
+set eco_port_skew_clock core_clk
+source $::env(BLOCK_DIR)/clock.tcl
+set skipped [concat [get_ports $clock_ports] [get_ports $clock_check_skip_ports]]
+set port_clock_pins {}
+foreach port [all_inputs] {
+    if {$port in $skipped} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        lappend port_clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"]
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![get_property $pin is_port] && [get_property $pin is_clock]} {
+            lappend port_clock_pins $pin
+        }
+    }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+set register_clock_pins {}
+foreach pin [all_registers -clock [get_clocks $eco_port_skew_clock] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend register_clock_pins $pin
+    }
+}
+set port_clock_pins [lmap pin $port_clock_pins {expr {$pin in $register_clock_pins ? $pin : [continue]}}]
+if {[llength $register_clock_pins] == 0 || [llength $port_clock_pins] == 0} {
+    error "eco: no $eco_port_skew_clock registers or port registers found for the skew repair"
+}
+proc port_skew {} {
+    set sum 0.0
+    foreach pin $::register_clock_pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $::register_clock_pins]}]
+    set late {}
+    set worst 0.0
+    foreach pin $::port_clock_pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set worst [expr {max($worst, $offset)}]
+        if {$offset > $::eco_port_skew_ps} {
+            lappend late $pin
+        }
+    }
+    return [list $mean $worst $late]
+}
+# Sizing one leaf up loads the branch above it, which delays its other leaves: a round
+# that leaves the latest port register later than before is undone, and the repair stops.
+set swapped {}
+set previous ""
+for {set round 1} {$round <= $eco_port_skew_rounds + 1} {incr round} {
+    lassign [port_skew] mean worst late
+    puts [format "eco: port skew, mean %.1f ps at SS, latest port register %+.1f ps, %d over %d ps" \
+        $mean $worst [llength $late] $eco_port_skew_ps]
+    if {$previous ne "" && $worst >= $previous} {
+        foreach {inst master} $swapped {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        lassign [port_skew] mean worst late
+        puts [format "eco: port skew round %d undone, latest port register %+.1f ps" [expr {$round - 1}] $worst]
+        break
+    }
+    if {[llength $late] == 0 || $round > $eco_port_skew_rounds} break
+    set drivers {}
+    foreach pin $late {
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    set swapped {}
+    set unresolved 0
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        set next ""
+        foreach ladder $clock_ladders {
+            set position [lsearch -exact $ladder $master]
+            if {$position >= 0} {
+                set next [lindex $ladder [expr {$position + 1}]]
+            }
+        }
+        if {$next eq ""} {
+            incr unresolved
+            continue
+        }
+        lappend swapped $inst $master
+        $inst swapMaster [[ord::get_db] findMaster $next]
+    }
+    puts [format "eco: port skew round %d, %d leaf drivers sized up, %d not on a ladder or at its top" \
+        $round [expr {[llength $swapped] / 2}] $unresolved]
+    if {[llength $swapped] == 0} break
+    set previous $worst
 }
