@@ -28,14 +28,16 @@ proc slacks {} {
     return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-# What each net connects, so that the nets an edit touched can be found afterwards.
+# What each net connects, and where, so that the nets an edit touched or moved can be found
+# afterwards.
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set names {}
         foreach iterm [$net getITerms] {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]:[[[$iterm getInst] getMaster] getName]"
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -49,7 +51,7 @@ set before [net_pins $block]
 # repair
 set masters {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] "[[$inst getMaster] getName]@[$inst getLocation]"
 }
 
 # The block's clock edits come first, since they move the arrivals that the repairs read.
@@ -78,14 +80,14 @@ source $::env(BLOCK_DIR)/eco.tcl
 set_dont_use $tech_hold_cells
 global_connect
 
-# Cells that the repair left as they were are locked while the new and resized ones are
-# legalized, so that only those move.
+# Cells that the repair left as they were, in master and place, are locked while the new,
+# resized and moved ones are legalized, so that only those move.
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq "[[$inst getMaster] getName]@[$inst getLocation]"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     } else {

@@ -177,6 +177,46 @@ dict for {root drivers} $leaves {
 }
 puts "eco: $moved stray clock sinks moved to a nearer leaf of their tree, $stranded with no leaf within $eco_stray_sink_um um"
 
+# leaf drivers beside their registers
+# A leaf driver can stand well away from the registers that it clocks: in eco_11,
+# clkbuf_leaf_133_core_clk_regs, a BUFx24, stood at x = 315 um, y = 54 um, and its 13
+# registers between x = 278 and 304 um at y = 30 um, up to 75.4 ps of clock slew at TT. A
+# leaf driver whose registers see more than eco_clock_slew_ps at SS, and whose centre lies
+# more than eco_leaf_offset_um from theirs, moves to their centre; the ECO's legalization
+# places it and both its nets are routed again.
+set eco_leaf_offset_um 10
+set relocated 0
+foreach driver [concat {*}[dict values $leaves]] {
+    set net [clock_output_net $driver]
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![clock_sink [$iterm getInst]]} continue
+        lassign [inst_center [$iterm getInst]] x y
+        incr count
+        incr sum_x $x
+        incr sum_y $y
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [get_property $pin is_clock]} {
+            set worst [expr {max($worst, [get_property $pin slew_max] * 1.0)}]
+        }
+    }
+    if {$count == 0 || $worst <= $eco_clock_slew_ps} continue
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    lassign [inst_center $driver] dx dy
+    set offset [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$offset <= [ord::microns_to_dbu $eco_leaf_offset_um]} continue
+    set box [$driver getBBox]
+    $driver setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+    incr relocated
+    puts [format "eco: %s moved %.1f um to the centre of its %d registers, %.1f ps of slew at SS" \
+        [$driver getName] [ord::dbu_to_microns $offset] $count $worst]
+}
+puts "eco: $relocated leaf drivers moved beside their registers"
+
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate
 # whose sinks see more than eco_clock_slew_ps at SS, about 60 ps at TT, takes the next
