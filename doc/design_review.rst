@@ -170,7 +170,7 @@ These cases come from working the layout scripts and the run records through aga
      - The reasons for the stage margins in the setup file rest on estimates that agree with extraction within 20 ps, which no run shows. In route_01, 53 of the 200 worst endpoints differed by more than 20 ps, up to 401.5 ps at the configuration clock gate's enable
      - serious
      - Fit the layer resistance and capacitance to this block's extraction, and derive each stage's target from the measured change between that stage and extraction
-     - open: with the fitted values the release pass has 39 of the 200 worst endpoints beyond 20 ps, up to 52.9 ps at one clock gate's enables (route_10). The stage margins are now derived from the fifth pass's measured change to extraction and are met in the release pass (make check-margins)
+     - open: with the fitted values the release pass has 39 of the 200 worst endpoints beyond 20 ps, up to 52.9 ps at one clock gate's enables (route_10), and the sixth pass 57, up to 63.6 ps (route_11). The stage margins are now derived from the fifth pass's measured change to extraction and are met in the release pass and in the signed-off sixth pass (make check-margins)
    * - L2
      - The power grid is denser than the static drop needs (M5 and M6 straps every 5.4 um, a V2 to V4 stack at every rail crossing, for 1.11% in signoff_01 against 3%), and what it costs in routing tracks is not measured
      - minor
@@ -180,7 +180,7 @@ These cases come from working the layout scripts and the run records through aga
      - The ECO stage has never completed on a routed database. Run eco_01 stopped at DRT-1231 on the pin of a net that the ECO had not touched
      - serious
      - The ECO removes every signal wire after its edits and routes the block once from its guides. A retry in the same session kept the stopped pass's markers and stalled on them (eco_03)
-     - eco_06 completed with zero violations on route_10's database. Open: its repairs timed the nets that they made without wires, and its extraction read -55.4 ps setup and -30.4 ps hold against +9.0 and -3.8 ps before it, so the release block is finished without it (runs/route_10.rst)
+     - eco_06 completed with zero violations on route_10's database but timed the nets that its repairs made without wires (-55.4 ps setup, -30.4 ps hold extracted). The ECO now estimates those nets from their global routes and runs in two rounds, the second on the first one's extraction: eco_12 and eco_13 completed with zero violations on route_11's database, at +3.8 ps setup and +7.1 ps hold extracted, and signoff_06 passes slack and electrical on the block finished from them (runs/route_11.rst)
    * - L4
      - The bound of two core periods from ``apb_clk`` into ``core_clk`` holds only if the core captures the hold registers no earlier than two core edges after the first synchronizer stage can see the request level. No test checks that order
      - serious
@@ -190,7 +190,7 @@ These cases come from working the layout scripts and the run records through aga
      - The clock distribution below the split clock gates is what the tree builder made, not a structure designed from the floorplan
      - minor
      - Shown from the runs instead of a trunk: doc/plan.rst gives the tree and its figures
-     - open: port register skew passed at every corner in signoff_02 (62.3 ps at SS against 62.5 ps), but misses at SS in signoff_03 (65.1 ps, 11 of 776 registers) while TT and FF pass, so the present tree does not meet it with margin
+     - Shown from the runs, with the ECO's leaf sizing for late port registers: port register skew is within 52.7 ps of the mean at every corner in signoff_06 (50.9 ps at SS, against 62.5 ps), and clock pin slew at TT within 60 ps, after the ECO moved stray registers and leaf drivers (runs/route_11.rst). Without the ECO it missed at SS (signoff_03, 65.1 ps). No trunk was built: the tree stays the tree builder's below the split gates
    * - L6
      - The ``counter_shadow`` survivor is listed as out of reach of any test, but a counter deposited just below 2\ :sup:`32` carries into COUNTER_HI within a few events
      - minor
@@ -215,7 +215,7 @@ These cases come from working the layout scripts and the run records through aga
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor
      - Measured in the release pass: 94 minutes to the routed and extracted database, 47 for the ECO, 19 for finish and views, and about an hour for the sign-off command, about four hours in all
-     - the release pass (runs/route_10.rst, doc/release.rst). Its ECO stopped once on a script error and was run again, and the block was finished without the ECO, so the four hours are the sum of its steps, not one uninterrupted command
+     - the release pass (runs/route_10.rst, doc/release.rst). Its ECO stopped once on a script error and was run again, and the block was finished without the ECO, so the four hours are the sum of its steps, not one uninterrupted command. The sixth pass, alone on the machine, took 51 minutes to the routed database, 45 for the ECO's two rounds, 7 for finish and views, and 20 for the sign-off command with the project's checks beside it, about two hours in all, again as steps and not as one ``make signoff`` (runs/route_11.rst)
 
 Surviving mutants
 -----------------

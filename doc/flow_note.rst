@@ -124,7 +124,7 @@ Each stage has a margin, the worst setup slack at SS that it must leave, under `
      - +9.0 ps (route_10)
      - -
 
-All three margins are met in the release pass, and its routed block ends at +9.0 ps. Global route read 6.8 ps more than in the fifth pass, from a tree stage that is not exactly repeatable, and lost it again in routing. The margins therefore hold for this flow and these layer values only. A change of either needs a pass of its own to derive them again.
+All three margins are met in the release pass, and its routed block ends at +9.0 ps. Global route read 6.8 ps more than in the fifth pass, from a tree stage that is not exactly repeatable, and lost it again in routing. The margins therefore hold for this flow and these layer values only. A change of either needs a pass of its own to derive them again. In the sixth pass, whose block is signed off (release 1.1, runs/route_11.rst), they are met again at -17.1, -1.8 and +11.0 ps, and the routed block ends at +11.8 ps before the ECO.
 
 Setup keys
 ----------

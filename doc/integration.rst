@@ -64,7 +64,7 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-The figures below are from the release block, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_03), and the latest arrival and the spreads at SS are the block's own check (check_clocks_03).
+The figures below are from the signed-off block, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_06), and the latest arrival and the spreads at SS are the block's own check (``make checks`` on signoff_06's block).
 
 .. list-table::
    :header-rows: 1
@@ -75,17 +75,17 @@ The figures below are from the release block, with extracted parasitics. The mea
      - Mean arrival, FF
      - Run
    * - ``core_clk``
-     - 467.1 ps
-     - 334.2 ps
-     - 259.7 ps
-     - signoff_03
+     - 468.4 ps
+     - 335.9 ps
+     - 261.4 ps
+     - signoff_06
    * - ``apb_clk``
-     - 184.7 ps
-     - 129.2 ps
-     - 99.1 ps
-     - signoff_03
+     - 185.8 ps
+     - 129.8 ps
+     - 99.3 ps
+     - signoff_06
 
-At SS the latest ``core_clk`` insertion is 625.0 ps, above the block check's 500 ps. The ``core_clk`` port registers lie within 65.1 ps of the mean at SS, 61.4 ps at TT and 57.1 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 10 ps at every corner. The block check's 30 ps for port registers and 50 ps for SRAM clock pins are missed at SS, by port registers up to +69.1 ps and SRAM clock pins up to +122.0 ps (check_clocks_03).
+At SS the latest ``core_clk`` insertion is 587.3 ps, above the block check's 500 ps. The ``core_clk`` port registers lie within 50.9 ps of the mean at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 10 ps at every corner. The block check's 30 ps for port registers and 50 ps for SRAM clock pins are missed at SS, by 20 port registers up to +55.1 ps and 8 SRAM clock pins up to +72.2 ps.
 
 Port budgets
 ------------
@@ -120,7 +120,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the release block (signoff_03) every output budget is met at every corner in both modes, and so is setup from every input. The worst output setup slack is +87.7 ps at SS at ``drv_cq_ready``, and the worst output hold slack +74.8 ps at FF at ``scan_out[8]``. Hold misses at FF on two endpoints, the worst an SI pin between two internal registers (-3.8 ps), and whether the other lies on an input path has not been read out. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 65.1 ps at SS against the 62.5 ps allowed (11 of 776 port registers over), 61.4 ps at TT and 57.1 ps at FF.
+On the signed-off block (signoff_06) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 50.9 ps at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps allowed. The worst setup path of the block starts at an input, ``fab_rsp_tready``, and ends at the enable of a copy of the completion builder's hold clock gate, at +3.8 ps at SS.
 
 Timing views
 ------------
@@ -151,7 +151,7 @@ The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_la
 
 Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
 
-On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release block (compare_views_04) SS and TT agree at every port, and FF at every port but ``drv_sq_ready``, whose input hold reads 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic, so the chip must keep its own hold margin on that pin until the cause is found. A positive difference means that the view reads more slack than flat timing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On the signed-off block (``make checks`` after signoff_06) every corner agrees within 4 ps at all 58 ports; ``drv_sq_ready`` still differs most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour, and its cause has not been traced, so the chip should keep 4 ps of its own hold margin on that pin. A positive difference means that the view reads more slack than flat timing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +228,10 @@ The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps are 
      - Run
    * - Static drop, 3 mW in each SRAM macro
      - 2.13% (14.9 mV), with M5 and M6 straps every 10.8 um
-     - signoff_03
+     - signoff_06
    * - Power on the bench workload
      - 66.1 mW, 52.9 mW of it in the macros (an estimate, from the macros' typical-only view)
-     - signoff_03
+     - signoff_06
 
 The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.13% taken inside the block, 0.87% is left to the chip from its supply to the block's M9 pins.
 

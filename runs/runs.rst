@@ -776,3 +776,168 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_10.rst
+   * - place_13
+     - 613daf1
+     - placement and repair, sixth pass from an empty build folder
+     - -17.1
+     - -17.06
+     - not run
+     - -
+     - -
+     - 67,857
+     - -
+     - route_11.rst
+   * - cts_17
+     - 613daf1
+     - clock tree and repair: 143 gates split into 282 copies, 5,012 delay cells
+     - -1.8
+     - -2.37
+     - +4.2
+     - -
+     - -
+     - 67,857
+     - -
+     - route_11.rst
+   * - grt_14
+     - 613daf1
+     - global route and repair, 375 hold buffers
+     - +11.0
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 67,857
+     - 21,018 (60%)
+     - route_11.rst
+   * - route_11
+     - 613daf1
+     - detailed route to zero violations in five passes, 16 min at 12 threads; 57 of 200 endpoints beyond 20 ps of the estimate
+     - +11.8
+     - 0
+     - -1.9
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - eco_07
+     - d21c19e (an earlier form, not committed)
+     - ECO with the estimate made before the clock edits: stopped on EST-0104
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,857
+     - -
+     - route_11.rst
+   * - eco_08
+     - d21c19e (an earlier form, not committed)
+     - ECO with the nets that repairs make estimated from their global routes
+     - +27.2
+     - 0
+     - -7.4
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - eco_09
+     - d21c19e (an earlier form, not committed)
+     - as eco_08, unchanged clock nets keep their wires
+     - +27.8
+     - 0
+     - -9.2
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - signoff_04
+     - d21c19e (an earlier form, not committed)
+     - signoff --only slack,clocks,electrical on eco_08's block finished: hold -7.4 ps at FF (3 endpoints), 7 pins over the slew limit at SS, clock pin slew 88.5 ps at TT (20 pins); port skew passes
+     - +27.2
+     - -
+     - -7.4 at FF
+     - -
+     - -
+     - 67,847
+     - -
+     - route_11.rst
+   * - compare_views_05
+     - d21c19e (an earlier form, not committed)
+     - early and late views at FF of eco_08's block against flat timing: 58 ports within 4 ps (drv_sq_ready hold +3.9 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_11.rst
+   * - eco_10
+     - d21c19e
+     - ECO first round: 23 stray clock sinks moved, 22 clock drivers sized up, 161 slew buffers, 207 hold buffers; seven route passes
+     - +5.2
+     - 0
+     - -2.2
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - eco_11
+     - d21c19e
+     - ECO second round on eco_10's extraction: 20 slew buffers, 101 hold buffers; no slew violation left
+     - +8.7
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - signoff_05
+     - d21c19e
+     - sign-off of eco_11 finished (-j 10, 20 min): SIGNOFF FAIL, 25 passed; slack and electrical pass every item and fail only on their pending rows, which nothing fails under any more; clocks open on clock pin slew at TT (75.4 ps, 11 pins); port skew 53.7 ps
+     - +2.4
+     - -
+     - +7.0 at FF
+     - 0
+     - 0
+     - 67,847
+     - 12,931 cells without macros
+     - route_11.rst
+   * - eco_12
+     - fe0b906
+     - ECO first round: as eco_10, and 7 leaf drivers moved beside their registers; five route passes
+     - +9.5
+     - 0
+     - -6.3
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - eco_13
+     - fe0b906
+     - ECO second round on eco_12's extraction: 22 slew buffers, 105 hold buffers, no slew violation left
+     - +3.8
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 67,857
+     - -
+     - route_11.rst
+   * - signoff_06
+     - fe0b906
+     - sign-off of eco_13 finished (-j 10, 20 min): SIGNOFF PASS, 28 passed; port skew 52.7 ps, clock pin slew 49.9 ps at TT; the project's checks pass but RC correlation (57) and clock arrival (44)
+     - +3.8
+     - -
+     - +7.1 at FF
+     - 0
+     - 0
+     - 67,847
+     - 12,930 cells without macros
+     - route_11.rst

@@ -2,33 +2,33 @@
 
 Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on ASAP7 at 800 MHz. It takes 256-bit command capsules from the fabric transport engine at the west edge, rewrites them into local submission entries, serializes zone appends into writes at a shadow write pointer, holds reads behind overlapping unfinished writes, and sends the entries east to the PCIe queue engine. Drive completions come back from the east and leave west as response capsules. The block is one flat level, `antbird_nvb`, with ten SRAM macros in a row along the south edge of a 5:1 strip.
 
-![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, release pass)](runs/layout_final.png)
+![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of signoff_06)](runs/layout_final.png)
 
-The block is not signed off. The release run, signoff_03 (`signoff run signoff/antbird_nvb.toml -j 7 --record` on the block of the release pass, commit f7c0e1f), ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open with small misses, listed below and in `signoff/pending`. The release pass was built by `make signoff` from a clean checkout through detailed routing (runs/route_10.rst). Its ECO completed with zero router violations but read worse timing than the database it started from, so the signed block is the routed database finished without the ECO.
+The block is signed off. Run signoff_06 (`signoff run signoff/antbird_nvb.toml -j 10 --record` on the sixth pass's block, commit fe0b906) ends SIGNOFF PASS with 28 checks passed, in `func` and `shift` at SS, TT and FF. The sixth pass was built in an empty build folder, through detailed routing, a two-round ECO on the routed database, fill, GDS and views (runs/route_11.rst). Requirement 6 (stage margins) is met in that pass; requirement 5 (RC correlation) is not, and the project's clock arrival check fails on its own tighter limits; both are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the release pass: its stages place_12 to route_10, the sign-off run signoff_03 and the project's checks on the same block (commit f7c0e1f).
+Figures are from the sixth pass: its stages place_13 to route_11, the ECO rounds eco_12 and eco_13, the sign-off run signoff_06 and the project's checks on the same block (commits 613daf1 to fe0b906, runs/route_11.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +9.0 ps at SS, +249 ps at TT, +346 ps at FF | signoff_03 |
-| Hold | at every corner, uncertainty 8 ps | +10.5 ps at SS, +5.9 ps at TT, -3.8 ps at FF (2 endpoints, 4.3 ps in all) | signoff_03 |
-| Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | signoff_03 bench; window-size script |
-| Capsule to submission latency | at most 12 cycles | 11 cycles | signoff_03 bench |
-| Size | about 50,000 cells, estimated before trial synthesis; planned 67,857 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 67,847 cells in the synthesized netlist | signoff_03 |
-| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | 433.08 x 86.67 um die (37,535 um2), 59.5% finished | signoff_03 |
-| SLVT share | at most 35% of cells | 3.7% on the finished block | check-vt on signoff_03's block |
-| Stage margins | a setup margin at placement, clock tree and global route, with its reason | -17.1 ps against -18 ps, -1.8 ps against -3 ps, +17.8 ps against +10 ps | place_12, cts_16, grt_13 |
-| Layer RC correlation | 200 worst endpoints within 20 ps | 39 beyond, up to 52.9 ps, the estimate pessimistic | route_10 |
-| Port register skew | within 62.5 ps of the mean | 65.1 ps at SS (11 of 776 registers over), 61.4 ps at TT, 57.1 ps at FF | signoff_03 |
-| Clock pin slew | at most 60 ps at TT | 100.3 ps, 42 of 14,852 pins over | signoff_03 |
-| Pin slew | at most 320 ps | 366 ps at SS, 79 pins over; TT and FF pass | signoff_03 |
-| Static IR drop | 3% per rail, 3 mW per macro | 2.13% (14.9 mV) with M5 and M6 straps every 10.8 um | signoff_03 |
-| Power | reported | 66.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_03 |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations after eight passes in 31 minutes at 12 threads | signoff_03, route_10 |
+| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +3.8 ps at SS, +223.0 ps at TT, +341.1 ps at FF | signoff_06 |
+| Hold | at every corner, uncertainty 8 ps | +9.6 ps at SS, +10.2 ps at TT, +7.1 ps at FF | signoff_06 |
+| Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | signoff_06 bench; window-size script |
+| Capsule to submission latency | at most 12 cycles | 11 cycles | signoff_06 bench |
+| Size | about 50,000 cells, estimated before trial synthesis; planned 67,857 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 67,847 cells in the synthesized netlist | signoff_06 |
+| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | 433.08 x 86.67 um die (37,535 um2), 59.8% finished | signoff_06 |
+| SLVT share | at most 35% of cells | 3.8% on the finished block | check-vt on signoff_06's block |
+| Stage margins | a setup margin at placement, clock tree and global route, with its reason | -17.1 ps against -18 ps, -1.8 ps against -3 ps, +11.0 ps against +10 ps | place_13, cts_17, grt_14 |
+| Layer RC correlation | 200 worst endpoints within 20 ps | 57 beyond, up to 63.6 ps, the estimate pessimistic | route_11 |
+| Port register skew | within 62.5 ps of the mean | 50.9 ps at SS, 52.7 ps at TT, 52.6 ps at FF | signoff_06 |
+| Clock pin slew | at most 60 ps at TT | 49.9 ps | signoff_06 |
+| Pin slew | at most 320 ps | 296.1 ps at SS | signoff_06 |
+| Static IR drop | 3% per rail, 3 mW per macro | 2.13% (14.9 mV) with M5 and M6 straps every 10.8 um | signoff_06 |
+| Power | reported | 66.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_06 |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations after five passes in 16 minutes at 12 threads, and after seven in each ECO round | signoff_06, route_11, eco_12, eco_13 |
 
-The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates. runs/runs.rst lists every run, and doc/release.rst describes release 1.0.
+The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates. runs/runs.rst lists every run, and doc/release.rst describes the releases.
 
 ## Using it
 
@@ -67,11 +67,13 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f (tag `v1.0`, doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, fill and GDS, the hand-off views and their read-back, the testbench that reaches inside the design on every run, and the stage margins of requirement 6, met in the release pass. signoff_03 passes lock, size, structure, design, placement, crossings, equiv, lvs, grid, parasitics, corners, bench, coverage, power, macros, ir, exceptions, constrained, sdc, gatesim, routing, drc, mutants, rtl and goals. The reset and scan shift simulations pass on the final netlist.
+Release 1.0 is commit f7c0e1f (tag `v1.0`) and release 1.1 is the signed-off block of the sixth pass (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off: signoff_06 passes all 28 checks that apply. The reset and scan shift simulations pass on the final netlist.
 
-Open, each with its figure and run in `signoff/pending`: hold at FF (-3.8 ps on 2 endpoints), port register skew at SS (65.1 ps against 62.5 ps), clock pin slew at TT and pin slew at SS, the RC correlation of requirement 5, the project's clock arrival check, and one port (`drv_sq_ready`, input hold at FF, 8.7 ps) where the early view reads more slack than flat timing. The ECO now completes with zero router violations (eco_06), because it routes every signal net again from its guides, but its repairs time the nets that they create without wires, and its extraction read -55.4 ps of setup and -30.4 ps of hold. The release block is therefore finished without it. Timing the new nets with an estimate and repairing once more on the ECO's own extraction is the next step (runs/route_10.rst).
+The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their global routes and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
 
-`make signoff` from a clean checkout takes about four hours with one ECO run: 94 minutes to the routed database, 47 for the ECO, 19 for finish and views, and about an hour each for the sign-off command and, in parallel, the release run (doc/release.rst).
+Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, route_11), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits and are missed at SS (587.3 ps, +55.1 ps, +72.2 ps). The sign-off margin on setup is 3.8 ps at SS, and the sign-off command reads the worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
+
+The sixth pass took 51 minutes to the routed database, 45 for the two ECO rounds, 7 for finish and views, and 20 for the sign-off command with the project's checks beside it, about two hours, run as the steps of `make signoff` rather than as that one command (runs/route_11.rst).
 
 The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
