@@ -1,10 +1,24 @@
-Antbird-NVB release 1.0
-=======================
+Antbird-NVB releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``, which records it. It is release 1.0 with the two-round ECO (commits d21c19e and fe0b906), and its block is signed off: ``signoff run signoff/antbird_nvb.toml -j 10 --record`` (signoff_06) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The RTL, constraints, floorplan and every stage up to detailed routing are those of release 1.0.
+
+The block is the sixth pass (runs/route_11.rst), built in an empty build folder as the steps of ``make signoff``, not as that one command: ``make route`` at commit 613daf1 (51 minutes, 21:49 to 22:40 UTC), ``make eco`` at fe0b906 (45 minutes, the rounds eco_12 and eco_13), ``make finish views`` (7 minutes), then the sign-off command (20 minutes) with ``make checks`` beside it (6 minutes). No input of synthesis to detailed routing differs between 613daf1 and fe0b906.
+
+``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block, at commit 61ca437 with signoff_06's figures recorded in runs/signoff.csv, took 22 minutes (02:46 to 03:08 UTC) and ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; the record check compares its figures with runs/signoff.csv and passes.
+
+Figures are in the README's table, each with its run. Still open, in signoff/pending: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, up to 63.6 ps, route_11) and the project's clock arrival check (44 problems at SS on its own limits, which are tighter than the sign-off limits). The setup margin at sign-off is 3.8 ps. Rebuilding is as for release 1.0 below, with ``make eco`` now two rounds. ``make handoff`` gathered the signed-off block's databases (the routed one, both ECO rounds and the finished one), views and reports; its manifest is runs/handoff_manifest.txt, written at commit 61ca437 with this record's documents not yet committed, which is why it says modified.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit f7c0e1f, tagged ``v1.0``. It holds the RTL frozen at commit cfa4bc3 (with the packed ``counter_ones`` of commit 2619f65), its testbench and reference model, the flow library, this block's setup, floorplan, clock and ECO files, the constraints of both modes, the sign-off configuration with the locked limits, and the documents. The block is not signed off.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release pass (runs/route_10.rst) ran ``make signoff`` from a clean checkout of commit 35e2496 with an empty build folder. Commits a95abdf, 210abbd and f7c0e1f were pulled into that checkout during the run. They change only the ECO, the hand-off views and the project's checks, and no input of synthesis to detailed routing. The ECO stopped first on a script error, then completed on the second run, but its extraction read worse than the routed database, so the block was finished from the routed database without it (``make finish views FINISH_INPUT=build/antbird_nvb/7_route.odb``). The sign-off command and the project's checks then ran on that block.
 
@@ -39,14 +53,14 @@ The release pass (runs/route_10.rst) ran ``make signoff`` from a clean checkout 
 A single ``make signoff`` with one ECO run therefore takes about four hours, within one session.
 
 Verdicts
---------
+~~~~~~~~
 
 signoff_03 gives ``SIGNOFF OPEN antbird_nvb (not signed off): 25 passed; open: slack, clocks, electrical``. The release run gives ``SIGNOFF FAIL antbird_nvb (not signed off): 26 passed; failed: slack, clocks, electrical``, since nothing may be open under the release bars.
 
 Passed in signoff_03: lock, size, structure, design, placement, crossings, equiv, lvs, grid, parasitics, corners, bench, coverage, power, macros, ir, exceptions, constrained, sdc, gatesim, routing, drc, mutants, rtl and goals. Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +96,12 @@ What stays open
 The project's checks of utilization, SLVT share, stage margins, the reset and scan shift simulations, the testbench that reaches inside the design and the views' read-back pass on the release block. The three stage margins of requirement 6 are met in the release pass (-17.1 ps against -18 ps, -1.8 ps against -3 ps, +17.8 ps against +10 ps). Because requirement 5 is not met in the same run, the exit criterion of both in one signed-off run is not reached. signoff/pending gives each open row with its cause.
 
 Hand-off
---------
+~~~~~~~~
 
-``make handoff`` gathers the routed and finished databases, the views, the stage and sign-off reports into ``build/handoff`` with a manifest of sizes and SHA-256 sums. The manifest of the release block, written by scripts/handoff.sh, is runs/handoff_manifest.txt. It marks the checkout as modified because the recording sign-off run had rewritten runs/signoff.csv there. The databases, GDS, SPEF and netlists are not kept in the repository, and the same commit rebuilds them.
+``make handoff`` gathers the routed and finished databases, the views, the stage and sign-off reports into ``build/handoff`` with a manifest of sizes and SHA-256 sums. The manifest of the release 1.0 block, written by scripts/handoff.sh, was runs/handoff_manifest.txt until release 1.1 replaced it (the earlier one is in the history of that file). The databases, GDS, SPEF and netlists are not kept in the repository, and the same commit rebuilds them.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of ``v1.0`` on the team's ASAP7 machine::
 

@@ -941,3 +941,14 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,930 cells without macros
      - route_11.rst
+   * - release_02
+     - 61ca437
+     - signoff run --release on signoff_06's block (-j 12, 22 min): SIGNOFF PASS, 29 passed
+     - +3.8
+     - -
+     - +7.1 at FF
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_11.rst

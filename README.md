@@ -67,7 +67,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f (tag `v1.0`) and release 1.1 is the signed-off block of the sixth pass (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off: signoff_06 passes all 28 checks that apply. The reset and scan shift simulations pass on the final netlist.
+Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the signed-off block of the sixth pass, and `signoff run signoff/antbird_nvb.toml --release` on it also ends SIGNOFF PASS (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off: signoff_06 passes all 28 checks that apply. The reset and scan shift simulations pass on the final netlist.
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their global routes and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
 
