@@ -120,7 +120,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the signed-off block (signoff_06) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 50.9 ps at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps allowed. The worst setup path of the block starts at an input, ``fab_rsp_tready``, and ends at the enable of a copy of the completion builder's hold clock gate, at +3.8 ps at SS.
+On the signed-off block (signoff_06) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 50.9 ps at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +3.8 ps at SS.
 
 Timing views
 ------------

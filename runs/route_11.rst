@@ -154,7 +154,7 @@ Run signoff_06 is ``signoff run signoff/antbird_nvb.toml -j 10 --record`` on the
      - 66.1 mW
      - 66.1 mW, 52.9 mW in the macros
 
-signoff_05 (the same command on eco_11's block, commit d21c19e) ended SIGNOFF FAIL: slack and electrical passed every item but failed on their pending rows, which it found stale, and clocks was open on clock pin slew at TT. The worst setup path in both runs enters at a port, ``fab_rsp_tready`` to the enable of a split copy of ``u_completion_builder.u_gate_hold``, which the sign-off command reads about 6 ps worse than the ECO's own timing (+2.4 against +8.7 ps on eco_11's block). The setup margin at sign-off is 3.8 ps.
+signoff_05 (the same command on eco_11's block, commit d21c19e) ended SIGNOFF FAIL: slack and electrical passed every item but failed on their pending rows, which it found stale, and clocks was open on clock pin slew at TT. In signoff_05 the worst setup path entered at a port, ``fab_rsp_tready`` to the enable of a split copy of ``u_completion_builder.u_gate_hold``, and the sign-off command read it about 6 ps worse than the ECO's own timing had (+2.4 against +8.7 ps on eco_11's block); why was not traced. In signoff_06 the worst setup path is internal, ``u_zone_serializer.result_first_lba[31]`` to ``u_range_tracker.waiting_grows_first[4]``, at +3.8 ps, the ECO's own figure. The setup margin at sign-off is 3.8 ps.
 
 ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block at commit 61ca437, once signoff_06's figures were recorded, ended ``SIGNOFF PASS antbird_nvb: 29 passed`` in 22 minutes (release_02, doc/release.rst).
 

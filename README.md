@@ -71,7 +71,7 @@ Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the sign
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their global routes and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
 
-Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, route_11), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits and are missed at SS (587.3 ps, +55.1 ps, +72.2 ps). The sign-off margin on setup is 3.8 ps at SS, and the sign-off command reads the worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
+Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, route_11), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits and are missed at SS (587.3 ps, +55.1 ps, +72.2 ps). The sign-off margin on setup is 3.8 ps at SS. On the ECO's previous block (signoff_05) the sign-off command read its worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing, and why has not been traced. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
 
 The sixth pass took 51 minutes to the routed database, 45 for the two ECO rounds, 7 for finish and views, and 20 for the sign-off command with the project's checks beside it, about two hours, run as the steps of `make signoff` rather than as that one command (runs/route_11.rst).
 
