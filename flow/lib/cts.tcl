@@ -156,7 +156,7 @@ proc split_clock_gates {block width_um} {
         if {[llength $sinks] < 2} continue
         set sinks [lsort -integer -index 1 $sinks]
         set x0 [lindex $sinks 0 1]
-        if {[lindex $sinks end 1] - $x0 <= $width} continue
+        if {![info exists ::clock_gate_max_sinks] && [lindex $sinks end 1] - $x0 <= $width} continue
         set groups {}
         set group {}
         set start $x0
@@ -169,6 +169,28 @@ proc split_clock_gates {block width_um} {
             lappend group $sink
         }
         lappend groups $group
+        # Each stretch is cut again along y into groups no taller than the stretch is wide
+        # and no larger than clock_gate_max_sinks, so that each copy drives its registers
+        # directly.
+        if {[info exists ::clock_gate_max_sinks]} {
+            set rows {}
+            foreach group $groups {
+                set row {}
+                set bottom ""
+                foreach sink [lsort -integer -index 2 $group] {
+                    if {[llength $row] && ([llength $row] >= $::clock_gate_max_sinks || [lindex $sink 2] - $bottom > $width)} {
+                        lappend rows $row
+                        set row {}
+                    }
+                    if {![llength $row]} {
+                        set bottom [lindex $sink 2]
+                    }
+                    lappend row $sink
+                }
+                lappend rows $row
+            }
+            set groups $rows
+        }
         if {[llength $groups] < 2} continue
         incr split
         set inputs {}
@@ -228,6 +250,24 @@ proc split_clock_gates {block width_um} {
 }
 if {[info exists clock_gate_split_um] && $clock_gate_split_um > 0} {
     split_clock_gates $block $clock_gate_split_um
+}
+# gate sizes by sink count
+if {[info exists clock_gate_sizes]} {
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $tech_clock_gates} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sinks [expr {[llength [$net getITerms]] - 1}]
+        foreach {limit cell} $clock_gate_sizes {
+            if {$sinks <= $limit} break
+        }
+        if {[[$inst getMaster] getName] ne $cell} {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            incr sized
+        }
+    }
+    puts "cts: $sized clock gates sized by their sink count"
 }
 
 # clock tree
@@ -295,7 +335,16 @@ foreach entry $macro_clock_pins {
     if {$best eq ""} {
         error "cts: no leaf of $root_name found for [[$iterm getInst] getName]"
     }
-    puts [format "cts: [[$iterm getInst] getName] clocked from %s, %.1f um from its driver" \
+    # The SRAM's own buffer is a stage of its own, so it takes its clock from the leaf
+    # driver's input, a level above the registers beside it.
+    if {$clock_macro_buffer ne ""} {
+        foreach term [[[$best getFirstOutput] getInst] getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set best [$term getNet]
+            }
+        }
+    }
+    puts [format "cts: [[$iterm getInst] getName] clocked from %s, %.1f um from the leaf driver" \
         [$best getName] [ord::dbu_to_microns $best_distance]]
     if {$clock_macro_buffer eq ""} {
         $iterm connect $best

@@ -12,6 +12,8 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Sinks are clustered so that each leaf buffer drives a compact group of flops, which keeps
 # the clock-pin slew under the kit's 60 ps at the typical corner. Dummy loads are left out
 # because the tree builder picks them in SLVT, off the clock cell list.
+# The tree is built on the clock ports' nets alone, with the clock gates among its sinks,
+# and each gate drives its registers directly (see clock_gate_max_sinks below).
 # The tree's nets take no non-default rule. The builder gave 1,208 of them double spacing,
 # each split gate's root among them, in the middle of the logic, and those root nets were
 # named in 1,911 of the first routing pass's violations (route_05). With the rule taken
@@ -23,11 +25,12 @@ set clock_tree_args {
     -sink_clustering_max_diameter 40
     -dont_use_dummy_load
     -apply_ndr none
+    -clk_nets {core_clk apb_clk}
 }
 
-# The SRAM clock pins join the register tree's nearest leaf after the tree is built. On a
-# macro tree of their own they arrived up to 68 ps from the mean, and their inputs, all on
-# one pin edge, then needed hold buffers.
+# The SRAM clock pins join the register tree after it is built, through the nearest leaf
+# driver's input. On a macro tree of their own they arrived up to 68 ps from the mean, and
+# their inputs, all on one pin edge, then needed hold buffers.
 set clock_macros_on_register_tree 1
 
 # Each SRAM clock pin (25 fF in the macro's view) is driven by a buffer of its own, 3 um
@@ -46,3 +49,15 @@ set clock_macro_buffer_offset_um 3.0
 # +14.5 ps of setup and from -41.4 to +1.9 ps of hold, with 5,042 delay cells in place of
 # 6,649 (runs cts_10 and cts_13); 40 um gave -0.9 and +1.9 ps (cts_12).
 set clock_gate_split_um 20.0
+
+# Below each gate the tree builder added two levels of its own, even for 11 registers, so
+# registers arrived 460 ps after the clock port on average at the tree stage, and 505 ps
+# once routed, over the block's insertion limit of 500 ps. Each gate copy is therefore cut
+# to at most this many registers within a square of clock_gate_split_um, which it drives
+# itself, and the tree ends at the gates. On the placement of place_13 this took the mean
+# arrival at SS from 461 to 395 ps and the latest from 572 to 430 ps, with 3,274 delay
+# cells in place of 5,012 (cts_17 against cts_21).
+set clock_gate_max_sinks 20
+
+# Gate size by the number of registers it drives, as pairs of the largest count and cell.
+set clock_gate_sizes {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R 20 ICGx5_ASAP7_75t_R}

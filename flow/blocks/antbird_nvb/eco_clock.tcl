@@ -271,8 +271,9 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 # ends of the strip. The leaf driver of each port register later than the mean by more
 # than eco_port_skew_ps at SS takes the next size up, which shortens its own delay and its
 # wire's; a driver already at the largest size is counted. Early port registers are left
-# alone, since a smaller driver would break the clock slew limit.
-set eco_port_skew_ps 50
+# alone, since a smaller driver would break the clock slew limit. The repair aims at the
+# block's own port offset limit, which is tighter than sign-off's.
+set eco_port_skew_ps $clock_port_offset_ps
 set eco_port_skew_rounds 4
 set eco_port_skew_clock core_clk
 source $::env(BLOCK_DIR)/clock.tcl
