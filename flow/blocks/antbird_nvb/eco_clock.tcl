@@ -63,9 +63,10 @@ puts "eco: $sram_clock_buffers of $macros SRAM clock pins buffered here, the oth
 # over eco_clock_slew_ps at SS and farther than eco_stray_sink_um from its driver moves to
 # the nearest leaf of the same tree within that distance: a leaf whose chain of clock
 # buffers starts at the same net, so that no clock gate is added or left out, and whose
-# driver's output arrives within eco_stray_arrival_ps of the old one's at SS, so that the
-# register keeps its place in the tree. The register tree and the clock gates' tree both
-# start at the clock port, 100 ps or more apart.
+# driver's output arrives within eco_stray_arrival_ps of the register's own clock at SS,
+# so that the register keeps its place in the tree. The register's clock includes the old
+# wire's delay: compared with the old driver's output instead, a port register moved in
+# the first trial on route_12 landed 34 ps before the mean.
 set eco_stray_sink_um 40
 set eco_stray_arrival_ps 10
 set eco_clock_slew_ps 65
@@ -152,7 +153,7 @@ dict for {root drivers} $leaves {
                 || [get_property $pin slew_max] * 1.0 <= $eco_clock_slew_ps} continue
             set best ""
             set best_distance $limit
-            set arrival [output_arrival $driver]
+            set arrival [get_property $pin arrival_max_rise]
             foreach other $drivers {
                 if {$other eq $driver} continue
                 if {abs([output_arrival $other] - $arrival) > $eco_stray_arrival_ps} continue
@@ -220,10 +221,11 @@ puts "eco: $relocated leaf drivers moved beside their registers"
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate
 # whose sinks see more than eco_clock_slew_ps at SS, about 60 ps at TT, takes the next
-# size up.
+# size up. The gates' ladder ends on the kit's two largest gates: with ICGx5 at its top,
+# 10 registers on gates that drive them directly stood at 61.1 ps at TT in signoff_07.
 set clock_ladders [list \
     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
-    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}]
+    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}]
 set eco_clock_rounds 3
 for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
     set resized 0
@@ -368,4 +370,100 @@ for {set round 1} {$round <= $eco_port_skew_rounds + 1} {incr round} {
         $round [expr {[llength $swapped] / 2}] $unresolved]
     if {[llength $swapped] == 0} break
     set previous $worst
+}
+
+# early port registers
+# A leaf on a short branch of the register tree arrives early, and no smaller driver makes
+# it later: on route_12, BUFx6f was faster than the BUFx8 it replaced and BUFx5 added 4.5 ps,
+# at 28 port registers on two leaves that stood 30 to 34 ps before the mean. A buffer in
+# front of the leaf would add 26 ps, but a net made here has no global route and stops the
+# estimate (EST-0005), and insert_buffer stops in its own legalization. The leaf driver of
+# each port register earlier than the mean by more than eco_port_skew_ps is therefore
+# moved to a later net of its own tree, within eco_stray_sink_um, that leaves its port
+# registers between eco_port_late_aim_ps of the limit and the mean.
+set eco_port_late_aim_ps 10
+proc early_port_drivers {} {
+    set sum 0.0
+    foreach pin $::register_clock_pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $::register_clock_pins]}]
+    set drivers {}
+    set earliest 0.0
+    foreach pin $::port_clock_pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set earliest [expr {min($earliest, $offset)}]
+        if {$offset >= -$::eco_port_skew_ps} continue
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set name [[$iterm getInst] getName]
+                if {![dict exists $drivers $name] || $offset < [dict get $drivers $name]} {
+                    dict set drivers $name $offset
+                }
+            }
+        }
+    }
+    return [list $earliest $drivers]
+}
+lassign [early_port_drivers] earliest drivers
+puts [format "eco: port skew, earliest port register %+.1f ps, %d clock drivers of port registers over %d ps early" \
+    $earliest [dict size $drivers] $eco_port_skew_ps]
+set limit [ord::microns_to_dbu $eco_stray_sink_um]
+set moved_leaves 0
+dict for {name offset} $drivers {
+    set inst [$block findInst $name]
+    set input ""
+    set branches 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output_net [$iterm getNet]
+            foreach sink [$output_net getITerms] {
+                set sink_master [[[$sink getInst] getMaster] getName]
+                if {[$sink isInputSignal] && ($sink_master in $tech_clock_buffers || $sink_master in $tech_clock_gates)} {
+                    incr branches
+                }
+            }
+        }
+    }
+    if {[[$inst getMaster] getName] ni $tech_clock_buffers || $branches > 0 || $input eq ""} {
+        puts "eco: $name drives early port registers but is not a leaf buffer, left as it is"
+        continue
+    }
+    set parent [$input getNet]
+    set root [clock_tree_root $parent]
+    set input_arrival [get_property [get_pins "$name/[[$input getMTerm] getName]"] arrival_max_rise]
+    lassign [inst_center $inst] lx ly
+    set best ""
+    set best_distance $limit
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [[$other getMaster] getName] ni $tech_clock_buffers} continue
+        set net [clock_output_net $other]
+        if {$net eq "NULL" || $net eq $output_net || [clock_tree_root $net] ne $root} continue
+        set later [expr {[output_arrival $other] - $input_arrival}]
+        if {$offset + $later < -($eco_port_skew_ps - $eco_port_late_aim_ps) || $offset + $later > 0} continue
+        lassign [inst_center $other] ox oy
+        set distance [expr {abs($lx - $ox) + abs($ly - $oy)}]
+        if {$distance <= $best_distance} {
+            set best $other
+            set best_distance $distance
+            set best_later $later
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: $name drives port registers [format %+.1f $offset] ps early, with no later net of its tree within $eco_stray_sink_um um"
+        continue
+    }
+    $input disconnect
+    $input connect [clock_output_net $best]
+    incr moved_leaves
+    puts [format "eco: %s moved from %s to the output of %s, %.1f um away and %.1f ps later" $name \
+        [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance] $best_later]
+}
+if {$moved_leaves > 0} {
+    lassign [early_port_drivers] earliest drivers
+    lassign [port_skew] mean worst late
+    puts [format "eco: port skew, %d leaf drivers moved to a later net, port registers now from %+.1f to %+.1f ps" \
+        $moved_leaves $earliest $worst]
 }
