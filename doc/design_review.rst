@@ -189,8 +189,8 @@ These cases come from working the layout scripts and the run records through aga
    * - L5
      - The clock distribution below the split clock gates is what the tree builder made, not a structure designed from the floorplan
      - minor
-     - Shown from the runs instead of a trunk: doc/plan.rst gives the tree and its figures
-     - Shown from the runs, with the ECO's leaf sizing for late port registers: port register skew is within 52.7 ps of the mean at every corner in signoff_06 (50.9 ps at SS, against 62.5 ps), and clock pin slew at TT within 60 ps, after the ECO moved stray registers and leaf drivers (runs/route_11.rst). Without the ECO it missed at SS (signoff_03, 65.1 ps). No trunk was built: the tree stays the tree builder's below the split gates
+     - The tree was found deep rather than long: every register sat about 500 ps from the port at either end of the strip as in the middle, with two builder levels below each of 591 gate copies. The tree now ends at the gates, each copy driving at most 20 registers within a 20 um square, and the SRAM clock buffers take the leaf driver's input (doc/plan.rst, Clocks and resets). No trunk was built
+     - cts_17 against cts_21 and signoff_07 (runs/route_12.rst): mean ``core_clk`` arrival at SS 433.5 ps and the latest 486.4 ps on the finished block, against 504.6 and 587.3 ps on signoff_06's; port register skew 36.4 ps at SS against 50.9 ps; SRAM clock pins within -27.7 ps against +72.2 ps. Open: sign-off's clock pin slew (61.1 ps at TT on 10 pins in signoff_07) and 8 port registers beyond the block's own 30 ps
    * - L6
      - The ``counter_shadow`` survivor is listed as out of reach of any test, but a counter deposited just below 2\ :sup:`32` carries into COUNTER_HI within a few events
      - minor
@@ -215,7 +215,7 @@ These cases come from working the layout scripts and the run records through aga
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor
      - Measured in the release pass: 94 minutes to the routed and extracted database, 47 for the ECO, 19 for finish and views, and about an hour for the sign-off command, about four hours in all
-     - the release pass (runs/route_10.rst, doc/release.rst). Its ECO stopped once on a script error and was run again, and the block was finished without the ECO, so the four hours are the sum of its steps, not one uninterrupted command. The sixth pass, alone on the machine, took 51 minutes to the routed database, 45 for the ECO's two rounds, 7 for finish and views, and 20 for the sign-off command with the project's checks beside it, about two hours in all, again as steps and not as one ``make signoff`` (runs/route_11.rst)
+     - One uninterrupted ``make signoff`` from a clean checkout of commit 0fcf1e1 took 3 h 9 min: 2 h 19 min of flow, 31 min of the sign-off command and 19 min of the project's checks, on a machine shared with other runs (runs/route_12.rst). Earlier passes were measured as steps only: the release pass about four hours (runs/route_10.rst) and the sixth pass, alone on the machine, about two (runs/route_11.rst)
 
 Surviving mutants
 -----------------

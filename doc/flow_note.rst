@@ -36,7 +36,7 @@ Cell list
      - for example ``ICGx1``, latches, LVT flops
      - barred
 
-Drives below x2 are kept off clock nets by the clock list and by the stages that use it. The tree stage stops when a buffer named in the block's clock file is not on the clock list, and it repairs the clock nets with every other buffer and inverter barred. After the tree stage and after global route, every clock is walked from its port through buffers, inverters and gates, and the stage stops on any cell that is not on the list. The ECO itself adds no clock cell. This block's clock edits in the ECO size clock drivers up and move a register that lies far from its leaf driver to a nearer leaf of the same tree, one whose arrival is within 10 ps.
+Drives below x2 are kept off clock nets by the clock list and by the stages that use it. The tree stage stops when a buffer named in the block's clock file is not on the clock list, and it repairs the clock nets with every other buffer and inverter barred. After the tree stage and after global route, every clock is walked from its port through buffers, inverters and gates, and the stage stops on any cell that is not on the list. The ECO itself adds no clock cell. This block's clock edits in the ECO size clock drivers and gates up, and move a register that lies far from its leaf driver to a nearer leaf of the same tree whose arrival is within 10 ps of the register's own. A cell made in the database at that point leaves a net without a global route, on which the estimate stops (EST-0005), and insert_buffer stops in its own legalization on this block (runs/route_12.rst), so the edits only size and reconnect.
 
 Delay cells are barred in every stage. They are freed for the hold repair of the tree stage, global route and the ECO (with the block's ECO file, which places delay cells of its own), and barred again as soon as it ends.
 
@@ -124,7 +124,7 @@ Each stage has a margin, the worst setup slack at SS that it must leave, under `
      - +9.0 ps (route_10)
      - -
 
-All three margins are met in the release pass, and its routed block ends at +9.0 ps. Global route read 6.8 ps more than in the fifth pass, from a tree stage that is not exactly repeatable, and lost it again in routing. The margins therefore hold for this flow and these layer values only. A change of either needs a pass of its own to derive them again. In the sixth pass, whose block is signed off (release 1.1, runs/route_11.rst), they are met again at -17.1, -1.8 and +11.0 ps, and the routed block ends at +11.8 ps before the ECO.
+All three margins are met in the release pass, and its routed block ends at +9.0 ps. Global route read 6.8 ps more than in the fifth pass, from a tree stage that is not exactly repeatable, and lost it again in routing. The margins therefore hold for this flow and these layer values only. A change of either needs a pass of its own to derive them again. In the sixth pass, whose block is signed off (release 1.1, runs/route_11.rst), they are met again at -17.1, -1.8 and +11.0 ps, and the routed block ends at +11.8 ps before the ECO. In the seventh pass, whose tree ends at the clock gates, they are met at -17.1, +1.6 and +23.4 ps, and the routed block ends at +22.1 ps (runs/route_12.rst). The rise from the tree stage to the routed block is now 20.5 ps against 13.6 ps, and from global route -1.3 ps against +0.8 ps, so the margins stand.
 
 Setup keys
 ----------
@@ -163,7 +163,7 @@ A block's setup file gives these keys, each under the label line of the stage th
    * - parasitics
      - ``layer_rc``, ``via_resistance``, ``signal_wire_rc``, ``clock_wire_layer``
 
-The block's clock file gives ``clock_ports``, ``clock_root_buffer``, ``clock_tree_buffers``, ``clock_tree_args``, ``clock_macros_on_register_tree``, ``clock_macro_buffer``, ``clock_macro_buffer_offset_um`` and, where clock gates are split, ``clock_gate_split_um``. The meaning of each key is given beside it in this block's files.
+The block's clock file gives ``clock_ports``, ``clock_root_buffer``, ``clock_tree_buffers``, ``clock_tree_args``, ``clock_macros_on_register_tree``, ``clock_macro_buffer``, ``clock_macro_buffer_offset_um`` and, where clock gates are split, ``clock_gate_split_um``, ``clock_gate_max_sinks`` and ``clock_gate_sizes``. The meaning of each key is given beside it in this block's files.
 
 A block's folder
 ----------------

@@ -87,6 +87,8 @@ The figures below are from the signed-off block, with extracted parasitics. The 
 
 At SS the latest ``core_clk`` insertion is 587.3 ps, above the block check's 500 ps. The ``core_clk`` port registers lie within 50.9 ps of the mean at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 10 ps at every corner. The block check's 30 ps for port registers and 50 ps for SRAM clock pins are missed at SS, by 20 port registers up to +55.1 ps and 8 SRAM clock pins up to +72.2 ps.
 
+The seventh pass's tree ends at the clock gates and arrives earlier: on its block (signoff_07, not signed off) the sign-off command reads a mean ``core_clk`` arrival of 402.8 ps at SS, 288.2 ps at TT and 224.3 ps at FF, and ``apb_clk`` 160.1, 111.6 and 85.8 ps. A chip that takes a block of this tree must balance to those figures, not to the table above (runs/route_12.rst).
+
 Port budgets
 ------------
 

@@ -952,3 +952,190 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_11.rst
+   * - cts_18
+     - 1476b68
+     - trial in the working tree: the clock gates clustered 20 at a time within 40 um by the tree builder, on place_13
+     - -3.9
+     - -
+     - +7.1
+     - -
+     - -
+     - 67,857
+     - -
+     - route_12.rst
+   * - cts_19
+     - 1476b68
+     - trial in the working tree: tree on the port nets alone, gate copies of at most 20 registers sized by load, on place_13
+     - +0.2
+     - -
+     - +3.5
+     - -
+     - -
+     - 67,857
+     - -
+     - route_12.rst
+   * - cts_20
+     - 1476b68
+     - trial in the working tree: and SRAM clock buffers from the leaf driver's input
+     - +0.2
+     - -
+     - +3.5
+     - -
+     - -
+     - 67,857
+     - -
+     - route_12.rst
+   * - cts_21
+     - 0fcf1e1
+     - make cts in a second build folder: and each copy's registers within a 20 um square; 3,274 delay cells
+     - +1.6
+     - 0
+     - +4.3
+     - -
+     - -
+     - 67,857
+     - -
+     - route_12.rst
+   * - place_14
+     - 0fcf1e1
+     - make signoff from a clean checkout: synthesis to placement
+     - -17.1
+     - -17.06
+     - not run
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - cts_22
+     - 0fcf1e1
+     - clock tree and repair: 1,272 gates, 3,274 delay cells (as cts_21)
+     - +1.6
+     - 0
+     - +4.3
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - grt_15
+     - 0fcf1e1
+     - global route and repair
+     - +23.4
+     - 0
+     - +9.7
+     - 0
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - route_12
+     - 0fcf1e1
+     - detailed route, 0 violations after seven passes in 18.7 min at 12 threads; extracted
+     - +22.1
+     - 0
+     - -0.0
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_14
+     - 0fcf1e1
+     - ECO first round: 20 stray registers and 4 leaf drivers moved, 32 clock drivers sized up; seven route passes
+     - +20.7
+     - 0
+     - -24.7
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_15
+     - 0fcf1e1
+     - ECO second round, on eco_14's extraction; seven route passes
+     - +13.8
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_12.rst
+   * - signoff_07
+     - 0fcf1e1
+     - sign-off in make signoff (-j 12, 31 min): SIGNOFF FAIL, 26 passed; clock pin slew 61.1 ps at TT on 10 pins on ICGx5 gates; the project's clock arrival check 8 problems
+     - +13.8
+     - -
+     - +5.0
+     - 0
+     - 0
+     - 67,847
+     - 12,430 (58.0%)
+     - route_12.rst
+   * - eco_16
+     - 0fcf1e1
+     - trial in the working tree on route_12: delay buffer made in the database before early port registers' drivers; stopped on EST-0005
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_17
+     - 0fcf1e1
+     - trial in the working tree: leaf drivers only, strays compared with their own clock; stopped on EST-0005
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_18
+     - 0fcf1e1
+     - trial in the working tree: global route brought up to date after the clock edits; stopped on RSZ-0074
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_19
+     - 0fcf1e1
+     - trial in the working tree: insert_buffer after the estimate; SIGFPE in the detailed placer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_20
+     - 26ec7bb
+     - ECO first round with early port leaves moved to a later net (6), gate ladder to ICGx8DC; seven route passes
+     - +14.8
+     - 0
+     - +1.6
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_21
+     - 26ec7bb
+     - ECO second round: stopped in repair_design on RSZ-0074; the early leaf move was taken out
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst

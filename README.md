@@ -4,7 +4,9 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of signoff_06)](runs/layout_final.png)
 
-The block is signed off. Run signoff_06 (`signoff run signoff/antbird_nvb.toml -j 10 --record` on the sixth pass's block, commit fe0b906) ends SIGNOFF PASS with 28 checks passed, in `func` and `shift` at SS, TT and FF. The sixth pass was built in an empty build folder, through detailed routing, a two-round ECO on the routed database, fill, GDS and views (runs/route_11.rst). Requirement 6 (stage margins) is met in that pass; requirement 5 (RC correlation) is not, and the project's clock arrival check fails on its own tighter limits; both are listed below and in `signoff/pending`.
+Release 1.1 is signed off. Run signoff_06 (`signoff run signoff/antbird_nvb.toml -j 10 --record` on the sixth pass's block, commit fe0b906) ends SIGNOFF PASS with 28 checks passed, in `func` and `shift` at SS, TT and FF. The sixth pass was built in an empty build folder, through detailed routing, a two-round ECO on the routed database, fill, GDS and views (runs/route_11.rst). Requirement 6 (stage margins) is met in that pass; requirement 5 (RC correlation) is not, and the project's clock arrival check fails on its own tighter limits; both are listed below and in `signoff/pending`.
+
+Since then the clock tree ends at the clock gates (the seventh pass, runs/route_12.rst). One `make signoff` from a clean checkout of commit 0fcf1e1 took 3 h 9 min and ended SIGNOFF FAIL on one item: clock pin slew at TT reads 61.1 ps against 60 ps on 10 of 14,852 pins. Those pins sit on clock gates that the ECO had already sized to its largest gate; the ECO's gate sizes now go on to ICGx8DC (commit 46790c6), and a block with that ECO has not been signed off. Release 1.1 stays the signed-off block.
 
 ## Targets and results
 
@@ -27,6 +29,20 @@ Figures are from the sixth pass: its stages place_13 to route_11, the ECO rounds
 | Static IR drop | 3% per rail, 3 mW per macro | 2.13% (14.9 mV) with M5 and M6 straps every 10.8 um | signoff_06 |
 | Power | reported | 66.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_06 |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations after five passes in 16 minutes at 12 threads, and after seven in each ECO round | signoff_06, route_11, eco_12, eco_13 |
+
+The seventh pass, from one `make signoff` at commit 0fcf1e1 (runs place_14 to signoff_07, runs/route_12.rst), against the sixth:
+
+| Figure | Sixth pass | Seventh pass | Run |
+| --- | --- | --- | --- |
+| Setup at SS, hold at FF | +3.8 ps, +7.1 ps | +13.8 ps, +5.0 ps | signoff_06, signoff_07 |
+| Port register skew at SS, TT, FF | 50.9, 52.7, 52.6 ps | 36.4, 33.9, 35.7 ps | signoff_06, signoff_07 |
+| Clock pin slew at TT, at most 60 ps | 49.9 ps | 61.1 ps on 10 pins, fails | signoff_06, signoff_07 |
+| Mean and latest `core_clk` arrival at SS, the project's check | 504.6 ps, 587.3 ps | 433.5 ps, 486.4 ps | make checks on each block |
+| The project's clock arrival check | 44 problems | 8 problems, all port registers | make checks on each block |
+| Delay cells after the tree stage | 5,012 | 3,274 | cts_17, cts_22 |
+| Stage margins | -17.1, -1.8, +11.0 ps | -17.1, +1.6, +23.4 ps | place_14, cts_22, grt_15 |
+| RC correlation, endpoints beyond 20 ps | 57 | 103 | route_11, route_12 |
+| Static drop, power | 2.13%, 66.1 mW | 2.13%, 65.9 mW | signoff_06, signoff_07 |
 
 The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates. runs/runs.rst lists every run, and doc/release.rst describes the releases.
 
@@ -71,9 +87,9 @@ Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the sign
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their global routes and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
 
-Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, route_11), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits and are missed at SS (587.3 ps, +55.1 ps, +72.2 ps). The sign-off margin on setup is 3.8 ps at SS. On the ECO's previous block (signoff_05) the sign-off command read its worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing, and why has not been traced. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
+Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (103 of the 200 worst endpoints beyond 20 ps on route_12, 57 on route_11), after three attempts; the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on the seventh pass's block misses only on 8 port registers (-40.2 to +30.2 ps at SS); and sign-off's clock pin slew on the seventh pass's block (61.1 ps at TT on 10 pins in signoff_07, before the larger gates). The sign-off margin on setup is 3.8 ps at SS on the signed-off block, and 13.8 ps on the seventh pass's. On the ECO's previous block (signoff_05) the sign-off command read its worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing, and why has not been traced. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
 
-The sixth pass took 51 minutes to the routed database, 45 for the two ECO rounds, 7 for finish and views, and 20 for the sign-off command with the project's checks beside it, about two hours, run as the steps of `make signoff` rather than as that one command (runs/route_11.rst).
+One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst).
 
 The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
