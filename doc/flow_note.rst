@@ -36,7 +36,7 @@ Cell list
      - for example ``ICGx1``, latches, LVT flops
      - barred
 
-Drives below x2 are kept off clock nets by the clock list and by the stages that use it. The tree stage stops when a buffer named in the block's clock file is not on the clock list, and it repairs the clock nets with every other buffer and inverter barred. After the tree stage and after global route, every clock is walked from its port through buffers, inverters and gates, and the stage stops on any cell that is not on the list. The ECO itself adds no clock cell. This block's clock edits in the ECO size clock drivers and gates up, and move a register that lies far from its leaf driver to a nearer leaf of the same tree whose arrival is within 10 ps of the register's own. A cell made in the database at that point leaves a net without a global route, on which the estimate stops (EST-0005), and insert_buffer stops in its own legalization on this block (runs/route_12.rst), so the edits only size and reconnect.
+Drives below x2 are kept off clock nets by the clock list and by the stages that use it. The tree stage stops when a buffer named in the block's clock file is not on the clock list, and it repairs the clock nets with every other buffer and inverter barred. After the tree stage and after global route, every clock is walked from its port through buffers, inverters and gates, and the stage stops on any cell that is not on the list. The ECO itself adds no clock cell. This block's clock edits in the ECO size clock drivers and gates up, and move a register that lies far from its leaf driver to a nearer leaf of the same tree, one whose arrival is within 10 ps. A cell made in the database at that point leaves a net without a global route, on which the estimate stops (EST-0005), and insert_buffer stops in its own legalization on this block (runs/route_12.rst), so the edits only size and reconnect.
 
 Delay cells are barred in every stage. They are freed for the hold repair of the tree stage, global route and the ECO (with the block's ECO file, which places delay cells of its own), and barred again as soon as it ends.
 

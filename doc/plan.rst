@@ -201,7 +201,7 @@ Clocks and resets
 
 ``core_clk`` enters at mid-north and feeds one tree with clock gates per unit and per window entry. ``apb_clk`` feeds only ``apb_bridge`` and the APB side of the handshake, next to the pins. Every configuration register and counter is in the core domain, so only the handshake crosses. The request and acknowledge levels cross through two-flop synchronizers, and address, write data, strobes, direction and read data sit in hold registers without reset that are stable while they cross. Crossings into ``apb_clk`` are bounded by one core period with ``set_max_delay``, crossings into ``core_clk`` by two, and none has a hold check.
 
-The core tree is built by the tree builder from a root buffer at the mid-north pin and ends at the clock gates. Each gate is split into copies, one for each group of at most 20 of its registers within a 20 um square, placed among them and sized by their number (ICGx2 up to 6 registers, ICGx3 up to 10, ICGx4 up to 14, ICGx5 up to 20). Each copy drives its registers directly, so a gated register's clock passes the port, the root buffer, five tree buffers, a leaf buffer and its gate. At global route (grt_15) these take 43, 54, 230, 52 and 52 ps at SS, 432 ps in all. Free registers hang on leaves of a second tree from the same port, which the builder balances against the gates' tree (392 ps for gated and 384 ps for free registers at the tree stage). Each SRAM clock pin has a buffer of its own beside its pin edge, fed from the nearest register leaf's input, so that it arrives with the registers and not a stage after them. The chip balances its own tree to this block's mean arrival, and with the 5% derate the unshared part of an insertion of 500 ps reaches the 25 ps of setup uncertainty, so the block holds its insertion to 500 ps, its port registers to 30 ps of the mean and its SRAM clock pins to 50 ps. On route_12 the mean arrival is 433 ps at SS and the latest 477 ps. The ECO then sizes up the leaf buffers and gates whose registers see too much clock slew, and the leaf buffers of late port registers.
+The core tree is built by the tree builder from a root buffer at the mid-north pin and ends at the clock gates. Each gate is split into copies, one for each group of at most 20 of its registers within a 20 um square, placed among them and sized by their number (ICGx2 up to 6 registers, ICGx3 up to 10, ICGx4 up to 14, ICGx5 up to 20). Each copy drives its registers directly, so a gated register's clock passes the port, the root buffer, five tree buffers, a leaf buffer and its gate. At global route (grt_15) these take 43, 54, 230, 52 and 52 ps at SS, 432 ps in all. Free registers hang on leaves of a second tree from the same port, which the builder balances against the gates' tree (392 ps for gated and 384 ps for free registers at the tree stage). Each SRAM clock pin has a buffer of its own beside its pin edge, fed from the nearest register leaf's input, so that it arrives with the registers and not a stage after them. The chip balances its own tree to this block's mean arrival, and with the 5% derate the unshared part of an insertion of 500 ps reaches the 25 ps of setup uncertainty, so the block holds its insertion to 500 ps, its port registers to 30 ps of the mean and its SRAM clock pins to 50 ps. On route_12 the mean arrival is 433 ps at SS and the latest 477 ps. The ECO then sizes up the leaf buffers and gates whose registers see too much clock slew, up to ICGx5 for gates, and the leaf buffers of late port registers.
 
 Each reset is asserted asynchronously and released through a reset synchronizer in its own domain. All functional flops use a synchronous reset from their synchronizer, because no ASAP7 scan flop has an asynchronous reset. ``fab_cap_tready`` and ``drv_cq_ready`` are gated by the synchronizer's output, which asserts at once, so no beat is accepted at the first edge of a reset. A copy of the core reset is synchronized into the ``apb_clk`` domain so that ``apb_bridge`` answers with ``apb_pslverr`` at once while the core is in reset or walking. An APB reset holds the request low for at least one APB period, the core drops an access whose request falls before it acts, and after the reset the APB side waits for the synchronized acknowledge to be seen low before its first request. An access cut by either reset therefore takes effect at most once, and never with another access's data.
 

@@ -163,9 +163,11 @@ In eco_20 the six leaf drivers moved to nets 19.6 to 36.5 ps later, each 4.3 to 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer4009/Y' and
    net 'net4000' at grid (374205, 57285): found route to 3 pins, expected 4
 
-The same error stopped eco_18. Its cause has not been traced, so the move was taken out again (commit 46790c6), and the early port registers stay as the tree leaves them. What stays of these trials is the stray-register rule, which now compares a candidate leaf with the register's own clock (in signoff_07's ECO it had moved ``walk_row[1]`` off a long wire onto a leaf that made it 40.2 ps early), and the gates' sizing ladder, which now ends on ICGx6p67DC and ICGx8DC, the kit's largest clock gates of the same function (``latch_posedge_precontrol``, pins CLK, ENA, SE and GCLK).
+The same error stopped eco_18, so the move was taken out (commit 46790c6).
 
-The ECO of commit 46790c6 (the stray-register rule and the gates' ladder, without the leaf move) was started on route_12 at 07:59 UTC as eco_22 and eco_23, to be followed by finish, views and the sign-off command (signoff_08). It had not ended when this record was written, so no figure of it is given here.
+The two other changes of commit 26ec7bb were then run alone on route_12 (eco_22 and eco_23, commit 46790c6): the stray-register rule, which compares a candidate leaf with the register's own clock (in signoff_07's ECO it had moved ``walk_row[1]`` off a long wire onto a leaf that made it 40.2 ps early), and the gates' sizing ladder, which goes on to ICGx6p67DC and ICGx8DC, the kit's largest clock gates of the same function (``latch_posedge_precontrol``, pins CLK, ENA, SE and GCLK). The first round read +15.9 ps of setup and +2.0 ps of hold extracted, with no clock driver left at the top of its ladder. The second round sized five port leaves (latest port register from +33.2 to +24.5 ps) and then stopped in repair_design on the same RSZ-0074, on the same net ``net4000`` as eco_21. The error therefore does not come from the leaf move but from one of these two changes, and which one has not been traced. Both were taken out, so the flow is again that of commit 0fcf1e1, whose two rounds complete (eco_14, eco_15), and signoff_07's clock pin slew stays open.
+
+No block of this pass is signed off. The next step is to trace RSZ-0074 on eco_22's database (net ``net4000``, driven by ``rebuffer4009``), then to run the larger gates alone.
 
 Correlation and margins
 -----------------------

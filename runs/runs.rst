@@ -1139,3 +1139,25 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_12.rst
+   * - eco_22
+     - 46790c6
+     - ECO first round with the stray-register rule and the gate ladder to ICGx8DC alone; seven route passes
+     - +15.9
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_12.rst
+   * - eco_23
+     - 46790c6
+     - ECO second round: stopped in repair_design on RSZ-0074 on the same net as eco_21; both changes taken out
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_12.rst

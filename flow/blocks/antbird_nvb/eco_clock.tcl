@@ -63,10 +63,9 @@ puts "eco: $sram_clock_buffers of $macros SRAM clock pins buffered here, the oth
 # over eco_clock_slew_ps at SS and farther than eco_stray_sink_um from its driver moves to
 # the nearest leaf of the same tree within that distance: a leaf whose chain of clock
 # buffers starts at the same net, so that no clock gate is added or left out, and whose
-# driver's output arrives within eco_stray_arrival_ps of the register's own clock at SS,
-# so that the register keeps its place in the tree. The register's clock includes the old
-# wire's delay: compared with the old driver's output instead, a port register moved in
-# the first trial on route_12 landed 34 ps before the mean.
+# driver's output arrives within eco_stray_arrival_ps of the old one's at SS, so that the
+# register keeps its place in the tree. The register tree and the clock gates' tree both
+# start at the clock port, 100 ps or more apart.
 set eco_stray_sink_um 40
 set eco_stray_arrival_ps 10
 set eco_clock_slew_ps 65
@@ -153,7 +152,7 @@ dict for {root drivers} $leaves {
                 || [get_property $pin slew_max] * 1.0 <= $eco_clock_slew_ps} continue
             set best ""
             set best_distance $limit
-            set arrival [get_property $pin arrival_max_rise]
+            set arrival [output_arrival $driver]
             foreach other $drivers {
                 if {$other eq $driver} continue
                 if {abs([output_arrival $other] - $arrival) > $eco_stray_arrival_ps} continue
@@ -221,11 +220,10 @@ puts "eco: $relocated leaf drivers moved beside their registers"
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate
 # whose sinks see more than eco_clock_slew_ps at SS, about 60 ps at TT, takes the next
-# size up. The gates' ladder ends on the kit's two largest gates: with ICGx5 at its top,
-# 10 registers on gates that drive them directly stood at 61.1 ps at TT in signoff_07.
+# size up.
 set clock_ladders [list \
     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
-    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}]
+    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}]
 set eco_clock_rounds 3
 for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
     set resized 0
