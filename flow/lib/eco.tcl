@@ -59,6 +59,13 @@ set clock_edits $::env(BLOCK_DIR)/eco_clock.tcl
 if {[file exists $clock_edits]} {
     source $clock_edits
 }
+# The nets that the clock edits reconnected or whose cells they resized or moved are
+# routed globally again before the estimate reads their routes. Without it a resized clock
+# gate's enable net kept a route that missed the gate's new pin (EST-0026), and
+# repair_design stopped on it in the second round with RSZ-0074: net4000 into a gate of
+# the parser's skid buffer, on route_12 (eco_21, eco_23).
+global_route -end_incremental
+global_route -start_incremental
 
 # Then every net is estimated from its global route, and the extraction replaces the
 # estimate on every net that it holds. A net that a repair creates, splits or reconnects is

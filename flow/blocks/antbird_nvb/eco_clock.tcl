@@ -184,9 +184,20 @@ puts "eco: $moved stray clock sinks moved to a nearer leaf of their tree, $stran
 # leaf driver whose registers see more than eco_clock_slew_ps at SS, and whose centre lies
 # more than eco_leaf_offset_um from theirs, moves to their centre; the ECO's legalization
 # places it and both its nets are routed again.
+# Clock gates take the same rule: a gate that the tree stage did not split stayed where
+# global placement put it, beside its enable logic. On signoff_07's block,
+# u_range_tracker.g_group[5].u_group.g_tag[4].u_gate_overflow.u_cell, an ICGx5, stood at
+# x = 80 um and its 13 registers between x = 51 and 70 um, at 74.1 ps of clock slew at SS
+# and 61.1 ps at TT.
 set eco_leaf_offset_um 10
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $tech_clock_gates && [clock_output_net $inst] ne "NULL"} {
+        lappend gates $inst
+    }
+}
 set relocated 0
-foreach driver [concat {*}[dict values $leaves]] {
+foreach driver [concat {*}[dict values $leaves] $gates] {
     set net [clock_output_net $driver]
     set count 0
     set sum_x 0
@@ -215,15 +226,16 @@ foreach driver [concat {*}[dict values $leaves]] {
     puts [format "eco: %s moved %.1f um to the centre of its %d registers, %.1f ps of slew at SS" \
         [$driver getName] [ord::dbu_to_microns $offset] $count $worst]
 }
-puts "eco: $relocated leaf drivers moved beside their registers"
+puts "eco: $relocated leaf drivers and clock gates moved beside their registers"
 
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate
-# whose sinks see more than eco_clock_slew_ps at SS, about 60 ps at TT, takes the next
-# size up.
+# whose sinks see more than eco_clock_slew_ps at SS takes the next size up. On
+# signoff_07's block the clock pins over 50 ps at TT read 1.15 to 1.34 times as much at
+# SS, so 65 ps at SS stands for 48 to 57 ps at TT.
 set clock_ladders [list \
     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
-    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}]
+    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}]
 set eco_clock_rounds 3
 for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
     set resized 0
