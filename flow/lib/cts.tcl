@@ -136,6 +136,7 @@ proc split_clock_gates {block width_um} {
     set copies 0
     set split 0
     set moved_enables 0
+    set centred 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getName] ni $::tech_clock_gates} continue
@@ -191,15 +192,22 @@ proc split_clock_gates {block width_um} {
             }
             set groups $rows
         }
-        if {[llength $groups] < 2} continue
-        incr split
+        # A gate whose registers form one group is not copied, but it too moves to their
+        # centre: left where global placement put it, beside its enable logic, such a
+        # gate of 13 registers stood 10 to 20 um to one side of them and broke the 60 ps
+        # clock slew limit at TT even at ICGx5 (signoff_07).
+        if {[llength $groups] > 1} {
+            incr split
+        } else {
+            incr centred
+        }
         set inputs {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend inputs [list [[$iterm getMTerm] getName] [$iterm getNet]]
             }
         }
-        # The first stretch keeps the original gate, which moves to its centre.
+        # The first group keeps the original gate, which moves to its centre.
         set index 0
         foreach group $groups {
             set sx 0
@@ -246,7 +254,7 @@ proc split_clock_gates {block width_um} {
             incr index
         }
     }
-    puts "cts: $split clock gates split, $copies copies added, $moved_enables moved gates given a nearer test enable"
+    puts "cts: $split clock gates split, $copies copies added, $centred unsplit gates moved to their registers' centre, $moved_enables moved gates given a nearer test enable"
 }
 if {[info exists clock_gate_split_um] && $clock_gate_split_um > 0} {
     split_clock_gates $block $clock_gate_split_um
