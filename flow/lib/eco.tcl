@@ -59,13 +59,23 @@ set clock_edits $::env(BLOCK_DIR)/eco_clock.tcl
 if {[file exists $clock_edits]} {
     source $clock_edits
 }
-# The nets that the clock edits reconnected or whose cells they resized or moved are
-# routed globally again before the estimate reads their routes. Without it a resized clock
-# gate's enable net kept a route that missed the gate's new pin (EST-0026), and
-# repair_design stopped on it in the second round with RSZ-0074: net4000 into a gate of
-# the parser's skid buffer, on route_12 (eco_21, eco_23).
-global_route -end_incremental
-global_route -start_incremental
+# A signal net whose pins the clock edits moved, such as a resized or moved clock gate's
+# enable, keeps a global route that misses its new pin (EST-0026), and repair_design stops
+# on such a net with RSZ-0074 when it buffers it (net4000 into a resized gate of the
+# parser's skid buffer, eco_21 and eco_23). Routing those nets globally again before the
+# estimate left another net's route short of a pin, with the same stop (eco_24). So the
+# repairs of this round leave those nets alone: they are held while the repairs run, keep
+# the extraction's parasitics, and are routed again at the round's end; the next round
+# repairs them from their new extraction.
+set held_nets {}
+dict for {name pins} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: round $eco_round, [llength $held_nets] signal nets that the clock edits changed are held from the repairs"
 
 # Then every net is estimated from its global route, and the extraction replaces the
 # estimate on every net that it holds. A net that a repair creates, splits or reconnects is
@@ -83,6 +93,9 @@ repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $eco_max_passes
 unset_dont_use $tech_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 source $::env(BLOCK_DIR)/eco.tcl
 set_dont_use $tech_hold_cells
 global_connect
