@@ -59,43 +59,28 @@ set clock_edits $::env(BLOCK_DIR)/eco_clock.tcl
 if {[file exists $clock_edits]} {
     source $clock_edits
 }
-# A signal net whose pins the clock edits moved, such as a resized or moved clock gate's
-# enable, keeps a global route that misses its new pin (EST-0026), and repair_design stops
-# on such a net with RSZ-0074 when it buffers it (net4000 into a resized gate of the
-# parser's skid buffer, eco_21 and eco_23). Routing those nets globally again before the
-# estimate left another net's route short of a pin, with the same stop (eco_24). So the
-# repairs of this round leave those nets alone: they are held while the repairs run, keep
-# the extraction's parasitics, and are routed again at the round's end; the next round
-# repairs them from their new extraction.
-set held_nets {}
-dict for {name pins} [net_pins $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend held_nets $net
-}
-puts "eco: round $eco_round, [llength $held_nets] signal nets that the clock edits changed are held from the repairs"
-
-# Then every net is estimated from its global route, and the extraction replaces the
+# Then every net is estimated from its placement, and the extraction replaces the
 # estimate on every net that it holds. A net that a repair creates, splits or reconnects is
-# estimated again from its new global route. Without the estimate, repair_design warned
+# estimated again from its new Steiner tree. Without the estimate, repair_design warned
 # EST-0027 and timed such nets as if they had no wire: eco_06's slew buffers and the hold
 # buffers behind them read 55 ps of setup and 30 ps of hold worse once extracted. The
 # estimate comes after the clock edits, since edits made once it stands leave nets marked
 # for a new estimate, and the repairs then stop on EST-0104 (eco_07).
-estimate_parasitics -global_routing
+# The estimate is not taken from the global routes: those of a net whose pins moved, in
+# this round's clock edits or in the round before, miss the moved pins (EST-0026), since
+# the incremental global route of a round does not renew the guides that the next round
+# reads, and repair_design stopped with RSZ-0074 on the first such net that it buffered:
+# in the second round on route_12 (eco_21, eco_23, eco_26) and on route_13 (eco_28), and in
+# the first round once those nets were routed globally again before the estimate (eco_24).
+estimate_parasitics -placement
 read_extraction $::env(SPEF)
 
-# Extraction finds longer slews than the global-route estimate did, so slew and load are
+# Extraction finds longer slews than the estimate did, so slew and load are
 # repaired again first, with a margin.
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $eco_max_passes
 unset_dont_use $tech_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
 source $::env(BLOCK_DIR)/eco.tcl
 set_dont_use $tech_hold_cells
 global_connect
