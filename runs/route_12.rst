@@ -1,7 +1,7 @@
 Seventh pass (route_12): a tree that ends at the clock gates
 =============================================================
 
-Runs cts_18 to signoff_08. The sixth pass's block met sign-off, but the project's clock arrival check failed on it with 44 problems at SS: insertion up to 587.3 ps against 500 ps, 20 port registers up to 55.1 ps from the mean against 30 ps, and 8 SRAM clock pins up to 72.2 ps against 50 ps. This pass changes the tree stage and the ECO's clock edits, and was built by one ``make signoff`` from a clean checkout.
+Runs cts_18 to signoff_07. The sixth pass's block met sign-off, but the project's clock arrival check failed on it with 44 problems at SS: insertion up to 587.3 ps against 500 ps, 20 port registers up to 55.1 ps from the mean against 30 ps, and 8 SRAM clock pins up to 72.2 ps against 50 ps. This pass changes the tree stage and the ECO's clock edits, and was built by one ``make signoff`` from a clean checkout.
 
 Cause
 -----

@@ -1161,3 +1161,146 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_12.rst
+   * - eco_24
+     - ec0a508
+     - trial on route_12: ECO with unsplit clock gates moved to their registers, gate ladder to ICGx8DC, and the edited nets routed globally before the estimate; first round stopped on RSZ-0074 at a net that no edit touched
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_25
+     - ec0a508 + d7502da's ECO
+     - trial on route_12: nets whose pins the clock edits moved held from the repairs; 12 gates moved, no clock driver left at the top of its ladder; seven route passes
+     - +18.6
+     - 0
+     - -19.5
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_26
+     - ec0a508 + d7502da's ECO
+     - second round on eco_25: stopped on RSZ-0074 at net4000, whose pins had moved in the first round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - place_15
+     - 436c86f
+     - make signoff from a clean checkout: synthesis to placement, as place_14
+     - -17.1
+     - -17.06
+     - not run
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - cts_23
+     - 436c86f
+     - clock tree and repair; 161 unsplit gates moved to their registers' centre; 3,127 delay cells
+     - +1.2
+     - 0
+     - +5.0
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - grt_16
+     - 436c86f
+     - global route and repair
+     - +20.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - route_13
+     - 436c86f
+     - detailed route, 0 violations after seven passes in 19.1 min at 12 threads; extracted; 137 of the 200 worst endpoints beyond 20 ps of the estimate
+     - +21.1
+     - 0
+     - -5.7
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_27
+     - d7502da
+     - ECO first round on route_13: 5 leaf drivers moved, 27 clock drivers sized up; seven route passes
+     - +23.6
+     - 0
+     - -2.4
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_28
+     - d7502da
+     - ECO second round: stopped on RSZ-0074 at net7297, whose pins had moved in the first round; make signoff stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_29
+     - 1867079
+     - ECO first round on route_13, nets estimated from placement; seven route passes
+     - +21.9
+     - -
+     - -29.3
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_30
+     - 1867079
+     - ECO second round on eco_29: repairs completed; latest port register +59.2 ps at SS before them; route not ended when recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_31
+     - ec0a508 + 1867079's ECO
+     - trial on route_12, nets estimated from placement; 12 gates moved; eight route passes
+     - +18.3
+     - -
+     - -21.3
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_32
+     - ec0a508 + 1867079's ECO
+     - second round on eco_31: repairs completed; route not ended when recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst

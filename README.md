@@ -6,7 +6,9 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 Release 1.1 is signed off. Run signoff_06 (`signoff run signoff/antbird_nvb.toml -j 10 --record` on the sixth pass's block, commit fe0b906) ends SIGNOFF PASS with 28 checks passed, in `func` and `shift` at SS, TT and FF. The sixth pass was built in an empty build folder, through detailed routing, a two-round ECO on the routed database, fill, GDS and views (runs/route_11.rst). Requirement 6 (stage margins) is met in that pass; requirement 5 (RC correlation) is not, and the project's clock arrival check fails on its own tighter limits; both are listed below and in `signoff/pending`.
 
-Since then the clock tree ends at the clock gates (the seventh pass, runs/route_12.rst). One `make signoff` from a clean checkout of commit 0fcf1e1 took 3 h 9 min and ended SIGNOFF FAIL on one item: clock pin slew at TT reads 61.1 ps against 60 ps on 10 of 14,852 pins. Those pins sit on clock gates that the ECO had already sized to ICGx5, the top of its ladder. An ECO that goes on to larger gates stopped in its second round on RSZ-0074 and was taken out again, so the flow is that of 0fcf1e1. Release 1.1 stays the signed-off block.
+Since then the clock tree ends at the clock gates (the seventh pass, runs/route_12.rst). One `make signoff` from a clean checkout of commit 0fcf1e1 took 3 h 9 min and ended SIGNOFF FAIL on one item: clock pin slew at TT reads 61.1 ps against 60 ps on 10 of 14,852 pins. Those pins sit on two clock gates of 13 registers each that the tree stage had not split and so had left where placement put them, 10 to 20 um beside their registers; the ECO had already sized them to ICGx5.
+
+The eighth pass (runs/route_13.rst) moves such gates to their registers' centre at the tree stage (commit 436c86f) and in the ECO, whose gate sizes now go on to ICGx8DC (ec0a508). Its `make signoff` from a clean checkout reached a routed block with zero router violations (route_13, +21.1 ps extracted) and a first ECO round at +23.6 ps, and then stopped in the ECO's second round on RSZ-0074. The cause: the ECO estimated nets from their global routes, and a net whose pins an earlier edit had moved has a route that misses them. The ECO now estimates from placement under the extraction (commit 1867079). With it both ECO rounds' repairs complete on route_12 and on route_13, and each first round routes to zero violations (eco_29: +21.9 ps setup, -29.3 ps hold extracted); the second rounds' routes had not ended when this was written. No block of the eighth pass has been through sign-off, so release 1.1 stays the signed-off block and the flow at the head is not yet shown by a complete run.
 
 ## Targets and results
 
@@ -85,9 +87,9 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the signed-off block of the sixth pass, and `signoff run signoff/antbird_nvb.toml --release` on it also ends SIGNOFF PASS (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off: signoff_06 passes all 28 checks that apply. The reset and scan shift simulations pass on the final netlist.
 
-The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their global routes and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
+The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
 
-Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (103 of the 200 worst endpoints beyond 20 ps on route_12, 57 on route_11), after three attempts; the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on the seventh pass's block misses only on 8 port registers (-40.2 to +30.2 ps at SS); and sign-off's clock pin slew on the seventh pass's block (61.1 ps at TT on 10 pins in signoff_07). The sign-off margin on setup is 3.8 ps at SS on the signed-off block, and 13.8 ps on the seventh pass's. On the ECO's previous block (signoff_05) the sign-off command read its worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing, and why has not been traced. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
+Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (103 of the 200 worst endpoints beyond 20 ps on route_12, 57 on route_11), after three attempts; the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on the seventh pass's block misses only on 8 port registers (-40.2 to +30.2 ps at SS); and sign-off's clock pin slew on the seventh pass's block (61.1 ps at TT on 10 pins in signoff_07), whose fix has not yet been through sign-off. The sign-off margin on setup is 3.8 ps at SS on the signed-off block, and 13.8 ps on the seventh pass's. On the ECO's previous block (signoff_05) the sign-off command read its worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing, and why has not been traced. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
 
 One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst).
 
