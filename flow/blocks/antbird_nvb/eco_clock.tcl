@@ -135,6 +135,8 @@ foreach inst [$block getInsts] {
     }
 }
 set limit [ord::microns_to_dbu $eco_stray_sink_um]
+# drivers whose output nets this round's edits change: their extracted wires are stale
+set eco_stale_drivers {}
 set moved 0
 set stranded 0
 dict for {root drivers} $leaves {
@@ -169,6 +171,8 @@ dict for {root drivers} $leaves {
             }
             $iterm disconnect
             $iterm connect [clock_output_net $best]
+            dict set eco_stale_drivers [$driver getName] 1
+            dict set eco_stale_drivers [$best getName] 1
             incr moved
             puts [format "eco: %s moved from %s to %s, %.1f um from its new driver" [$register getName] \
                 [$driver getName] [$best getName] [ord::dbu_to_microns $best_distance]]
@@ -222,6 +226,7 @@ foreach driver [concat {*}[dict values $leaves] $gates] {
     if {$offset <= [ord::microns_to_dbu $eco_leaf_offset_um]} continue
     set box [$driver getBBox]
     $driver setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+    dict set eco_stale_drivers [$driver getName] 1
     incr relocated
     puts [format "eco: %s moved %.1f um to the centre of its %d registers, %.1f ps of slew at SS" \
         [$driver getName] [ord::dbu_to_microns $offset] $count $worst]
@@ -233,6 +238,13 @@ puts "eco: $relocated leaf drivers and clock gates moved beside their registers"
 # whose sinks see more than eco_clock_slew_ps at SS takes the next size up. On
 # signoff_07's block the clock pins over 50 ps at TT read 1.15 to 1.34 times as much at
 # SS, so 65 ps at SS stands for 48 to 57 ps at TT.
+# A driver that this round moved, or whose sinks it changed, is not sized here: its nets
+# are still timed on the extracted wires of its old place and sinks. In eco_29,
+# clkbuf_leaf_133_core_clk_regs, a BUFx8, moved 19.8 um to its registers and was then
+# sized up in three steps to a BUFx24 on the 94.6 ps that its old wire gave; extracted in
+# its new place, at 200 ps of input slew, the BUFx24 put its port registers 59.1 ps after
+# the mean at SS, and a BUFx12f in its place 43.8 ps, at 63.8 ps of clock slew. The next
+# round sizes such a driver on its new extraction.
 set clock_ladders [list \
     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
     {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}]
@@ -243,6 +255,7 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[lsearch -exact [join $clock_ladders] $master] < 0} continue
+        if {[dict exists $eco_stale_drivers [$inst getName]]} continue
         set next ""
         foreach ladder $clock_ladders {
             set position [lsearch -exact $ladder $master]
@@ -272,7 +285,7 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
         $inst swapMaster [[ord::get_db] findMaster $next]
         incr resized
     }
-    puts "eco: round $round, $resized clock drivers sized up for sink slew over $eco_clock_slew_ps ps at SS, $unresolved already at the largest size"
+    puts "eco: round $round, $resized clock drivers sized up for sink slew over $eco_clock_slew_ps ps at SS, $unresolved already at the largest size, [dict size $eco_stale_drivers] moved or changed drivers left for the next round"
     if {$resized == 0} break
 }
 
@@ -284,7 +297,8 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 # than eco_port_skew_ps at SS takes the next size up, which shortens its own delay and its
 # wire's; a driver already at the largest size is counted. Early port registers are left
 # alone, since a smaller driver would break the clock slew limit. The repair aims at the
-# block's own port offset limit, which is tighter than sign-off's.
+# block's own port offset limit, which is tighter than sign-off's. Drivers that this round
+# moved or whose sinks it changed are left for the next round, as in the sizing above.
 set eco_port_skew_ps $clock_port_offset_ps
 set eco_port_skew_rounds 4
 set eco_port_skew_clock core_clk
@@ -361,6 +375,7 @@ for {set round 1} {$round <= $eco_port_skew_rounds + 1} {incr round} {
     set swapped {}
     set unresolved 0
     dict for {name inst} $drivers {
+        if {[dict exists $eco_stale_drivers $name]} continue
         set master [[$inst getMaster] getName]
         set next ""
         foreach ladder $clock_ladders {
