@@ -180,7 +180,7 @@ These cases come from working the layout scripts and the run records through aga
      - The ECO stage has never completed on a routed database. Run eco_01 stopped at DRT-1231 on the pin of a net that the ECO had not touched
      - serious
      - The ECO removes every signal wire after its edits and routes the block once from its guides. A retry in the same session kept the stopped pass's markers and stalled on them (eco_03)
-     - eco_06 completed with zero violations on route_10's database but timed the nets that its repairs made without wires (-55.4 ps setup, -30.4 ps hold extracted). The ECO now estimates those nets from their global routes and runs in two rounds, the second on the first one's extraction: eco_12 and eco_13 completed with zero violations on route_11's database, at +3.8 ps setup and +7.1 ps hold extracted, and signoff_06 passes slack and electrical on the block finished from them (runs/route_11.rst). Reopened in part: once the clock edits move or resize clock gates, the second round stopped on RSZ-0074, because the global routes that its estimate read missed pins that the first round had moved (eco_26, eco_28, runs/route_13.rst). The ECO now estimates from placement under the extraction, and both rounds' repairs complete on route_12 and route_13 (eco_29 to eco_32); no block finished from them has been through sign-off yet
+     - eco_06 completed with zero violations on route_10's database but timed the nets that its repairs made without wires (-55.4 ps setup, -30.4 ps hold extracted). The ECO now estimates those nets from their global routes and runs in two rounds, the second on the first one's extraction: eco_12 and eco_13 completed with zero violations on route_11's database, at +3.8 ps setup and +7.1 ps hold extracted, and signoff_06 passes slack and electrical on the block finished from them (runs/route_11.rst). Reopened in part: once the clock edits move or resize clock gates, the second round stopped on RSZ-0074, because the global routes that its estimate read missed pins that the first round had moved (eco_26, eco_28, runs/route_13.rst). The ECO now estimates from placement under the extraction, and both rounds' repairs complete on route_12 and route_13 (eco_29 to eco_32). Both rounds then routed to zero violations on route_13 (eco_29 and eco_33; eco_34 and eco_35 with commit a4099d9, which sizes a moved clock driver only in the next round), and signoff_09 passes slack, electrical and clocks on the block finished from eco_35 (runs/route_13.rst)
    * - L4
      - The bound of two core periods from ``apb_clk`` into ``core_clk`` holds only if the core captures the hold registers no earlier than two core edges after the first synchronizer stage can see the request level. No test checks that order
      - serious
@@ -190,7 +190,7 @@ These cases come from working the layout scripts and the run records through aga
      - The clock distribution below the split clock gates is what the tree builder made, not a structure designed from the floorplan
      - minor
      - The tree was found deep rather than long: every register sat about 500 ps from the port at either end of the strip as in the middle, with two builder levels below each of 591 gate copies. The tree now ends at the gates, each copy driving at most 20 registers within a 20 um square, and the SRAM clock buffers take the leaf driver's input (doc/plan.rst, Clocks and resets). No trunk was built
-     - cts_17 against cts_21 and signoff_07 (runs/route_12.rst): mean ``core_clk`` arrival at SS 433.5 ps and the latest 486.4 ps on the finished block, against 504.6 and 587.3 ps on signoff_06's; port register skew 36.4 ps at SS against 50.9 ps; SRAM clock pins within -27.7 ps against +72.2 ps. Open: sign-off's clock pin slew (61.1 ps at TT on 10 pins in signoff_07), whose cause, unsplit clock gates left beside their registers, is fixed at the tree stage (cts_23) and in the ECO but not yet through sign-off (runs/route_13.rst), and 8 port registers beyond the block's own 30 ps
+     - cts_17 against cts_21 and signoff_07 (runs/route_12.rst): mean ``core_clk`` arrival at SS 433.5 ps and the latest 486.4 ps on the finished block, against 504.6 and 587.3 ps on signoff_06's; port register skew 36.4 ps at SS against 50.9 ps; SRAM clock pins within -27.7 ps against +72.2 ps. Sign-off's clock pin slew (61.1 ps at TT on 10 pins in signoff_07), caused by unsplit clock gates left beside their registers, is fixed at the tree stage (cts_23) and in the ECO: 54.0 ps at TT in release_03, port register skew 35.1 ps at SS (runs/route_13.rst). Open: the project's own clock arrival check, 9 problems on signoff_09's block (insertion 510.2 ps against 500 ps behind one leaf driver that the ECO's last round moved, and 8 port registers beyond 30 ps)
    * - L6
      - The ``counter_shadow`` survivor is listed as out of reach of any test, but a counter deposited just below 2\ :sup:`32` carries into COUNTER_HI within a few events
      - minor

@@ -1,6 +1,15 @@
 Antbird-NVB releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``, which records it. Its block is the eighth pass (runs/route_13.rst), and it is signed off: ``signoff run signoff/antbird_nvb.toml -j 12 --record`` at commit c78d185 (signoff_09) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block, at commit ec4d8de with signoff_09's figures recorded in runs/signoff.csv (release_03, 17:37 to 18:07 UTC), ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The RTL, constraints and floorplan are those of release 1.1; the tree stage (commit 436c86f) and the ECO (commits ec0a508, 1867079 and a4099d9) changed.
+
+The block was built in steps: ``make signoff`` from a clean checkout of commit 436c86f ran through detailed routing (route_13, flow start 10:28 UTC, route done at 11:25), and its ECO, taken at a later commit, stopped in the second round on RSZ-0074 (eco_28). The outputs of synthesis to detailed routing, with their content stamps, were then copied into the build folder of a clean checkout of commit a4099d9, where ``make finish views`` reran only the ECO's two rounds (eco_34 and eco_35, 15:58 to 17:04), fill, GDS and the views (17:04 to 17:12): no input of synthesis to detailed routing differs between 436c86f and a4099d9, and the stages rerun on content. ``make checks`` ran beside signoff_09 (17:14 to 17:34); the RC correlation and the clock arrival check are open, as listed in signoff/pending, and every other check passes. ``make handoff`` gathered the block's databases, views and reports after the release run; its manifest is runs/handoff_manifest.txt, written at commit ec4d8de with this record's documents not yet committed, which is why it says modified.
+
+Figures are in the README's table, each with its run. The setup margin at sign-off is 18.7 ps at SS, and hold 6.3 ps at FF.
+
 Release 1.1
 -----------
 

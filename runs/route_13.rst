@@ -1,7 +1,7 @@
 Eighth pass (route_13): clock gates at their registers' centre, and an ECO that changes nets
 ============================================================================================
 
-Runs eco_24 to eco_32, on route_12 and on route_13. signoff_07 failed on one item: clock pin slew at TT reads 61.1 ps against 60 ps on 10 of 14,852 pins. This pass finds the cause of those pins, fixes it at the tree stage and in the ECO, and makes the ECO's second round complete when its clock edits move pins. No block of this pass has been through sign-off yet.
+Runs eco_24 to eco_36 and signoff_08 to signoff_10, on route_12 and on route_13. signoff_07 failed on one item: clock pin slew at TT reads 61.1 ps against 60 ps on 10 of 14,852 pins. This pass finds the cause of those pins, fixes it at the tree stage and in the ECO, makes the ECO's second round complete when its clock edits move pins, and stops the ECO from sizing clock drivers on the extracted wires of their old place. Its block passes sign-off: signoff_09 ends SIGNOFF PASS with 28 checks passed.
 
 Cause of the clock pin slew
 ---------------------------
@@ -55,11 +55,11 @@ In the second round the warnings name nets whose pins moved in the first round, 
    * - eco_29, eco_30
      - 1867079, route_13
      - nets estimated from their placement (Steiner trees), not from global routes, under the extraction; nothing held
-     - first round +21.9 ps setup, -29.3 ps hold extracted, 0 router violations after seven passes (23,462 to 0); the second round's repairs completed without RSZ-0074; its route had not ended when this record was written
+     - first round +21.9 ps setup, -29.3 ps hold extracted, 0 router violations after seven passes (23,462 to 0); the second round's repairs completed without RSZ-0074, and its route was stopped by the end of a session; run again as eco_33, it routed to 0 violations
    * - eco_31, eco_32
      - the ECO files of 1867079, route_12
      - as eco_29
-     - first round +18.3 ps, -21.3 ps extracted, 0 router violations after eight passes (24,004 to 0); the second round's repairs completed without RSZ-0074; its route had not ended when this record was written
+     - first round +18.3 ps, -21.3 ps extracted, 0 router violations after eight passes (24,004 to 0); the second round's repairs completed without RSZ-0074, and its route was stopped by the end of a session and not run again
 
 The placement estimate builds no tree from global routes, so RSZ-0074 cannot arise; the extraction still replaces it on every net that it holds, and only the nets that the repairs make are timed on the estimate.
 
@@ -101,7 +101,6 @@ The pass on route_13
      - +23.6 extracted
      - -2.4 extracted
      - 5 leaf drivers moved (no gate needed it), 27 clock drivers sized up, port skew repair from +42.5 to +30.8 ps at SS
-
    * - eco_29
      - first ECO round, commit 1867079, restarted from route_13
      - +21.9 extracted
@@ -111,13 +110,70 @@ The pass on route_13
      - second ECO round, commit 1867079
      - -
      - -
-     - repairs completed; before them the latest port register read +59.2 ps at SS against a mean of 435.8 ps (27 beyond the block's 30 ps), and the port skew sizing was undone; route not ended at the time of this record
+     - repairs completed; before them the latest port register read +59.2 ps at SS against a mean of 435.8 ps (27 beyond the block's 30 ps), and the port skew sizing was undone; the route was stopped by the end of a session
+   * - eco_33
+     - eco_30 run again (``make finish views`` in the same build folder)
+     - +21.7 extracted
+     - +3.6 extracted
+     - 0 router violations after eight passes (23,549 to 0) in 21.4 minutes; 7 clock drivers sized, 20 hold buffers
+   * - signoff_08
+     - sign-off of eco_33's block (-j 12, 25 min)
+     - +21.7
+     - +3.6
+     - SIGNOFF FAIL, 26 passed; failed only clocks, on its pending row, under which nothing fails: clock pin slew at most 48.2 ps at TT, port registers within 39.4, 39.3 and 44.1 ps of the mean at SS, TT and FF; ``make checks``: the clock arrival check 11 problems (port registers -43.7 to +31.6 ps), the others pass or are open as listed
+   * - eco_34
+     - first ECO round, commit a4099d9, restarted from route_13
+     - +18.9 extracted
+     - -23.6 extracted
+     - 17 clock drivers sized, 14 moved or changed ones left for the second round; 0 router violations after seven passes (23,587 to 0) in 19.0 minutes
+   * - eco_35
+     - second ECO round, commit a4099d9
+     - +18.7 extracted
+     - +6.3 extracted
+     - latest port register +37.9 ps at SS before the repairs (eco_30: +59.2); 0 router violations after eight passes (23,593 to 0) in 22.1 minutes
+   * - signoff_09
+     - sign-off of eco_35's block (-j 12, 23 min), commit c78d185
+     - +18.7
+     - +6.3
+     - SIGNOFF PASS, 28 passed; ``make checks``: the clock arrival check 9 problems (insertion 510.2 ps against 500, port registers -39.5 to +31.1 ps), the others pass or are open as listed
+   * - release_03
+     - ``signoff run --release -j 12`` on signoff_09's block, commit ec4d8de (30 min)
+     - +18.7
+     - +9.2 at SS, +15.8 at TT, +6.3 at FF
+     - SIGNOFF PASS, 29 passed; clock pin slew 54.0 ps at TT; port registers within 35.1, 38.9 and 43.9 ps of the mean at SS, TT and FF; pin slew 295.5 ps at SS; static drop 2.13%
 
 In eco_27 only five leaf drivers were far from their registers and no clock gate was, against twelve gates on route_12, since the tree stage had already moved them.
+
+Port registers after the ECO's first round
+-------------------------------------------
+
+eco_30 began with port registers up to +59.2 ps after the mean at SS. All seven above +56 ps are on ``clkbuf_leaf_133_core_clk_regs``, read on eco_29's database with its own extraction (one session, SS):
+
+.. code-block:: text
+
+   +59.1 u_submission_stage.drv_sq_data[244]$_DFF_P_/CLK  clkbuf_leaf_133_core_clk_regs BUFx24, 20 sinks, (367.4, 32.9)
+   leaf 133 input: 392.3 ps, slew 203.3 ps; output 481.5 ps    (route_13: a BUFx8 at (313.1, 50.2))
+   leaf 120 input: 389.0 ps, slew 195.1 ps; output 459.3 ps    a BUFx12f on the same parent, clkbuf_4_12__f_core_clk_regs
+
+The first round moved leaf 133 19.8 um to its registers, and then its three sizing steps took it from BUFx8 to BUFx24, each on the 94.6 ps of sink slew that the extraction gave: the extraction of the wire from its old place, since a moved driver's nets keep their extracted parasitics until the next extraction. Once routed, the BUFx24, at 200 ps of input slew, is 22 ps slower than the BUFx12f beside it. Trials on the same database and extraction (one session each):
+
+.. code-block:: text
+
+   as routed                               latest port register +59.1 ps
+   parent clkbuf_4_12__f as BUFx16f        +58.7 ps
+   parent as BUFx24                        +61.6 ps
+   leaf 133 as BUFx12f                     +43.8 ps, 63.8 ps of clock slew at SS
+
+A larger parent does not help: the slew at the leaves' inputs is the wire's. Commit a4099d9: a driver that a round moved, or whose sinks it changed, is sized neither for slew nor for port skew in that round, and the next round sizes it on its new extraction. In eco_34 the first round sized 17 drivers and left 14, and eco_35 began with the latest port register at +37.9 ps.
+
+The same rule leaves a driver that the last round moves unsized. In eco_35, ``clkbuf_leaf_19_core_clk``, a BUFx8 moved in both rounds, ended 43 um from one of its clock gates, ``u_range_tracker.g_entry[13].u_entry.u_gate_first.u_cell_split1``, with 68.4 ps of slew at the gate's clock pin; that gate's 13 registers arrive at 510.2 ps at SS, above the project's insertion limit of 500 ps, which signoff_09's checks report. In eco_33 the same leaf was a BUFx12f 34 um from the gate, and those registers arrived at 477.7 ps. A trial of the ECO that moves clock drivers only in its first round (eco_36, the second round on eco_34's database in a scratch checkout) was killed by the kernel for lack of memory in its route, at 50% of the first pass, while two other runs shared the machine; it has to be run again.
+
+Repeatability
+-------------
+
+``make signoff`` from a clean checkout of commit c78d185 (runs place_16 onwards) did not repeat place_15 exactly, although synthesis did (the same netlist, byte for byte) and so did global placement's log: the detailed placement's mirroring step ended at an HPWL of 695,225.3 um against 695,225.5 um, at the same thread count of 4, and from there the tree stage differs slightly (3,123 delay cells against 3,127). A block is therefore signed off as built, not as a copy of another run.
 
 Not run
 -------
 
-The second round on route_13 (eco_30) starts from a block whose port registers are up to +59.2 ps late at SS, against +28.6 ps at the same point in eco_28, whose first round estimated from global routes; sign-off allows 62.5 ps. On route_12 the same point reads +31.1 ps (eco_32). Why the placement estimate's first round leaves them later has not been traced, and it is the first thing to read on eco_29's extraction.
-
-No sign-off run, ``make checks``, release run or ``make handoff`` was made on a block of this pass, so the clock pin slew has not been measured by the sign-off command on a block with these fixes. The README's picture and ``runs/signoff.csv`` stay those of the sixth pass.
+A ``make signoff`` in one piece from a clean checkout of the release's flow (commit c78d185) was started at 17:14 UTC and had reached detailed routing when this record was written; its figures are not in this record. The project's clock arrival check stays open (signoff/pending), and so does the RC correlation of requirement 5.

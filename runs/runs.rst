@@ -1273,7 +1273,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - route_13.rst
    * - eco_30
      - 1867079
-     - ECO second round on eco_29: repairs completed; latest port register +59.2 ps at SS before them; route not ended when recorded
+     - ECO second round on eco_29: repairs completed; latest port register +59.2 ps at SS before them; route stopped by the end of a session
      - -
      - -
      - -
@@ -1295,12 +1295,78 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - route_13.rst
    * - eco_32
      - ec0a508 + 1867079's ECO
-     - second round on eco_31: repairs completed; route not ended when recorded
+     - second round on eco_31: repairs completed; route stopped by the end of a session, not run again
      - -
      - -
      - -
      - -
      - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_33
+     - 1867079
+     - eco_30 run again: ECO second round on eco_29, 0 router violations after eight passes
+     - +21.7
+     - -
+     - +3.6
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - signoff_08
+     - 1867079
+     - sign-off of eco_33's block (-j 12, 25 min): SIGNOFF FAIL, 26 passed, failed only on the pending clocks row, under which nothing fails (clock pin slew 48.2 ps at TT, port skew 44.1 ps at FF); make checks: clock arrival 11 problems
+     - +21.7
+     - -
+     - +3.6
+     - 0
+     - 0
+     - 67,847
+     - 12,303
+     - route_13.rst
+   * - eco_34
+     - a4099d9
+     - ECO first round on route_13, moved clock drivers not sized in the round that moved them; seven route passes
+     - +18.9
+     - -
+     - -23.6
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_35
+     - a4099d9
+     - ECO second round on eco_34; latest port register +37.9 ps at SS before the repairs; eight route passes
+     - +18.7
+     - -
+     - +6.3
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - signoff_09
+     - c78d185
+     - sign-off of eco_35's block (-j 12, 23 min): SIGNOFF PASS, 28 passed; make checks: clock arrival 9 problems, RC correlation 137, the others pass
+     - +18.7
+     - -
+     - +6.3
+     - 0
+     - 0
+     - 67,847
+     - 12,296 (58.0%)
+     - route_13.rst
+   * - release_03
+     - ec4d8de
+     - signoff run --release on signoff_09's block (-j 12, 30 min): SIGNOFF PASS, 29 passed
+     - +18.7
+     - -
+     - +6.3 at FF
+     - 0
+     - 0
      - 67,847
      - -
      - route_13.rst

@@ -2,49 +2,47 @@
 
 Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on ASAP7 at 800 MHz. It takes 256-bit command capsules from the fabric transport engine at the west edge, rewrites them into local submission entries, serializes zone appends into writes at a shadow write pointer, holds reads behind overlapping unfinished writes, and sends the entries east to the PCIe queue engine. Drive completions come back from the east and leave west as response capsules. The block is one flat level, `antbird_nvb`, with ten SRAM macros in a row along the south edge of a 5:1 strip.
 
-![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of signoff_06)](runs/layout_final.png)
+![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of signoff_09)](runs/layout_final.png)
 
-Release 1.1 is signed off. Run signoff_06 (`signoff run signoff/antbird_nvb.toml -j 10 --record` on the sixth pass's block, commit fe0b906) ends SIGNOFF PASS with 28 checks passed, in `func` and `shift` at SS, TT and FF. The sixth pass was built in an empty build folder, through detailed routing, a two-round ECO on the routed database, fill, GDS and views (runs/route_11.rst). Requirement 6 (stage margins) is met in that pass; requirement 5 (RC correlation) is not, and the project's clock arrival check fails on its own tighter limits; both are listed below and in `signoff/pending`.
+Release 1.2 is signed off. Run signoff_09 (`signoff run signoff/antbird_nvb.toml -j 12 --record` on the eighth pass's block, commit c78d185) ends SIGNOFF PASS with 28 checks passed, in `func` and `shift` at SS, TT and FF, and `signoff run signoff/antbird_nvb.toml --release -j 12` on the same block (release_03) ends SIGNOFF PASS with 29. The block was built by `make signoff` from a clean checkout of commit 436c86f through detailed routing (route_13), and its two ECO rounds, fill, GDS and views were then made at commit a4099d9, whose changes since 436c86f touch only the ECO's files, in a clean checkout's build folder into which the outputs through detailed routing had been copied with their content stamps (runs/route_13.rst, doc/release.rst). Requirement 6 (stage margins) is met in that pass; requirement 5 (RC correlation) is not, and the project's clock arrival check fails on its own tighter limits; both are listed below and in `signoff/pending`.
 
-Since then the clock tree ends at the clock gates (the seventh pass, runs/route_12.rst). One `make signoff` from a clean checkout of commit 0fcf1e1 took 3 h 9 min and ended SIGNOFF FAIL on one item: clock pin slew at TT reads 61.1 ps against 60 ps on 10 of 14,852 pins. Those pins sit on two clock gates of 13 registers each that the tree stage had not split and so had left where placement put them, 10 to 20 um beside their registers; the ECO had already sized them to ICGx5.
-
-The eighth pass (runs/route_13.rst) moves such gates to their registers' centre at the tree stage (commit 436c86f) and in the ECO, whose gate sizes now go on to ICGx8DC (ec0a508). Its `make signoff` from a clean checkout reached a routed block with zero router violations (route_13, +21.1 ps extracted) and a first ECO round at +23.6 ps, and then stopped in the ECO's second round on RSZ-0074. The cause: the ECO estimated nets from their global routes, and a net whose pins an earlier edit had moved has a route that misses them. The ECO now estimates from placement under the extraction (commit 1867079). With it both ECO rounds' repairs complete on route_12 and on route_13, and each first round routes to zero violations (eco_29: +21.9 ps setup, -29.3 ps hold extracted); the second rounds' routes had not ended when this was written. No block of the eighth pass has been through sign-off, so release 1.1 stays the signed-off block and the flow at the head is not yet shown by a complete run.
+The seventh pass (runs/route_12.rst) had failed sign-off on one item, clock pin slew at TT (61.1 ps against 60 ps on 10 pins, signoff_07), on clock gates that the tree stage had left 10 to 20 um beside their registers. The eighth pass moves such gates to their registers' centre at the tree stage (commit 436c86f) and in the ECO (ec0a508); its ECO estimates the nets that its repairs make from their placement, so that a round no longer stops on RSZ-0074 at a net whose pins an earlier edit moved (1867079); and a clock driver that a round moves is sized only by the next round, on its new extraction (a4099d9), since sizing it on the extracted wire of its old place had put port registers 59.1 ps after the mean at SS. signoff_08, on the block of 1867079's ECO, already found nothing failing under the pending clock row.
 
 ## Targets and results
 
-Figures are from the sixth pass: its stages place_13 to route_11, the ECO rounds eco_12 and eco_13, the sign-off run signoff_06 and the project's checks on the same block (commits 613daf1 to fe0b906, runs/route_11.rst).
+Figures are from the eighth pass: its stages place_15 to route_13, the ECO rounds eco_34 and eco_35, the sign-off run signoff_09, the release run release_03 on the same block, and the project's checks on that block (commits 436c86f to c78d185, runs/route_13.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +3.8 ps at SS, +223.0 ps at TT, +341.1 ps at FF | signoff_06 |
-| Hold | at every corner, uncertainty 8 ps | +9.6 ps at SS, +10.2 ps at TT, +7.1 ps at FF | signoff_06 |
-| Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | signoff_06 bench; window-size script |
-| Capsule to submission latency | at most 12 cycles | 11 cycles | signoff_06 bench |
-| Size | about 50,000 cells, estimated before trial synthesis; planned 67,857 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 67,847 cells in the synthesized netlist | signoff_06 |
-| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | 433.08 x 86.67 um die (37,535 um2), 59.8% finished | signoff_06 |
-| SLVT share | at most 35% of cells | 3.8% on the finished block | check-vt on signoff_06's block |
-| Stage margins | a setup margin at placement, clock tree and global route, with its reason | -17.1 ps against -18 ps, -1.8 ps against -3 ps, +11.0 ps against +10 ps | place_13, cts_17, grt_14 |
-| Layer RC correlation | 200 worst endpoints within 20 ps | 57 beyond, up to 63.6 ps, the estimate pessimistic | route_11 |
-| Port register skew | within 62.5 ps of the mean | 50.9 ps at SS, 52.7 ps at TT, 52.6 ps at FF | signoff_06 |
-| Clock pin slew | at most 60 ps at TT | 49.9 ps | signoff_06 |
-| Pin slew | at most 320 ps | 296.1 ps at SS | signoff_06 |
-| Static IR drop | 3% per rail, 3 mW per macro | 2.13% (14.9 mV) with M5 and M6 straps every 10.8 um | signoff_06 |
-| Power | reported | 66.1 mW on the bench workload, 52.9 mW of it in the macros | signoff_06 |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations after five passes in 16 minutes at 12 threads, and after seven in each ECO round | signoff_06, route_11, eco_12, eco_13 |
+| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +18.7 ps at SS, +289.1 ps at TT, +358.0 ps at FF | release_03 (signoff_09: +18.7 ps at SS) |
+| Hold | at every corner, uncertainty 8 ps | +9.2 ps at SS, +15.8 ps at TT, +6.3 ps at FF | release_03 (signoff_09: +6.3 ps) |
+| Command rate | one command every 2 cycles | 2.000 cycles at 16, 32 and 48 window entries | signoff_09 bench; window-size script |
+| Capsule to submission latency | at most 12 cycles | 11 cycles | signoff_09 bench |
+| Size | about 50,000 cells, estimated before trial synthesis; planned 67,857 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 67,847 cells in the synthesized netlist | signoff_09 |
+| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | 433.08 x 86.67 um die (37,535 um2), 58.0% finished | signoff_09; check-utilization on its block |
+| SLVT share | at most 35% of cells | 3.7% on the finished block | check-vt on signoff_09's block |
+| Stage margins | a setup margin at placement, clock tree and global route, with its reason | -17.1 ps against -18 ps, +1.2 ps against -3 ps, +20.6 ps against +10 ps | place_15, cts_23, grt_16 |
+| Layer RC correlation | 200 worst endpoints within 20 ps | 137 beyond, up to 70.0 ps, the estimate pessimistic | route_13 |
+| Port register skew | within 62.5 ps of the mean | 35.1 ps at SS, 38.9 ps at TT, 43.9 ps at FF | release_03 |
+| Clock pin slew | at most 60 ps at TT | 54.0 ps | release_03 |
+| Pin slew | at most 320 ps | 295.5 ps at SS | release_03 |
+| Static IR drop | 3% per rail, 3 mW per macro | 2.13% (14.9 mV) with M5 and M6 straps every 10.8 um | release_03 |
+| Power | reported | 66.0 mW on the bench workload at TT | signoff_09 |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations after seven passes in 19.1 minutes at 12 threads, and after seven and eight passes in the ECO rounds | release_03, route_13, eco_34, eco_35 |
 
-The seventh pass, from one `make signoff` at commit 0fcf1e1 (runs place_14 to signoff_07, runs/route_12.rst), against the sixth:
+The eighth pass against the seventh, the last to fail sign-off (runs place_14 to signoff_07 in runs/route_12.rst):
 
-| Figure | Sixth pass | Seventh pass | Run |
+| Figure | Seventh pass | Eighth pass | Run |
 | --- | --- | --- | --- |
-| Setup at SS, hold at FF | +3.8 ps, +7.1 ps | +13.8 ps, +5.0 ps | signoff_06, signoff_07 |
-| Port register skew at SS, TT, FF | 50.9, 52.7, 52.6 ps | 36.4, 33.9, 35.7 ps | signoff_06, signoff_07 |
-| Clock pin slew at TT, at most 60 ps | 49.9 ps | 61.1 ps on 10 pins, fails | signoff_06, signoff_07 |
-| Mean and latest `core_clk` arrival at SS, the project's check | 504.6 ps, 587.3 ps | 433.5 ps, 486.4 ps | make checks on each block |
-| The project's clock arrival check | 44 problems | 8 problems, all port registers | make checks on each block |
-| Delay cells after the tree stage | 5,012 | 3,274 | cts_17, cts_22 |
-| Stage margins | -17.1, -1.8, +11.0 ps | -17.1, +1.6, +23.4 ps | place_14, cts_22, grt_15 |
-| RC correlation, endpoints beyond 20 ps | 57 | 103 | route_11, route_12 |
-| Static drop, power | 2.13%, 66.1 mW | 2.13%, 65.9 mW | signoff_06, signoff_07 |
+| Setup at SS, hold at FF | +13.8 ps, +5.0 ps | +18.7 ps, +6.3 ps | signoff_07, signoff_09 |
+| Port register skew at SS, TT, FF | 36.4, 33.9, 35.7 ps | 35.1, 38.9, 43.9 ps | signoff_07, release_03 |
+| Clock pin slew at TT, at most 60 ps | 61.1 ps on 10 pins, fails | 54.0 ps | signoff_07, release_03 |
+| Mean and latest `core_clk` arrival at SS, the project's check | 433.5 ps, 486.4 ps | 436.3 ps, 510.2 ps | make checks on each block |
+| The project's clock arrival check | 8 problems, all port registers | 9 problems: the insertion limit and 8 port registers | make checks on each block |
+| Delay cells after the tree stage | 3,274 | 3,127 | cts_22, cts_23 |
+| Stage margins | -17.1, +1.6, +23.4 ps | -17.1, +1.2, +20.6 ps | place_14, cts_22, grt_15; place_15, cts_23, grt_16 |
+| RC correlation, endpoints beyond 20 ps | 103 | 137 | route_12, route_13 |
+| Static drop, power | 2.13%, 65.9 mW | 2.13%, 66.0 mW | signoff_07; release_03, signoff_09 |
 
 The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates. runs/runs.rst lists every run, and doc/release.rst describes the releases.
 
@@ -85,13 +83,13 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the signed-off block of the sixth pass, and `signoff run signoff/antbird_nvb.toml --release` on it also ends SIGNOFF PASS (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off: signoff_06 passes all 28 checks that apply. The reset and scan shift simulations pass on the final netlist.
+Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the signed-off block of the sixth pass. Release 1.2 (tag `v1.2`) is the signed-off block of the eighth pass: signoff_09 passes all 28 checks that apply, and the release run on it (release_03) passes 29 (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off. The reset and scan shift simulations pass on the final netlist of signoff_09's block.
 
-The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction.
+The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction. A clock driver that a round moves, or whose sinks it changes, is sized only by the next round.
 
-Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (103 of the 200 worst endpoints beyond 20 ps on route_12, 57 on route_11), after three attempts; the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on the seventh pass's block misses only on 8 port registers (-40.2 to +30.2 ps at SS); and sign-off's clock pin slew on the seventh pass's block (61.1 ps at TT on 10 pins in signoff_07), whose fix has not yet been through sign-off. The sign-off margin on setup is 3.8 ps at SS on the signed-off block, and 13.8 ps on the seventh pass's. On the ECO's previous block (signoff_05) the sign-off command read its worst path, from `fab_rsp_tready` to a clock gate's enable, about 6 ps worse than the flow's own timing, and why has not been traced. `drv_sq_ready` is the port where the views and flat timing differ most (+3.3 ps of input hold at SS, within the 4 ps allowed); why has not been traced.
+Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (137 of the 200 worst endpoints beyond 20 ps on route_13; 39 on route_10, the best), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on signoff_09's block misses on the insertion (510.2 ps at SS, on the 13 registers of one clock gate whose leaf driver the ECO's second round moved 43 um away and could no longer size) and on 8 port registers (-39.5 to +31.1 ps at SS). The sign-off margin on setup is 18.7 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most (3.9 ps of input hold at SS, against the 4 ps allowed), and why has not been traced. A `make signoff` does not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), so a block is signed off as built.
 
-One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst).
+One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst). One at commit c78d185, the flow of release 1.2, was started at 17:14 UTC and had not ended when this was written.
 
 The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
