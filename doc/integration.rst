@@ -64,7 +64,7 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-The figures below are from the signed-off block, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_06), and the latest arrival and the spreads at SS are the block's own check (``make checks`` on signoff_06's block).
+The figures below are from the signed-off block of release 1.2, with extracted parasitics. The mean arrivals are the sign-off command's (release_03, on signoff_09's block), and the latest arrival and the spreads at SS are the block's own check (``make checks`` on signoff_09's block).
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +75,19 @@ The figures below are from the signed-off block, with extracted parasitics. The 
      - Mean arrival, FF
      - Run
    * - ``core_clk``
-     - 468.4 ps
-     - 335.9 ps
-     - 261.4 ps
-     - signoff_06
+     - 405.3 ps
+     - 290.7 ps
+     - 226.7 ps
+     - release_03
    * - ``apb_clk``
-     - 185.8 ps
-     - 129.8 ps
-     - 99.3 ps
-     - signoff_06
+     - 153.5 ps
+     - 107.5 ps
+     - 83.1 ps
+     - release_03
 
-At SS the latest ``core_clk`` insertion is 587.3 ps, above the block check's 500 ps. The ``core_clk`` port registers lie within 50.9 ps of the mean at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 10 ps at every corner. The block check's 30 ps for port registers and 50 ps for SRAM clock pins are missed at SS, by 20 port registers up to +55.1 ps and 8 SRAM clock pins up to +72.2 ps.
+At SS the latest ``core_clk`` insertion is 510.2 ps, above the block check's 500 ps, on the 13 registers of one clock gate. The ``core_clk`` port registers lie within 35.1 ps of the mean at SS, 38.9 ps at TT and 43.9 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 8 ps at every corner. The block check's 30 ps for port registers is missed at SS by 8 port registers, from -39.5 to +31.1 ps; the SRAM clock pins lie within -26.1 ps, inside its 50 ps.
 
-The seventh pass's tree ends at the clock gates and arrives earlier: on its block (signoff_07, not signed off) the sign-off command reads a mean ``core_clk`` arrival of 402.8 ps at SS, 288.2 ps at TT and 224.3 ps at FF, and ``apb_clk`` 160.1, 111.6 and 85.8 ps. A chip that takes a block of this tree must balance to those figures, not to the table above (runs/route_12.rst).
+Release 1.1's block (signoff_06), whose tree went below the clock gates, arrived later: a mean ``core_clk`` arrival of 468.4 ps at SS, 335.9 ps at TT and 261.4 ps at FF. A chip that took that block must balance again to the table above (runs/route_13.rst).
 
 Port budgets
 ------------
@@ -122,7 +122,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the signed-off block (signoff_06) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 50.9 ps at SS, 52.7 ps at TT and 52.6 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +3.8 ps at SS.
+On the signed-off block (signoff_09, release_03) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 35.1 ps at SS, 38.9 ps at TT and 43.9 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +18.7 ps at SS; the worst output setup path, to ``drv_cq_ready``, has +99.3 ps.
 
 Timing views
 ------------
@@ -153,7 +153,7 @@ The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_la
 
 Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
 
-On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On the signed-off block (``make checks`` after signoff_06) every corner agrees within 4 ps at all 58 ports; ``drv_sq_ready`` still differs most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour, and its cause has not been traced, so the chip should keep 4 ps of its own hold margin on that pin. A positive difference means that the view reads more slack than flat timing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On release 1.1's block (``make checks`` after signoff_06) every corner agreed within 4 ps at all 58 ports; ``drv_sq_ready`` differed most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour. On release 1.2's block (``make checks`` beside signoff_09) every corner agrees within 4 ps at all 58 ports; ``fab_rsp_tready`` differs most, its input hold +3.9 ps at SS and +3.7 ps at FF in the view's favour, and ``drv_sq_ready`` +3.4 ps at SS. Neither cause has been traced, so the chip should keep 4 ps of its own hold margin on those pins. A positive difference means that the view reads more slack than flat timing. The table gives the ranges on release 1.2's block. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
 
 .. list-table::
    :header-rows: 1
@@ -164,15 +164,15 @@ On the views written again from signoff_02's block (run compare_views_03) every 
      - FF
    * - Input setup
      - 0.0 to +0.3 ps
-     - 0.0 to +0.6 ps
+     - 0.0 to +0.5 ps
      - 0.0 ps
    * - Input hold
-     - +0.4 to +3.3 ps
-     - +0.2 to +2.5 ps
-     - +0.1 to +2.9 ps
+     - +0.4 to +3.9 ps
+     - +0.1 to +3.2 ps
+     - +0.1 to +3.7 ps
    * - Output setup
      - +0.6 to +0.8 ps
-     - +0.5 to +0.6 ps
+     - +0.5 to +0.7 ps
      - +0.4 to +0.6 ps
    * - Output hold
      - -0.1 to +0.3 ps
@@ -183,7 +183,7 @@ On the views written again from signoff_02's block (run compare_views_03) every 
      - 0.0 ps
      - 0.0 ps
 
-The output setup difference comes from the view's load tables. ``write_timing_model`` adds the change of the output buffer's delay with the external load straight from the cell library, without the derate, so about 5% of that change (under 1 ps at 4 fF) is missing. The largest input hold difference is at ``drv_sq_ready``, whose path passes a NAND2, an AO21 and an OA21 before its register. Its cause has not been traced, and it takes most of the 4 ps limit. Nine sampled ports are timed on neither side: ``apb_paddr[0]``, ``drv_cq_data[64]``, ``fab_cap_tuser[16]`` and ``fab_cap_tuser[31]`` have no loads, and ``fab_rsp_tdata[128]``, ``fab_rsp_tdata[255]``, ``fab_rsp_tlast``, ``fab_rsp_tuser[16]`` and ``fab_rsp_tuser[31]`` are tied.
+The output setup difference comes from the view's load tables. ``write_timing_model`` adds the change of the output buffer's delay with the external load straight from the cell library, without the derate, so about 5% of that change (under 1 ps at 4 fF) is missing. The largest input hold difference is at ``fab_rsp_tready`` on release 1.2's block, and was at ``drv_sq_ready`` on release 1.1's, whose path passes a NAND2, an AO21 and an OA21 before its register. Neither cause has been traced, and each takes most of the 4 ps limit. Nine sampled ports are timed on neither side: ``apb_paddr[0]``, ``drv_cq_data[64]``, ``fab_cap_tuser[16]`` and ``fab_cap_tuser[31]`` have no loads, and ``fab_rsp_tdata[128]``, ``fab_rsp_tdata[255]``, ``fab_rsp_tlast``, ``fab_rsp_tuser[16]`` and ``fab_rsp_tuser[31]`` are tied.
 
 Resets
 ------
@@ -230,10 +230,10 @@ The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps are 
      - Run
    * - Static drop, 3 mW in each SRAM macro
      - 2.13% (14.9 mV), with M5 and M6 straps every 10.8 um
-     - signoff_06
+     - release_03
    * - Power on the bench workload
-     - 66.1 mW, 52.9 mW of it in the macros (an estimate, from the macros' typical-only view)
-     - signoff_06
+     - 66.0 mW, 52.9 mW of it in the macros (an estimate, from the macros' typical-only view)
+     - release_03
 
 The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.13% taken inside the block, 0.87% is left to the chip from its supply to the block's M9 pins.
 
