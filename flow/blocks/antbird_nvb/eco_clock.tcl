@@ -137,10 +137,17 @@ foreach inst [$block getInsts] {
 set limit [ord::microns_to_dbu $eco_stray_sink_um]
 # drivers whose output nets this round's edits change: their extracted wires are stale
 set eco_stale_drivers {}
+# Moves are made only in the rounds up to eco_clock_move_rounds, so that a later round
+# times the moved drivers on their own extraction and sizes them. In eco_35, the last round,
+# clkbuf_leaf_19_core_clk moved away from one of its clock gates and could no longer be
+# sized, and that gate's 13 registers came 33 ps later, at 510.2 ps of insertion at SS.
+# With moves in the first round only, the second round on eco_34's database (eco_36) sized
+# that leaf instead, and the latest register arrived at 495.0 ps.
+set eco_clock_move_rounds 1
 set moved 0
 set stranded 0
 dict for {root drivers} $leaves {
-    if {$root eq ""} continue
+    if {$root eq "" || $eco_round > $eco_clock_move_rounds} continue
     foreach driver $drivers {
         set net [clock_output_net $driver]
         lassign [inst_center $driver] dx dy
@@ -201,7 +208,11 @@ foreach inst [$block getInsts] {
     }
 }
 set relocated 0
-foreach driver [concat {*}[dict values $leaves] $gates] {
+set movable {}
+if {$eco_round <= $eco_clock_move_rounds} {
+    set movable [concat {*}[dict values $leaves] $gates]
+}
+foreach driver $movable {
     set net [clock_output_net $driver]
     set count 0
     set sum_x 0
