@@ -166,7 +166,7 @@ The first round moved leaf 133 19.8 um to its registers, and then its three sizi
 
 A larger parent does not help: the slew at the leaves' inputs is the wire's. Commit a4099d9: a driver that a round moved, or whose sinks it changed, is sized neither for slew nor for port skew in that round, and the next round sizes it on its new extraction. In eco_34 the first round sized 17 drivers and left 14, and eco_35 began with the latest port register at +37.9 ps.
 
-The same rule leaves a driver that the last round moves unsized. In eco_35, ``clkbuf_leaf_19_core_clk``, a BUFx8 moved in both rounds, ended 43 um from one of its clock gates, ``u_range_tracker.g_entry[13].u_entry.u_gate_first.u_cell_split1``, with 68.4 ps of slew at the gate's clock pin; that gate's 13 registers arrive at 510.2 ps at SS, above the project's insertion limit of 500 ps, which signoff_09's checks report. In eco_33 the same leaf was a BUFx12f 34 um from the gate, and those registers arrived at 477.7 ps. A trial of the ECO that moves clock drivers only in its first round (eco_36, the second round on eco_34's database in a scratch checkout) was killed by the kernel for lack of memory in its route, at 50% of the first pass, while two other runs shared the machine; it has to be run again.
+The same rule leaves a driver that the last round moves unsized. In eco_35, ``clkbuf_leaf_19_core_clk``, a BUFx8 moved in both rounds, ended 43 um from one of its clock gates, ``u_range_tracker.g_entry[13].u_entry.u_gate_first.u_cell_split1``, with 68.4 ps of slew at the gate's clock pin; that gate's 13 registers arrive at 510.2 ps at SS, above the project's insertion limit of 500 ps, which signoff_09's checks report. In eco_33 the same leaf was a BUFx12f 34 um from the gate, and those registers arrived at 477.7 ps. Commit 286f606 makes the moves in the first round only. Its second round on eco_34's database (eco_36, in a scratch checkout; a first attempt was killed by the kernel for lack of memory while two other runs shared the machine) moved nothing, sized ``clkbuf_leaf_19_core_clk`` among 7 drivers, and routed to 0 violations after seven passes (23,739 to 0) in 22.5 minutes, at +20.2 ps setup and +6.7 ps hold extracted. The project's clock check on its database (``scripts/check_clocks.tcl`` at SS on the round's own extraction, not on a finished block) reads an insertion of 495.0 ps, within the 500 ps, but 17 port registers beyond 30 ps against 8 on signoff_09's block: 15 registers of ``u_completion_builder.pin_cid`` at the west end lie between +30.1 and +32.6 ps, where signoff_09's block had 5 of them between +30.3 and +31.1 ps, with the mean 1.6 ps earlier, and the earliest is -38.8 ps. So the change mends the insertion and leaves the port registers, whose cause is the tree's shape at the strip's ends, as they were. No block with 286f606 has been through sign-off.
 
 Repeatability
 -------------

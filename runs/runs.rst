@@ -1370,3 +1370,14 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_13.rst
+   * - eco_36
+     - 286f606
+     - trial: ECO second round on eco_34's database, clock moves in the first round only; seven route passes; the project's clock check on its database: insertion 495.0 ps, 17 port registers beyond 30 ps
+     - +20.2
+     - -
+     - +6.7
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
