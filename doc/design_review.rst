@@ -215,7 +215,7 @@ These cases come from working the layout scripts and the run records through aga
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor
      - Measured in the release pass: 94 minutes to the routed and extracted database, 47 for the ECO, 19 for finish and views, and about an hour for the sign-off command, about four hours in all
-     - One uninterrupted ``make signoff`` from a clean checkout of commit 0fcf1e1 took 3 h 9 min: 2 h 19 min of flow, 31 min of the sign-off command and 19 min of the project's checks, on a machine shared with other runs (runs/route_12.rst). Earlier passes were measured as steps only: the release pass about four hours (runs/route_10.rst) and the sixth pass, alone on the machine, about two (runs/route_11.rst)
+     - One uninterrupted ``make signoff`` from a clean checkout of commit 0fcf1e1 took 3 h 9 min: 2 h 19 min of flow, 31 min of the sign-off command and 19 min of the project's checks, on a machine shared with other runs (runs/route_12.rst). Earlier passes were measured as steps only: the release pass about four hours (runs/route_10.rst) and the sixth pass, alone on the machine, about two (runs/route_11.rst). One at commit c78d185 took 2 h 20 min of flow and 22 min of the sign-off command, beside other runs (signoff_10, runs/route_13.rst)
 
 Surviving mutants
 -----------------

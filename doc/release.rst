@@ -10,6 +10,8 @@ The block was built in steps: ``make signoff`` from a clean checkout of commit 4
 
 Figures are in the README's table, each with its run. The setup margin at sign-off is 18.7 ps at SS, and hold 6.3 ps at FF.
 
+The release's flow does not repeat this block. ``make signoff`` from a clean checkout of commit c78d185, in one piece (flow 17:14 to 19:34 UTC, sign-off to 19:56), gave a block whose sign-off, signoff_10, ends ``SIGNOFF FAIL antbird_nvb (not signed off): 25 passed; failed: slack, clocks``: hold -23.2 ps at FF on 86 endpoints and clock pin slew 61.7 ps at TT on 2 pins. Its detailed placement already differs slightly from the release block's, and its ECO's second round sized a leaf driver whose level-4 clock net the router then drew on M2 and M3 (runs/route_13.rst). Release 1.2 is therefore the block as built and signed off, with its databases and views in the hand-off, not a result that ``make signoff`` at its commit reproduces.
+
 Release 1.1
 -----------
 

@@ -173,7 +173,68 @@ Repeatability
 
 ``make signoff`` from a clean checkout of commit c78d185 (runs place_16 onwards) did not repeat place_15 exactly, although synthesis did (the same netlist, byte for byte) and so did global placement's log: the detailed placement's mirroring step ended at an HPWL of 695,225.3 um against 695,225.5 um, at the same thread count of 4, and from there the tree stage differs slightly (3,123 delay cells against 3,127). A block is therefore signed off as built, not as a copy of another run.
 
+The pass from a clean checkout of the release's flow
+---------------------------------------------------
+
+``make signoff`` from a clean checkout of commit c78d185 (the ECO of a4099d9), one command, flow start 17:14:04 UTC, on a machine shared with the release run, a CI rehearsal and the ECO trial eco_36:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Other
+   * - place_16
+     - synthesis to placement, done 17:25
+     - -17.1, margin -18
+     - -
+     - 3.4% SLVT
+   * - cts_24
+     - tree and repair, done 17:31
+     - +1.2, margin -3
+     - +5.0
+     - 3,123 delay cells
+   * - grt_17
+     - global route and repair, done 17:51
+     - +28.1, margin +10
+     - +10.0
+     - overflow 0
+   * - route_14
+     - detailed route, 12 threads, done 18:23
+     - +11.2 extracted
+     - +3.7 extracted
+     - 0 violations after seven passes (22,715, 2,905, 1,677, 49, 15, 15, 0) in 20.4 minutes; 200 worst endpoints differ by up to 61.9 ps
+   * - eco_37
+     - first ECO round, done 18:58
+     - +16.0 extracted
+     - -10.4 extracted
+     - 17 stray sinks and 4 drivers moved, 22 drivers sized and 13 left for the second round; 0 router violations after seven passes in 21.5 minutes
+   * - eco_38
+     - second ECO round, done 19:25
+     - +19.9 extracted
+     - -23.2 extracted
+     - 2 stray sinks moved, 4 drivers sized; 0 router violations after five passes in 16.0 minutes
+   * - signoff_10
+     - sign-off in ``make signoff`` (-j 12), 19:34 to 19:56
+     - +19.9
+     - -23.2 at FF, -2.5 at SS and TT
+     - SIGNOFF FAIL, 25 passed; failed: slack (hold: 86 endpoints at FF, 1 at SS and 2 at TT, the SS and TT ones on ``u_zone_serializer.s0_zone[4]`` to ``s1_zone[4]``) and clocks (clock pin slew 61.7 ps at TT on 2 pins against 60)
+
+The hold miss at FF is on 86 endpoints behind ``clkbuf_4_12__f_core_clk_regs``, a level-4 buffer of the register tree whose net feeds 16 leaf drivers over about 100 um. The worst path, ``u_control_registers.counter[2][44]`` to ``counter[2][46]``, is captured through ``clkbuf_leaf_103_core_clk_regs``, and the wire from the level-4 buffer to that leaf's input reads, at FF with each database's own extraction:
+
+.. code-block:: text
+
+   route_14   35.2 ps, 106 ps of slew at the leaf's input    net: M3 6 um, M4 82 um, M5 51 um, 4.1 kOhm in all
+   eco_37     40.1 ps, 121 ps                                 M3 3 um, M4 74 um, M5 75 um, 4.4 kOhm
+   eco_38     68.5 ps, 206 ps                                 M2 56 um, M3 56 um, M4 29 um, M5 24 um, 6.5 kOhm
+
+The second round sized a leaf driver on that net, ``clkbuf_leaf_120_core_clk_regs``, from BUFx12f to BUFx16f for 66.3 ps of sink slew at SS, so the ECO removed the net's wires, and the router drew it again with 112 um on M2 and M3, where the tree's layer range (M4 to M7, set for global routing) had kept it off. The second round's hold repair had timed the net on its old wires, so nothing mended the 33 ps that the leaf's registers lost. The router's choice is not tied to the round: on signoff_09's block the same net went to M2 and M3 in the first round (eco_34: 49 and 43 um) and back to M4 and M5 in the second (eco_35: 85 and 74 um), which made its leaves earlier, the safe direction for hold. The 200 ps of slew at the inputs of that net's leaves in eco_29 (above) was the same kind of route. Of the block's 1,526 clock nets, 645 have over 20 um on M1 to M3 already after detailed routing, almost all leaf nets that reach register pins; the level-4 net of eco_38 is the only one above 100 um.
+
+The same reroute is behind signoff_10's second miss: the registers of ``clkbuf_leaf_120_core_clk_regs`` itself, whose input slew rose from 118 to 196 ps at SS, read 69.0 ps of clock slew at SS and 61.7 ps at TT on ``u_control_registers.access_read_data[29]``, against 60 ps; the sizing meant to lower that slew raised it. So the release's flow does not repeat its own result: the same commits that gave signoff_09's block give, built again in one piece, a block that misses hold by 23.2 ps at FF and clock pin slew by 1.7 ps at TT. The causes are the ECO's last-round clock sizing, which reroutes a trunk net that its repairs then time on stale wires, and the detailed router's freedom to take such a net below M4. Neither is fixed here; the next pass should size no clock driver in the ECO's last round, as 286f606 already stops it moving them, or keep the wires of a trunk net whose sink was only resized, and should check the layers of the rerouted clock nets.
+
 Not run
 -------
 
-A ``make signoff`` in one piece from a clean checkout of the release's flow (commit c78d185) was started at 17:14 UTC and had reached detailed routing when this record was written; its figures are not in this record. The project's clock arrival check stays open (signoff/pending), and so does the RC correlation of requirement 5.
+No ECO, sign-off or check ran on a block with commit 286f606, and no pass with a fix for eco_38's hold miss was made. The project's clock arrival check stays open (signoff/pending), and so does the RC correlation of requirement 5.

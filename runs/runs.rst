@@ -1381,3 +1381,80 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_13.rst
+   * - place_16
+     - c78d185
+     - make signoff from a clean checkout: synthesis to placement; the mirroring step differs from place_15 by 0.2 um of HPWL
+     - -17.1
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - cts_24
+     - c78d185
+     - tree and repair, 3,123 delay cells
+     - +1.2
+     - -
+     - +5.0
+     - -
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - grt_17
+     - c78d185
+     - global route and repair
+     - +28.1
+     - -
+     - +10.0
+     - 0
+     - -
+     - 67,847
+     - -
+     - route_13.rst
+   * - route_14
+     - c78d185
+     - detailed route, seven passes in 20.4 min; 200 worst endpoints differ by up to 61.9 ps
+     - +11.2
+     - -
+     - +3.7
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_37
+     - c78d185
+     - ECO first round, seven route passes
+     - +16.0
+     - -
+     - -10.4
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - eco_38
+     - c78d185
+     - ECO second round, five route passes; a leaf sized on clkbuf_4_12__f's net had that net drawn again with 112 um on M2 and M3
+     - +19.9
+     - -
+     - -23.2
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_13.rst
+   * - signoff_10
+     - c78d185
+     - sign-off in make signoff (-j 12, 22 min): SIGNOFF FAIL, 25 passed; failed: slack (hold -23.2 ps at FF on 86 endpoints), clocks (clock pin slew 61.7 ps at TT on 2 pins)
+     - +19.9
+     - -
+     - -23.2
+     - 0
+     - 0
+     - 67,847
+     - 12,294
+     - route_13.rst

@@ -87,9 +87,11 @@ Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the sign
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction. A clock driver that a round moves, or whose sinks it changes, is sized only by the next round. Since commit 286f606, after release 1.2, the clock edits move drivers and sinks in the first round only, so that the second round sizes every moved driver (eco_36); no block with that change has been through sign-off.
 
+Release 1.2's flow does not repeat its result: the same commits built again in one `make signoff` gave a block that fails sign-off (signoff_10: hold -23.2 ps at FF on 86 endpoints, clock pin slew 61.7 ps at TT on 2 pins). The ECO's second round had sized a leaf driver on a level-4 clock net, and the router drew that net again with 112 um on M2 and M3, after the round's repairs had timed it on its old wires (runs/route_13.rst). Release 1.2's block stands as built and signed off; the fix, no clock edits in the ECO's last round, is the next pass's.
+
 Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (137 of the 200 worst endpoints beyond 20 ps on route_13; 39 on route_10, the best), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on signoff_09's block misses on the insertion (510.2 ps at SS, on the 13 registers of one clock gate whose leaf driver the ECO's second round moved 43 um away and could no longer size) and on 8 port registers (-39.5 to +31.1 ps at SS). The sign-off margin on setup is 18.7 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most (3.9 ps of input hold at SS, against the 4 ps allowed), and why has not been traced. A `make signoff` does not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), so a block is signed off as built.
 
-One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst). One at commit c78d185, the flow of release 1.2, was started at 17:14 UTC and had not ended when this was written.
+One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst). One at commit c78d185, the flow of release 1.2, took 2 h 20 min for the flow and 22 min for the sign-off command (signoff_10), beside other runs; the project's checks followed (runs/route_13.rst).
 
 The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
