@@ -31,7 +31,7 @@ SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/sig
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
 .PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
-.PHONY: check-views compare-views
+.PHONY: check-views compare-views clock-layers
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -125,11 +125,11 @@ $(STAMPS)/route.sha: $(BUILD)/6_grt.odb FORCE
 	$(call stamp,$(LIB)/drt.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/6_grt.odb,technology floorplan detailed_route parasitics)
 
 $(STAMPS)/eco.sha: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/clock_layers.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/7_route.odb $(BUILD)/7_route.spef,technology floorplan clock_tree detailed_route eco parasitics)
 
 # The ECO's second round starts from the first round's database and its own extraction.
 $(STAMPS)/eco_2.sha: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$(LIB)/eco.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef,technology floorplan clock_tree detailed_route eco parasitics)
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/clock_layers.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef,technology floorplan clock_tree detailed_route eco parasitics)
 
 # FINISH_INPUT names the routed database to finish, the ECO's second round by default.
 FINISH_INPUT ?= $(BUILD)/8_eco_2.odb
@@ -197,6 +197,11 @@ VIEWS := $(BUILD)/views
 $(BUILD)/final.gds $(BUILD)/final.def: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call openroad_stage,finish.tcl,INPUT=$(FINISH_INPUT) VIEWS_DIR=$(VIEWS),9_finish)
+
+# Each clock trunk net's routed and guide length by layer, on the finished block by default
+CLOCK_LAYERS_DB ?= $(BUILD)/final.odb
+clock-layers:
+	DATABASE=$(CLOCK_LAYERS_DB) REPORT=$(REPORTS_DIR)/clock_layers.txt $(OPENROAD) scripts/clock_trunk_layers.tcl 2>&1 | grep '^clock trunk layers'
 
 # hand-off views
 # Each corner's early and late timing views are written together, in a session of their own.

@@ -2,6 +2,7 @@ source $::env(SETUP)
 source $::env(TECH_DIR)/tech.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/vt_mix.tcl
+source [file dirname [info script]]/clock_layers.tcl
 set_thread_count $threads
 set reports $::env(REPORTS_DIR)
 # Each round writes its reports under its own name: eco_ for the first, eco_2_ for the second.
@@ -21,7 +22,6 @@ proc read_extraction {path} {
         read_spef -corner $corner $path
     }
 }
-global_route -start_incremental
 read_extraction $::env(SPEF)
 
 proc slacks {} {
@@ -45,6 +45,7 @@ proc net_pins {block} {
 }
 
 lassign [slacks] setup_before hold_before
+set trunks_low_before [clock_trunk_layers $block $reports/${tag}_clock_layers_in.txt]
 puts [format "eco: round %d, extracted setup slack %.1f ps, hold slack %.1f ps before repair" $eco_round $setup_before $hold_before]
 set before [net_pins $block]
 
@@ -109,24 +110,35 @@ check_placement -verbose
 # router draws them again from the new guides.
 set after [net_pins $block]
 set changed 0
+set changed_trunks {}
+set trunk_names [lmap net [clock_trunk_nets $block] {$net getName}]
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
+    if {$name in $trunk_names} {
+        lappend changed_trunks $name
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     incr changed
 }
 
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
-
-# Every signal net is routed again from its guides. Routing only the changed nets and
-# their neighbours stopped on DRT-1231 at pins that the ECO had not touched (eco_01 to
-# eco_03), and a second detailed_route in the same session kept the stopped pass's 7,059
-# markers, which no later pass cleared (eco_03). Guides of the untouched nets are those
-# of the route stage. Clock nets that the ECO left as they were keep their wires, so that
-# the tree's arrivals, which the repairs read, stay as extracted; those whose pins or
-# cells changed were cleared above.
+# Every signal net is routed again, globally and then in detail. Routing only the changed
+# nets and their neighbours stopped on DRT-1231 at pins that the ECO had not touched (eco_01
+# to eco_03), and a second detailed_route in the same session kept the stopped pass's 7,059
+# markers, which no later pass cleared (eco_03). Clock nets that the ECO left as they were
+# keep their wires, so that the tree's arrivals, which the repairs read, stay as extracted;
+# those whose pins or cells changed were cleared above.
+# The global routes are made afresh once the wires are gone, as in the global route stage,
+# and not incrementally. An incremental global route opened on the routed database counts
+# every old wire, the changed nets' own included, as taken room; in the second round of
+# signoff_10's block, clknet_4_12__leaf_core_clk_regs, a trunk net that the clock layers M4
+# to M7 should hold, came out of it and the detailed router with 56 um of M2 and 56 um of
+# M3. Whether its guides or the detailed router put it there was not read before that
+# database was lost; each round now writes every trunk net's guide and wire length by layer
+# (${tag}_clock_layers.txt). The pin access step and the layer adjustments are those of the
+# global route stage, and the kept clock wires count as taken room.
 proc destroy_wire {net} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         return 0
@@ -143,7 +155,25 @@ foreach net [$block getNets] {
 }
 puts "eco: round $eco_round, $changed nets changed, [llength $moving] cells new or resized, wires of $removed other signal nets removed, unchanged clock nets kept"
 
+foreach {layer adjustment} $grt_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+file delete $reports/${tag}_congestion.rpt
+tee -variable grt_log [list global_route -allow_congestion -verbose -congestion_report_file $reports/${tag}_congestion.rpt]
+set overflow ""
+foreach line [split $grt_log \n] {
+    regexp {^Total\s+.*\s(\d+)\s*$} $line -> overflow
+}
+if {$overflow eq ""} {
+    error "eco: the global router reported no overflow total"
+}
+puts "eco: round $eco_round, global route overflow $overflow"
+
 set problems [concat [check_macros $block] [check_supplies $block]]
+if {$overflow > 0} {
+    lappend problems "global route overflow $overflow, see $reports/${tag}_congestion.rpt"
+}
 if {[info exists route_threads]} {
     set_thread_count $route_threads
 }
@@ -166,6 +196,11 @@ if {[llength $problems]} {
 }
 stop_on_problems eco $problems
 write_db $::env(OUTPUT)
+
+# clock trunk nets drawn below the clock layers, before and after this round
+set trunks_low [clock_trunk_layers $block $reports/${tag}_clock_layers.txt]
+puts "eco: round $eco_round, [llength $changed_trunks] clock trunk nets changed and routed again: [lsort $changed_trunks]"
+puts "eco: round $eco_round, clock trunk nets with more than $clock_trunk_low_um um below [lindex $clock_layers 0]: [llength $trunks_low_before] before, [llength $trunks_low] after: $trunks_low"
 
 # extraction after the database is written, since it drops the router's patches
 extract_parasitics -ext_model_file $tech_rcx_rules
