@@ -124,21 +124,42 @@ dict for {name pins} $after {
     incr changed
 }
 
-# Every signal net is routed again, globally and then in detail. Routing only the changed
-# nets and their neighbours stopped on DRT-1231 at pins that the ECO had not touched (eco_01
-# to eco_03), and a second detailed_route in the same session kept the stopped pass's 7,059
-# markers, which no later pass cleared (eco_03). Clock nets that the ECO left as they were
-# keep their wires, so that the tree's arrivals, which the repairs read, stay as extracted;
-# those whose pins or cells changed were cleared above.
-# The global routes are made afresh once the wires are gone, as in the global route stage,
-# and not incrementally. An incremental global route opened on the routed database counts
+# The changed nets are routed globally afresh, with the global route stage's pin access and
+# layer adjustments, while every other net still has its wires, which count as taken room.
+# The incremental global route used before was opened on the routed database and counted
 # every old wire, the changed nets' own included, as taken room; in the second round of
 # signoff_10's block, clknet_4_12__leaf_core_clk_regs, a trunk net that the clock layers M4
 # to M7 should hold, came out of it and the detailed router with 56 um of M2 and 56 um of
 # M3. Whether its guides or the detailed router put it there was not read before that
 # database was lost; each round now writes every trunk net's guide and wire length by layer
-# (${tag}_clock_layers.txt). The pin access step and the layer adjustments are those of the
-# global route stage, and the kept clock wires count as taken room.
+# (${tag}_clock_layers.txt). A full global route of every signal net once all wires were
+# gone (eco_39, eco_40) kept the trunk nets on the clock layers, but it gave the untouched
+# nets new routes after the last repair had timed them, and 8 pins of signoff_11's block
+# came out over the 320 ps slew limit, up to 341.4 ps. Here the untouched nets keep the
+# guides that they were routed on.
+foreach {layer adjustment} $grt_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+file delete $reports/${tag}_congestion.rpt
+tee -variable grt_log [list global_route -allow_congestion -verbose -congestion_report_file $reports/${tag}_congestion.rpt]
+set overflow ""
+foreach line [split $grt_log \n] {
+    regexp {^Total\s+.*\s(\d+)\s*$} $line -> overflow
+}
+if {$overflow eq ""} {
+    error "eco: the global router reported no overflow total"
+}
+# Overflow here is counted against the old wires of nets that the detailed router then
+# draws again, so it is reported and does not stop the round; the router's violations do.
+puts "eco: round $eco_round, global route of the changed nets, overflow $overflow against the kept wires"
+
+# Every signal net is then routed again in detail, from its guides. Routing only the
+# changed nets and their neighbours stopped on DRT-1231 at pins that the ECO had not
+# touched (eco_01 to eco_03), and a second detailed_route in the same session kept the
+# stopped pass's 7,059 markers, which no later pass cleared (eco_03). Clock nets that the
+# ECO left as they were keep their wires, so that the tree's arrivals, which the repairs
+# read, stay as extracted; those whose pins or cells changed were cleared above.
 proc destroy_wire {net} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         return 0
@@ -154,25 +175,19 @@ foreach net [$block getNets] {
     incr removed [destroy_wire $net]
 }
 puts "eco: round $eco_round, $changed nets changed, [llength $moving] cells new or resized, wires of $removed other signal nets removed, unchanged clock nets kept"
-
-foreach {layer adjustment} $grt_layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
+# every net that the router draws needs guides
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
 }
-pin_access
-file delete $reports/${tag}_congestion.rpt
-tee -variable grt_log [list global_route -allow_congestion -verbose -congestion_report_file $reports/${tag}_congestion.rpt]
-set overflow ""
-foreach line [split $grt_log \n] {
-    regexp {^Total\s+.*\s(\d+)\s*$} $line -> overflow
-}
-if {$overflow eq ""} {
-    error "eco: the global router reported no overflow total"
-}
-puts "eco: round $eco_round, global route overflow $overflow"
 
 set problems [concat [check_macros $block] [check_supplies $block]]
-if {$overflow > 0} {
-    lappend problems "global route overflow $overflow, see $reports/${tag}_congestion.rpt"
+if {[llength $unguided]} {
+    lappend problems "[llength $unguided] nets to route have no guides, among them [lrange $unguided 0 4]"
 }
 if {[info exists route_threads]} {
     set_thread_count $route_threads
