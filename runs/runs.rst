@@ -1458,3 +1458,113 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,294
      - route_13.rst
+   * - place_17
+     - 01f0dd9
+     - make route from a clean checkout: synthesis to placement, the same figures as place_16
+     - -17.1
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_15.rst
+   * - cts_25
+     - 01f0dd9
+     - tree and repair, 3,123 delay cells
+     - +1.2
+     - -
+     - +5.0
+     - -
+     - -
+     - 67,847
+     - -
+     - route_15.rst
+   * - grt_18
+     - 01f0dd9
+     - global route and repair
+     - +28.1
+     - -
+     - +10.0
+     - 0
+     - -
+     - 67,847
+     - -
+     - route_15.rst
+   * - route_15
+     - 01f0dd9
+     - detailed route, seven passes in 17.4 min; 200 worst endpoints differ by up to 61.9 ps; the same figures as route_14
+     - +11.2
+     - -
+     - +3.7
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - eco_39
+     - f40ffe8
+     - ECO first round with a full global route (55 s, overflow 0), seven route passes in 16.2 min; 7 trunk nets routed again, none below M4
+     - +7.3
+     - -
+     - -7.4
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - eco_40
+     - f40ffe8
+     - ECO second round with a full global route (27 s, overflow 0), seven route passes in 16.6 min; 5 trunk nets routed again, none below M4
+     - +25.5
+     - -
+     - +1.7
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - signoff_11
+     - f40ffe8
+     - sign-off (-j 12, 24 min): SIGNOFF FAIL, 26 passed; failed: electrical (8 pins over the 320 ps slew limit at SS, worst 341.4 ps)
+     - +25.5
+     - -
+     - +1.7
+     - 0
+     - 0
+     - 67,847
+     - 12,305
+     - route_15.rst
+   * - eco_41
+     - 64cd3a5
+     - ECO first round, changed nets routed globally against the kept wires (15 s, overflow 0), seven route passes in 15.2 min; 7 trunk nets routed again, none below M4; no pin over the slew limit
+     - +11.0
+     - -
+     - -8.5
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - eco_42
+     - 64cd3a5
+     - ECO second round, the same way (5 s, overflow 0), seven route passes in 15.8 min; 3 trunk nets routed again, none below M4; no pin over the slew limit
+     - +12.0
+     - -
+     - +6.6
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - signoff_12
+     - 64cd3a5
+     - sign-off (-j 12, 22 min): SIGNOFF FAIL, 26 passed; failed: clocks (clock pin slew 90.5 ps at TT on 1 pin, a stray sink whose leaf net the first ECO round drew with 140 um on M2 and M3)
+     - +12.0
+     - -
+     - +6.6
+     - 0
+     - 0
+     - 67,847
+     - 12,295
+     - route_15.rst

@@ -85,13 +85,19 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the signed-off block of the sixth pass. Release 1.2 (tag `v1.2`) is the signed-off block of the eighth pass: signoff_09 passes all 28 checks that apply, and the release run on it (release_03) passes 29 (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off. The reset and scan shift simulations pass on the final netlist of signoff_09's block.
 
-The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, and routes every signal net again from the guides. The second round repairs on the first round's own extraction. A clock driver that a round moves, or whose sinks it changes, is sized only by the next round. Since commit 286f606, after release 1.2, the clock edits move drivers and sinks in the first round only, so that the second round sizes every moved driver (eco_36); no block with that change has been through sign-off.
+The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, routes the changed nets globally afresh while every other net keeps its wires as taken room and its guides (commit 64cd3a5), and routes every signal net again in detail. The second round repairs on the first round's own extraction. Clock drivers and sinks move in the first round only (286f606), and a driver that a round moves, or whose sinks it changes, is sized only by the next round. Each round writes every clock trunk net's wire and guide length by layer.
 
-Release 1.2's flow does not repeat its result: the same commits built again in one `make signoff` gave a block that fails sign-off (signoff_10: hold -23.2 ps at FF on 86 endpoints, clock pin slew 61.7 ps at TT on 2 pins). The ECO's second round had sized a leaf driver on a level-4 clock net, and the router drew that net again with 112 um on M2 and M3, after the round's repairs had timed it on its old wires (runs/route_13.rst). Release 1.2's block stands as built and signed off; the fix, no clock edits in the ECO's last round, is the next pass's.
+Release 1.2's flow does not repeat its result, and the ninth pass, built from a clean checkout, does not pass sign-off yet (runs/route_15.rst):
+
+- signoff_10 (the flow of release 1.2 in one `make signoff`): hold -23.2 ps at FF and clock pin slew 61.7 ps at TT. The ECO's second round had sized a leaf on a trunk clock net, and the net came back from routing with 112 um on M2 and M3, after the round's repairs had timed it on its old wires.
+- signoff_11 (commit f40ffe8, a full global route of every signal net in each ECO round): the trunk nets stayed on M4 to M6 and hold and clocks pass, but 8 pins read up to 341.4 ps against the 320 ps slew limit, on nets that no edit had touched and that the fresh global route had drawn on new routes after the last repair.
+- signoff_12 (commit 64cd3a5, only the changed nets routed globally, against the kept wires): setup +12.0 ps at SS, hold +6.6 ps at FF, port register skew up to 52.1 ps, and every other check passes but one clock pin, 90.5 ps at TT against 60 ps: a register 66 um from its leaf driver, whose net, changed in the first round, was drawn with 140 um on M2 and M3.
+
+Release 1.2's block stands as built and signed off. The next pass's fix is to route globally afresh and give the untouched nets back their old guides, and to let the ECO's last round give a stray clock sink that no leaf can take a buffer of its own.
 
 Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (137 of the 200 worst endpoints beyond 20 ps on route_13; 39 on route_10, the best), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on signoff_09's block misses on the insertion (510.2 ps at SS, on the 13 registers of one clock gate whose leaf driver the ECO's second round moved 43 um away and could no longer size) and on 8 port registers (-39.5 to +31.1 ps at SS). The sign-off margin on setup is 18.7 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most (3.9 ps of input hold at SS, against the 4 ps allowed), and why has not been traced. A `make signoff` does not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), so a block is signed off as built.
 
-One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst). One at commit c78d185, the flow of release 1.2, took 2 h 20 min for the flow and 22 min for the sign-off command (signoff_10), beside other runs; the project's checks followed (runs/route_13.rst).
+One `make signoff` from a clean checkout (commit 0fcf1e1, the seventh pass) took 3 h 9 min: 2 h 19 min for the flow, 31 min for the sign-off command and 19 min for the project's checks, on a machine shared with other runs throughout (runs/route_12.rst). The ninth pass, run as the steps of `make signoff` in one checkout, took 50 minutes from synthesis to detailed routing, 62 minutes for the two ECO rounds, 9 for fill, GDS and views, and 22 for the sign-off command (signoff_12, runs/route_15.rst).
 
 The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
