@@ -124,19 +124,59 @@ dict for {name pins} $after {
     incr changed
 }
 
-# The changed nets are routed globally afresh, with the global route stage's pin access and
-# layer adjustments, while every other net still has its wires, which count as taken room.
-# The incremental global route used before was opened on the routed database and counted
-# every old wire, the changed nets' own included, as taken room; in the second round of
-# signoff_10's block, clknet_4_12__leaf_core_clk_regs, a trunk net that the clock layers M4
-# to M7 should hold, came out of it and the detailed router with 56 um of M2 and 56 um of
-# M3. Whether its guides or the detailed router put it there was not read before that
-# database was lost; each round now writes every trunk net's guide and wire length by layer
-# (${tag}_clock_layers.txt). A full global route of every signal net once all wires were
-# gone (eco_39, eco_40) kept the trunk nets on the clock layers, but it gave the untouched
-# nets new routes after the last repair had timed them, and 8 pins of signoff_11's block
-# came out over the 320 ps slew limit, up to 341.4 ps. Here the untouched nets keep the
-# guides that they were routed on.
+# Every signal net is routed again in detail, from its guides. Routing only the changed
+# nets and their neighbours stopped on DRT-1231 at pins that the ECO had not touched (eco_01
+# to eco_03), and a second detailed_route in the same session kept the stopped pass's 7,059
+# markers, which no later pass cleared (eco_03). Clock nets that the ECO left as they were
+# keep their wires, so that the tree's arrivals, which the repairs read, stay as extracted;
+# those whose pins or cells changed were cleared above.
+# Guides: the changed nets get new ones from a full global route made once every signal
+# wire is gone, with the global route stage's pin access and layer adjustments, and the
+# untouched nets then get back the guides that they were routed on.
+# - An incremental global route opened on the routed database counts every old wire, the
+#   changed nets' own included, as taken room; in signoff_10's second round the trunk net
+#   clknet_4_12__leaf_core_clk_regs came out of it and the detailed router with 56 um of M2
+#   and 56 um of M3 (runs/route_13.rst).
+# - A full global route whose guides every net took (eco_39, eco_40) kept the trunk nets on
+#   M4 to M6, but drew untouched nets on new routes after the last repair had timed them:
+#   8 pins of signoff_11's block over the 320 ps slew limit.
+# - A global route of the changed nets alone, against the old wires of all the others
+#   (eco_41, eco_42), kept the untouched nets, but crowded the changed ones into the lower
+#   layers: the leaf net of clkbuf_leaf_159_core_clk_regs went from 70.7 um on M6 to 140 um
+#   on M2 and M3, and signoff_12 read 90.5 ps of clock slew at TT on its stray sink.
+# Each round writes every trunk net's guide and wire length by layer
+# (${tag}_clock_layers.txt).
+proc destroy_wire {net} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        return 0
+    }
+    if {[$net getWire] eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy [$net getWire]
+    return 1
+}
+# guides of the nets whose wires are removed here, which no edit changed
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    return $guides
+}
+set kept_guides {}
+set removed 0
+foreach net [$block getNets] {
+    set guides [guide_list $net]
+    if {[destroy_wire $net]} {
+        incr removed
+        lappend kept_guides $net $guides
+    }
+}
+puts "eco: round $eco_round, $changed nets changed, [llength $moving] cells new or resized, wires of $removed other signal nets removed, unchanged clock nets kept"
+
 foreach {layer adjustment} $grt_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -150,31 +190,25 @@ foreach line [split $grt_log \n] {
 if {$overflow eq ""} {
     error "eco: the global router reported no overflow total"
 }
-# Overflow here is counted against the old wires of nets that the detailed router then
-# draws again, so it is reported and does not stop the round; the router's violations do.
-puts "eco: round $eco_round, global route of the changed nets, overflow $overflow against the kept wires"
+# The overflow is reported: the untouched nets are then routed on their own guides, not on
+# this route's, and the detailed router's violations are what stops a round.
+puts "eco: round $eco_round, global route overflow $overflow"
 
-# Every signal net is then routed again in detail, from its guides. Routing only the
-# changed nets and their neighbours stopped on DRT-1231 at pins that the ECO had not
-# touched (eco_01 to eco_03), and a second detailed_route in the same session kept the
-# stopped pass's 7,059 markers, which no later pass cleared (eco_03). Clock nets that the
-# ECO left as they were keep their wires, so that the tree's arrivals, which the repairs
-# read, stay as extracted; those whose pins or cells changed were cleared above.
-proc destroy_wire {net} {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-        return 0
+# the untouched nets' guides back
+set restored 0
+foreach {net guides} $kept_guides {
+    if {[llength $guides] == 0} continue
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $created setIsConnectedToTerm $to_term
+        $created setIsJumper $jumper
     }
-    if {[$net getWire] eq "NULL"} {
-        return 0
-    }
-    odb::dbWire_destroy [$net getWire]
-    return 1
+    incr restored
 }
-set removed 0
-foreach net [$block getNets] {
-    incr removed [destroy_wire $net]
-}
-puts "eco: round $eco_round, $changed nets changed, [llength $moving] cells new or resized, wires of $removed other signal nets removed, unchanged clock nets kept"
+unset kept_guides
+puts "eco: round $eco_round, guides of $restored untouched nets restored"
 # every net that the router draws needs guides
 set unguided {}
 foreach net [$block getNets] {
