@@ -114,11 +114,37 @@ What signoff_12 shows
 
 Slack and electrical pass, and so does everything else but one clock pin. ``u_completion_builder.error_credit_result`` is a register at x = 154.9 um whose leaf driver, ``clkbuf_leaf_159_core_clk_regs``, stands at x = 214.3 um beside its other 19 registers, a stray sink 66 um (Manhattan) from its driver. The first round's stray sink rule (a register over 65 ps at SS more than 40 um from its driver goes to a leaf of the same tree within 40 um whose output arrives within 10 ps of its own) did not move it; which condition failed was not read. It was already the worst clock pin of signoff_11, at 55.4 ps. In route_15 the leaf was a BUFx8 whose net ran 70.7 um on M6, 29.1 um on M3 and 19.6 um on M2. The first round sized it in three steps to a BUFx24 for its sinks' slew, so its net changed, and the global route of the changed nets, made against every other net's old wires, drew it with 79.6 um of M2 and 60.9 um of M3 and 25.6 um above (guides: 118.0 um on M2, 74.7 um on M3). Leaf nets reach register pins, so the clock layer range does not hold them. The second round found a driver over 65 ps at SS already at the top of its ladder, and moves are made in the first round only, so nothing mended it; the net's wire is the same in eco_41 and eco_42.
 
-So routing the changed nets against the old wires keeps the untouched nets' routes, and with them the pin slew, but it crowds the changed nets themselves into the lower layers, where a clock leaf net's long stub costs slew; routing every net afresh keeps the changed clock nets up but moves the untouched nets. The next pass should route globally afresh and then give the untouched nets back the guides that they were routed on, so that each kind of net keeps what it had, and should let the ECO's last round act on a stray clock sink that no leaf within reach can take, for example with a clock buffer of its own beside it.
+So routing the changed nets against the old wires keeps the untouched nets' routes, and with them the pin slew, but it crowds the changed nets themselves into the lower layers, where a clock leaf net's long stub costs slew; routing every net afresh keeps the changed clock nets up but moves the untouched nets. Commit 80bfb81 therefore routes globally afresh and then gives the untouched nets back the guides that they were routed on, so that each kind of net keeps what it had (below). The stray sink itself stays: a register 66 um from its leaf driver, which the ECO's last round cannot act on; a clock buffer of its own beside it would take its slew off the leaf net's wire.
+
+The ECO with 80bfb81
+--------------------
+
+Commit 80bfb81 takes the changed nets' guides from a full global route made once every signal wire is gone, as f40ffe8 did, and then gives each untouched net back the guides that it was routed on (76,686 nets a round; the save and restore take under a minute). In the same checkout and build folder, moved to 80bfb81, ``make eco`` reran both rounds on route_15, then ``make finish views`` and the sign-off command ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Other
+   * - eco_43
+     - first ECO round, 00:38 to 01:13
+     - +17.3 extracted
+     - -9.0 extracted
+     - the same edits as eco_39 and eco_41; global route overflow 0; 7 trunk nets routed again, none below M4; no pin over the slew limit; 0 router violations after eight passes (23,039, 2,284, 1,221, 20, 3, 2, 2, 0) in 17.7 minutes
+   * - eco_44
+     - second ECO round, 01:14 to 01:47
+     - +16.6 extracted
+     - +7.3 extracted
+     - 3 drivers sized for slew and 1 already at the top of its ladder; a port skew round that made the latest port register later (+44.9 against +36.5 ps) undone; 175 nets changed, 90 cells new or resized; global route overflow 0; 3 trunk nets routed again, none below M4; no pin over the slew limit; 0 router violations after seven passes (23,124, 2,258, 1,209, 32, 4, 4, 0) in 15.9 minutes
+
+In eco_43 the two nets behind signoff_11's and signoff_12's misses are back on their routes: the leaf net of ``clkbuf_leaf_159_core_clk_regs``, sized to a BUFx24 as before, runs 66.3 um on M6, 29.3 um on M3 and 16.5 um on M2 (route_15: 70.7, 29.1 and 19.6 um), and ``u_zone_serializer.bank_address[9]`` has the 59.5 um of route_15.
 
 Timing of this pass: synthesis to detailed routing 50 minutes (20:31 to 21:21), the two ECO rounds 62 minutes, fill, GDS and views 9 minutes, the sign-off command 22 minutes.
 
 Not run
 -------
 
-No pass with a fix for signoff_12's clock pin was made. The release was not remade: release 1.2 (signoff_09's block) stays the signed-off block. The project's checks ran on signoff_12's block after the sign-off command (below, where they finished before this record was written).
+No pass with a fix for signoff_12's clock pin was made. The release was not remade: release 1.2 (signoff_09's block) stays the signed-off block. ``make checks`` ran on signoff_12's block after the sign-off command (00:21 to 00:44) and ends with status 0, with two checks open under their pending rows: the stage margins pass (-17.1, +1.2 and +28.1 ps against -18, -3 and +10 ps), the SLVT share is 3.6% and utilization 58.0%, the reset and scan shift simulations pass on the final netlist, the testbench that reaches inside the design passes, the views read back, and the early and late views agree with flat timing within 4 ps on all 58 compared ports at SS, TT and FF. The RC correlation fails with 136 of the 200 worst endpoints beyond 20 ps (rc_correlation), and the clock arrival check with 18 problems at SS: insertion 501.5 ps against 500 ps, and 17 port registers from -37.6 to +42.5 ps against 30 ps, the late ones the ``u_completion_builder.pin_cid`` registers (clock_arrival).

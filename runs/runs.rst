@@ -1568,3 +1568,25 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,295
      - route_15.rst
+   * - eco_43
+     - 80bfb81
+     - ECO first round, full global route then the untouched nets' guides restored, eight route passes in 17.7 min; 7 trunk nets routed again, none below M4; no pin over the slew limit
+     - +17.3
+     - -
+     - -9.0
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - eco_44
+     - 80bfb81
+     - ECO second round, the same way, seven route passes in 15.9 min; 3 trunk nets routed again, none below M4; no pin over the slew limit
+     - +16.6
+     - -
+     - +7.3
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst

@@ -85,7 +85,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the signed-off block of the sixth pass. Release 1.2 (tag `v1.2`) is the signed-off block of the eighth pass: signoff_09 passes all 28 checks that apply, and the release run on it (release_03) passes 29 (doc/release.rst). Closed: specification, protocol models, RTL, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, clock tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the stage margins of requirement 6, and sign-off. The reset and scan shift simulations pass on the final netlist of signoff_09's block.
 
-The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, routes the changed nets globally afresh while every other net keeps its wires as taken room and its guides (commit 64cd3a5), and routes every signal net again in detail. The second round repairs on the first round's own extraction. Clock drivers and sinks move in the first round only (286f606), and a driver that a round moves, or whose sinks it changes, is sized only by the next round. Each round writes every clock trunk net's wire and guide length by layer.
+The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, removes every signal wire, takes the changed nets' guides from a full global route and gives the untouched nets back the guides that they were routed on (commit 80bfb81), and routes every signal net again in detail. The second round repairs on the first round's own extraction. Clock drivers and sinks move in the first round only (286f606), and a driver that a round moves, or whose sinks it changes, is sized only by the next round. Each round writes every clock trunk net's wire and guide length by layer.
 
 Release 1.2's flow does not repeat its result, and the ninth pass, built from a clean checkout, does not pass sign-off yet (runs/route_15.rst):
 
