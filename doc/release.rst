@@ -12,7 +12,7 @@ Figures are in the README's table, each with its run. The setup margin at sign-o
 
 The release's flow does not repeat this block. ``make signoff`` from a clean checkout of commit c78d185, in one piece (flow 17:14 to 19:34 UTC, sign-off to 19:56), gave a block whose sign-off, signoff_10, ends ``SIGNOFF FAIL antbird_nvb (not signed off): 25 passed; failed: slack, clocks``: hold -23.2 ps at FF on 86 endpoints and clock pin slew 61.7 ps at TT on 2 pins. Its detailed placement already differs slightly from the release block's, and its ECO's second round sized a leaf driver whose level-4 clock net the router then drew on M2 and M3 (runs/route_13.rst). Release 1.2 is therefore the block as built and signed off, with its databases and views in the hand-off, not a result that ``make signoff`` at its commit reproduces.
 
-The ninth pass (runs/route_15.rst) changed how the ECO routes, twice, and was built from a clean checkout each time: signoff_11 (commit f40ffe8) failed on pin slew, and signoff_12 (commit 64cd3a5) on one clock pin, 90.5 ps at TT against 60 ps, with everything else passing. No later release has been made; release 1.2 is the block to take.
+The ninth pass (runs/route_15.rst) changed how the ECO routes, twice, and was built from a clean checkout each time: signoff_11 (commit f40ffe8) failed on pin slew, and signoff_12 (commit 64cd3a5) on one clock pin, 90.5 ps at TT against 60 ps, with everything else passing. With commit 80bfb81, signoff_13 ends SIGNOFF PASS (27 passed) on a block built from a clean checkout; the project's checks, the release run and the hand-off were not run on it, so no later release has been made, and release 1.2 is the block to take.
 
 Release 1.1
 -----------

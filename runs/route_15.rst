@@ -1,7 +1,7 @@
 Ninth pass (route_15): the ECO's global routes made afresh
 =========================================================
 
-Runs place_17 to signoff_12. The eighth pass's flow, built again in one piece from a clean checkout (signoff_10, runs/route_13.rst), failed sign-off on hold at FF (-23.2 ps) and on clock pin slew at TT (61.7 ps against 60): the ECO's second round sized a leaf driver on the trunk net ``clknet_4_12__leaf_core_clk_regs``, and that net came back from the round's routing with 56 um on M2 and 56 um on M3, below the clock layers M4 to M7, after the round's repairs had timed it on its old wires. This pass changes how the ECO routes, measures every clock trunk net's layers in each round, and builds the block again from a clean checkout.
+Runs place_17 to signoff_13. The eighth pass's flow, built again in one piece from a clean checkout (signoff_10, runs/route_13.rst), failed sign-off on hold at FF (-23.2 ps) and on clock pin slew at TT (61.7 ps against 60): the ECO's second round sized a leaf driver on the trunk net ``clknet_4_12__leaf_core_clk_regs``, and that net came back from the round's routing with 56 um on M2 and 56 um on M3, below the clock layers M4 to M7, after the round's repairs had timed it on its old wires. This pass changes how the ECO routes, measures every clock trunk net's layers in each round, and builds the block again from a clean checkout.
 
 The change
 ----------
@@ -140,6 +140,12 @@ Commit 80bfb81 takes the changed nets' guides from a full global route made once
      - +7.3 extracted
      - 3 drivers sized for slew and 1 already at the top of its ladder; a port skew round that made the latest port register later (+44.9 against +36.5 ps) undone; 175 nets changed, 90 cells new or resized; global route overflow 0; 3 trunk nets routed again, none below M4; no pin over the slew limit; 0 router violations after seven passes (23,124, 2,258, 1,209, 32, 4, 4, 0) in 15.9 minutes
 
+   * - signoff_13
+     - sign-off (-j 12), 01:55 to 02:15
+     - +16.6
+     - +14.6 at SS, +12.6 at TT, +7.3 at FF
+     - SIGNOFF PASS, 27 passed; not applicable: lock (the checkout has no lock folder beside it), frozen, antenna, rebuilt, levels, faults, record; clock pin slew 59.4 ps at TT on ``u_completion_builder.error_credit_result`` (limit 60); port register skew 34.1, 42.2 and 46.6 ps at SS, TT and FF; pin slew 310.9 ps at SS; static drop 2.13%; power 66.0 mW
+
 In eco_43 the two nets behind signoff_11's and signoff_12's misses are back on their routes: the leaf net of ``clkbuf_leaf_159_core_clk_regs``, sized to a BUFx24 as before, runs 66.3 um on M6, 29.3 um on M3 and 16.5 um on M2 (route_15: 70.7, 29.1 and 19.6 um), and ``u_zone_serializer.bank_address[9]`` has the 59.5 um of route_15.
 
 Timing of this pass: synthesis to detailed routing 50 minutes (20:31 to 21:21), the two ECO rounds 62 minutes, fill, GDS and views 9 minutes, the sign-off command 22 minutes.
@@ -147,4 +153,4 @@ Timing of this pass: synthesis to detailed routing 50 minutes (20:31 to 21:21), 
 Not run
 -------
 
-No pass with a fix for signoff_12's clock pin was made. The release was not remade: release 1.2 (signoff_09's block) stays the signed-off block. ``make checks`` ran on signoff_12's block after the sign-off command (00:21 to 00:44) and ends with status 0, with two checks open under their pending rows: the stage margins pass (-17.1, +1.2 and +28.1 ps against -18, -3 and +10 ps), the SLVT share is 3.6% and utilization 58.0%, the reset and scan shift simulations pass on the final netlist, the testbench that reaches inside the design passes, the views read back, and the early and late views agree with flat timing within 4 ps on all 58 compared ports at SS, TT and FF. The RC correlation fails with 136 of the 200 worst endpoints beyond 20 ps (rc_correlation), and the clock arrival check with 18 problems at SS: insertion 501.5 ps against 500 ps, and 17 port registers from -37.6 to +42.5 ps against 30 ps, the late ones the ``u_completion_builder.pin_cid`` registers (clock_arrival).
+signoff_13 is the first SIGNOFF PASS on a block built from a clean checkout as the steps of ``make signoff``: ``make route`` at 01f0dd9, then ``make eco``, ``make finish views`` and the sign-off command at 80bfb81 in the same checkout and build folder, with no input of synthesis to detailed routing changed between the two commits. ``make checks`` was not run on signoff_13's block, nor the release run, nor ``make handoff``; the figures of the project's checks above are signoff_12's block's. Its worst clock pin, the stray sink ``u_completion_builder.error_credit_result``, passes by 0.6 ps at TT. Release 1.2 stays the released block.

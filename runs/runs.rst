@@ -1590,3 +1590,14 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_15.rst
+   * - signoff_13
+     - 80bfb81
+     - sign-off (-j 12, 20 min) on the block of make route at 01f0dd9 and make eco, finish and views at 80bfb81 in one clean checkout: SIGNOFF PASS, 27 passed; clock pin slew 59.4 ps at TT
+     - +16.6
+     - -
+     - +7.3
+     - 0
+     - 0
+     - 67,847
+     - 12,293
+     - route_15.rst

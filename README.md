@@ -87,13 +87,13 @@ Release 1.0 is commit f7c0e1f (tag `v1.0`). Release 1.1 (tag `v1.1`) is the sign
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, removes every signal wire, takes the changed nets' guides from a full global route and gives the untouched nets back the guides that they were routed on (commit 80bfb81), and routes every signal net again in detail. The second round repairs on the first round's own extraction. Clock drivers and sinks move in the first round only (286f606), and a driver that a round moves, or whose sinks it changes, is sized only by the next round. Each round writes every clock trunk net's wire and guide length by layer.
 
-Release 1.2's flow does not repeat its result, and the ninth pass, built from a clean checkout, does not pass sign-off yet (runs/route_15.rst):
+The ninth pass, built from a clean checkout, passes sign-off: signoff_13 ends SIGNOFF PASS with 27 checks passed (setup +16.6 ps at SS, hold +7.3 ps at FF, clock pin slew 59.4 ps at TT against 60, port register skew up to 46.6 ps, pin slew 310.9 ps at SS, static drop 2.13%, power 66.0 mW). Its block was made by `make route` at commit 01f0dd9 and then `make eco`, `make finish views` and the sign-off command at commit 80bfb81 in the same checkout, with no input of synthesis to detailed routing changed between the two (runs/route_15.rst). `make checks`, the release run and `make handoff` were not run on it, so release 1.2 stays the released block. The passes before it (runs/route_13.rst, runs/route_15.rst):
 
-- signoff_10 (the flow of release 1.2 in one `make signoff`): hold -23.2 ps at FF and clock pin slew 61.7 ps at TT. The ECO's second round had sized a leaf on a trunk clock net, and the net came back from routing with 112 um on M2 and M3, after the round's repairs had timed it on its old wires.
-- signoff_11 (commit f40ffe8, a full global route of every signal net in each ECO round): the trunk nets stayed on M4 to M6 and hold and clocks pass, but 8 pins read up to 341.4 ps against the 320 ps slew limit, on nets that no edit had touched and that the fresh global route had drawn on new routes after the last repair.
-- signoff_12 (commit 64cd3a5, only the changed nets routed globally, against the kept wires): setup +12.0 ps at SS, hold +6.6 ps at FF, port register skew up to 52.1 ps, and every other check passes but one clock pin, 90.5 ps at TT against 60 ps: a register 66 um from its leaf driver, whose net, changed in the first round, was drawn with 140 um on M2 and M3.
+- signoff_10 (the flow of release 1.2 in one `make signoff`): hold -23.2 ps at FF and clock pin slew 61.7 ps at TT. The ECO's second round had sized a leaf on a trunk clock net, and the net came back from routing with 112 um on M2 and M3.
+- signoff_11 (commit f40ffe8, a full global route of every signal net in each ECO round): 8 pins up to 341.4 ps against the 320 ps slew limit, on untouched nets drawn on new routes after the last repair.
+- signoff_12 (commit 64cd3a5, only the changed nets routed globally, against the kept wires): one clock pin at 90.5 ps at TT, a stray sink whose changed leaf net was drawn with 140 um on M2 and M3. `make checks` on that block ends with status 0, with the RC correlation and clock arrival checks open.
 
-Release 1.2's block stands as built and signed off. The next pass's fix is to route globally afresh and give the untouched nets back their old guides, and to let the ECO's last round give a stray clock sink that no leaf can take a buffer of its own.
+The clock pin slew margin is thin (0.6 ps at TT on the stray sink `u_completion_builder.error_credit_result`, 66 um from its leaf driver), and the ECO's last round cannot act on such a sink.
 
 Open, each with its figure and run in `signoff/pending`: the RC correlation of requirement 5 (137 of the 200 worst endpoints beyond 20 ps on route_13; 39 on route_10, the best), after three attempts; and the project's clock arrival check, whose own limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean) are tighter than the sign-off limits, and which on signoff_09's block misses on the insertion (510.2 ps at SS, on the 13 registers of one clock gate whose leaf driver the ECO's second round moved 43 um away and could no longer size) and on 8 port registers (-39.5 to +31.1 ps at SS). The sign-off margin on setup is 18.7 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most (3.9 ps of input hold at SS, against the 4 ps allowed), and why has not been traced. A `make signoff` does not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), so a block is signed off as built.
 
