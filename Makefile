@@ -325,15 +325,17 @@ check-vt:
 	    { grep -E '^check|Error' $(LOGS)/check_vt.log; exit 1; }
 	@grep -E '^check' $(LOGS)/check_vt.log
 
-# Clock arrivals are checked at the slow and the fast corner, one session each.
+# Clock arrivals are checked at the slow and the fast corner, one session each. Both
+# corners run and report before a failure at either fails the check.
 check-clocks:
 	@mkdir -p $(LOGS)
-	@for corner in ss ff; do \
+	@failed=""; for corner in ss ff; do \
 	    DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl \
 	        > $(LOGS)/check_clocks_$$corner.log 2>&1; status=$$?; \
 	    grep -E '^check|Error' $(LOGS)/check_clocks_$$corner.log; \
-	    test $$status -eq 0 || exit 1; \
-	done
+	    test $$status -eq 0 || failed="$$failed $$corner"; \
+	done; \
+	test -z "$$failed" || { echo "check clocks: FAIL at$$failed"; exit 1; }
 
 # gate simulations
 # Icarus runs the final netlist on the kit's RVT models, read in place, and the project's
