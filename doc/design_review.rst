@@ -180,7 +180,7 @@ These cases come from working the layout scripts and the run records through aga
      - The ECO stage has never completed on a routed database. Run eco_01 stopped at DRT-1231 on the pin of a net that the ECO had not touched
      - serious
      - The ECO removes every signal wire after its edits and routes the block once from its guides. A retry in the same session kept the stopped pass's markers and stalled on them (eco_03)
-     - eco_06 completed with zero violations on route_10's database but timed the nets that its repairs made without wires (-55.4 ps setup, -30.4 ps hold extracted). The ECO now estimates those nets from their global routes and runs in two rounds, the second on the first one's extraction: eco_12 and eco_13 completed with zero violations on route_11's database, at +3.8 ps setup and +7.1 ps hold extracted, and signoff_06 passes slack and electrical on the block finished from them (runs/route_11.rst). Reopened in part: once the clock edits move or resize clock gates, the second round stopped on RSZ-0074, because the global routes that its estimate read missed pins that the first round had moved (eco_26, eco_28, runs/route_13.rst). The ECO now estimates from placement under the extraction, and both rounds' repairs complete on route_12 and route_13 (eco_29 to eco_32). Both rounds then routed to zero violations on route_13 (eco_29 and eco_33; eco_34 and eco_35 with commit a4099d9, which sizes a moved clock driver only in the next round), and signoff_09 passes slack, electrical and clocks on the block finished from eco_35 (runs/route_13.rst). Reopened in part: the same flow built again gave a block that fails hold and clock pin slew, after the second round's routing drew a trunk clock net on M2 and M3 (signoff_10). A full global route in each round kept the trunk nets on the clock layers but moved untouched nets after the last repair, and 8 pins broke the slew limit (signoff_11); a global route of the changed nets alone, against the kept wires, passes slack and pin slew but drew one changed clock leaf net on M2 and M3, and one clock pin reads 90.5 ps at TT (signoff_12, runs/route_15.rst). A full global route followed by restoring the untouched nets' guides (commit 80bfb81) passes: signoff_13 ends SIGNOFF PASS on the block of eco_43 and eco_44
+     - eco_06 completed with zero violations on route_10's database but timed the nets that its repairs made without wires (-55.4 ps setup, -30.4 ps hold extracted). The ECO now estimates those nets from their global routes and runs in two rounds, the second on the first one's extraction: eco_12 and eco_13 completed with zero violations on route_11's database, at +3.8 ps setup and +7.1 ps hold extracted, and signoff_06 passes slack and electrical on the block finished from them (runs/route_11.rst). Reopened in part: once the clock edits move or resize clock gates, the second round stopped on RSZ-0074, because the global routes that its estimate read missed pins that the first round had moved (eco_26, eco_28, runs/route_13.rst). The ECO now estimates from placement under the extraction, and both rounds' repairs complete on route_12 and route_13 (eco_29 to eco_32). Both rounds then routed to zero violations on route_13 (eco_29 and eco_33; eco_34 and eco_35 with commit a4099d9, which sizes a moved clock driver only in the next round), and signoff_09 passes slack, electrical and clocks on the block finished from eco_35 (runs/route_13.rst). Reopened in part: the same flow built again gave a block that fails hold and clock pin slew, after the second round's routing drew a trunk clock net on M2 and M3 (signoff_10). A full global route in each round kept the trunk nets on the clock layers but moved untouched nets after the last repair, and 8 pins broke the slew limit (signoff_11); a global route of the changed nets alone, against the kept wires, passes slack and pin slew but drew one changed clock leaf net on M2 and M3, and one clock pin reads 90.5 ps at TT (signoff_12, runs/route_15.rst). A full global route followed by restoring the untouched nets' guides (commit 80bfb81) passes: signoff_13 ends SIGNOFF PASS on the block of eco_43 and eco_44, and one ``make signoff`` from a clean checkout of commit 498e361 repeats that block exactly, through eco_45 and eco_46, and signoff_14 ends SIGNOFF PASS on it (runs/route_16.rst)
    * - L4
      - The bound of two core periods from ``apb_clk`` into ``core_clk`` holds only if the core captures the hold registers no earlier than two core edges after the first synchronizer stage can see the request level. No test checks that order
      - serious
@@ -215,7 +215,7 @@ These cases come from working the layout scripts and the run records through aga
      - ``make signoff`` from a clean checkout must finish within one session, and its time has never been measured
      - minor
      - Measured in the release pass: 94 minutes to the routed and extracted database, 47 for the ECO, 19 for finish and views, and about an hour for the sign-off command, about four hours in all
-     - One uninterrupted ``make signoff`` from a clean checkout of commit 0fcf1e1 took 3 h 9 min: 2 h 19 min of flow, 31 min of the sign-off command and 19 min of the project's checks, on a machine shared with other runs (runs/route_12.rst). Earlier passes were measured as steps only: the release pass about four hours (runs/route_10.rst) and the sixth pass, alone on the machine, about two (runs/route_11.rst). One at commit c78d185 took 2 h 20 min of flow and 22 min of the sign-off command, beside other runs (signoff_10, runs/route_13.rst). The ninth pass, as the steps of ``make signoff`` in one checkout: 50 minutes from synthesis to detailed routing, 62 for the two ECO rounds, 9 for fill, GDS and views and 22 for the sign-off command (signoff_12, runs/route_15.rst)
+     - One uninterrupted ``make signoff`` from a clean checkout of commit 0fcf1e1 took 3 h 9 min: 2 h 19 min of flow, 31 min of the sign-off command and 19 min of the project's checks, on a machine shared with other runs (runs/route_12.rst). Earlier passes were measured as steps only: the release pass about four hours (runs/route_10.rst) and the sixth pass, alone on the machine, about two (runs/route_11.rst). One at commit c78d185 took 2 h 20 min of flow and 22 min of the sign-off command, beside other runs (signoff_10, runs/route_13.rst). The ninth pass, as the steps of ``make signoff`` in one checkout: 50 minutes from synthesis to detailed routing, 62 for the two ECO rounds, 9 for fill, GDS and views and 22 for the sign-off command (signoff_12, runs/route_15.rst). One uninterrupted ``make signoff`` from a clean checkout of commit 498e361 with an empty build folder took 2 h 40 min: 2 h 4 min of flow, 18 min of the sign-off command and 18 min of the project's checks, with only a release run and short scripts beside it (signoff_14, runs/route_16.rst), well inside one session
 
 Surviving mutants
 -----------------

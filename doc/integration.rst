@@ -64,7 +64,7 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-The figures below are from the signed-off block of release 1.2, with extracted parasitics. The mean arrivals are the sign-off command's (release_03, on signoff_09's block), and the latest arrival and the spreads at SS are the block's own check (``make checks`` on signoff_09's block).
+The figures below are from the signed-off block of release 1.3, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_14), and the latest arrival and the spreads against the block's own limits are the block's own check (``make checks`` and ``make check-clocks`` on signoff_14's block).
 
 .. list-table::
    :header-rows: 1
@@ -75,17 +75,19 @@ The figures below are from the signed-off block of release 1.2, with extracted p
      - Mean arrival, FF
      - Run
    * - ``core_clk``
-     - 405.3 ps
-     - 290.7 ps
-     - 226.7 ps
-     - release_03
+     - 402.0 ps
+     - 287.4 ps
+     - 223.7 ps
+     - signoff_14
    * - ``apb_clk``
-     - 153.5 ps
-     - 107.5 ps
-     - 83.1 ps
-     - release_03
+     - 155.6 ps
+     - 108.9 ps
+     - 84.0 ps
+     - signoff_14
 
-At SS the latest ``core_clk`` insertion is 510.2 ps, above the block check's 500 ps, on the 13 registers of one clock gate. The ``core_clk`` port registers lie within 35.1 ps of the mean at SS, 38.9 ps at TT and 43.9 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 8 ps at every corner. The block check's 30 ps for port registers is missed at SS by 8 port registers, from -39.5 to +31.1 ps; the SRAM clock pins lie within -26.1 ps, inside its 50 ps.
+At SS the latest ``core_clk`` insertion is 496.0 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 34.1 ps of the sign-off command's mean at SS, 42.2 ps at TT and 46.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 7.0 ps at every corner. The block check, which counts from the mean of all of a clock's registers (432.8 ps for ``core_clk`` at SS, 240.3 ps at FF), misses its own 30 ps for port registers on 19 at SS (-38.4 to +35.8 ps) and 34 at FF (up to +51.5 ps): the late ones are the ``u_completion_builder.pin_cid`` registers at the west end, and the early ones the reset synchronizers' outputs, which reach ``drv_cq_ready`` and ``drv_sq_valid`` (runs/route_16.rst). The SRAM clock pins lie within +21.3 ps at SS, inside its 50 ps.
+
+Release 1.2's block (signoff_09) had mean ``core_clk`` arrivals of 405.3, 290.7 and 226.7 ps at SS, TT and FF, within 3.3 ps of these.
 
 Release 1.1's block (signoff_06), whose tree went below the clock gates, arrived later: a mean ``core_clk`` arrival of 468.4 ps at SS, 335.9 ps at TT and 261.4 ps at FF. A chip that took that block must balance again to the table above (runs/route_13.rst).
 
@@ -122,7 +124,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the signed-off block (signoff_09, release_03) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 35.1 ps at SS, 38.9 ps at TT and 43.9 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +18.7 ps at SS; the worst output setup path, to ``drv_cq_ready``, has +99.3 ps.
+On the signed-off block of release 1.3 (signoff_14) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 34.1 ps at SS, 42.2 ps at TT and 46.6 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +16.6 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +86.4 ps, and the worst output hold path, to ``scan_out[4]``, +60.9 ps at FF.
 
 Timing views
 ------------
@@ -153,7 +155,7 @@ The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_la
 
 Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
 
-On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On release 1.1's block (``make checks`` after signoff_06) every corner agreed within 4 ps at all 58 ports; ``drv_sq_ready`` differed most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour. On release 1.2's block (``make checks`` beside signoff_09) every corner agrees within 4 ps at all 58 ports; ``fab_rsp_tready`` differs most, its input hold +3.9 ps at SS and +3.7 ps at FF in the view's favour, and ``drv_sq_ready`` +3.4 ps at SS. Neither cause has been traced, so the chip should keep 4 ps of its own hold margin on those pins. A positive difference means that the view reads more slack than flat timing. The table gives the ranges on release 1.2's block. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On release 1.1's block (``make checks`` after signoff_06) every corner agreed within 4 ps at all 58 ports; ``drv_sq_ready`` differed most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour. On release 1.2's block (``make checks`` beside signoff_09) every corner agrees within 4 ps at all 58 ports; ``fab_rsp_tready`` differs most, its input hold +3.9 ps at SS and +3.7 ps at FF in the view's favour, and ``drv_sq_ready`` +3.4 ps at SS. On release 1.3's block (``make checks`` inside the ``make signoff`` of signoff_14) the same holds, and the largest differences are again at ``fab_rsp_tready``, +3.9 ps at SS, +3.2 ps at TT and +3.7 ps at FF, and ``drv_sq_ready`` +3.4 ps at SS. Neither cause has been traced, so the chip should keep 4 ps of its own hold margin on those pins. A positive difference means that the view reads more slack than flat timing. The table gives the ranges on release 1.2's block; release 1.3's were not tabulated. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
 
 .. list-table::
    :header-rows: 1
@@ -229,11 +231,11 @@ The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps are 
      - Value
      - Run
    * - Static drop, 3 mW in each SRAM macro
-     - 2.13% (14.9 mV), with M5 and M6 straps every 10.8 um
-     - release_03
+     - 2.13% (14.9 mV) on VDD and 2.10% (14.7 mV) on VSS, with M5 and M6 straps every 10.8 um
+     - signoff_14
    * - Power on the bench workload
-     - 66.0 mW, 52.9 mW of it in the macros (an estimate, from the macros' typical-only view)
-     - release_03
+     - 66.0 mW at TT, the macros' part an estimate from their typical-only view
+     - signoff_14
 
 The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.13% taken inside the block, 0.87% is left to the chip from its supply to the block's M9 pins.
 

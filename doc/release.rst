@@ -1,6 +1,17 @@
 Antbird-NVB releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``v1.3``, which records it. Its block is the tenth pass (runs/route_16.rst), built by one ``make signoff`` from a clean checkout of commit 498e361 with an empty build folder (flow 02:43 to 04:47 UTC, sign-off to 05:06, the project's checks to 05:24). Its sign-off, ``signoff run signoff/antbird_nvb.toml -j 12 --record`` inside that command (signoff_14), ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock check run against the locked limits, and ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_05, 05:26 to 05:48 UTC, at commit a92afca with signoff_14's figures in runs/signoff.csv, beside a CI rehearsal) ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its lock and record checks pass. The RTL, constraints, floorplan and tree stage are those of release 1.2; the ECO changed: clock drivers and sinks move in its first round only (commit 286f606), and its routing takes new global routes for the changed nets while the untouched nets keep theirs (commits f40ffe8, 64cd3a5 and 80bfb81, runs/route_15.rst); the project's clock check now reports both corners (955de39).
+
+The block is the one that signoff_13 signed off in the ninth pass, built there in two steps at two commits: the finished GDS has the same geometry and the netlist and parasitics are the same. So, unlike release 1.2, ``make signoff`` at the release's flow commit repeats the released block at the flow's thread counts. release_04, the release run on signoff_13's block (02:48 to 03:13), also ends SIGNOFF PASS, with the lock check not applicable in that checkout.
+
+``make checks`` ran inside ``make signoff``: the RC correlation and the clock arrival check are open, as listed in signoff/pending, and every other check passes (stage margins, SLVT share 3.6%, utilization 58.0%, the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design, the views' read-back, and the views against flat timing within 4 ps at all 58 sampled ports at every corner). ``make check-clocks`` at commit a92afca, which runs both corners since commit 955de39, gave the clock arrival check's FF figures. ``make handoff`` gathered the block's databases, views and reports; after the release run, in the checkout that built the block, moved to commit a92afca (which changes only project checks, scripts and documents since 498e361); its manifest is runs/handoff_manifest.txt, which says clean.
+
+Figures are in the README's table, each with its run. The setup margin at sign-off is 16.6 ps at SS, hold 7.3 ps at FF, and the worst clock pin slew 59.4 ps at TT against 60 ps, on the stray sink ``u_completion_builder.error_credit_result``, 66 um from its leaf driver, which the ECO's last round cannot act on.
+
 Release 1.2
 -----------
 
@@ -12,7 +23,7 @@ Figures are in the README's table, each with its run. The setup margin at sign-o
 
 The release's flow does not repeat this block. ``make signoff`` from a clean checkout of commit c78d185, in one piece (flow 17:14 to 19:34 UTC, sign-off to 19:56), gave a block whose sign-off, signoff_10, ends ``SIGNOFF FAIL antbird_nvb (not signed off): 25 passed; failed: slack, clocks``: hold -23.2 ps at FF on 86 endpoints and clock pin slew 61.7 ps at TT on 2 pins. Its detailed placement already differs slightly from the release block's, and its ECO's second round sized a leaf driver whose level-4 clock net the router then drew on M2 and M3 (runs/route_13.rst). Release 1.2 is therefore the block as built and signed off, with its databases and views in the hand-off, not a result that ``make signoff`` at its commit reproduces.
 
-The ninth pass (runs/route_15.rst) changed how the ECO routes, twice, and was built from a clean checkout each time: signoff_11 (commit f40ffe8) failed on pin slew, and signoff_12 (commit 64cd3a5) on one clock pin, 90.5 ps at TT against 60 ps, with everything else passing. With commit 80bfb81, signoff_13 ends SIGNOFF PASS (27 passed) on a block built from a clean checkout; the project's checks, the release run and the hand-off were not run on it, so no later release has been made, and release 1.2 is the block to take.
+The ninth pass (runs/route_15.rst) changed how the ECO routes, twice, and was built from a clean checkout each time: signoff_11 (commit f40ffe8) failed on pin slew, and signoff_12 (commit 64cd3a5) on one clock pin, 90.5 ps at TT against 60 ps, with everything else passing. With commit 80bfb81, signoff_13 ends SIGNOFF PASS (27 passed) on a block built from a clean checkout; the project's checks, the release run and the hand-off were not run on it, so no later release has been made, and release 1.2 was then the block to take; release 1.3 above is that block, rebuilt by one ``make signoff``.
 
 Release 1.1
 -----------

@@ -1601,3 +1601,135 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,293
      - route_15.rst
+   * - release_04
+     - 498e361
+     - signoff run --release on signoff_13's block (-j 8, 02:48 to 03:13, beside the first half of make signoff below): SIGNOFF PASS, 28 passed; not applicable: lock (no lock folder beside that clone), frozen, antenna, rebuilt, levels, faults; the record check compares with runs/signoff.csv and passes
+     - +16.6
+     - -
+     - +7.3 at FF
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_15.rst
+   * - trunk_whatif_01
+     - 71d8d76
+     - scripts/clock_trunk_whatif.tcl on signoff_13's second ECO database, leaves over 90 ps: 8 level-4 clock buffers moved to the centre of their leaves; on the placement estimate the latest insertion falls from 442.6 to 433.0 ps and port registers beyond 30 ps of the mean rise from 20 to 65; not taken into the ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_16.rst
+   * - trunk_whatif_02
+     - 71d8d76
+     - the same with leaves over 150 ps: clkbuf_4_5__f_core_clk_regs alone moved 35.6 um; insertion 442.6 to 433.0 ps, port registers -39.0 to +25.1 ps (20 beyond 30 ps) against -39.3 to +24.8 ps; the estimate puts the late pin_cid registers at +25 ps where extraction has +36 ps, so it cannot judge this move
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_16.rst
+   * - place_18
+     - 498e361
+     - make signoff from a clean checkout, in one piece: synthesis to placement, the same figures as place_17
+     - -17.1
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_16.rst
+   * - cts_26
+     - 498e361
+     - tree and repair, 3,123 delay cells
+     - +1.2
+     - -
+     - +5.0
+     - -
+     - -
+     - 67,847
+     - -
+     - route_16.rst
+   * - grt_19
+     - 498e361
+     - global route and repair
+     - +28.1
+     - -
+     - +10.0
+     - 0
+     - -
+     - 67,847
+     - -
+     - route_16.rst
+   * - route_16
+     - 498e361
+     - detailed route, seven passes in 15.4 min; 200 worst endpoints differ by up to 61.9 ps; route_15's extraction line for line
+     - +11.2
+     - -
+     - +3.7
+     - -
+     - 0
+     - 67,847
+     - -
+     - route_16.rst
+   * - eco_45
+     - 498e361
+     - ECO first round, eco_43's edits and figures, eight route passes in 15.6 min
+     - +17.3
+     - -
+     - -9.0
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_16.rst
+   * - eco_46
+     - 498e361
+     - ECO second round, eco_44's edits and figures, seven route passes in 14.6 min; no pin over the slew limit
+     - +16.6
+     - -
+     - +7.3
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_16.rst
+   * - signoff_14
+     - 498e361
+     - sign-off of make signoff (-j 12, 18 min): SIGNOFF PASS, 28 passed, lock included; the block is signoff_13's (same GDS geometry, netlist and SPEF); clock pin slew 59.4 ps at TT
+     - +16.6
+     - -
+     - +7.3
+     - 0
+     - 0
+     - 67,847
+     - 12,293
+     - route_16.rst
+   * - clock_trace_01
+     - a92afca
+     - scripts/clock_path_trace.tcl on signoff_14's block at SS: pin_cid[14] at 468.4 ps behind clkbuf_leaf_54_core_clk_regs (input 398.3 ps) and clkbuf_4_5__f_core_clk_regs (input 298.4 ps); reset synchronizer output _115557_ at 394.4 ps behind clkbuf_leaf_132_core_clk_regs (input 334.0 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_16.rst
+   * - release_05
+     - a92afca
+     - signoff run --release on signoff_14's block (-j 12, 22 min, beside a CI rehearsal): SIGNOFF PASS, 29 passed; lock and record pass
+     - +16.6
+     - -
+     - +7.3 at FF
+     - 0
+     - 0
+     - 67,847
+     - 12,293
+     - route_16.rst
