@@ -244,6 +244,68 @@ foreach driver $movable {
 }
 puts "eco: $relocated leaf drivers and clock gates moved beside their registers"
 
+# trunk buffers beside their leaves
+# The tree builder places a level-4 buffer near the branch point above it, not among its
+# leaves: on signoff_14's block clkbuf_4_5__f_core_clk_regs stood at x = 74.7 um and drove
+# 169 um of M4 and M5 to 18 leaves from x = 6 to 89 um, with 198 ps of slew at their inputs
+# at SS, and the west-end port registers behind it came 35.8 ps after the mean at SS and
+# 51.5 ps at FF. A clock buffer that drives only clock buffers, whose sinks see more than
+# eco_trunk_slew_ps at SS and whose centre lies more than eco_leaf_offset_um from the centre
+# of its sinks' bounding box, moves to that centre, which shortens its farthest branch.
+# The rule is off (an empty eco_trunk_slew_ps), as in release 1.3. With 150 ps on route_16
+# (eco_47, eco_48, runs/route_16.rst) it moved clkbuf_4_5__f_core_clk_regs alone, 35.6 um,
+# and the project's clock check fell from 19 problems at SS and 34 at FF to 2 and 3, with
+# the latest insertion at 473.3 ps; but sign-off (signoff_15) failed on one clock pin, the
+# stray sink u_completion_builder.error_credit_result at 64.3 ps at TT against 60, which
+# release 1.3's block passes by 0.6 ps. It is to be turned on together with a repair of
+# that sink.
+set eco_trunk_slew_ps {}
+set trunks_moved 0
+if {$eco_trunk_slew_ps ne "" && $eco_round <= $eco_clock_move_rounds} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $tech_clock_buffers} continue
+        set net [clock_output_net $inst]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set sinks 0
+        set buffers 0
+        set worst 0.0
+        set x0 ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set sink [$iterm getInst]
+            incr sinks
+            if {[[$sink getMaster] getName] in $tech_clock_buffers} {
+                incr buffers
+            }
+            lassign [inst_center $sink] x y
+            if {$x0 eq ""} {
+                lassign [list $x $x $y $y] x0 x1 y0 y1
+            }
+            set x0 [expr {min($x0, $x)}]
+            set x1 [expr {max($x1, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set y1 [expr {max($y1, $y)}]
+            set pin [get_pins -quiet "[$sink getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max] * 1.0)}]
+            }
+        }
+        if {$sinks < 2 || $buffers != $sinks || $worst <= $eco_trunk_slew_ps} continue
+        set cx [expr {($x0 + $x1) / 2}]
+        set cy [expr {($y0 + $y1) / 2}]
+        lassign [inst_center $inst] dx dy
+        set offset [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$offset <= [ord::microns_to_dbu $eco_leaf_offset_um]} continue
+        set box [$inst getBBox]
+        $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+        dict set eco_stale_drivers [$inst getName] 1
+        incr trunks_moved
+        puts [format "eco: %s moved %.1f um to the centre of its %d leaves, %.1f ps of slew at their inputs at SS" \
+            [$inst getName] [ord::dbu_to_microns $offset] $sinks $worst]
+    }
+}
+puts "eco: $trunks_moved trunk clock buffers moved to the centre of their leaves"
+
 # clock leaf sizing
 # The tree builder does not know the 60 ps clock slew limit at TT. A clock buffer or gate
 # whose sinks see more than eco_clock_slew_ps at SS takes the next size up. On
