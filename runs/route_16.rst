@@ -77,7 +77,7 @@ Level-4 buffers stand far from their leaves in several places: of the 16, ten ha
    trunk_whatif_02, over 150 ps (clkbuf_4_5__f_core_clk_regs alone, moved 35.6 um)
    whatif moved     mean 393.9 ps, insertion 433.0 ps, port registers -39.0 to +25.1 ps, 20 beyond 30 ps, clock slew 76.7 ps
 
-Moving all eight shortens the latest arrival but spreads the port registers further, since the leaves near each moved buffer come earlier while the mean hardly moves. The estimate does not see the late west end at all (+24.8 ps where extraction gives +35.8 ps), the same gap between estimate and extraction that keeps requirement 5 open, so it cannot judge a move of ``clkbuf_4_5__f_core_clk_regs`` alone, and no move was taken into the ECO. A trial would take the ECO's two rounds, about an hour, on this pass's route; it has not been run. The check stays open in ``signoff/pending``, its limits being the project's own (sign-off's port register skew, 62.5 ps, passes at 46.6 ps).
+Moving all eight shortens the latest arrival but spreads the port registers further, since the leaves near each moved buffer come earlier while the mean hardly moves. The estimate does not see the late west end at all (+24.8 ps where extraction gives +35.8 ps), the same gap between estimate and extraction that keeps requirement 5 open, so it cannot judge a move of ``clkbuf_4_5__f_core_clk_regs`` alone; that move was then tried through the ECO's two rounds (below). The check stays open in ``signoff/pending``, its limits being the project's own (sign-off's port register skew, 62.5 ps, passes at 46.6 ps).
 
 The project's checks
 --------------------
@@ -133,9 +133,44 @@ In the checkout that built the block, moved to commit a92afca (its changes since
 
 release_04, the release run on signoff_13's block at commit 498e361 (02:48 to 03:13, in that pass's checkout, which has no lock folder beside it), also ends SIGNOFF PASS (28 passed, lock not applicable). The pictures runs/layout_final.png and runs/clock_tree.png are drawn from signoff_14's finished database with ``scripts/layout_picture.tcl``, as ``make picture-final`` does.
 
+Trial: the west-end trunk buffer moved in the ECO
+-------------------------------------------------
+
+The what-ifs could not judge a move of ``clkbuf_4_5__f_core_clk_regs`` alone, so the ECO's two rounds were run with it, on this pass's route: a clone of commit 54cced6 with this pass's build folder copied in, whose ``eco_clock.tcl`` had one more rule in its first round (a clock buffer that drives only clock buffers, whose sinks see more than 150 ps at SS and whose centre lies more than 10 um from the centre of its sinks' bounding box, moves to that centre). Commit f992ffd puts that rule in the block's ``eco_clock.tcl``, turned off. Then ``make finish views``, the sign-off command with its own ``--out``, and ``make check-clocks``, 05:49 to 07:12 UTC, beside nothing else but short scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Other
+   * - eco_47
+     - first ECO round, 05:49 to 06:17
+     - +16.0 extracted
+     - -14.3 extracted
+     - eco_45's edits and ``clkbuf_4_5__f_core_clk_regs`` moved 35.6 um to the centre of its 18 leaves (155.9 ps of slew at their inputs at SS); 1,072 nets changed, 545 cells new or resized; 8 trunk nets routed again, none below M4; 0 router violations after seven passes (23,561, 2,417, 1,196, 20, 2, 2, 0) in 14.8 minutes
+   * - eco_48
+     - second ECO round, 06:17 to 06:45
+     - +15.5 extracted
+     - +8.6 extracted
+     - 2 drivers sized for slew, 1 already at the top of its ladder; port skew needed no repair (latest port register +22.2 ps at SS); 196 nets changed, 102 cells new or resized; 0 router violations after eight passes (23,221, 2,425, 1,233, 28, 8, 7, 7, 0) in 13.4 minutes
+   * - signoff_15
+     - sign-off (-j 12), 06:53 to 07:10
+     - +15.5
+     - +9.8 at SS, +13.5 at TT, +8.6 at FF
+     - SIGNOFF FAIL, 27 passed; failed: clocks (clock pin slew 64.3 ps at TT on 1 of 14,852 pins, ``u_completion_builder.error_credit_result``, against 60); lock not applicable in that clone; port register skew 34.2, 28.3 and 28.2 ps at SS, TT and FF; pin slew 296.5 ps at SS; static drop 2.13%; power 66.0 mW
+   * - clock check
+     - ``make check-clocks`` on signoff_15's block
+     - -
+     - -
+     - 2 problems at SS (the reset synchronizers' outputs, -38.4 and -31.8 ps) and 3 at FF (``pin_status[2]``, ``pin_status[6]`` and ``fab_rsp_tdata[116]``, +30.1 to +31.1 ps); latest insertion 473.3 ps at SS and 281.1 ps at FF; SRAM clock pins within +19.9 ps
+
+The move did what the trace said it would: the west-end port registers are no longer late, the latest insertion falls by 22.7 ps at SS and 27.3 ps at FF, and sign-off's port register skew at FF falls from 46.6 to 28.2 ps. What is left of the clock check is the two reset synchronizer outputs, early by 1.8 and 8.4 ps beyond the limit at SS, and three port registers just over it at FF. But the stray sink ``u_completion_builder.error_credit_result``, which release 1.3's block passes by 0.6 ps, reads 64.3 ps at TT here. Its leaf net is drawn much as before (66.8 um on M6, 29.0 um on M3 and 20.3 um on M2, against 66.3, 29.3 and 16.5 um); what else raised its slew (its leaf's input, or the extra 3.8 um of M2) was not traced. The rule therefore stays off until that sink gets a repair of its own, a clock buffer beside it, and the two go into the next pass together.
+
 Not run
 -------
 
-- A trial of a moved level-4 clock buffer through the ECO's rounds, the one step that could judge the late west-end port registers (above).
 - A clock buffer of its own for the stray sink ``u_completion_builder.error_credit_result``, whose clock pin slew of 59.4 ps at TT leaves 0.6 ps to the limit.
 - The window-size script at 32 and 48 entries (the RTL is unchanged since it last ran).

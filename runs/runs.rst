@@ -1733,3 +1733,36 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,293
      - route_16.rst
+   * - eco_47
+     - f992ffd (rule on at 150 ps)
+     - ECO first round on route_16 with the trunk rule: clkbuf_4_5__f_core_clk_regs moved 35.6 um; seven route passes in 14.8 min
+     - +16.0
+     - -
+     - -14.3
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_16.rst
+   * - eco_48
+     - f992ffd (rule on at 150 ps)
+     - ECO second round, eight route passes in 13.4 min; latest port register +22.2 ps at SS
+     - +15.5
+     - -
+     - +8.6
+     - 0
+     - 0
+     - 67,847
+     - -
+     - route_16.rst
+   * - signoff_15
+     - f992ffd (rule on at 150 ps)
+     - sign-off (-j 12, 17 min): SIGNOFF FAIL, 27 passed; failed: clocks (clock pin slew 64.3 ps at TT on the stray sink error_credit_result); port register skew 34.2, 28.3, 28.2 ps; the project's clock check 2 problems at SS and 3 at FF
+     - +15.5
+     - -
+     - +8.6
+     - 0
+     - 0
+     - 67,847
+     - 12,295
+     - route_16.rst
