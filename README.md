@@ -92,7 +92,7 @@ Open, and weaknesses found:
 - The project's clock arrival check, whose limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean of a clock's registers) are the project's own and tighter than sign-off's: on signoff_14's block the insertion (496.0 ps) and the SRAM pins pass, and 19 port registers at SS and 34 at FF lie beyond 30 ps, up to +35.8 ps at SS and +51.5 ps at FF. The late ones sit at the west end behind a level-4 clock buffer that the tree builder placed 49 um from their leaf, on 169 um of trunk wire; moving all such buffers to their leaves' centre, as a what-if on the placement estimate, spread the port registers further. Moving that one buffer in the ECO (eco_47, eco_48, a rule committed turned off in f992ffd) took the check to 2 problems at SS and 3 at FF, the two left at SS being the reset synchronizers' outputs. But that block failed sign-off on the stray sink below, at 64.3 ps at TT (signoff_15, runs/route_16.rst). In `signoff/pending`.
 - The clock pin slew margin is thin: 59.4 ps at TT against 60 on the stray sink `u_completion_builder.error_credit_result`, 66 um from its leaf driver, which the ECO's last round cannot act on; with the trunk buffer moved it read 64.3 ps (signoff_15). A clock buffer of its own beside it would take the leaf net's wire off its slew. Not tried.
 - The sign-off margin on setup is 16.6 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most on signoff_14's block, as on release 1.2's (3.9 ps of input hold at SS in the view's favour, against the 4 ps allowed), and why has not been traced.
-- The project's clock check measures port registers from the mean of all of a clock's registers (432.8 ps at SS for `core_clk`), where sign-off's port register skew uses a mean of 402.0 ps; which of the two the chip balances to is stated in doc/integration.rst (Clocks), and the two figures are not interchangeable.
+- The project's clock check measures port registers from the mean of the latest arrivals at all of a clock's registers (432.8 ps at SS for `core_clk` on signoff_14's block), where sign-off's port register skew reports a mean of 402.0 ps, the one that the port budgets count from (doc/integration.rst, Clocks). Why the two means differ has not been traced, so the two sets of offsets are not interchangeable.
 
 Repeatability: the ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block, the first as the steps of `make signoff` at two commits and the second as one `make signoff`. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
 
