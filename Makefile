@@ -9,9 +9,15 @@ BLOCK_DIR := flow/blocks/$(BLOCK)
 SDC ?= flow/constraints/$(BLOCK)_func.sdc
 THREADS := 4
 
+LIB := flow/lib
+
+# Every script reads the flow's defaults and then the block's setup file, which overrides
+# any default by name.
 export FLOW_HOME ?= /opt/orfs/flow
-export SETUP := $(BLOCK_DIR)/setup.tcl
+export SETUP := $(LIB)/settings.tcl
 export BLOCK_DIR
+FLOW_DEFAULTS := $(LIB)/defaults.tcl
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
 export TECH_DIR := $(BUILD)/tech
 export REPORTS_DIR := $(BUILD)/reports
 export SDC
@@ -25,7 +31,6 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-LIB := flow/lib
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
@@ -88,11 +93,12 @@ model:
 
 # content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on a
-# change of content and never on a touched file. Of the block's setup, a stage hashes only
-# the settings of the sections it reads, without comments.
+# change of content and never on a touched file. Of the flow's defaults and the block's
+# setup, read in that order, a stage hashes only the settings of the sections it reads,
+# without comments.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); awk -v keep="$(2)" -f $(LIB)/setup_sections.awk $(SETUP) | sha256sum; } > $@.new
+	@{ sha256sum $(1); awk -v keep="$(2)" -f $(LIB)/setup_sections.awk $(FLOW_DEFAULTS) $(BLOCK_SETUP) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -364,7 +370,8 @@ sim-scan:
 
 # layer rc fit
 # Fits the estimates' resistance and capacitance to this block's extraction, from the
-# database of the route stage. The result is a report; the setup file takes it by hand.
+# database of the route stage. The result is a report, taken into the flow's defaults or
+# the block's setup by hand.
 layer-rc:
 	@mkdir -p $(LOGS)
 	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/layer_rc_nets.csv \
@@ -385,8 +392,8 @@ violation-map:
 	    $(REPORTS_DIR)/$(MAP_NAME).txt runs/$(MAP_NAME).png
 	@cat $(REPORTS_DIR)/$(MAP_NAME).txt
 
-# The worst endpoints' estimate against extraction again, under the setup file's present
-# layer values, from the route stage's database.
+# The worst endpoints' estimate against extraction again, under the present layer values,
+# from the route stage's database.
 rc-endpoints:
 	@mkdir -p $(LOGS)
 	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/rc_endpoints_refit.txt \

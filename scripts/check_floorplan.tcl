@@ -1,4 +1,4 @@
-# usage: DATABASE=placed.odb SETUP=flow/blocks/NAME/setup.tcl [CASE=edit.tcl] openroad -exit scripts/check_floorplan.tcl
+# usage: DATABASE=placed.odb SETUP=flow/lib/settings.tcl BLOCK_DIR=flow/blocks/NAME [CASE=edit.tcl] openroad -exit scripts/check_floorplan.tcl
 # Holds a placed database and the block's settings to the floorplan and scan targets.
 # Utilization is the starting one, so the database is the one from global placement.
 # CASE names an odb edit that is applied before checking, to show that a check can fail.

@@ -1,4 +1,4 @@
-# usage: SETUP=... TECH_DIR=... VIEWS=... GDS=... python scripts/check_gds.py
+# usage: SETUP=... BLOCK_DIR=... TECH_DIR=... VIEWS=... GDS=... python scripts/check_gds.py
 
 import os
 import re

@@ -1,28 +1,42 @@
-# usage: tclsh scripts/check_margins.tcl SETUP REPORTS_DIR
-# Holds each stage's worst setup slack, as its own report gives it, to the stage's margin
-# in the block's setup file, and each margin to a written reason.
+# usage: BLOCK_DIR=flow/blocks/NAME tclsh scripts/check_margins.tcl SETUP REPORTS_DIR
+# Holds each stage's worst setup slack, as its own report gives it, to the stage's margin,
+# and each margin to a reason written where it is set.
 
 lassign $argv setup_file reports
+
+# A margin is the flow's default unless the block's setup sets it again, so its reason is
+# looked for in whichever file set it last.
+proc note_file {name args} {
+    set ::margin_file($name) [info script]
+}
+foreach target {place_stage_margin_ps cts_stage_margin_ps grt_stage_margin_ps} {
+    trace add variable $target write note_file
+}
 source $setup_file
 
 set problems {}
-set channel [open $setup_file]
-set lines [split [read $channel] \n]
-close $channel
-
 foreach {stage target report} {
     place place_stage_margin_ps place_setup.txt
     cts cts_stage_margin_ps cts_timing.txt
     grt grt_stage_margin_ps grt_timing.txt
 } {
+    if {![info exists margin_file($target)]} {
+        lappend problems "$stage: $target is not set"
+        continue
+    }
+    set channel [open $margin_file($target)]
+    set lines [split [read $channel] \n]
+    close $channel
+
     # the reason is the comment block above the setting, or above the group it opens
-    set index [lsearch -regexp $lines "^set $target "]
+    set index [lsearch -regexp -all $lines "^set $target "]
+    set index [expr {[llength $index] ? [lindex $index end] : -1}]
     set above [expr {$index - 1}]
     while {$above > 0 && [string match {set *_stage_margin_ps *} [lindex $lines $above]]} {
         incr above -1
     }
     if {$index < 1 || ![string match #* [lindex $lines $above]]} {
-        lappend problems "$stage: $target has no reason written above it"
+        lappend problems "$stage: $target has no reason written above it in $margin_file($target)"
     }
 
     set path $reports/$report

@@ -1,4 +1,4 @@
-# usage: tclsh scripts/check_rc_correlation.tcl SETUP ENDPOINTS
+# usage: BLOCK_DIR=flow/blocks/NAME tclsh scripts/check_rc_correlation.tcl SETUP ENDPOINTS
 # Holds the routed block to the correlation of its global-route estimate with extraction:
 # the worst setup endpoints, as the route stage lists them, must agree within the limit.
 

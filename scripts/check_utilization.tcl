@@ -1,4 +1,4 @@
-# usage: tclsh scripts/check_utilization.tcl SETUP AREA_REPORT
+# usage: BLOCK_DIR=flow/blocks/NAME tclsh scripts/check_utilization.tcl SETUP AREA_REPORT
 # Holds the final utilization, cells, taps and macros without fill over the core, as the
 # finish stage reports it, to the block's limit.
 

@@ -1,4 +1,4 @@
-# usage: DATABASE=routed.odb REPORT=vt.txt SETUP=... [CASE=edit.tcl] openroad -exit scripts/check_vt.tcl
+# usage: DATABASE=routed.odb REPORT=vt.txt SETUP=... BLOCK_DIR=... [CASE=edit.tcl] openroad -exit scripts/check_vt.tcl
 # Holds the routed block to the SLVT cap, counted as the flow counts it at every stage.
 # The database is the one before fill. CASE names an edit that is applied first, to show
 # that the check can fail.

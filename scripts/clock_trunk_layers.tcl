@@ -1,4 +1,4 @@
-# usage: DATABASE=7_route.odb REPORT=clock_layers.txt SETUP=... TECH_DIR=... openroad -exit scripts/clock_trunk_layers.tcl
+# usage: DATABASE=7_route.odb REPORT=clock_layers.txt SETUP=... BLOCK_DIR=... TECH_DIR=... openroad -exit scripts/clock_trunk_layers.tcl
 # Writes each clock trunk net's routed and guide length by layer (flow/lib/clock_layers.tcl)
 # and prints the trunk nets that have wire below the lowest clock layer. A report only: it
 # exits with 0 either way, and with an error when the database has no trunk net or no wire.

@@ -1,4 +1,4 @@
-# usage: DATABASE=routed.odb SPEF=routed.spef OUTPUT=nets.csv SETUP=... TECH_DIR=... SDC=... openroad -exit scripts/layer_rc_nets.tcl
+# usage: DATABASE=routed.odb SPEF=routed.spef OUTPUT=nets.csv SETUP=... BLOCK_DIR=... TECH_DIR=... SDC=... openroad -exit scripts/layer_rc_nets.tcl
 # Writes, for every routed signal and clock net, its extracted wire resistance and capacitance
 # beside the lengths that the placement and global-route estimates see. The fit is done by
 # scripts/fit_layer_rc.py.

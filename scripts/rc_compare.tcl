@@ -1,6 +1,6 @@
-# usage: DATABASE=route.odb SPEF=route.spef OUTPUT=endpoints.txt SETUP=... TECH_DIR=... SDC=... openroad -exit scripts/rc_compare.tcl
+# usage: DATABASE=route.odb SPEF=route.spef OUTPUT=endpoints.txt SETUP=... BLOCK_DIR=... TECH_DIR=... SDC=... openroad -exit scripts/rc_compare.tcl
 # Lists the worst setup endpoints at the slow corner with their slack from the global-route
-# estimate, under the setup file's layer values, and from extraction, in the form that
+# estimate, under the present layer values, and from extraction, in the form that
 # scripts/check_rc_correlation.tcl reads. The route stage writes the same list as it routes;
 # this serves when the layer values change after the route.
 

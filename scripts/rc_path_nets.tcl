@@ -1,4 +1,4 @@
-# usage: DATABASE=route.odb SPEF=route.spef ENDPOINTS="pin ..." OUTPUT=paths.txt SETUP=... TECH_DIR=... SDC=... openroad -exit scripts/rc_path_nets.tcl
+# usage: DATABASE=route.odb SPEF=route.spef ENDPOINTS="pin ..." OUTPUT=paths.txt SETUP=... BLOCK_DIR=... TECH_DIR=... SDC=... openroad -exit scripts/rc_path_nets.tcl
 # For each endpoint, reports its worst setup path stage by stage, with each net's load,
 # once under the global-route estimate and once under extraction, so that a difference
 # between the two can be traced to the nets that make it.

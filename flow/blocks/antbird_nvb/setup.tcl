@@ -115,36 +115,17 @@ set place_pad_right 1
 # specification and the wire to the next repeater, and gives each input one known load.
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Placement's repair aims at this slack, with ideal clocks. In the third pass the tree,
-# hold repair and routing took 40 ps (-1.6 ps placed, -41.9 ps after one router pass,
-# place_08 and route_05), and the aim keeps that and 5 ps more. The repair stops short of
-# it, since it takes only the worst tenth of the endpoints, and the slack that the stage
-# must leave is its margin under checks.
-set place_setup_target_ps 45
-
 # Placement repairs only the worst tenth of the violating endpoints, and stops short of
 # filling the rows, which the tree and hold buffers still need.
 set place_repair_tns_pct 10
 set place_max_utilization_pct 70
 
 # clock tree
-# The tree stage's repair aims at this slack. In the third pass the tree stage read
-# 6.6 ps worse than extraction (-48.5 against -41.9 ps, cts_13 and route_05), and 10 ps
-# covers the hold repair at global route, which took 2.2 ps of setup in grt_11. The
-# stage's margin is under checks.
-set cts_setup_target_ps 10
-
 # Hold is repaired at the fast corner with this margin, because the block's hold reads
 # 4 to 6 ps worse in flat timing with its neighbours than alone.
 set hold_margin_ps 10
 
 # global route
-# Global route's repair aims at this slack. The global-route estimate of the 200 worst
-# endpoints read 7.9 ps more slack than extraction after one router pass at the median and
-# 31.4 ps more at the 5th percentile (rc_fit_01), so 30 ps keeps nearly all of them at or
-# above zero once extracted. The stage's margin is under checks.
-set grt_setup_target_ps 30
-
 # Share of each layer's tracks kept back from the global router for detailed routing.
 # Traffic along the strip is east-west, on M2, M4 and M6 alone, and M2 and M4 are closed
 # over the macro row, so the horizontal layers above M2 keep back less than the vertical
@@ -195,40 +176,3 @@ set clock_insertion_max_ps 500
 # Repair, the tree and hold cells take the starting 53% up by about a tenth of the core.
 # Above 65% the channels between macro pairs crowd and detailed routing no longer clears.
 set final_utilization_max 0.65
-
-# Stage margins, the worst setup slack at SS that each stage must leave. Every later stage
-# repairs again, and in the fifth pass the slack rose by 28.9 ps from placement to the
-# routed block's extraction, by 13.6 ps from the tree and by 0.8 ps from global route
-# (place_11, cts_15 and grt_12 against route_09). Each margin keeps 10 ps of that rise
-# back, rounded up to a whole ps, so a stage that meets it leaves about 10 ps at routing.
-set place_stage_margin_ps -18
-set cts_stage_margin_ps -3
-set grt_stage_margin_ps 10
-
-# parasitics
-# The values of M2 to M6 and the placement estimate's signal value are fitted to this
-# block's extraction after one router pass (rc_fit_01 on route_05). On that pass they put
-# 42 of the 200 worst setup endpoints more than 20 ps from extraction, against 131 with
-# the kit's correlation over four designs. M1 and M7 carry under 0.2% of the routed
-# length, so the fit leaves them open and they keep the kit's values, M1 capacitance a
-# token positive one because the kit's fit gave a negative value. Via resistance is the
-# kit's. Clock nets are estimated on M5, which carries the tree's trunks, in place of the
-# kit's average of 51 ohm/um. M8 and M9 carry only supply and take the extraction rules'
-# values, because the kit gives them none and the grid analysis stops without them.
-set layer_rc {
-    M1 7.04175e-02 1e-10
-    M2 5.41703e-02 1.58229e-01
-    M3 5.26707e-02 1.68962e-01
-    M4 2.22561e-02 2.08734e-01
-    M5 2.50148e-02 1.28199e-01
-    M6 1.30130e-02 2.14767e-01
-    M7 1.25311e-02 1.47030e-01
-    M8 8.4e-03 1.47030e-01
-    M9 8.9e-03 1.47030e-01
-}
-set via_resistance {
-    V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02
-    V5 1.18e-02 V6 8.20e-03 V7 8.20e-03 V8 6.30e-03
-}
-set signal_wire_rc {2.99503e-02 2.04542e-01}
-set clock_wire_layer M5
