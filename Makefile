@@ -36,7 +36,7 @@ SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/sig
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
 .PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
-.PHONY: check-views compare-views clock-layers
+.PHONY: check-views compare-views clock-layers route-reuse
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -208,6 +208,16 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 CLOCK_LAYERS_DB ?= $(BUILD)/final.odb
 clock-layers:
 	DATABASE=$(CLOCK_LAYERS_DB) REPORT=$(REPORTS_DIR)/clock_layers.txt $(OPENROAD) scripts/clock_trunk_layers.tcl 2>&1 | grep '^clock trunk layers'
+
+# Signal nets whose wires differ between the route stage and the finished block, which
+# every ECO round routes again in full
+ROUTE_REUSE_BEFORE ?= $(BUILD)/7_route.odb
+ROUTE_REUSE_AFTER ?= $(BUILD)/final.odb
+route-reuse:
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@BEFORE=$(ROUTE_REUSE_BEFORE) AFTER=$(ROUTE_REUSE_AFTER) REPORT=$(REPORTS_DIR)/route_reuse.txt \
+	    $(OPENROAD) scripts/route_reuse.tcl > $(LOGS)/route_reuse.log 2>&1; status=$$?; \
+	    grep -E '^route reuse|Error' $(LOGS)/route_reuse.log; exit $$status
 
 # hand-off views
 # Each corner's early and late timing views are written together, in a session of their own.
@@ -426,6 +436,7 @@ checks-fail:
 	$(call expect_failure,tclsh scripts/check_rc_correlation.tcl $(SETUP) tests/cases/rc_endpoints_drift.txt,extracted 24.8 ps,rc_drift)
 	$(call expect_failure,tclsh scripts/check_margins.tcl $(SETUP) tests/cases/margins_missed,cts: worst setup slack,margins_missed)
 	$(call expect_failure,tclsh scripts/check_utilization.tcl $(SETUP) tests/cases/finish_area_crowded.txt,limit 65%,utilization_crowded)
+	$(call expect_failure,$(MAKE) --no-print-directory route-reuse ROUTE_REUSE_AFTER=$(CASE_DIR)/missing.odb,no database,route_reuse_missing)
 	$(call expect_failure,env DATABASE=$(BUILD)/8_eco.odb REPORT=$(CASE_DIR)/vt.txt CASE=tests/cases/vt_slvt_swap.tcl \
 	    $(OPENROAD) scripts/check_vt.tcl,above the cap,vt_slvt_swap)
 	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=ss CASE=tests/cases/clocks_late_sram.tcl \
