@@ -57,7 +57,8 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 | `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations, the testbench that reaches inside the design, the views' read-back and the comparison of the early and late views with flat timing within 4 ps), and each on its bad input |
 | `make bench-internal` | The bench's runs in a testbench that wraps the sign-off bench and reaches inside the design: the APB bridge's capture order and the counters' carry into their high words |
 | `make violation-map` | Maps a detailed route's violations against macros, port buffers, clock gates, taps and the grid's via stacks, as a table and a picture under `runs/` |
-| `make layer-rc`, `make rc-endpoints` | Fit the estimates' per-layer resistance and capacitance to the route stage's extraction (a report; the setup file takes the values by hand), and compare the 200 worst endpoints' estimate with extraction under the setup file's present values |
+| `make layer-rc`, `make rc-endpoints` | Fit the estimates' per-layer resistance and capacitance to the route stage's extraction (a report; `flow/lib/defaults.tcl` takes the values by hand), and compare the 200 worst endpoints' estimate with extraction under the present values |
+| `make route-reuse` | Counts the signal nets whose routed wires differ between the route stage's database and the finished block |
 | `make handoff` | Gathers the routed and finished databases, the views and the timing, power, IR-drop, DRC and LVS reports and the sign-off report into `build/handoff`, with a manifest of sizes and SHA-256 sums |
 | `make signoff` | Rebuilds from a clean checkout to GDS, then runs `signoff run signoff/antbird_nvb.toml` and the project's checks; it takes hours and runs outside CI |
 | `make picture`, `make picture-final` | Redraws `runs/layout.png` from the placed database, and `runs/layout_final.png` and `runs/clock_tree.png` from the finished one |
@@ -73,7 +74,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 | `rtl/` | SystemVerilog RTL, one module per file, with the macro models in `rtl/models/` |
 | `tb/` | Reference model and self-checking testbench |
 | `model/` | Murphi models of the command messages and the serializer and tracker pipeline |
-| `flow/lib/` | The flow library, one script per stage, shared by every block |
+| `flow/lib/` | The flow library, one script per stage, shared by every block, with the flow's defaults (RC tables, stage setup targets and margins) that a block's setup can override by name |
 | `flow/blocks/antbird_nvb/` | This block's setup, floorplan and clock files |
 | `flow/constraints/` | Constraints for the `func` and `shift` modes |
 | `signoff/` | Sign-off configuration, the locked limits, and the open items |
@@ -91,6 +92,7 @@ Open, and weaknesses found:
 - The RC correlation of requirement 5: 136 of the 200 worst endpoints beyond 20 ps on route_16 (39 on route_10, the best), after three attempts; in `signoff/pending`.
 - The project's clock arrival check, whose limits (insertion 500 ps, port registers 30 ps and SRAM clock pins 50 ps from the mean of a clock's registers) are the project's own and tighter than sign-off's: on signoff_14's block the insertion (496.0 ps) and the SRAM pins pass, and 19 port registers at SS and 34 at FF lie beyond 30 ps, up to +35.8 ps at SS and +51.5 ps at FF. The late ones sit at the west end behind a level-4 clock buffer that the tree builder placed 49 um from their leaf, on 169 um of trunk wire; moving all such buffers to their leaves' centre, as a what-if on the placement estimate, spread the port registers further. Moving that one buffer in the ECO (eco_47, eco_48, a rule committed turned off in f992ffd) took the check to 2 problems at SS and 3 at FF, the two left at SS being the reset synchronizers' outputs. But that block failed sign-off on the stray sink below, at 64.3 ps at TT (signoff_15, runs/route_16.rst). In `signoff/pending`.
 - The clock pin slew margin is thin: 59.4 ps at TT against 60 on the stray sink `u_completion_builder.error_credit_result`, 66 um from its leaf driver, which the ECO's last round cannot act on; with the trunk buffer moved it read 64.3 ps (signoff_15). A clock buffer of its own beside it would take the leaf net's wire off its slew. Not tried.
+- The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, which took 64 of the flow's 124 minutes in the tenth pass, so a metal-only ECO or a small functional one cannot be made with it. Between route_16 and signoff_14's finished block, 55,329 of the 77,191 signal nets routed in both (71.7%) have different wires, although the two rounds changed only 1,071 and 175 nets (eco_45 and eco_46; route_reuse_01, `make route-reuse`).
 - The sign-off margin on setup is 16.6 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most on signoff_14's block, as on release 1.2's (3.9 ps of input hold at SS in the view's favour, against the 4 ps allowed), and why has not been traced.
 - The project's clock check measures port registers from the mean of the latest arrivals at all of a clock's registers (432.8 ps at SS for `core_clk` on signoff_14's block), where sign-off's port register skew reports a mean of 402.0 ps, the one that the port budgets count from (doc/integration.rst, Clocks). Why the two means differ has not been traced, so the two sets of offsets are not interchangeable.
 
