@@ -85,7 +85,7 @@ The figures below are from the signed-off block of release 1.3, with extracted p
      - 84.0 ps
      - signoff_14
 
-At SS the latest ``core_clk`` insertion is 496.0 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 34.1 ps of the sign-off command's mean at SS, 42.2 ps at TT and 46.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 7.0 ps at every corner. The block check, which counts from the mean of all of a clock's registers (432.8 ps for ``core_clk`` at SS, 240.3 ps at FF), misses its own 30 ps for port registers on 19 at SS (-38.4 to +35.8 ps) and 34 at FF (up to +51.5 ps): the late ones are the ``u_completion_builder.pin_cid`` registers at the west end, and the early ones the reset synchronizers' outputs, which reach ``drv_cq_ready`` and ``drv_sq_valid`` (runs/route_16.rst). The SRAM clock pins lie within +21.3 ps at SS, inside its 50 ps.
+At SS the latest ``core_clk`` insertion is 496.0 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 34.1 ps of the sign-off command's mean at SS, 42.2 ps at TT and 46.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 7.0 ps at every corner. The block check counts from the same mean, the average over a clock's registers of each one's midpoint of early and late arrival, and misses its own 30 ps for port registers on 16 at SS (-34.1 to +32.3 ps) and 23 at FF (up to +46.6 ps) in run clock_mean_03. The late ones are the ``u_completion_builder.pin_cid`` registers and ``u_submission_stage.sent_valid`` at the west end, with six ``u_submission_stage.drv_sq_data`` registers at FF. The early one is the output register of a reset synchronizer (``_115557_``), which counts as a port register because its output reaches an output port through logic. The SRAM clock pins lie within +23.1 ps at SS, inside its 50 ps.
 
 Release 1.2's block (signoff_09) had mean ``core_clk`` arrivals of 405.3, 290.7 and 226.7 ps at SS, TT and FF, within 3.3 ps of these.
 

@@ -19,7 +19,20 @@ if {[info exists ::env(CASE)]} {
     source $::env(CASE)
 }
 
+# Offsets count from the mean that the port budgets' reference pin stands for: the midpoint
+# of each register's early and late rise arrival, averaged over the clock's registers. The
+# late arrival alone carries the 5% derate and the upper pin capacitances, and put the mean
+# 30.8 ps later at SS on signoff_14's block (clock_mean_01). Insertion stays the late arrival.
 proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
@@ -67,8 +80,8 @@ foreach clock $clock_ports {
     set sum 0.0
     set insertion 0.0
     foreach pin [concat $flops $macros] {
-        set value [arrival $pin]
-        if {![string is double -strict $value]} {
+        set value [late_arrival $pin]
+        if {![string is double -strict $value] || [arrival $pin] eq ""} {
             lappend problems "$clock: no arrival at [get_full_name $pin]"
             continue
         }

@@ -94,7 +94,7 @@ Open, and weaknesses found:
 - The clock pin slew margin is thin: 59.4 ps at TT against 60 on the stray sink `u_completion_builder.error_credit_result`, 66 um from its leaf driver, which the ECO's last round cannot act on; with the trunk buffer moved it read 64.3 ps (signoff_15). A clock buffer of its own beside it would take the leaf net's wire off its slew. Not tried.
 - The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, which took 64 of the flow's 124 minutes in the tenth pass, so a metal-only ECO or a small functional one cannot be made with it. Between route_16 and signoff_14's finished block, 55,329 of the 77,191 signal nets routed in both (71.7%) have different wires, although the two rounds changed only 1,071 and 175 nets (eco_45 and eco_46; route_reuse_01, `make route-reuse`).
 - The sign-off margin on setup is 16.6 ps at SS. `fab_rsp_tready` is the port where the views and flat timing differ most on signoff_14's block, as on release 1.2's (3.9 ps of input hold at SS in the view's favour, against the 4 ps allowed), and why has not been traced.
-- The project's clock check measures port registers from the mean of the latest arrivals at all of a clock's registers (432.8 ps at SS for `core_clk` on signoff_14's block), where sign-off's port register skew reports a mean of 402.0 ps, the one that the port budgets count from (doc/integration.rst, Clocks). Why the two means differ has not been traced, so the two sets of offsets are not interchangeable.
+- The project's clock check measured port registers from the mean of their clock's late arrivals (432.8 ps at SS for `core_clk` on signoff_14's block), 30.8 ps after the mean that the port budgets and sign-off's port register skew count from (402.0 ps). That mean averages each register's midpoint of early and late arrival, and the late arrival alone carries the 5% derate and the upper ends of the pin capacitance ranges. The check now counts from the budgets' mean, and its port register offsets equal sign-off's: on signoff_14's block 16 port registers at SS and 23 at FF lie beyond its 30 ps (clock_mean_01 to clock_mean_03). The ECO's port skew repair still measures from the late mean.
 
 Repeatability: the ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block, the first as the steps of `make signoff` at two commits and the second as one `make signoff`. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
 
