@@ -34,7 +34,7 @@ STAMPS := $(BUILD)/stamps
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
-.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints violation-map bench-internal handoff
+.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints rc-decompose violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 .PHONY: check-views compare-views clock-layers route-reuse
 all: place
@@ -402,13 +402,24 @@ violation-map:
 	    $(REPORTS_DIR)/$(MAP_NAME).txt runs/$(MAP_NAME).png
 	@cat $(REPORTS_DIR)/$(MAP_NAME).txt
 
-# The worst endpoints' estimate against extraction again, under the present layer values,
-# from the route stage's database.
+# The worst endpoints' estimate against extraction again, under the present
+# layer values, from the route stage's database. RC_DATABASE can name a copy of the global
+# route stage's database routed again, whose netlist is the route stage's.
+RC_DATABASE ?= $(BUILD)/7_route.odb
 rc-endpoints:
 	@mkdir -p $(LOGS)
-	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/rc_endpoints_refit.txt \
+	DATABASE=$(RC_DATABASE) SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/rc_endpoints_refit.txt \
 	    $(OPENROAD) scripts/rc_compare.tcl > $(LOGS)/rc_compare.log 2>&1 || { tail -20 $(LOGS)/rc_compare.log; exit 1; }
 	tclsh scripts/check_rc_correlation.tcl $(SETUP) $(REPORTS_DIR)/rc_endpoints_refit.txt
+
+# Each worst endpoint's slack difference split into launch clock, capture clock and data,
+# then by net, and grouped by kind of net, for the worst endpoints by estimate and by
+# extraction.
+rc-decompose:
+	@mkdir -p $(LOGS)
+	DATABASE=$(RC_DATABASE) SPEF=$(BUILD)/7_route.spef OUTPUT=$(REPORTS_DIR)/rc_decompose \
+	    $(OPENROAD) scripts/rc_decompose.tcl > $(LOGS)/rc_decompose.log 2>&1 || { tail -20 $(LOGS)/rc_decompose.log; exit 1; }
+	python3 scripts/rc_decompose.py $(REPORTS_DIR)/rc_decompose $(REPORTS_DIR)/rc_decompose.txt
 
 # Checks that reach inside the design, outside the sign-off bench, which must not: the order
 # of the APB bridge's capture against its synchronizer, and the counters' high words from a

@@ -23,7 +23,8 @@ proc wire_rc {net} {
 set nets {}
 foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ni {SIGNAL CLOCK} || [$db_net getWire] eq "NULL"} continue
+    if {[$db_net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$db_net getWire] eq "NULL" && [llength [$db_net getGuides]] == 0} continue
     if {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] < 2} continue
     lappend nets $net
 }
