@@ -1766,3 +1766,102 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - 12,295
      - route_16.rst
+   * - rc_decomp_01
+     - e08ef90
+     - route_16's database timed again, global-route estimate against extraction, split by path and by net; 136 of the 200 worst by estimate beyond 20 ps (mean +24.2 ps), 105 of the 200 worst by extraction (mean +15.9 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_attempt_01
+     - e08ef90
+     - clock layer of the placement estimate moved from M5 to M2: the global-route estimate's list is unchanged (136)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_fit_03
+     - e08ef90
+     - layer fit to route_16's extraction, M2 to M6 measured on route_16: 25 beyond 20 ps by estimate (mean +8.1 ps, worst +45.3 ps), 15 by extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_attempt_02
+     - e08ef90
+     - global route again on a copy of grt_19's database, same settings (control): 168 beyond 20 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_attempt_03
+     - e08ef90
+     - global route again with M2 and M3 adjustments at 0.25: 170 beyond 20 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_attempt_04
+     - e08ef90
+     - rc_attempt_03 with a refit to its guides: 49 beyond 20 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_attempt_05
+     - e08ef90
+     - rc_fit_03 with M4 to M6 fitted to the clock nets alone: 13 beyond 20 ps by estimate, 35 by extraction (worst -134.4 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_eco_01
+     - e08ef90
+     - the finished block's route (eco_46) against its own extraction, the setup file's values: 98 beyond 20 ps (mean +23.3 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst
+   * - rc_eco_02
+     - e08ef90
+     - the same under rc_fit_03's values: 46 beyond 20 ps (mean +9.7 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - rc_decomp_01.rst

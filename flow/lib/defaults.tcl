@@ -34,22 +34,25 @@ set cts_stage_margin_ps -3
 set grt_stage_margin_ps 10
 
 # parasitics
-# The values of M2 to M6 and the placement estimate's signal value are fitted to the
-# extraction after one router pass (rc_fit_01 on route_05). On that pass they put 42 of
-# the 200 worst setup endpoints more than 20 ps from extraction, against 131 with the
-# kit's correlation over four designs. M1 and M7 carry under 0.2% of the routed length,
-# so the fit leaves them open and they keep the kit's values, M1 capacitance a token
-# positive one because the kit's fit gave a negative value. Via resistance is the kit's.
-# Clock nets are estimated on M5, which carries the tree's trunks, in place of the kit's
-# average of 51 ohm/um. M8 and M9 carry only supply and take the extraction rules'
-# values, because the kit gives them none and the grid analysis stops without them.
+# M2 to M6 are fitted to the extraction of route_16 (rc_fit_03), the route of the tenth
+# pass. On that route they put 25 of the 200 worst setup endpoints by estimate, and 15 of
+# the 200 worst by extraction, more than 20 ps from extraction, against 136 and 105 with
+# the values of route_05's first router pass, which no longer matched the routes once the
+# tree ended at the gates (rc_decomp_01). The placement estimate's signal value is still
+# route_05's (rc_fit_01). M1 and M7 carry under 0.2% of the routed length, so they keep the
+# kit's values, M1 capacitance a token positive one because the kit's fit gave a negative
+# value. Via resistance is the kit's, and extraction reads the same table from the
+# database, so the two never differ there. Clock nets are estimated on M5 before global
+# route, in place of the kit's average of 51 ohm/um, and on their guides' layers after it.
+# M8 and M9 carry only supply and take the extraction rules' values, because the kit gives
+# them none and the grid analysis stops without them.
 set layer_rc {
     M1 7.04175e-02 1e-10
-    M2 5.41703e-02 1.58229e-01
-    M3 5.26707e-02 1.68962e-01
-    M4 2.22561e-02 2.08734e-01
-    M5 2.50148e-02 1.28199e-01
-    M6 1.30130e-02 2.14767e-01
+    M2 5.04091e-02 1.31024e-01
+    M3 5.57218e-02 1.59574e-01
+    M4 2.24427e-02 2.03876e-01
+    M5 2.41448e-02 1.48119e-01
+    M6 1.30963e-02 2.12629e-01
     M7 1.25311e-02 1.47030e-01
     M8 8.4e-03 1.47030e-01
     M9 8.9e-03 1.47030e-01
