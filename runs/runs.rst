@@ -1767,7 +1767,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 12,295
      - route_16.rst
    * - rc_decomp_01
-     - e08ef90
+     - 24bbf0f
      - route_16's database timed again, global-route estimate against extraction, split by path and by net; 136 of the 200 worst by estimate beyond 20 ps (mean +24.2 ps), 105 of the 200 worst by extraction (mean +15.9 ps)
      - -
      - -
@@ -1778,7 +1778,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_attempt_01
-     - e08ef90
+     - 24bbf0f
      - clock layer of the placement estimate moved from M5 to M2: the global-route estimate's list is unchanged (136)
      - -
      - -
@@ -1789,7 +1789,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_fit_03
-     - e08ef90
+     - 24bbf0f
      - layer fit to route_16's extraction, M2 to M6 measured on route_16: 25 beyond 20 ps by estimate (mean +8.1 ps, worst +45.3 ps), 15 by extraction
      - -
      - -
@@ -1800,7 +1800,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_attempt_02
-     - e08ef90
+     - 24bbf0f
      - global route again on a copy of grt_19's database, same settings (control): 168 beyond 20 ps
      - -
      - -
@@ -1811,7 +1811,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_attempt_03
-     - e08ef90
+     - 24bbf0f
      - global route again with M2 and M3 adjustments at 0.25: 170 beyond 20 ps
      - -
      - -
@@ -1822,7 +1822,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_attempt_04
-     - e08ef90
+     - 24bbf0f
      - rc_attempt_03 with a refit to its guides: 49 beyond 20 ps
      - -
      - -
@@ -1833,7 +1833,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_attempt_05
-     - e08ef90
+     - 24bbf0f
      - rc_fit_03 with M4 to M6 fitted to the clock nets alone: 13 beyond 20 ps by estimate, 35 by extraction (worst -134.4 ps)
      - -
      - -
@@ -1844,7 +1844,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_eco_01
-     - e08ef90
+     - 24bbf0f
      - the finished block's route (eco_46) against its own extraction, the setup file's values: 98 beyond 20 ps (mean +23.3 ps)
      - -
      - -
@@ -1855,7 +1855,7 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - -
      - rc_decomp_01.rst
    * - rc_eco_02
-     - e08ef90
+     - 24bbf0f
      - the same under rc_fit_03's values: 46 beyond 20 ps (mean +9.7 ps)
      - -
      - -
@@ -1865,3 +1865,58 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - rc_decomp_01.rst
+   * - clock_mean_01
+     - d25abf8
+     - signoff_14's block at SS and FF, one session a corner: the project's clock check's mean (late rise arrival, 432.8 ps at SS) against the port budgets' mean (midpoint of early and late rise arrival, 402.0 ps); 20.1 ps of the gap from the derates, 10.7 ps from the pin capacitance ranges
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - clock_mean_01.rst
+   * - clock_mean_02
+     - d25abf8
+     - project clock check with the late mean on signoff_14's block: 19 port registers beyond 30 ps at SS, 34 at FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - clock_mean_01.rst
+   * - clock_mean_03
+     - d25abf8
+     - project clock check with the budgets' mean on signoff_14's block: 16 port registers beyond 30 ps at SS (-34.1 to +32.3 ps), 23 at FF (up to +46.6 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - clock_mean_01.rst
+   * - clock_mean_04
+     - d25abf8
+     - bad input clocks_late_sram with the budgets' mean: fails, SRAM u_context_store.u_word0_ram at +282.1 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - clock_mean_01.rst
+   * - route_reuse_01
+     - e016e32
+     - make route-reuse, route_16 against signoff_14's finished block: 55,329 of 77,191 signal nets routed in both (71.7%) have different wires; route_16 against eco_45 71.6%, eco_45 against eco_46 58.0%, while the two rounds changed 1,071 and 175 nets; 0 on a database against itself
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_16.rst

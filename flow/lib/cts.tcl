@@ -278,6 +278,153 @@ if {[info exists clock_gate_sizes]} {
     puts "cts: $sized clock gates sized by their sink count"
 }
 
+# clock trunk
+# The trunk is a binary tree of clock buffers from the port along the strip. Each split
+# halves the sinks by x, so every tap gets the same number of sinks and the tree builder's
+# local trees below the taps come out alike in depth. A parent stands midway between its
+# two children, so both branches of a split have the same wire. The buffers stand on one
+# line above the tallest macro, from where the local trees reach the sinks below.
+set trunk_taps {}
+set trunk_nets {}
+proc trunk_buffer {level index x y input_net} {
+    set master [[ord::get_db] findMaster $::clock_trunk_buffer]
+    set name clock_trunk_${level}_$index
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && $input_net ne "NULL"} {
+            $term connect $input_net
+        } elseif {[$term isOutputSignal]} {
+            $term connect $net
+        }
+    }
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_nets $net
+    return [list $inst $net]
+}
+
+# Returns the node's buffer and x; its input pin is left open for the parent. The sinks
+# are split at their median x, or at the middle of the node's stretch of the core.
+proc trunk_node {sinks x0 x1 level index} {
+    if {$level == $::clock_trunk_levels} {
+        set x [expr {($x0 + $x1) / 2}]
+        if {$::clock_trunk_split eq "sinks"} {
+            set sum 0
+            foreach sink $sinks {
+                incr sum [lindex $sink 1]
+            }
+            set x [expr {$sum / max(1, [llength $sinks])}]
+        }
+        set node [trunk_buffer $level $index $x $::trunk_y NULL]
+        foreach sink $sinks {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect [lindex $node 1]
+        }
+        lappend ::trunk_taps [lindex $node 1]
+        return [list [lindex $node 0] $x]
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    if {$::clock_trunk_split eq "sinks"} {
+        set half [expr {[llength $sinks] / 2}]
+        set middle [lindex $sinks $half 1]
+    } else {
+        set middle [expr {($x0 + $x1) / 2}]
+        set half 0
+        while {$half < [llength $sinks] && [lindex $sinks $half 1] < $middle} {
+            incr half
+        }
+    }
+    set left [trunk_node [lrange $sinks 0 [expr {$half - 1}]] $x0 $middle [expr {$level + 1}] [expr {2 * $index}]]
+    set right [trunk_node [lrange $sinks $half end] $middle $x1 [expr {$level + 1}] [expr {2 * $index + 1}]]
+    set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
+    set node [trunk_buffer $level $index $x $::trunk_y NULL]
+    foreach child [list [lindex $left 0] [lindex $right 0]] {
+        foreach term [$child getITerms] {
+            if {[$term isInputSignal]} {
+                $term connect [lindex $node 1]
+            }
+        }
+    }
+    return [list [lindex $node 0] $x]
+}
+
+if {[info exists clock_trunk_levels] && $clock_trunk_levels > 0} {
+    if {$clock_trunk_buffer ni $tech_clock_buffers} {
+        error "cts: $clock_trunk_buffer is not on the clock cell list"
+    }
+    set port_net [[$block findBTerm $clock_trunk_port] getNet]
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < (1 << $clock_trunk_levels)} {
+        error "cts: [llength $sinks] sinks on $clock_trunk_port, too few for $clock_trunk_levels trunk levels"
+    }
+
+    # the line above the macros and their halo, halfway to the core's top edge
+    set core [$block getCoreArea]
+    set macro_top [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set trunk_y [expr {($macro_top + [ord::microns_to_dbu $macro_halo_y_um] + [$core yMax]) / 2}]
+    set trunk_y [expr {$trunk_y - ($trunk_y - [$core yMin]) % $row_height}]
+
+    set root [trunk_node $sinks [$core xMin] [$core xMax] 0 0]
+    foreach term [[lindex $root 0] getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $port_net
+        }
+    }
+    lappend trunk_nets $port_net
+    global_connect
+
+    # The taps' nets stay free, since the tree builder moves their sinks.
+    foreach net $trunk_nets {
+        if {$net ni $trunk_taps} {
+            $net setDoNotTouch 1
+        }
+    }
+    foreach net $trunk_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+    }
+    # The port's own net keeps the default rule, since its pin is narrower than the rule's
+    # width and the router cannot leave it without a violation.
+    create_ndr -name clock_trunk {*}$clock_trunk_ndr
+    foreach net $trunk_nets {
+        if {$net ne $port_net} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
+    puts [format "cts: clock trunk of %d buffers on y = %.2f um, %d taps of %d to %d sinks" \
+        [expr {[llength $trunk_nets] - 1}] [ord::dbu_to_microns $trunk_y] [llength $trunk_taps] \
+        [expr {[llength [[lindex $trunk_taps 0] getITerms]] - 1}] [expr {[llength [[lindex $trunk_taps end] getITerms]] - 1}]]
+
+    # the tree builder starts at the taps
+    set index [lsearch -exact $clock_tree_args -clk_nets]
+    set tree_nets {}
+    foreach net [lindex $clock_tree_args [expr {$index + 1}]] {
+        if {$net ne [$port_net getName]} {
+            lappend tree_nets $net
+        }
+    }
+    foreach net $trunk_taps {
+        lappend tree_nets [$net getName]
+    }
+    set clock_tree_args [lreplace $clock_tree_args [expr {$index + 1}] [expr {$index + 1}] $tree_nets]
+}
+
 # clock tree
 foreach cell [concat $clock_tree_buffers [list $clock_root_buffer]] {
     if {$cell ni $tech_clock_buffers} {
@@ -397,6 +544,112 @@ set_propagated_clock [all_clocks]
 
 # timing repair
 estimate_parasitics -placement
+
+# subtree balancing
+# Below each tap the tree builder grows one tree for the clock gates and one for the free
+# registers, and balances the two only coarsely: the free registers came 20 to 100 ps
+# ahead of the gated ones. Every subtree whose registers arrive, on average at SS, more
+# than clock_balance_tolerance_ps ahead of the mean of all registers gets clock buffers in
+# front of its root, one at a time, until it is within the tolerance.
+proc subtree_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$master in $::tech_clock_buffers || $master in $::tech_clock_gates} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif {![[$inst getMaster] isBlock]} {
+                    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+if {[llength $trunk_taps]} {
+    set subtrees {}
+    foreach tap $trunk_taps {
+        foreach iterm [$tap getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set root [$iterm getInst]
+            set output [lindex [lmap term [$root getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            set pins [subtree_registers [$output getNet]]
+            if {[llength $pins]} {
+                lappend subtrees [list $root $pins]
+            }
+        }
+    }
+    set all_pins {}
+    foreach subtree $subtrees {
+        lappend all_pins {*}[lindex $subtree 1]
+    }
+    set target [mean_arrival $all_pins]
+    set added 0
+    set master [[ord::get_db] findMaster $clock_balance_buffer]
+    for {set round 0} {$round < $clock_balance_max_buffers} {incr round} {
+        set early {}
+        foreach subtree $subtrees {
+            if {[mean_arrival [lindex $subtree 1]] < $target - $clock_balance_tolerance_ps} {
+                lappend early $subtree
+            }
+        }
+        if {![llength $early]} break
+        set next {}
+        foreach subtree $subtrees {
+            lassign $subtree root pins
+            if {$subtree ni $early} {
+                lappend next $subtree
+                continue
+            }
+            set input [lindex [lmap term [$root getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+            set net [$input getNet]
+            set name clock_balance_[incr added]
+            set buffer [odb::dbInst_create $block $master $name]
+            set buffer_net [odb::dbNet_create $block $name]
+            $buffer_net setSigType CLOCK
+            $input disconnect
+            $input connect $buffer_net
+            foreach term [$buffer getITerms] {
+                if {[$term isInputSignal]} {
+                    $term connect $net
+                } elseif {[$term isOutputSignal]} {
+                    $term connect $buffer_net
+                }
+            }
+            $buffer setLocation {*}[$root getLocation]
+            $buffer setPlacementStatus PLACED
+            lappend next [list $buffer $pins]
+        }
+        set subtrees $next
+        global_connect
+        estimate_parasitics -placement
+    }
+    set spread {}
+    foreach subtree $subtrees {
+        lappend spread [mean_arrival [lindex $subtree 1]]
+    }
+    puts [format "cts: %d balancing buffers over %d subtrees, subtree means %.1f to %.1f ps at SS" $added \
+        [llength $subtrees] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+}
 
 # The clock nets' own repair may only use the clock cells, so every other buffer and
 # inverter is barred while it runs.

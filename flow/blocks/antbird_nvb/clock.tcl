@@ -1,6 +1,5 @@
-# core_clk enters at mid-north and reaches every unit through its own clock gate (ICGx2),
-# so the tree is built below each gate and balanced across them. apb_clk reaches only the
-# APB side of the bridge, next to its pins.
+# core_clk enters at mid-north and reaches every unit through its own clock gates. apb_clk
+# reaches only the APB side of the bridge, next to its pins.
 
 set clock_ports {core_clk apb_clk}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
@@ -61,3 +60,25 @@ set clock_gate_max_sinks 20
 
 # Gate size by the number of registers it drives, as pairs of the largest count and cell.
 set clock_gate_sizes {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R 20 ICGx5_ASAP7_75t_R}
+
+# core_clk reaches the logic over a trunk of its own: four levels of splits from the core's
+# centre, at its halves, quarters, eighths and sixteenths, give 16 taps 26.8 um apart on
+# one line above the macros, and the tree builder grows a local tree below each tap. Every
+# split has equal wires on both sides, so the taps are balanced by construction. On
+# route_17 the trunk took 24 ps a level at SS with 12 ps of slew, and the latest register
+# arrived at 346 ps. A split by sink count in place of the core's width gave taps of 283
+# sinks each, but it moved the root far west of the port, with 121 ps of slew at its input,
+# and the latest register came at 558 ps at the tree stage against 470 ps (cts_27 against
+# cts_28). The trunk nets take double width and spacing on the clock layers.
+set clock_trunk_port core_clk
+set clock_trunk_levels 4
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_trunk_ndr {-width {M4:M7 *2} -spacing {M4:M7 *2}}
+set clock_trunk_split width
+
+# Below a tap the free registers came 40 to 100 ps ahead of the gated ones on route_17, and
+# at the tree stage about as much (cts_28), so the early subtrees are delayed at the tree
+# stage, one buffer a round, to within this tolerance of the mean.
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_tolerance_ps 10
+set clock_balance_max_buffers 6

@@ -126,6 +126,13 @@ set place_max_utilization_pct 70
 set hold_margin_ps 10
 
 # global route
+# Global route's repair aims at this slack. On route_17, the trunk's trial route, the worst
+# endpoint (u_command_translator.bus_data[30]) read +54.1 ps on the global-route estimate
+# with the present layer values and -12.4 ps once extracted, 72 ps of it in the data path,
+# whose nets beside the parser's dense logic carry more coupling than the layer values
+# give. The aim of 50 ps keeps most of such a loss above zero.
+set grt_setup_target_ps 50
+
 # Share of each layer's tracks kept back from the global router for detailed routing.
 # Traffic along the strip is east-west, on M2, M4 and M6 alone, and M2 and M4 are closed
 # over the macro row, so the horizontal layers above M2 keep back less than the vertical
@@ -172,6 +179,19 @@ set clock_check_skip_ports {core_rst_n apb_rst_n scan_en}
 # The chip balances its tree to this block's mean arrival. With the 5% derate, the
 # unshared part of an insertion delay of 500 ps reaches the 25 ps of setup uncertainty.
 set clock_insertion_max_ps 500
+
+# Stage margins, the worst setup slack at SS that each stage must leave. On the trunk's
+# trial (place_18's placement, cts_28, grt_20 and route_17, timed again with the present
+# layer values) the worst slack went from -17.1 ps placed and +1.0 ps after the tree to
+# +34.8 ps at global route and -12.4 ps once routed and extracted, and the ECO repairs what
+# extraction still shows. Placement and the tree stage may end below zero, because each
+# later stage repairs again on a closer estimate: placement times ideal clocks, and the
+# tree stage times the trunk on the placement estimate at about twice its extracted delay.
+# Each margin lies 3 to 10 ps under the trial's figure, so a pass that meets them routes
+# no worse than the trial did.
+set place_stage_margin_ps -20
+set cts_stage_margin_ps -5
+set grt_stage_margin_ps 25
 
 # Repair, the tree and hold cells take the starting 53% up by about a tenth of the core.
 # Above 65% the channels between macro pairs crowd and detailed routing no longer clears.
