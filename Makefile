@@ -36,7 +36,7 @@ SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/sig
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
 .PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints rc-decompose violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
-.PHONY: check-views compare-views clock-layers route-reuse
+.PHONY: check-views compare-views clock-layers route-reuse clock-trunk-arithmetic
 all: place
 
 tech: $(TECH_DIR)/tech.tcl
@@ -208,6 +208,25 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 CLOCK_LAYERS_DB ?= $(BUILD)/final.odb
 clock-layers:
 	DATABASE=$(CLOCK_LAYERS_DB) REPORT=$(REPORTS_DIR)/clock_layers.txt $(OPENROAD) scripts/clock_trunk_layers.tcl 2>&1 | grep '^clock trunk layers'
+
+# The clock trunk at SS, computed from the fitted layer values on the routed wires, beside
+# the tree stage's placement estimate, the global-route estimate and the extraction.
+# TRUNK_RUNS names the run of each of the four, in that order, for the tables.
+TRUNK_CTS_DB ?= $(BUILD)/5_cts.odb
+TRUNK_GRT_DB ?= $(BUILD)/6_grt.odb
+TRUNK_ROUTE_DB ?= $(BUILD)/7_route.odb
+TRUNK_SPEF ?= $(BUILD)/7_route.spef
+TRUNK_RUNS ?= route cts grt route
+clock-trunk-arithmetic:
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@for entry in computed=$(TRUNK_ROUTE_DB) placement=$(TRUNK_CTS_DB) global_route=$(TRUNK_GRT_DB) extraction=$(TRUNK_ROUTE_DB); do \
+	    kind=$${entry%%=*}; \
+	    DATABASE=$${entry#*=} PARASITICS=$$kind SPEF=$(TRUNK_SPEF) OUTPUT=$(REPORTS_DIR)/trunk_$$kind.txt \
+	        $(OPENROAD) scripts/clock_trunk_arithmetic.tcl > $(LOGS)/trunk_$$kind.log 2>&1 || \
+	        { grep -E 'Error|ERROR' $(LOGS)/trunk_$$kind.log | tail -5; exit 1; }; \
+	done
+	python3 scripts/clock_trunk_arithmetic.py $(foreach kind,computed placement global_route extraction,$(REPORTS_DIR)/trunk_$(kind).txt) \
+	    "$(TRUNK_RUNS)" $(REPORTS_DIR)/clock_trunk_arithmetic.rst
 
 # Signal nets whose wires differ between the route stage and the finished block, which
 # every ECO round routes again in full
