@@ -107,7 +107,7 @@ if {$parasitics eq "computed"} {
             set y2 [expr {$y2 * [llength $sinks]}]
             set y3 [expr {$y3 * [llength $sinks]}]
             set far [expr {$y2 * $y2 / $y3}]
-            set driver [expr {$level < 0 ? [get_ports $clock_trunk_port] : [get_pins [$net getName]/Y]}]
+            set driver [expr {$level < 0 ? [get_ports $clock_trunk_port] : [get_pins [$net getName]_buffer/Y]}]
             sta::set_pi_model [get_full_name $driver] [expr {$y1 - $far}] [expr {-$y3 * $y3 / ($y2 * $y2 * $y2)}] $far
             set elmore [expr {$branch_r * ($branch_c / 2 + $pin_load)}]
             foreach sink $sinks {
@@ -117,27 +117,7 @@ if {$parasitics eq "computed"} {
         }
     }
 } elseif {$parasitics eq "extraction"} {
-    # Each trunk buffer has the name of the net it drives, and the SPEF's internal nodes of
-    # that net (clock_trunk_0_0:12) then read as pins of the buffer, which do not exist, so
-    # the reader drops the trunk nets' parasitics (STA-1652). The buffers are renamed here
-    # and in a copy of the SPEF's name map before it is read.
-    set spef_copy [file rootname $::env(OUTPUT)].spef
-    set edits {}
-    foreach {level nets} $trunk {
-        if {$level < 0} continue
-        foreach net $nets {
-            set name [$net getName]
-            set indices [regexp -all -inline -line "^\\*(\\d+) $name\$" [exec grep -E "^\\*\[0-9\]+ $name\$" $::env(SPEF)]]
-            foreach {- index} $indices {
-                if {[catch {exec grep -m 1 -q "^\\*D_NET \\*$index " $::env(SPEF)}]} {
-                    lappend edits -e "s/^\\*$index $name\$/*$index ${name}_buffer/"
-                }
-            }
-            [$block findInst $name] rename ${name}_buffer
-        }
-    }
-    exec sed {*}$edits $::env(SPEF) > $spef_copy
-    read_spef $spef_copy
+    read_spef $::env(SPEF)
 } elseif {$parasitics eq "global_route"} {
     if {![grt::have_routes]} {
         error "clock trunk arithmetic: $::env(DATABASE) holds no global routes"
@@ -189,10 +169,7 @@ dict for {level nets} $trunk {
         }
         puts $out [format "net %s %d %d %.2f %.3f %.4f %.2f {%s}" [$net getName] $level [llength $sinks] $placed $capacitance $resistance $elmore $layers]
         if {$level < 0} continue
-        set inst [$block findInst [$net getName]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [$net getName]_buffer]
-        }
+        set inst [$block findInst [$net getName]_buffer]
         set input [get_pins [$inst getName]/A]
         set output [get_pins [$inst getName]/Y]
         lassign [$inst getLocation] x y

@@ -286,10 +286,13 @@ if {[info exists clock_gate_sizes]} {
 # line above the tallest macro, from where the local trees reach the sinks below.
 set trunk_taps {}
 set trunk_nets {}
+# A trunk buffer is fixed on the trunk's row, at the nearest free site to its place, so
+# that legalization moves the logic and not the trunk. Its name differs from its net's,
+# since a parasitics reader takes a net's node (net:12) for a pin of a cell of the same name.
 proc trunk_buffer {level index x y input_net} {
     set master [[ord::get_db] findMaster $::clock_trunk_buffer]
     set name clock_trunk_${level}_$index
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master ${name}_buffer]
     set net [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
     foreach term [$inst getITerms] {
@@ -299,8 +302,26 @@ proc trunk_buffer {level index x y input_net} {
             $term connect $net
         }
     }
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
+    set width [$master getWidth]
+    set site_x [expr {$::trunk_row_x + ($x - $width / 2 - $::trunk_row_x) / $::trunk_site * $::trunk_site}]
+    for {set step 0} {$step < 200} {incr step} {
+        set left [expr {$site_x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $::trunk_site}]
+        set free 1
+        foreach box $::trunk_row_blocked {
+            if {$left < [lindex $box 1] && $left + $width > [lindex $box 0]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} break
+    }
+    if {!$free} {
+        error "cts: no free site for trunk buffer $name near x = [ord::dbu_to_microns $x] um"
+    }
+    lappend ::trunk_row_blocked [list $left [expr {$left + $width}]]
+    $inst setOrient $::trunk_row_orient
+    $inst setLocation $left $y
+    $inst setPlacementStatus FIRM
     lappend ::trunk_nets $net
     return [list $inst $net]
 }
@@ -376,6 +397,27 @@ if {[info exists clock_trunk_levels] && $clock_trunk_levels > 0} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set trunk_y [expr {($macro_top + [ord::microns_to_dbu $macro_halo_y_um] + [$core yMax]) / 2}]
     set trunk_y [expr {$trunk_y - ($trunk_y - [$core yMin]) % $row_height}]
+
+    # the trunk's row, and the fixed cells on it
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        if {$row_y == $trunk_y} {
+            set trunk_row_x $row_x
+            set trunk_row_orient [$row getOrient]
+            set trunk_site [[$row getSite] getWidth]
+        }
+    }
+    if {![info exists trunk_row_x]} {
+        error "cts: no row at the trunk's y = [ord::dbu_to_microns $trunk_y] um"
+    }
+    set trunk_row_blocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $trunk_y + $row_height && [$box yMax] > $trunk_y} {
+            lappend trunk_row_blocked [list [$box xMin] [$box xMax]]
+        }
+    }
 
     set root [trunk_node $sinks [$core xMin] [$core xMax] 0 0]
     foreach term [[lindex $root 0] getITerms] {
@@ -623,7 +665,7 @@ if {[llength $trunk_taps]} {
             set input [lindex [lmap term [$root getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
             set net [$input getNet]
             set name clock_balance_[incr added]
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set buffer_net [odb::dbNet_create $block $name]
             $buffer_net setSigType CLOCK
             $input disconnect

@@ -64,9 +64,10 @@ set clock_gate_sizes {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75
 # core_clk reaches the logic over a trunk of its own: four levels of splits from the core's
 # centre, at its halves, quarters, eighths and sixteenths, give 16 taps 26.8 um apart on
 # one line above the macros, and the tree builder grows a local tree below each tap. Every
-# split has equal wires on both sides, so the taps are balanced by construction. On
-# route_17 the trunk took 24 ps a level at SS with 12 ps of slew, and the latest register
-# arrived at 346 ps. A split by sink count in place of the core's width gave taps of 283
+# split has equal wires on both sides, so the taps are balanced by construction. On the
+# extraction of route_17, the trunk's trial route, the 16 taps' inputs arrived between
+# 221.3 and 230.0 ps at SS, with at most 88 ps of slew at the first split's sinks
+# (trunk_arithmetic_01). A split by sink count in place of the core's width gave taps of 283
 # sinks each, but it moved the root far west of the port, with 121 ps of slew at its input,
 # and the latest register came at 558 ps at the tree stage against 470 ps (cts_27 against
 # cts_28). The trunk nets take double width and spacing on the clock layers.
@@ -76,9 +77,9 @@ set clock_trunk_buffer BUFx12f_ASAP7_75t_R
 set clock_trunk_ndr {-width {M4:M7 *2} -spacing {M4:M7 *2}}
 set clock_trunk_split width
 
-# Below a tap the free registers came 40 to 100 ps ahead of the gated ones on route_17, and
-# at the tree stage about as much (cts_28), so the early subtrees are delayed at the tree
-# stage, one buffer a round, to within this tolerance of the mean.
+# Below a tap the free registers came 10 to 100 ps ahead of the gated ones at the tree
+# stage (cts_28), so the early subtrees are delayed there, one buffer a round, to within
+# this tolerance of the mean.
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance_ps 10
 set clock_balance_max_buffers 6
