@@ -360,11 +360,12 @@ check-vt:
 	    { grep -E '^check|Error' $(LOGS)/check_vt.log; exit 1; }
 	@grep -E '^check' $(LOGS)/check_vt.log
 
-# Clock arrivals are checked at the slow and the fast corner, one session each. Both
-# corners run and report before a failure at either fails the check.
+# Clock arrivals are checked at the slow and the fast corner, and the clock pin slew at the
+# typical one, one session each. Every corner runs and reports before a failure at any
+# fails the check.
 check-clocks:
 	@mkdir -p $(LOGS)
-	@failed=""; for corner in ss ff; do \
+	@failed=""; for corner in ss ff tt; do \
 	    DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl \
 	        > $(LOGS)/check_clocks_$$corner.log 2>&1; status=$$?; \
 	    grep -E '^check|Error' $(LOGS)/check_clocks_$$corner.log; \
@@ -471,6 +472,10 @@ checks-fail:
 	    $(OPENROAD) scripts/check_vt.tcl,above the cap,vt_slvt_swap)
 	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=ss CASE=tests/cases/clocks_late_sram.tcl \
 	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,SRAM u_context_store,clocks_late_sram)
+	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=ss CASE=tests/cases/clocks_weak_trunk.tcl \
+	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,FAIL trunk sink,clocks_weak_trunk)
+	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=tt CASE=tests/cases/clocks_weak_sram_driver.tcl \
+	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,FAIL clock pin u_context_store,clocks_weak_sram_driver)
 	DATABASE=$(BUILD)/final.odb OUTPUT=$(CASE_DIR)/reset_lost.v CASE=tests/cases/reset_lost.tcl \
 	    $(OPENROAD) scripts/case_netlist.tcl > $(CASE_DIR)/reset_lost_netlist.log 2>&1
 	$(call expect_failure,$(MAKE) --no-print-directory sim-reset SIM_NETLIST=$(CASE_DIR)/reset_lost.v SIM_DIR=$(CASE_DIR)/sim,FAIL fab_rsp_tvalid is x,reset_lost)
