@@ -176,10 +176,12 @@ set clock_port_offset_ps 30
 set clock_macro_offset_ps 50
 set clock_check_skip_ports {core_rst_n apb_rst_n scan_en}
 
-# A trunk sink's slew at SS stays below this, so that each level's delay is set by its buffer more than by its wire.
+# A trunk sink's slew at SS stays below this, so that each level's delay is set by its
+# buffer more than by its wire.
 set clock_trunk_slew_max_ps 100
 
-# Clock pin slew at TT is held 5 ps inside sign-off's 60 ps, which is measured on an extraction of its own.
+# Clock pin slew at TT is held 5 ps inside sign-off's 60 ps, which is measured on an
+# extraction of its own.
 set clock_pin_slew_max_ps 55
 
 # The chip balances its tree to this block's mean arrival. With the 5% derate, the
