@@ -1920,3 +1920,113 @@ Each row is one run of the flow on the full design. Slack is setup at SS with 25
      - 67,847
      - -
      - route_16.rst
+   * - cts_27
+     - before b864203
+     - tree stage on place_18's placement with the trunk split by sink count (16 taps of 283 sinks), no balancing: setup +0.3 ps, hold +6.0 ps, 1,672 delay cells; on the placement estimate the mean register arrival (midpoint) 452.4 ps and the latest 557.8 ps at SS, against 363.7 and 430.0 ps on cts_26's tree; the root stood far west of the port with 121 ps of slew at its input
+     - +0.3
+     - -
+     - 6.0
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - cts_28
+     - before b864203
+     - as cts_27 with the trunk split at the core's halves to sixteenths: setup +3.3 ps, hold +6.2 ps, 1,614 delay cells; mean arrival 402.3 ps and the latest 469.8 ps at SS on the placement estimate; free registers 10 to 100 ps ahead of the gated ones below each tap
+     - +3.3
+     - -
+     - 6.2
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - cts_29
+     - before b864203
+     - as cts_27 with the tree builder's clock gate clustering at 20 gates within 40 um: setup -31.4 ps, 2,598 delay cells, the latest register at 581.5 ps; dropped
+     - -31.4
+     - -
+     - 6.6
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - grt_20
+     - before b864203
+     - global route of cts_28: overflow 0, setup +15.2 ps and hold +10.0 ps; timed again with rc_fit_03's values +34.8 ps
+     - +15.2
+     - -
+     - 10.0
+     - 0
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - route_17
+     - before b864203
+     - detailed route of grt_20 at 12 threads: 6 violations left after 40 passes, all at the core_clk port pin on M5 and M7, where the trunk's rule was put on the port's net; extracted setup -12.4 ps at u_command_translator.bus_data[30] (+54.1 ps on the global-route estimate), hold +2.0 ps; its own timing dropped the parasitics of the 31 trunk nets (STA-1652), since each trunk buffer bore its net's name
+     - -12.4
+     - -
+     - 2.0
+     - -
+     - 6
+     - 67,847
+     - -
+     - route_17.rst
+   * - trunk_arithmetic_01
+     - 968d599
+     - make clock-trunk-arithmetic on cts_28, grt_20 and route_17, with route_17's SPEF read with the trunk buffers renamed: taps' inputs at SS computed 271.2 to 275.6 ps, tree stage 250.2 to 255.3 ps, global-route estimate 251.1 to 257.8 ps, extracted 221.3 to 230.0 ps; the first split's sinks at up to 88 ps of slew extracted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - clock_check_01
+     - 6a0d8bf
+     - the extended clock check on route_17 with its SPEF read with the trunk buffers renamed: trunk slew up to 88.3 ps at SS (limit 100), clock pin slew up to 50.8 ps at TT (limit 55), mean register arrival 388.6 ps and the latest 458.6 ps at SS; as route_17 read it, the trunk nets fail as unextracted; on signoff_14's block the clock pin slew is 59.4 ps at TT, sign-off's figure
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - cts_30
+     - before b864203
+     - as cts_28 with rc_fit_03's layer values and the early subtrees balanced to the latest subtree's mean: 41 balancing buffers, subtree means 457.3 to 492.6 ps at SS, setup -17.5 ps, hold +7.4 ps, 1,662 delay cells
+     - -17.5
+     - -
+     - 7.4
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - cts_31
+     - b864203
+     - as cts_30 balanced to the mean of all registers: 27 balancing buffers, subtree means 439.0 to 472.9 ps, setup -22.2 ps at a clock gate enable (u_range_tracker.u_gate_release), hold +7.4 ps, 1,764 delay cells
+     - -22.2
+     - -
+     - 7.4
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
+   * - cts_32
+     - 968d599
+     - as cts_31 with the trunk buffers fixed on their row and named apart from their nets: legal placement, 26 balancing buffers, subtree means 434.0 to 467.3 ps, setup -14.9 ps, hold +7.9 ps, 1,727 delay cells
+     - -14.9
+     - -
+     - 7.9
+     - -
+     - -
+     - 67,847
+     - -
+     - route_17.rst
