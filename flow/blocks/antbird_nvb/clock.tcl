@@ -70,11 +70,13 @@ set clock_gate_sizes {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75
 # (trunk_arithmetic_01). A split by sink count in place of the core's width gave taps of 283
 # sinks each, but it moved the root far west of the port, with 121 ps of slew at its input,
 # and the latest register came at 558 ps at the tree stage against 470 ps (cts_27 against
-# cts_28). The trunk nets take double width and spacing on the clock layers.
+# cts_28). The trunk nets take double width and spacing on M6 and M7. On M4 and M5 the
+# rule's wide wires broke the kit's rectangles-only rule at every jog and via, and the
+# router still had 24 to 62 violations on the trunk nets after 25 passes (route_18).
 set clock_trunk_port core_clk
 set clock_trunk_levels 4
 set clock_trunk_buffer BUFx12f_ASAP7_75t_R
-set clock_trunk_ndr {-width {M4:M7 *2} -spacing {M4:M7 *2}}
+set clock_trunk_ndr {-width {M6:M7 *2} -spacing {M6:M7 *2}}
 set clock_trunk_split width
 
 # Below a tap the free registers came 10 to 100 ps ahead of the gated ones at the tree
