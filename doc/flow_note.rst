@@ -41,7 +41,7 @@ The tree stage stops when a buffer named in the block's clock file is not on the
 RC tables
 ---------
 
-Every stage sets the layer values before it reads the constraints, so placement, the tree and global route estimate wires with them. M2 to M6 and the placement estimate are fitted by ``make layer-rc`` to the extraction of one router pass (rc_fit_01 on route_05). M1 and M7 carry under 0.2% of the routed length and keep the kit's values, M1 capacitance a token positive one because the kit's fit is negative. M8 and M9 carry only supply and take the extraction rules' values, because the kit gives them none and the grid analysis stops without them. Via resistance is the kit's, and clock nets are estimated on M5.
+Every stage sets the layer values before it reads the constraints, so placement, the tree and global route estimate wires with them. M2 to M6 are fitted by ``make layer-rc`` to the extraction of route_16, the tenth pass's route (rc_fit_03), and the placement estimate's signal value to the extraction of route_05 (rc_fit_01). M1 and M7 carry under 0.2% of the routed length and keep the kit's values, M1 capacitance a token positive one because the kit's fit is negative. M8 and M9 carry only supply and take the extraction rules' values, because the kit gives them none and the grid analysis stops without them. Via resistance is the kit's, and clock nets are estimated on M5.
 
 .. list-table::
    :header-rows: 1
@@ -54,28 +54,28 @@ Every stage sets the layer values before it reads the constraints, so placement,
    * - M2
      - 4.62e-02
      - 0.185
-     - 5.42e-02
-     - 0.158
+     - 5.04e-02
+     - 0.131
    * - M3
      - 3.63e-02
      - 0.154
-     - 5.27e-02
-     - 0.169
+     - 5.57e-02
+     - 0.160
    * - M4
      - 2.03e-02
      - 0.189
-     - 2.23e-02
-     - 0.209
+     - 2.24e-02
+     - 0.204
    * - M5
      - 1.93e-02
      - 0.172
-     - 2.50e-02
-     - 0.128
+     - 2.41e-02
+     - 0.148
    * - M6
      - 1.19e-02
      - 0.176
-     - 1.30e-02
-     - 0.215
+     - 1.31e-02
+     - 0.213
    * - placement estimate
      - 3.23e-02
      - 0.173

@@ -163,17 +163,22 @@ if {$corner in {ss ff}} {
 
 # trunk slew
 # The trunk's sinks are the inputs on the nets that the tree stage names
-# clock_trunk_<level>_<index>, and the root buffer's input on the port's own net.
+# clock_trunk_<level>_<index>, with _west or _east after a repeater, and the root
+# buffer's input on the port's own net.
 if {$corner eq "ss" && [info exists clock_trunk_levels] && $clock_trunk_levels > 0} {
     set trunk_nets {}
+    set node_nets 0
     foreach net [get_nets -quiet clock_trunk_*] {
-        if {[regexp {^clock_trunk_[0-9]+_[0-9]+$} [get_full_name $net]]} {
+        if {[regexp {^clock_trunk_[0-9]+_[0-9]+(_west|_east)?$} [get_full_name $net] -> repeater]} {
             lappend trunk_nets $net
+            if {$repeater eq ""} {
+                incr node_nets
+            }
         }
     }
     set expected [expr {(2 << $clock_trunk_levels) - 1}]
-    if {[llength $trunk_nets] != $expected} {
-        lappend problems "[llength $trunk_nets] trunk nets named clock_trunk_<level>_<index>, $expected expected for $clock_trunk_levels levels"
+    if {$node_nets != $expected} {
+        lappend problems "$node_nets trunk nets named clock_trunk_<level>_<index>, $expected expected for $clock_trunk_levels levels"
     }
     set port_net [[[ord::get_db_block] findBTerm $clock_trunk_port] getNet]
     lappend trunk_nets [get_nets [$port_net getName]]

@@ -17,20 +17,34 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/../flow/lib/timing.tcl
 set parasitics $::env(PARASITICS)
 
-# trunk nets by level, the port's net as level -1
+# trunk nets by stage from the port, the port's net as stage -1; a repeater in a long
+# branch is a stage of its own
 set port_net [[$block findBTerm $clock_trunk_port] getNet]
 set trunk [list -1 [list $port_net]]
-for {set level 0} {$level <= $clock_trunk_levels} {incr level} {
-    set nets {}
-    for {set index 0} {$index < (1 << $level)} {incr index} {
-        set net [$block findNet clock_trunk_${level}_$index]
-        if {$net eq "NULL"} {
-            error "clock trunk arithmetic: no net clock_trunk_${level}_$index in $::env(DATABASE)"
+set nets [list $port_net]
+for {set level 0} {[llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^clock_trunk_.*_buffer$} [$inst getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
         }
-        lappend nets $net
     }
-    lappend trunk $level $nets
+    if {[llength $next]} {
+        lappend trunk $level $next
+    }
+    set nets $next
 }
+if {[llength $trunk] / 2 - 1 < $clock_trunk_levels + 1} {
+    error "clock trunk arithmetic: [expr {[llength $trunk] / 2 - 1}] trunk stages found in $::env(DATABASE)"
+}
+set clock_trunk_levels [expr {[llength $trunk] / 2 - 2}]
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

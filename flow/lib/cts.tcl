@@ -289,9 +289,8 @@ set trunk_nets {}
 # A trunk buffer is fixed on the trunk's row, at the nearest free site to its place, so
 # that legalization moves the logic and not the trunk. Its name differs from its net's,
 # since a parasitics reader takes a net's node (net:12) for a pin of a cell of the same name.
-proc trunk_buffer {level index x y input_net} {
+proc trunk_buffer {name x y input_net} {
     set master [[ord::get_db] findMaster $::clock_trunk_buffer]
-    set name clock_trunk_${level}_$index
     set inst [odb::dbInst_create $::block $master ${name}_buffer]
     set net [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
@@ -338,7 +337,7 @@ proc trunk_node {sinks x0 x1 level index} {
             }
             set x [expr {$sum / max(1, [llength $sinks])}]
         }
-        set node [trunk_buffer $level $index $x $::trunk_y NULL]
+        set node [trunk_buffer clock_trunk_${level}_$index $x $::trunk_y NULL]
         foreach sink $sinks {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect [lindex $node 1]
@@ -360,11 +359,19 @@ proc trunk_node {sinks x0 x1 level index} {
     set left [trunk_node [lrange $sinks 0 [expr {$half - 1}]] $x0 $middle [expr {$level + 1}] [expr {2 * $index}]]
     set right [trunk_node [lrange $sinks $half end] $middle $x1 [expr {$level + 1}] [expr {2 * $index + 1}]]
     set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
-    set node [trunk_buffer $level $index $x $::trunk_y NULL]
-    foreach child [list [lindex $left 0] [lindex $right 0]] {
-        foreach term [$child getITerms] {
+    set node [trunk_buffer clock_trunk_${level}_$index $x $::trunk_y NULL]
+    foreach child [list $left $right] side {west east} {
+        lassign $child child_inst child_x
+        set net [lindex $node 1]
+        # A branch longer than clock_trunk_repeat_um gets a repeater at its middle, and
+        # so does its twin, which has the same length.
+        if {abs($child_x - $x) > [ord::microns_to_dbu $::clock_trunk_repeat_um]} {
+            set repeater [trunk_buffer clock_trunk_${level}_${index}_$side [expr {($x + $child_x) / 2}] $::trunk_y $net]
+            set net [lindex $repeater 1]
+        }
+        foreach term [$child_inst getITerms] {
             if {[$term isInputSignal]} {
-                $term connect [lindex $node 1]
+                $term connect $net
             }
         }
     }

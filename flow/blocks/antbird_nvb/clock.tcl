@@ -79,6 +79,11 @@ set clock_trunk_buffer BUFx12f_ASAP7_75t_R
 set clock_trunk_ndr {-width {M6:M7 *2} -spacing {M6:M7 *2}}
 set clock_trunk_split width
 
+# The first split's branches are 107 um long, and the router took them on M4 at the
+# single width, where the root's two branches left 131.1 ps of slew at the first split's
+# inputs at SS (route_19). A branch longer than this gets a repeater at its middle.
+set clock_trunk_repeat_um 80
+
 # Below a tap the free registers came 10 to 100 ps ahead of the gated ones at the tree
 # stage (cts_28), so the early subtrees are delayed there, one buffer a round, to within
 # this tolerance of the mean.
