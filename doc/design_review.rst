@@ -216,6 +216,31 @@ These cases come from working the layout scripts and the run records through aga
      - minor
      - Measured in the release pass: 94 minutes to the routed and extracted database, 47 for the ECO, 19 for finish and views, and about an hour for the sign-off command, about four hours in all
      - One uninterrupted ``make signoff`` from a clean checkout of commit 0fcf1e1 took 3 h 9 min: 2 h 19 min of flow, 31 min of the sign-off command and 19 min of the project's checks, on a machine shared with other runs (runs/route_12.rst). Earlier passes were measured as steps only: the release pass about four hours (runs/route_10.rst) and the sixth pass, alone on the machine, about two (runs/route_11.rst). One at commit c78d185 took 2 h 20 min of flow and 22 min of the sign-off command, beside other runs (signoff_10, runs/route_13.rst). The ninth pass, as the steps of ``make signoff`` in one checkout: 50 minutes from synthesis to detailed routing, 62 for the two ECO rounds, 9 for fill, GDS and views and 22 for the sign-off command (signoff_12, runs/route_15.rst). One uninterrupted ``make signoff`` from a clean checkout of commit 498e361 with an empty build folder took 2 h 40 min: 2 h 4 min of flow, 18 min of the sign-off command and 18 min of the project's checks, with only a release run and short scripts beside it (signoff_14, runs/route_16.rst), well inside one session
+   * - L11
+     - The three attempts on requirement 5 were all layer constants (the kit's values, rc_fit_01 and rc_fit_02). The causes that their own record names, clock gate enables and guides that overstate short nets, were never measured, and the count beyond 20 ps grew from 39 (route_10) to 136 (route_16)
+     - serious
+     - ``make rc-decompose`` splits each endpoint's difference into launch clock, capture clock and data, then by net and by kind of net (rc_decomp_01). On route_16 clock gate enables carry +0.3 ps and nets within two GCells +0.7 ps of the mean +24.2 ps, and the data paths +18.9 ps, most of it on nets of high fanout and nets beside dense logic whose coupling one value a layer cannot follow. Attempts at the causes: the clock nets' estimate (no effect on the global-route estimate, rc_attempt_01), the layer adjustments against detoured guides (no gain against a control route, rc_attempt_03 and rc_attempt_04), a clock-fitted M4 to M6 (rejected, 35 beyond by extraction, rc_attempt_05), and a refit to the present routes (rc_fit_03: 25 by estimate, 15 by extraction, 46 on the finished block). Via resistance is read by extraction from the same table, so it cannot differ
+     - open: route_19, the eleventh pass's route and the first with rc_fit_03, has 61 of the 200 worst endpoints by extraction beyond 20 ps and 87 of the 200 worst by estimate (rc_decomp_02). The trunk now carries -18.4 ps of the mean difference, its wires having fewer neighbours than the fitted values assume. Listed in signoff/pending with the three attempts
+   * - L12
+     - The clock distribution was the tree builder's, repaired by a block-specific ECO: a level-4 BUFx12f drove 169 um of M4 and M5 to 18 leaves with 198 ps of slew at SS, clock pin slew was 59.4 ps at TT against 60, and the project's clock check failed on 19 port registers at SS and 34 at FF (signoff_14)
+     - serious
+     - A trunk from the floorplan at the tree stage: four levels of BUFx12f from the port, split at the core's halves to sixteenths, on one fixed row above the macros, with double width and spacing, and the tree builder's local trees below 16 taps; subtrees more than 10 ps ahead of the mean get balancing buffers. The trial found three faults on its way (route_17): the rule on the port's net, trunk buffers named like their nets, which made the reader drop the trunk's parasitics, and tap buffers moved off their row by legalization
+     - open: on the eleventh pass's finished block sign-off's port register skew is 31.1, 27.0 and 24.0 ps at SS, TT and FF and the clock pin slew 49.7 ps at TT (signoff_16), and the project's clock check passes at FF and TT, but at SS the insertion is 507.4 ps against 500, 11 port registers lie at +30.9 to +31.1 ps against 30, and the trunk slew is 134.3 ps at the first split's inputs against 100, on two 107 um branches that the router drew on M4 (make checks in that pass, trunk_arithmetic_02). The block fails sign-off on setup by 20.0 ps after the ECO's second round (signoff_16). A repeater in every branch longer than 80 um takes the global-route estimate's trunk slew from 126.6 to 57.0 ps (grt_23), not yet routed. The ECO's stray sink, leaf move and SRAM buffer rules made no edit on the new tree (eco_49, eco_50)
+   * - L13
+     - The project's clock check counted port registers from the mean of the late rise arrivals, 432.8 ps for ``core_clk`` at SS on signoff_14's block, while the port budgets and sign-off's port register skew count from 402.0 ps, the mean of each register's midpoint of early and late arrival. The late arrival alone carries the 5% derate (20.1 ps of the gap) and the upper pin capacitances (10.7 ps)
+     - minor
+     - The check takes each register's midpoint of early and late rise arrival for the mean, the port registers and the SRAM pins, and the insertion limit still reads the late arrival. Its offsets now equal sign-off's: -34.1 ps at SS and +46.6 ps at FF on signoff_14's block. The ECO's own port skew repair still reads the late mean, since it times both corners in one session
+     - clock_mean_01 (the trace), clock_mean_02 and clock_mean_03 (19 against 16 port registers beyond 30 ps at SS, 34 against 23 at FF), clock_mean_04 (``clocks_late_sram`` still fails, SRAM at +282.1 ps)
+   * - L14
+     - Each ECO round removes every signal wire and routes every signal net again, 64 of the tenth pass's 124 minutes of flow, so no signal net keeps the wires it had at route, and a metal-only or small functional ECO could not use it
+     - major
+     - Not fixed. The README lists the limit
+     - route_reuse_01 (``make route-reuse``): 55,329 of the 77,191 signal nets routed in both route_16 and signoff_14's finished block (71.7%) have different wires, while the two ECO rounds changed 1,071 and 175 nets.
+   * - L15
+     - The flow note was longer than the one page that the hand-off names and partly stale ("No pass has yet run with them" beside the passes that did), and the RC tables and stage margins, which the next block takes unchanged, stood in this block's setup file, so a next block would copy them
+     - minor
+     - The RC tables and the stages' setup targets and margins stand in the flow's defaults (``flow/lib/defaults.tcl``), read ahead of every block's setup file, which overrides any of them by name. The stage targets that the specification wants with their reasons in the block's setup file are set there again, with this block's reasons, over the defaults. The flow note is one page: cell list, RC tables and stage margins
+     - Stamps, layer values, ``check-margins`` and ``check-rc`` read as before on route_16's build folder after the move, and an override in a block's setup file wins (checked by hand); doc/flow_note.rst
 
 Surviving mutants
 -----------------

@@ -82,40 +82,40 @@ Every stage sets the layer values before it reads the constraints, so placement,
      - 3.00e-02
      - 0.205
 
-Every pass from the fifth (route_09) to the tenth (route_16) ran with the fitted values. The specification's agreement, the 200 worst setup endpoints within 20 ps between the global-route estimate and extraction, is not met, and it stands in ``signoff/pending``. On route_05 the fit put 42 endpoints beyond 20 ps, against 131 with the kit's values. With the tree ending at the clock gates (route_12 on) the count rose, and route_16 has 136 beyond, the estimate pessimistic by 24.3 ps on average and by up to 61.9 ps. A refit to the fifth pass (rc_fit_02) moved only M2 and M5 capacitance by more than 8%. The worst endpoints lie at clock gate enables and on nets whose guides overstate their length (runs/route_05.rst, runs/route_10.rst), which a layer constant does not reach.
+The fifth to the tenth pass ran with rc_fit_01's values, and the count of endpoints beyond 20 ps of the specification's agreement rose from 42 on route_05 to 136 on route_16, as the routes moved away from those the values were fitted on. The split of route_16's differences by path and by net (rc_decomp_01) puts most of the mean +24.2 ps in the data paths, on nets of high fanout and nets beside dense logic, and almost none at clock gate enables or on short nets. Refitted to route_16 (rc_fit_03), the values leave 25 endpoints beyond 20 ps there. The eleventh pass, the first with them, has 61 of the 200 worst by extraction and 87 by estimate beyond 20 ps on route_19 (rc_decomp_02), and the agreement stands in ``signoff/pending``. What remains is coupling, which varies within a layer and which one value a layer cannot follow: the clock trunk's wires, with few neighbours, read about 8% below the fitted capacitance, the serializer's nets beside the macros above it.
 
 Stage margins
 -------------
 
-A stage margin is the worst setup slack at SS that placement (with ideal clocks), the tree stage and global route must each leave, and ``make check-margins`` holds each stage's report to it and to a reason written above it. Every later stage repairs again, so the slack changes from each stage to the routed block's extraction. Each margin keeps 10 ps of the rise that the fifth pass measured (place_11, cts_15 and grt_12 against route_09). The repairs aim higher (45, 10 and 30 ps), since each stops short of its aim. The margins hold for this flow and these layer values only, and a change of either needs a pass of its own to derive them again.
+A stage margin is the worst setup slack at SS that placement (with ideal clocks), the tree stage and global route must each leave, and ``make check-margins`` holds each stage's report to it and to a reason written above it. Every later stage repairs again, so the slack changes from each stage to the routed block's extraction. The flow's defaults keep 10 ps of the rise that the fifth pass measured (place_11, cts_15 and grt_12 against route_09), with repairs aimed at 45, 10 and 30 ps. A block sets its own margins, with their reasons, in its setup file. This block's come from the clock trunk's trial (cts_28, grt_20 and route_17, timed again with rc_fit_03's values), with the global-route repair aimed at 50 ps, because the trial's worst endpoint lost 66 ps from that estimate to extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Rise to extraction, fifth pass
-     - Margin
-     - Tenth pass
-     - Rise to extraction, tenth pass
+     - Default margin
+     - This block's margin
+     - Eleventh pass
+     - Change to extraction, eleventh pass
    * - Placement
-     - +28.9 ps
      - -18 ps
-     - -17.1 ps (place_18)
-     - +28.3 ps
+     - -20 ps
+     - -17.1 ps (place_20)
+     - +1.6 ps
    * - Clock tree
-     - +13.6 ps
      - -3 ps
-     - +1.2 ps (cts_26)
-     - +10.0 ps
+     - -5 ps
+     - -14.9 ps (cts_34)
+     - -0.6 ps
    * - Global route
-     - +0.8 ps
      - +10 ps
-     - +28.1 ps (grt_19)
-     - -16.9 ps
+     - +25 ps
+     - +16.3 ps (grt_22)
+     - -31.8 ps
    * - Detailed route, extracted
      - -
      - -
-     - +11.2 ps (route_16)
+     - -15.5 ps (route_19)
      - -
 
-The margins are met in every pass from route_10 to route_16.
+The eleventh pass misses the tree stage's and global route's margins, and both stand in ``signoff/pending``. The tree stage's worst path is a clock gate's enable, whose gate is clocked one gate delay ahead of its launching register, and the subtree balancing at that stage delays the free registers' launches further.
