@@ -12,7 +12,7 @@ The block is the one that signoff_13 signed off in the ninth pass, built there i
 
 Figures are in the README's table, each with its run. The setup margin at sign-off is 16.6 ps at SS, hold 7.3 ps at FF, and the worst clock pin slew 59.4 ps at TT against 60 ps, on the stray sink ``u_completion_builder.error_credit_result``, 66 um from its leaf driver, which the ECO's last round cannot act on.
 
-After the tag, commit f992ffd adds to the ECO a rule that moves a trunk clock buffer to the centre of its leaves, turned off: on, it brought the project's clock check to 2 problems at SS and 3 at FF, but its block failed sign-off on that stray sink (signoff_15, runs/route_16.rst). With the rule off the ECO's edits are those of release 1.3; the block has not been rebuilt at that commit.
+After the tag, commit f992ffd adds to the ECO a rule that moves a trunk clock buffer to the centre of its leaves, turned off: on, it brought the project's clock check to 2 problems at SS and 3 at FF, but its block failed sign-off on that stray sink (signoff_15, runs/route_16.rst). With the rule off the ECO's edits are those of release 1.3; the block has not been rebuilt at that commit. Later commits replace the top of the tree with a trunk built at the tree stage and refit the layer values; the first pass with them (the eleventh, runs/route_19.rst) fails sign-off on setup by 20.0 ps at SS (signoff_16) and is not released.
 
 Release 1.2
 -----------
