@@ -698,6 +698,52 @@ if {[llength $trunk_taps]} {
     }
     puts [format "cts: %d balancing buffers over %d subtrees, subtree means %.1f to %.1f ps at SS" $added \
         [llength $subtrees] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+    # SRAM clock pins at the registers' mean
+    # Each SRAM's own buffer hangs a stage above the registers beside it, and behind the
+    # balancing buffers that its subtree got, so the SRAMs came up to 48 ps after the
+    # registers' mean and set the block's insertion delay (504.9 ps at SS on route_19).
+    # Each SRAM buffer is therefore moved to the net on its own path from the tap, at or
+    # above its present one, where its arrival at SS comes nearest the registers' mean.
+    # The buffer's own delay is taken as it stands, on its present net.
+    if {$clock_macro_buffer ne "" && $macro_buffers > 0} {
+        set target [mean_arrival $all_pins]
+        set moved 0
+        set offsets {}
+        for {set index 1} {$index <= $macro_buffers} {incr index} {
+            set buffer [$block findInst clock_macro_buffer_$index]
+            set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+            set output [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            set macro_pin [lindex [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+            set buffer_delay [expr {[get_property [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]] arrival_max_rise] \
+                - [get_property [get_pins clock_macro_buffer_$index/[[$input getMTerm] getName]] arrival_max_rise]}]
+            # candidates from the present net up to the tap, through clock buffers only
+            set best ""
+            set net [$input getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set driver_inst [$driver getInst]
+                set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+                set offset [expr {$arrival + $buffer_delay - $target}]
+                if {$best eq "" || abs($offset) < abs($best_offset)} {
+                    set best $net
+                    set best_offset $offset
+                }
+                if {$net in $trunk_taps || [[$driver_inst getMaster] getName] ni $tech_clock_buffers} break
+                set net [[lindex [lmap term [$driver_inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+            }
+            if {$best ne [$input getNet]} {
+                $input disconnect
+                $input connect $best
+                incr moved
+            }
+            lappend offsets [format %+.0f $best_offset]
+        }
+        estimate_parasitics -placement
+        puts [format "cts: %d of %d SRAM clock buffers moved up their path to the registers' mean of %.1f ps at SS, expected offsets %s ps" \
+            $moved $macro_buffers $target [join $offsets " "]]
+    }
 }
 
 # The clock nets' own repair may only use the clock cells, so every other buffer and

@@ -61,12 +61,17 @@ set clock_gate_max_sinks 20
 # Gate size by the number of registers it drives, as pairs of the largest count and cell.
 set clock_gate_sizes {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R 20 ICGx5_ASAP7_75t_R}
 
-# core_clk reaches the logic over a trunk of its own: four levels of splits from the core's
-# centre, at its halves, quarters, eighths and sixteenths, give 16 taps 26.8 um apart on
-# one line above the macros, and the tree builder grows a local tree below each tap. Every
-# split has equal wires on both sides, so the taps are balanced by construction. On the
-# extraction of route_17, the trunk's trial route, the 16 taps' inputs arrived between
-# 221.3 and 230.0 ps at SS, with at most 88 ps of slew at the first split's sinks
+# core_clk reaches the logic over a trunk of its own: three levels of splits from the
+# core's centre, at its halves, quarters and eighths, give 8 taps 53.6 um apart on one line
+# above the macros, and the tree builder grows a local tree below each tap. Every split has
+# equal wires on both sides, so the taps are balanced by construction. With four levels
+# (16 taps 26.8 um apart) the latest register came at 492.6 ps at SS on route_19, and at
+# 486.5 ps at the tree stage once the repeaters below were added (cts_36), against the
+# insertion limit of 500 ps. The fourth level's buffers stood one stage above the tree
+# builder's own root buffers, and with three levels the local trees grew no deeper: on the
+# same placement the latest register came at 471.7 ps and the registers' mean 20.4 ps
+# earlier (cts_37). Two levels gave 475.3 ps (cts_40). On the extraction of route_17, the
+# trunk's trial route, the 16 taps' inputs arrived between 221.3 and 230.0 ps at SS
 # (trunk_arithmetic_01). A split by sink count in place of the core's width gave taps of 283
 # sinks each, but it moved the root far west of the port, with 121 ps of slew at its input,
 # and the latest register came at 558 ps at the tree stage against 470 ps (cts_27 against
@@ -74,7 +79,7 @@ set clock_gate_sizes {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75
 # rule's wide wires broke the kit's rectangles-only rule at every jog and via, and the
 # router still had 24 to 62 violations on the trunk nets after 25 passes (route_18).
 set clock_trunk_port core_clk
-set clock_trunk_levels 4
+set clock_trunk_levels 3
 set clock_trunk_buffer BUFx12f_ASAP7_75t_R
 set clock_trunk_ndr {-width {M6:M7 *2} -spacing {M6:M7 *2}}
 set clock_trunk_split width

@@ -369,10 +369,13 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 # ends of the strip. The leaf driver of each port register later than the mean by more
 # than eco_port_skew_ps at SS takes the next size up, which shortens its own delay and its
 # wire's; a driver already at the largest size is counted. Early port registers are left
-# alone, since a smaller driver would break the clock slew limit. The repair aims at the
-# block's own port offset limit, which is tighter than sign-off's. Drivers that this round
-# moved or whose sinks it changed are left for the next round, as in the sizing above.
-set eco_port_skew_ps $clock_port_offset_ps
+# alone, since a smaller driver would break the clock slew limit. The repair aims 5 ps inside
+# the block's own port offset limit, which is tighter than sign-off's: it reads the late
+# arrival before the round's route, and the clock check the midpoint after it, which in the
+# eleventh pass put the latest port register at +29.4 ps here and at +31.1 ps in the check
+# (eco_50, and the clock check on signoff_16's block). Drivers that this round moved or whose
+# sinks it changed are left for the next round, as in the sizing above.
+set eco_port_skew_ps [expr {$clock_port_offset_ps - 5}]
 set eco_port_skew_rounds 4
 set eco_port_skew_clock core_clk
 source $::env(BLOCK_DIR)/clock.tcl

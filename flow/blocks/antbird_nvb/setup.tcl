@@ -157,9 +157,12 @@ set rc_endpoints 200
 set rc_agreement_ps 20
 
 # eco
-# The ECO repairs the last misses with extracted parasitics. Its margins are those of the
-# signed-off run: setup at zero and hold at the clock tree stage's margin.
-set eco_setup_margin_ps 0
+# The ECO repairs the last misses with extracted parasitics, hold at the clock tree stage's
+# margin and setup at this one. Each round routes every signal net again, and in the
+# eleventh pass that moved the worst path by 20.7 ps after the repair had left it at
+# +0.7 ps: the second round found nothing to repair at a margin of zero and ended at
+# -20.0 ps (eco_49, eco_50). The margin covers such a move.
+set eco_setup_margin_ps 25
 set eco_max_passes 2
 set eco_slew_margin_pct 10
 
