@@ -144,4 +144,4 @@ Project checks
 Not run
 -------
 
-The release run, the hand-off and the pictures were not run on this block, since it is not released (section 4's trunk slew and insertion targets are missed). The repeater of the first split has been taken to global route only.
+The release run, the hand-off and the pictures were not run on this block, since it is not released (the clock check's trunk slew and insertion limits are missed). The repeater of the first split has been taken to global route only.
