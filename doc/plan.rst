@@ -201,20 +201,20 @@ Clocks and resets
 
 ``core_clk`` enters at mid-north and feeds one tree with clock gates per unit and per window entry. ``apb_clk`` feeds only ``apb_bridge`` and the APB side of the handshake, next to the pins. Every configuration register and counter is in the core domain, so only the handshake crosses. The request and acknowledge levels cross through two-flop synchronizers, and address, write data, strobes, direction and read data sit in hold registers without reset that are stable while they cross. Crossings into ``apb_clk`` are bounded by one core period with ``set_max_delay``, crossings into ``core_clk`` by two, and none has a hold check.
 
-``core_clk`` reaches the logic over a trunk that the tree stage builds from the floorplan. A wire runs from the port at mid-north to the root buffer at the core's centre, and four levels of splits, at the core's halves, quarters, eighths and sixteenths, end in 16 taps 26.8 um apart. Every split drives two wires of the same length, so the taps are balanced by construction. The trunk's buffers are BUFx12f, fixed on the row at y = 67.23 um above the tallest macro, and its nets take double width and spacing on M6 and M7. Below each tap the tree builder grows one local tree for the tap's clock gates and one for its free registers. Each gate is split into copies, one for each group of at most 20 of its registers within a 20 um square, placed among them and sized by their number (ICGx2 up to 6 registers, ICGx3 up to 10, ICGx4 up to 14, ICGx5 up to 20), and each copy drives its registers directly. The builder balances a tap's two local trees only coarsely, so the tree stage puts a BUFx4 in front of every subtree whose registers arrive, on average at SS, more than 10 ps ahead of the mean of all registers, and repeats this up to six times. Each SRAM clock pin has a buffer of its own beside its pin edge, fed from the nearest register leaf's input, so that it arrives with the registers and not a stage after them.
+``core_clk`` reaches the logic over a trunk that the tree stage builds from the floorplan. A wire runs from the port at mid-north to the root buffer at the core's centre, and three levels of splits, at the core's halves, quarters and eighths, end in 8 taps 53.6 um apart. Every branch longer than 80 um, which is each of the first split's two, has a repeater at its middle. Every split drives two wires of the same length, so the taps are balanced by construction. The trunk's buffers are BUFx12f, fixed on the row at y = 67.23 um above the tallest macro, and its nets take double width and spacing on M6 and M7. Below each tap the tree builder grows one local tree for the tap's clock gates and one for its free registers. Each gate is split into copies, one for each group of at most 20 of its registers within a 20 um square, placed among them and sized by their number (ICGx2 up to 6 registers, ICGx3 up to 10, ICGx4 up to 14, ICGx5 up to 20), and each copy drives its registers directly. The builder balances a tap's two local trees only coarsely, so the tree stage puts a BUFx4 in front of every subtree whose registers arrive, on average at SS, more than 10 ps ahead of the mean of all registers, and repeats this up to six times. Each SRAM clock pin has a buffer of its own beside its pin edge. It is first fed from the input of the nearest register leaf, and once the subtrees are balanced it is moved to the net on that leaf's path from its tap whose arrival at SS, with the buffer's own delay, comes nearest the registers' mean, so that it arrives with the registers and not a stage after them.
 
 The chip balances its own tree to this block's mean arrival, and with the 5% derate the unshared part of an insertion of 500 ps reaches the 25 ps of setup uncertainty. The block therefore holds its insertion to 500 ps, its port registers to 30 ps of the mean arrival that the port budgets use (the mean of each register's midpoint of early and late arrival) and its SRAM clock pins to 50 ps. The trunk's sinks see at most 100 ps of slew at SS, so that a level's delay is set by its buffer more than by its wire, and clock pins at most 55 ps at TT.
 
-The tables give the trunk of the eleventh pass level by level at SS, computed from the fitted layer values on route_19's routed wires, and the arrival at the taps' inputs computed, at the tree stage, at global route and extracted (``make clock-trunk-arithmetic``, run trunk_arithmetic_02). The computed branch resistance takes the single width, because the router drew the first four levels on M4, where the rule does not apply. The extracted capacitance lies below the fitted one on the trunk, whose wires have few neighbours.
+The tables give the trunk of the twelfth pass stage by stage at SS, computed from the fitted layer values on route_20's routed wires, and the arrival at the taps' inputs computed, at the tree stage, at global route and extracted (``make clock-trunk-arithmetic`` with ``TRUNK_RUNS`` set to the four runs, trunk_arithmetic_03). A stage is one buffer's net: stage 0 is the root's net to the first split's two repeaters, stage 1 the repeaters' nets, stage 2 the first split's and stage 3 the second split's, whose sinks are the 8 tap buffers. The computed branch resistance takes the single width, because the router drew the first stages on M4, where the rule does not apply. The extracted capacitance lies below the fitted one on the trunk, whose wires have few neighbours.
 
-.. list-table:: Clock trunk by level at SS, computed from the fitted layer values on route_19's routes
+.. list-table:: Clock trunk by level at SS, computed from the fitted layer values on route_20's routes
    :header-rows: 1
 
    * - Level
      - Branch (um)
      - Routed per net (um)
      - Branch R (ohm)
-     - Net C (fF, route_19 extracted)
+     - Net C (fF, route_20 extracted)
      - Elmore (ps)
      - Wire delay, STA (ps)
      - Wire slew ln(9) x Elmore (ps)
@@ -223,53 +223,53 @@ The tables give the trunk of the eleventh pass level by level at SS, computed fr
    * - port
      - 50.3
      - 50.5
-     - 892
-     - 9.5 (5.2)
-     - 6.2
+     - 876
+     - 9.5 (5.1)
+     - 6.1
      - 
-     - 13.6
+     - 13.3
      - 56.9
      - 
    * - 0
+     - 53.6
      - 107.2
-     - 224.3
-     - 2527
-     - 45.2 (41.9)
-     - 34.0
-     - 31.3
-     - 74.8
-     - 116.2
-     - 53.0
+     - 1214
+     - 21.8 (20.3)
+     - 9.3
+     - 9.1
+     - 20.3
+     - 50.1
+     - 48.7
    * - 1
      - 53.6
-     - 114.4
-     - 1314
-     - 22.9 (22.5)
-     - 10.4
-     - 10.1
-     - 22.8
-     - 54.4
-     - 61.2
+     - 57.0
+     - 1300
+     - 11.4 (11.1)
+     - 10.3
+     - 9.3
+     - 22.6
+     - 37.9
+     - 39.4
    * - 2
-     - 26.8
-     - 55.2
-     - 628
-     - 11.1 (9.8)
-     - 3.1
-     - 3.2
-     - 6.9
-     - 29.7
-     - 43.8
+     - 53.6
+     - 111.7
+     - 1279
+     - 22.5 (22.5)
+     - 10.0
+     - 9.7
+     - 22.0
+     - 51.6
+     - 43.9
    * - 3
-     - 13.4
-     - 27.0
-     - 317
-     - 5.5 (5.2)
-     - 1.1
-     - 1.2
-     - 2.5
-     - 20.1
-     - 33.6
+     - 26.8
+     - 55.7
+     - 641
+     - 11.2 (9.9)
+     - 3.2
+     - 3.3
+     - 7.0
+     - 29.7
+     - 43.1
    * - 4
      - 
      - 
@@ -279,9 +279,9 @@ The tables give the trunk of the eleventh pass level by level at SS, computed fr
      - 
      - 
      - 
-     - 25.5
+     - 29.0
 
-.. list-table:: Arrival at the 16 tap buffers' inputs at SS, late rise (ps)
+.. list-table:: Arrival at the 8 tap buffers' inputs at SS, late rise (ps)
    :header-rows: 1
 
    * - Parasitics (run)
@@ -291,36 +291,36 @@ The tables give the trunk of the eleventh pass level by level at SS, computed fr
      - Spread
      - Worst input slew
      - Tap buffer delay
-   * - Computed (route_19)
-     - 264.1
-     - 264.8
-     - 266.3
-     - 2.2
-     - 20.2
-     - 25.5
-   * - Tree stage, placement estimate (cts_34)
-     - 247.3
-     - 248.1
-     - 248.8
-     - 1.5
-     - 18.8
-     - 27.1
-   * - Global-route estimate (grt_22)
-     - 273.0
-     - 274.7
-     - 277.2
-     - 4.2
-     - 21.6
-     - 28.2
-   * - Extraction (route_19)
-     - 240.4
-     - 252.0
-     - 261.6
-     - 21.3
-     - 21.8
-     - 27.9
+   * - Computed (route_20)
+     - 231.6
+     - 233.9
+     - 236.6
+     - 5.0
+     - 31.2
+     - 29.0
+   * - Tree stage, placement estimate (cts_41)
+     - 222.3
+     - 223.0
+     - 223.7
+     - 1.3
+     - 26.0
+     - 30.0
+   * - Global-route estimate (grt_25)
+     - 239.9
+     - 241.5
+     - 244.8
+     - 4.8
+     - 33.8
+     - 32.1
+   * - Extraction (route_20)
+     - 218.7
+     - 221.3
+     - 226.3
+     - 7.6
+     - 32.3
+     - 31.5
 
-The first split's two branches of 107 um on M4 give 74.8 ps of wire slew, and the first split's inputs see 116.2 ps computed and 131.1 ps extracted (clock_check_02), over the 100 ps limit. The flow now puts a repeater in the middle of every branch longer than 80 um, which gives the first split two halves like the second level's. The taps are balanced to 2.2 ps as computed, but their extracted spread is 21.3 ps, because the routes of the two halves of a split are not alike. At the tree stage the trunk reads 4 ps earlier than extracted, at global route 23 ps later. On route_19 the latest register arrives at 504.9 ps at SS, and the mean register midpoint at 426.4 ps.
+The repeaters take the first split's inputs from 131.1 ps of slew on route_19 to 37.9 ps computed, with 50.1 ps at the repeaters' own inputs, and the trunk's worst sink, a second-split buffer's input, sees 58.7 ps extracted on the finished block (``make checks`` in the twelfth pass). The taps are balanced to 5.0 ps as computed and their extracted spread is 7.6 ps. At the tree stage the trunk reads 1.7 ps later than extracted, at global route 20.2 ps later. On the finished block the latest clock pin arrives at 489.5 ps at SS and the registers' mean midpoint at 411.8 ps.
 
 Each reset is asserted asynchronously and released through a reset synchronizer in its own domain. All functional flops use a synchronous reset from their synchronizer, because no ASAP7 scan flop has an asynchronous reset. ``fab_cap_tready`` and ``drv_cq_ready`` are gated by the synchronizer's output, which asserts at once, so no beat is accepted at the first edge of a reset. A copy of the core reset is synchronized into the ``apb_clk`` domain so that ``apb_bridge`` answers with ``apb_pslverr`` at once while the core is in reset or walking. An APB reset holds the request low for at least one APB period, the core drops an access whose request falls before it acts, and after the reset the APB side waits for the synchronized acknowledge to be seen low before its first request. An access cut by either reset therefore takes effect at most once, and never with another access's data.
 

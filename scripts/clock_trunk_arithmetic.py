@@ -116,7 +116,7 @@ def main():
             f"{mean([tap['output'] - tap['input'] for tap in taps]):.1f}",
         ])
     tap_table = list_table(
-        "Arrival at the 16 tap buffers' inputs at SS, late rise (ps)",
+        f"Arrival at the {len(taps)} tap buffers' inputs at SS, late rise (ps)",
         ["Parasitics (run)", "Min", "Mean", "Max", "Spread", "Worst input slew", "Tap buffer delay"],
         rows)
 
