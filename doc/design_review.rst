@@ -220,22 +220,22 @@ These cases come from working the layout scripts and the run records through aga
      - The three attempts on requirement 5 were all layer constants (the kit's values, rc_fit_01 and rc_fit_02). The causes that their own record names, clock gate enables and guides that overstate short nets, were never measured, and the count beyond 20 ps grew from 39 (route_10) to 136 (route_16)
      - serious
      - ``make rc-decompose`` splits each endpoint's difference into launch clock, capture clock and data, then by net and by kind of net (rc_decomp_01). On route_16 clock gate enables carry +0.3 ps and nets within two GCells +0.7 ps of the mean +24.2 ps, and the data paths +18.9 ps, most of it on nets of high fanout and nets beside dense logic whose coupling one value a layer cannot follow. Attempts at the causes: the clock nets' estimate (no effect on the global-route estimate, rc_attempt_01), the layer adjustments against detoured guides (no gain against a control route, rc_attempt_03 and rc_attempt_04), a clock-fitted M4 to M6 (rejected, 35 beyond by extraction, rc_attempt_05), and a refit to the present routes (rc_fit_03: 25 by estimate, 15 by extraction, 46 on the finished block). Via resistance is read by extraction from the same table, so it cannot differ
-     - open: route_19, the eleventh pass's route and the first with rc_fit_03, has 61 of the 200 worst endpoints by extraction beyond 20 ps and 87 of the 200 worst by estimate (rc_decomp_02). The trunk now carries -18.4 ps of the mean difference, its wires having fewer neighbours than the fitted values assume. Listed in signoff/pending with the three attempts
+     - open: route_20, the twelfth pass's route, has 18 of the 200 worst endpoints by extraction and 18 of the 200 worst by estimate beyond 20 ps, up to 40.5 ps (rc_decomp_03), the best of any pass, against 61 and 87 on route_19 (rc_decomp_02). The largest contributors are high-fanout data nets whose extracted capacitance lies 7 to 14% above the estimate. Listed in signoff/pending with the three attempts
    * - L12
      - The clock distribution was the tree builder's, repaired by a block-specific ECO: a level-4 BUFx12f drove 169 um of M4 and M5 to 18 leaves with 198 ps of slew at SS, clock pin slew was 59.4 ps at TT against 60, and the project's clock check failed on 19 port registers at SS and 34 at FF (signoff_14)
      - serious
-     - A trunk from the floorplan at the tree stage: four levels of BUFx12f from the port, split at the core's halves to sixteenths, on one fixed row above the macros, with double width and spacing, and the tree builder's local trees below 16 taps; subtrees more than 10 ps ahead of the mean get balancing buffers. The trial found three faults on its way (route_17): the rule on the port's net, trunk buffers named like their nets, which made the reader drop the trunk's parasitics, and tap buffers moved off their row by legalization
-     - open: on the eleventh pass's finished block sign-off's port register skew is 31.1, 27.0 and 24.0 ps at SS, TT and FF and the clock pin slew 49.7 ps at TT (signoff_16), and the project's clock check passes at FF and TT, but at SS the insertion is 507.4 ps against 500, 11 port registers lie at +30.9 to +31.1 ps against 30, and the trunk slew is 134.3 ps at the first split's inputs against 100, on two 107 um branches that the router drew on M4 (make checks in that pass, trunk_arithmetic_02). The block fails sign-off on setup by 20.0 ps after the ECO's second round (signoff_16). A repeater in every branch longer than 80 um takes the global-route estimate's trunk slew from 126.6 to 57.0 ps (grt_23), not yet routed. The ECO's stray sink, leaf move and SRAM buffer rules made no edit on the new tree (eco_49, eco_50)
+     - A trunk from the floorplan at the tree stage: three levels of BUFx12f from the port, split at the core's halves, quarters and eighths, on one fixed row above the macros, with a repeater in every branch over 80 um, double width and spacing on M6 and M7, and the tree builder's local trees below 8 taps; subtrees more than 10 ps ahead of the mean get balancing buffers, and each SRAM's buffer is moved to the net of its path that brings it nearest the registers' mean. The trial found three faults on its way (route_17): the rule on the port's net, trunk buffers named like their nets, which made the reader drop the trunk's parasitics, and tap buffers moved off their row by legalization. The eleventh pass, with four levels, missed the insertion and the trunk slew; three levels and the repeaters were chosen at the tree stage (cts_36 to cts_40)
+     - closed in the twelfth pass (runs/route_20.rst): trunk slew 58.7 ps at SS against 100, clock pin slew 50.9 ps at TT against 55, the clock arrival check passing at SS and FF with the insertion at 489.5 ps against 500, and sign-off's port register skew 28.7, 21.5 and 18.4 ps at SS, TT and FF (make checks in that pass, signoff_18). The ECO's stray sink, leaf move and SRAM buffer rules made no edit (eco_51, eco_52); slew sizing made 14 and 5 edits and the port skew rule 4
    * - L13
      - The project's clock check counted port registers from the mean of the late rise arrivals, 432.8 ps for ``core_clk`` at SS on signoff_14's block, while the port budgets and sign-off's port register skew count from 402.0 ps, the mean of each register's midpoint of early and late arrival. The late arrival alone carries the 5% derate (20.1 ps of the gap) and the upper pin capacitances (10.7 ps)
      - minor
-     - The check takes each register's midpoint of early and late rise arrival for the mean, the port registers and the SRAM pins, and the insertion limit still reads the late arrival. Its offsets now equal sign-off's: -34.1 ps at SS and +46.6 ps at FF on signoff_14's block. The ECO's own port skew repair still reads the late mean, since it times both corners in one session
+     - The check takes each register's midpoint of early and late rise arrival for the mean, the port registers and the SRAM pins, and the insertion limit still reads the late arrival. Its offsets now equal sign-off's: -34.1 ps at SS and +46.6 ps at FF on signoff_14's block. The ECO's own port skew repair still reads the late mean, since it times both corners in one session, and so aims 5 ps inside the check's limit (commit 4ac875e)
      - clock_mean_01 (the trace), clock_mean_02 and clock_mean_03 (19 against 16 port registers beyond 30 ps at SS, 34 against 23 at FF), clock_mean_04 (``clocks_late_sram`` still fails, SRAM at +282.1 ps)
    * - L14
      - Each ECO round removes every signal wire and routes every signal net again, 64 of the tenth pass's 124 minutes of flow, so no signal net keeps the wires it had at route, and a metal-only or small functional ECO could not use it
      - major
      - Not fixed. The README lists the limit
-     - route_reuse_01 (``make route-reuse``): 55,329 of the 77,191 signal nets routed in both route_16 and signoff_14's finished block (71.7%) have different wires, while the two ECO rounds changed 1,071 and 175 nets.
+     - route_reuse_01 (``make route-reuse``): 55,329 of the 77,191 signal nets routed in both route_16 and signoff_14's finished block (71.7%) have different wires, while the two ECO rounds changed 1,071 and 175 nets. route_reuse_03: 53,701 of 75,414 (71.2%) in the twelfth pass, whose ECO now repairs setup to 25 ps so that its own reroute, which moved a path by 20.7 ps in the eleventh pass (eco_50), does not undo the repair.
    * - L15
      - The flow note was longer than the one page that the hand-off names and partly stale ("No pass has yet run with them" beside the passes that did), and the RC tables and stage margins, which the next block takes unchanged, stood in this block's setup file, so a next block would copy them
      - minor
