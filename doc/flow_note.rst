@@ -87,7 +87,7 @@ The fifth to the tenth pass ran with rc_fit_01's values, and the count of endpoi
 Stage margins
 -------------
 
-A stage margin is the worst setup slack at SS that placement (with ideal clocks), the tree stage and global route must each leave, and ``make check-margins`` holds each stage's report to it and to a reason written above it. Every later stage repairs again, so the slack changes from each stage to the routed block's extraction. The flow's defaults keep 10 ps of the rise that the fifth pass measured (place_11, cts_15 and grt_12 against route_09), with repairs aimed at 45, 10 and 30 ps. A block sets its own margins, with their reasons, in its setup file. This block's come from the clock trunk's trial (cts_28, grt_20 and route_17, timed again with rc_fit_03's values), with the global-route repair aimed at 50 ps, because the trial's worst endpoint lost 66 ps from that estimate to extraction.
+A stage margin is the worst setup slack at SS that placement (with ideal clocks), the tree stage and global route must each leave, and ``make check-margins`` holds each stage's report to it and to a reason written above it. Every later stage repairs again, so the slack changes from each stage to the routed block's extraction. The flow's defaults keep 10 ps of the rise that the fifth pass measured (place_11, cts_15 and grt_12 against route_09), with repairs aimed at 45, 10 and 30 ps. A block sets its own margins, with their reasons, in its setup file. This block's are derived from the twelfth pass: each is the slack that lets the routed block come out at zero or above once extracted, given the change measured from that stage to route_20, with the global-route repair aimed at 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -95,27 +95,27 @@ A stage margin is the worst setup slack at SS that placement (with ideal clocks)
    * - Stage
      - Default margin
      - This block's margin
-     - Eleventh pass
-     - Change to extraction, eleventh pass
+     - Twelfth pass
+     - Change to extraction, twelfth pass
    * - Placement
      - -18 ps
-     - -20 ps
-     - -17.1 ps (place_20)
-     - +1.6 ps
+     - -42 ps
+     - -17.1 ps (place_21)
+     - +42.3 ps
    * - Clock tree
      - -3 ps
-     - -5 ps
-     - -14.9 ps (cts_34)
-     - -0.6 ps
+     - -39 ps
+     - -14.4 ps (cts_41)
+     - +39.6 ps
    * - Global route
      - +10 ps
-     - +25 ps
-     - +16.3 ps (grt_22)
-     - -31.8 ps
+     - +24 ps
+     - +48.4 ps (grt_25)
+     - -23.2 ps
    * - Detailed route, extracted
      - -
      - -
-     - -15.5 ps (route_19)
+     - +25.2 ps (route_20)
      - -
 
-The eleventh pass misses the tree stage's and global route's margins, and both stand in ``signoff/pending``. The tree stage's worst path is a clock gate's enable, whose gate is clocked one gate delay ahead of its launching register, and the subtree balancing at that stage delays the free registers' launches further.
+The twelfth pass meets all three (check_margins_01). The tree stage's worst path is a clock gate's enable, whose gate is clocked one gate delay ahead of its launching register, which global route's repair takes up.

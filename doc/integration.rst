@@ -64,7 +64,7 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-The figures below are from the signed-off block of release 1.3, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_14), and the latest arrival and the spreads against the block's own limits are the block's own check (``make checks`` and ``make check-clocks`` on signoff_14's block).
+The figures below are from the signed-off block of release 1.4, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_18), and the latest arrival and the spreads against the block's own limits are the block's own check (``make checks`` in the twelfth pass, on the same block).
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +75,21 @@ The figures below are from the signed-off block of release 1.3, with extracted p
      - Mean arrival, FF
      - Run
    * - ``core_clk``
-     - 402.0 ps
-     - 287.4 ps
-     - 223.7 ps
-     - signoff_14
+     - 411.8 ps
+     - 295.5 ps
+     - 229.8 ps
+     - signoff_18
    * - ``apb_clk``
-     - 155.6 ps
-     - 108.9 ps
-     - 84.0 ps
-     - signoff_14
+     - 155.4 ps
+     - 108.7 ps
+     - 83.9 ps
+     - signoff_18
 
-At SS the latest ``core_clk`` insertion is 496.0 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 34.1 ps of the sign-off command's mean at SS, 42.2 ps at TT and 46.6 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 7.0 ps at every corner. The block check counts from the same mean, the average over a clock's registers of each one's midpoint of early and late arrival, and misses its own 30 ps for port registers on 16 at SS (-34.1 to +32.3 ps) and 23 at FF (up to +46.6 ps) in run clock_mean_03. The late ones are the ``u_completion_builder.pin_cid`` registers and ``u_submission_stage.sent_valid`` at the west end, with six ``u_submission_stage.drv_sq_data`` registers at FF. The early one is the output register of a reset synchronizer (``_115557_``), which counts as a port register because its output reaches an output port through logic. The SRAM clock pins lie within +23.1 ps at SS, inside its 50 ps.
+At SS the latest ``core_clk`` insertion is 489.5 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 28.7 ps of the sign-off command's mean at SS, 21.5 ps at TT and 18.4 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 6.9 ps at every corner. The block check counts from the same mean, the average over a clock's registers of each one's midpoint of early and late arrival, and every port register lies within its own 30 ps: -28.7 ps at SS and +18.4 ps at FF. The SRAM clock pins lie within +34.9 ps at SS and +19.3 ps at FF, inside its 50 ps.
 
-Release 1.2's block (signoff_09) had mean ``core_clk`` arrivals of 405.3, 290.7 and 226.7 ps at SS, TT and FF, within 3.3 ps of these.
+Release 1.3's block (signoff_14) had mean ``core_clk`` arrivals of 402.0, 287.4 and 223.7 ps at SS, TT and FF, 9.8, 8.1 and 6.1 ps earlier than these: a chip that took that block balances again to the table above, whose trunk is built from the floorplan (doc/plan.rst, Clocks and resets).
+
+Release 1.2's block (signoff_09) had mean ``core_clk`` arrivals of 405.3, 290.7 and 226.7 ps at SS, TT and FF, within 3.3 ps of release 1.3's.
 
 Release 1.1's block (signoff_06), whose tree went below the clock gates, arrived later: a mean ``core_clk`` arrival of 468.4 ps at SS, 335.9 ps at TT and 261.4 ps at FF. A chip that took that block must balance again to the table above (runs/route_13.rst).
 
@@ -124,7 +126,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the signed-off block of release 1.3 (signoff_14) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 34.1 ps at SS, 42.2 ps at TT and 46.6 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +16.6 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +86.4 ps, and the worst output hold path, to ``scan_out[4]``, +60.9 ps at FF.
+On the signed-off block of release 1.4 (signoff_18) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 28.7 ps at SS, 21.5 ps at TT and 18.4 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +33.5 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +59.5 ps, and the worst output hold path, to ``fab_rsp_tdata[117]``, +64.9 ps at FF.
 
 Timing views
 ------------
@@ -232,10 +234,10 @@ The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps are 
      - Run
    * - Static drop, 3 mW in each SRAM macro
      - 2.13% (14.9 mV) on VDD and 2.10% (14.7 mV) on VSS, with M5 and M6 straps every 10.8 um
-     - signoff_14
+     - signoff_18
    * - Power on the bench workload
-     - 66.0 mW at TT, the macros' part an estimate from their typical-only view
-     - signoff_14
+     - 65.9 mW at TT, the macros' part an estimate from their typical-only view
+     - signoff_18
 
 The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.13% taken inside the block, 0.87% is left to the chip from its supply to the block's M9 pins.
 

@@ -199,3 +199,9 @@ The pending row removed, ``signoff run signoff/antbird_nvb.toml -j 12 --record``
     SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 with the same figures as signoff_17.
+
+``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block at commit 6fb99a1 (release_06, 19:13 to 19:30 UTC) ends::
+
+    SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block is release 1.4 (doc/release.rst). ``make handoff`` gathered it after the release run; its manifest is runs/handoff_manifest.txt.
