@@ -136,7 +136,7 @@ Every target of the clock distribution is met: trunk slew 58.7 ps against 100 at
 RC correlation
 --------------
 
-``make rc-decompose`` on route_20 (rc_decomp_03) puts 18 of the 200 worst endpoints by estimate beyond 20 ps (mean +3.9 ps, from -36.1 to +40.5 ps) and 18 of the 200 worst by extraction (mean -1.0 ps, from -36.1 to +23.9 ps); the project's check on the route stage's own list (``check-rc``) counts 17, up to 40.4 ps. This is the best figure of any pass (61 and 87 on route_19, 105 and 136 on route_16 before rc_fit_03), but not the specification's 20 ps on every endpoint, so requirement 5 stays in ``signoff/pending``. By class, the launch and capture clocks carry +25.1 and -22.6 ps of the mean by estimate and cancel; the trunk nets carry -0.3 ps by estimate and +2.5 ps by extraction, against -18.4 ps on route_19; high-fanout nets carry -1.2 and -2.5 ps. The largest single contributors are high-fanout data nets (``_024202_`` at -310.0 ps summed over 52 paths) whose extracted capacitance lies 7 to 14% above the estimate, and the trunk's first-split branch ``clock_trunk_0_0_west`` (+187.3 ps over 175 paths), whose estimate lies 12% above extraction.
+``make rc-decompose`` on route_20 (rc_decomp_03) puts 18 of the 200 worst endpoints by estimate beyond 20 ps (mean +3.9 ps, from -36.1 to +40.5 ps) and 18 of the 200 worst by extraction (mean -1.0 ps, from -36.1 to +23.9 ps); the project's check on the route stage's own list (``check-rc``) counts 17, up to 40.4 ps. This is the best figure of any pass (61 and 87 on route_19, 105 and 136 on route_16 before rc_fit_03), but not the specification's 20 ps on every endpoint, so requirement 5 stays in ``signoff/pending``. On the finished block, the ECO's database against its own extraction (``scripts/rc_compare.tcl`` on eco_52), 33 of the 200 worst by estimate lie beyond 20 ps (mean +9.0 ps, worst 42.9 ps, rc_eco_04), against 94 on the eleventh pass's block (rc_eco_03). By class, the launch and capture clocks carry +25.1 and -22.6 ps of the mean by estimate and cancel; the trunk nets carry -0.3 ps by estimate and +2.5 ps by extraction, against -18.4 ps on route_19; high-fanout nets carry -1.2 and -2.5 ps. The largest single contributors are high-fanout data nets (``_024202_`` at -310.0 ps summed over 52 paths) whose extracted capacitance lies 7 to 14% above the estimate, and the trunk's first-split branch ``clock_trunk_0_0_west`` (+187.3 ps over 175 paths), whose estimate lies 12% above extraction.
 
 Stage margins
 -------------

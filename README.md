@@ -103,7 +103,7 @@ The ECO (`make eco`) runs twice on the routed database. Each round sizes and mov
 
 Open, and weaknesses found:
 
-- The RC correlation of requirement 5: 18 of the 200 worst endpoints by extraction, and 18 by estimate, beyond 20 ps on route_20 (rc_decomp_03), up to 40.5 ps. The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
+- The RC correlation of requirement 5: 18 of the 200 worst endpoints by extraction, and 18 by estimate, beyond 20 ps on route_20 (rc_decomp_03), up to 40.5 ps, and 33 by estimate on the finished block against its own extraction (rc_eco_04). The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
 - The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 59 of the twelfth pass's 116 minutes of flow, so a metal-only ECO or a small functional one cannot be made with it, and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
 - The stage margins are derived from the same pass that meets them, so they show the change from each stage to the routed block in that pass and are not yet tested on a second one. The margins at placement and the tree stage are far below zero (-42 and -39 ps), because global route's repair, aimed at 50 ps, recovers what the earlier stages leave.
 - The free registers are delayed to the registers' mean by balancing buffers, which moves their launches later against gated captures. In the eleventh pass the failing path began behind two of them (82.3 ps); no pass has measured what balancing costs or gains in setup overall.
