@@ -584,16 +584,16 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule
 APB transfers
 -------------
 
-The APB port is an APB4 slave with wait states. A transfer starts in the access phase, and ``apb_pready`` rises for one cycle when it is done. Every register lives in the core domain, so an access crosses to ``core_clk`` and back. A register access takes 6 ``apb_clk`` cycles and a ZONE_COMMAND access 8 when the crossing is idle, and a ZONE_COMMAND access never takes more than 24 under any traffic. ``apb_pslverr`` is valid with ``apb_pready``.
+The APB port is an APB4 slave with wait states. A transfer starts with its setup phase, and ``apb_pready`` rises for one cycle when it is done. Every register lives in the core domain, so an access crosses to ``core_clk`` and back. Access times are counted in ``apb_clk`` cycles from the setup phase to the cycle in which ``apb_pready`` is high, both included. A register access takes 6 cycles and a ZONE_COMMAND access at most 8 when the crossing is idle, and a ZONE_COMMAND access never takes more than 24 under any traffic. ``apb_pslverr`` is valid with ``apb_pready``.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. ``apb_clk`` may stop while no access is in progress, and ``core_clk`` while ``core_rst_n`` is low.
 
 While ``core_rst_n`` is low, and from its rise until the zone table walk has ended, ``fab_cap_tready`` and ``drv_cq_ready`` are low, and ``fab_rsp_tvalid`` and ``drv_sq_valid`` are low. The neighbours on ``core_clk`` are reset with the same signal, so no transfer spans a core reset. A core reset clears every command, tag, window entry, counter and register to its reset value. After release the bridge writes every zone to the empty state with pointer 0 and capacity 0, which takes 256 cycles. Capsules are then accepted once CONTROL.ENABLE is set.
 
-While the core is in reset or a walk is running (the walk after reset or that of a Select All), every APB access answers with ``apb_pslverr`` and read data zero within 3 ``apb_clk`` cycles of its access phase. A refused access changes nothing. A ZONE_COMMAND access that is still waiting for its issue slot when a walk starts is refused in the same way, and one that has already taken its slot completes normally. STATUS bit 0 can therefore read 1 only in an access that began just before a Select All walk started. ``fab_cap_tready`` is also low during a Select All walk.
+While the core is in reset or a walk is running (the walk after reset or that of a Select All), every APB access answers with ``apb_pslverr`` and read data zero in one of the first 3 cycles of its access phase. The start of a walk takes up to 3 ``apb_clk`` cycles to reach the APB side, and an access that begins in that time can still reach the core, which refuses it in the time of a register access. A refused access changes nothing. A ZONE_COMMAND access that is still waiting for its issue slot when a walk starts is refused in the same way, and one that has already taken its slot completes normally. STATUS bit 0 can therefore read 1 only in an access that began just before a Select All walk started. ``fab_cap_tready`` is also low during a Select All walk.
 
 ``apb_rst_n`` resets only the APB side. While it is low, ``apb_pready`` and ``apb_pslverr`` are low and the core keeps running. An APB access cut by either reset takes effect once or not at all, and never with another access's data. The first access after either reset ends is served normally. After an APB reset it waits two ``apb_clk`` cycles for the crossing to settle.
 
