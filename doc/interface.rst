@@ -477,17 +477,17 @@ Every register is 32 bits and lives in the core domain. An access to an address 
      - CONTROL
      - RW
      - 0
-     - [0] ENABLE: capsules are accepted only while set
+     - [0] ENABLE: capsules are accepted only while set. Clearing it stops acceptance after the capsule in progress
    * - 0x008
      - ZONE_CONFIG
      - RW
      - 16
-     - [4:0] ZONE_SHIFT, 12 to 27; a write outside that range is ignored with ``apb_pslverr``
+     - [4:0] ZONE_SHIFT, 12 to 27. A write that leaves the field outside that range after the byte strobes are applied is ignored with ``apb_pslverr``
    * - 0x00C
      - STATUS
      - RO
      - 0
-     - [0] a walk is running, [16:8] tags in flight, [29:24] valid window entries
+     - [0] a walk is running, [16:8] tags in use, each from its command's issue until its response is accepted (rejected commands included), [29:24] valid window entries
    * - 0x010
      - ZONE_INDEX
      - RW
@@ -544,11 +544,13 @@ Every register is 32 bits and lives in the core domain. An access to an address 
      - 0
      - [15:0] bits 47:32 of counter c as captured by the last read of COUNTER_LO c
 
-The NSID lookup takes the lowest valid namespace map entry whose fabric NSID matches. The queue and namespace checks apply to commands of every class. A namespace, for the ordering rule, is a namespace map entry, so two valid entries must not carry the same local NSID. A read of ZONE_COMMAND returns zero without an error, and a write to it compares the value after the byte strobes are applied.
+The NSID lookup takes the lowest valid namespace map entry whose fabric NSID matches. The queue and namespace checks apply to commands of every class. A namespace, for the ordering rule, is a namespace map entry, so two valid entries must not carry the same local NSID. A read of ZONE_COMMAND returns zero without an error, and a write to it compares the value after the byte strobes are applied, with bytes whose strobe is low counted as zero.
+
+A write to a namespace or queue map register takes effect between two commands in arrival order, with one exception. The valid bit of NS_CONTROL takes effect one core cycle after its zoned bit and drive queue, so a write that clears valid and changes either of them can reach the next command half applied. Software that needs both changes clears valid in a write of its own first.
 
 A ZONE_COMMAND access completes (``apb_pready``) only when the zone access has passed the serializer. It takes effect between two commands in arrival order: every command that changes the zone is either entirely before it or entirely after it. A zone write forces nothing else, so software that writes a pointer beyond the capacity or the zone size gets the checks of the zone table as written.
 
-Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule of bad length counts in CAPSULES_DISCARDED and, when it is rejected, in LOCAL_ERRORS. Local error responses leave in arrival order among themselves.
+Counters are 48 bits, count up from zero after a core reset, and wrap. A read returns the count of one core cycle of its access, and an event is counted within 8 core cycles. A capsule of bad length counts in CAPSULES_DISCARDED and, when it is rejected, in LOCAL_ERRORS. Local error responses leave in arrival order among themselves.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +569,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule
      - Response capsules accepted on ``fab_rsp``
    * - 3
      - LOCAL_ERRORS
-     - Commands answered locally
+     - Commands rejected, counted at the rejection
    * - 4
      - CAPSULES_DISCARDED
      - Capsules discarded for their kind or length
@@ -579,7 +581,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule
      - Writes that found no window entry
    * - 7
      - READ_STALL_CYCLES
-     - Cycles in which a read waited at the tracker
+     - Cycles in which a read at the tracker is held by a window entry or an overflowed write, not those in which it waits only for ``drv_sq``
 
 APB transfers
 -------------
