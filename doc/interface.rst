@@ -222,7 +222,7 @@ Commands are sorted by opcode into classes.
      - for example Flush or Zone Management Receive
      - other, forwarded with no range
 
-Capsules of another kind are discarded whole and counted, with no response. A command capsule of one beat, or of more than two, is discarded whole and answered with Invalid Field in Command, using the CID and fabric queue of its first beat. The bridge carries I/O queues only; admin capsules never reach it.
+Capsules of another kind are discarded whole and counted, with no response. A command capsule of one beat, or of more than two, is discarded whole and answered with Invalid Field in Command, using the CID and fabric queue of its first beat. A capsule of more than two beats is answered once its second beat arrives without ``fab_cap_tlast``, so its response may leave before its last beat. The bridge carries I/O queues only; admin capsules never reach it.
 
 Submission entry
 ----------------
@@ -434,7 +434,7 @@ Zone Management Send changes the zone, and is then forwarded to the drive, whose
      - read only, offline
      - offline, pointer kept
 
-A single-zone command from another state is rejected with Invalid Zone State Transition. With Select All, SLBA is ignored, every zone whose state allows the action is changed and every other zone is left alone, and the command is never rejected by state. A Select All command holds the commands behind it for about 520 cycles while the serializer walks the table. Capacity never changes except by APB.
+A single-zone command from another state is rejected with Invalid Zone State Transition. With Select All, SLBA is ignored, every zone whose state allows the action is changed and every other zone is left alone, and the command is never rejected by state. A Select All command holds the commands behind it for at most 520 cycles while the serializer walks the table. Capacity never changes except by APB.
 
 All commands that change zones take effect in capsule arrival order. Two appends to one zone get consecutive ranges in arrival order, at any spacing.
 
@@ -448,12 +448,14 @@ The bridge may hold a read longer than that rule needs, but only in these cases,
 * The read overlaps a window entry. An entry covers the union of contiguous or overlapping writes that joined it, and is freed when all of them have completed. An entry takes at most 16 writes and then closes to further joins.
 * The window had no entry for an earlier write (an overflowed write), the write is unfinished, and its zone lies within the zones of the read's first and last LBA. Zones are compared here as bits 9:0 of LBA >> ZONE_SHIFT, also in a namespace that is not zoned, and a read whose zones pass 1,023 wraps to 0. In a namespace that is not zoned, zones 1,024 apart therefore count as one.
 
+A read held by a write leaves within 12 cycles of the completion that finishes the last write holding it, when nothing else holds it. The count runs from the edge that accepts that completion on ``drv_cq`` to the first edge at which ``drv_sq_valid`` is high with the read's beat 0.
+
 WINDOW_OVERFLOWS counts overflowed writes and READ_STALL_CYCLES counts the cycles in which a read waits. With every in-flight write range in one entry and no overlap, reads never wait, at any window size.
 
 Throughput and latency
 ----------------------
 
-Without contention a command is forwarded 11 cycles after its first beat is accepted: the edge that accepts beat 0 is cycle 0, and ``drv_sq_valid`` is high with the entry's beat 0 from the edge of cycle 11. The limit is 12. The bridge accepts a capsule every two cycles, including appends to a single zone, as long as tags are free, ``drv_sq`` and ``fab_rsp`` take their beats, and no read waits. ``fab_cap_tready`` can be high on every cycle. A pending APB zone access takes one command slot. Tags are 256, so the rate holds with a drive round trip of up to about 500 cycles.
+A command meets no contention when ``drv_sq`` and ``fab_rsp`` are ready, tags are free, and no waiting read, walk or pending APB zone access is ahead of it. Such a command is forwarded 11 cycles after its first beat is accepted: the edge that accepts beat 0 is cycle 0, and ``drv_sq_valid`` is high with the entry's beat 0 from the edge of cycle 11. The limit is 12. The bridge accepts a capsule every two cycles, including appends to a single zone, as long as tags are free, ``drv_sq`` and ``fab_rsp`` take their beats, and no read waits. ``fab_cap_tready`` can be high on every cycle. A pending APB zone access takes one command slot. Tags are 256, so the rate holds with a drive round trip of up to about 500 cycles.
 
 Registers
 ---------
