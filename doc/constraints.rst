@@ -66,8 +66,24 @@ Ports                           Clock     ``func``  Left inside  ``shift``
 chain 8                         apb_clk   500 ps    9475 ps      2500 ps
 ==============================  ========  ========  ===========  =========
 
-Every port is registered at the edge with no logic between pin and flop, so 665 ps holds the input wire and
-its repeaters. ``scan_in[8]`` and ``scan_out[8]`` belong to chain 8, whose flops are clocked by
+A port is registered at the edge with only its pin buffer between pin and flop, so the time left inside holds
+the wire and its repeaters. These ports are the exceptions:
+
+* ``fab_cap_tready`` and ``fab_rsp_tvalid`` are ANDed after their register with the output of the west port
+  reset synchronizer, and ``drv_cq_ready`` and ``drv_sq_valid`` with that of the east one.
+* ``fab_rsp_tready`` and ``drv_sq_ready`` are not registered. Each is ANDed with its port's valid register
+  and drives the port's output slots: the load of the port register, the clock gates of the hold registers,
+  the slot count and the flag of a completed transfer.
+* ``fab_cap_tvalid``, ``drv_cq_valid``, ``apb_psel`` and ``apb_penable`` pass the synchronous reset gate of
+  their register.
+* ``scan_en`` is not registered. It drives the scan enable of every scan flop and the test input of every
+  clock gate.
+* ``fab_rsp_tlast``, ``fab_rsp_tdata`` bits 255:128, 112, 95:88 and 79:64, and ``fab_rsp_tuser`` bits 31:8
+  are constants.
+* ``fab_cap_tuser`` bits 31:12, ``drv_cq_data`` bits 112 and 95:64, and ``apb_paddr`` bits 1:0 have no
+  loads.
+
+``scan_in[8]`` and ``scan_out[8]`` belong to chain 8, whose flops are clocked by
 ``apb_clk``, so they are timed on ``apb_clk`` in both modes. On ``core_clk`` they would form a crossing at
 the pins.
 

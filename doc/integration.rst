@@ -3,7 +3,7 @@ Antbird-NVB integration
 
 Antbird-NVB is hardened flat as one level, ``antbird_nvb``, and is placed in the storage enclosure bridge chip as a hard block, twice, one copy for each 200G fabric port. Each copy sits as a 5:1 strip between the data-buffer block and the PCIe controller, with the fabric streams on its west edge, the drive side on its east edge, and APB, clocks, resets and scan at mid-north. The block is handed over as GDS, an abstract LEF, early and late Liberty views at SS, TT and FF, a netlist, SPEF and the hand-off SDC. The abstract is written with ``-bloat_occupied_layers``, which covers every layer that the block uses, M1 to M9, with one obstruction over the outline, so the chip routes nothing across the block.
 
-The block is not signed off. Every figure below names the run that produced it, and release 1.0 is described in the Antbird-NVB release document. What is seen at the ports is specified in the Antbird-NVB interface document, and the constraints in the Constraints document.
+The README and the Antbird-NVB release document give the current release and the sign-off of its block. Every figure below names the run that produced it. What is seen at the ports is specified in the Antbird-NVB interface document, and the constraints in the Constraints document.
 
 Outline and origin
 ------------------
@@ -194,7 +194,7 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through synchronizers inside the block, so the chip may release them at any point of the clocks. The pins have no input delay. Each reset is specified alone in the Antbird-NVB interface, section Resets, and the chip needs no order between them.
 
-Of a core reset the interface says, "While ``core_rst_n`` is low, and from its rise until the zone table walk has ended, ``fab_cap_tready`` and ``drv_cq_ready`` are low, and ``fab_rsp_tvalid`` and ``drv_sq_valid`` are low. The neighbours on ``core_clk`` are reset with the same signal, so no transfer spans a core reset." The chip must therefore give the fabric transport engine and the PCIe queue engine the same ``core_rst_n`` for their core-domain logic. The walk takes 256 core cycles, and capsules are accepted once CONTROL.ENABLE is set. During a core reset or a walk, every APB access is answered with ``apb_pslverr`` within 3 ``apb_clk`` cycles.
+Of a core reset the interface says, "While ``core_rst_n`` is low, and from its rise until the zone table walk has ended, ``fab_cap_tready`` and ``drv_cq_ready`` are low, and ``fab_rsp_tvalid`` and ``drv_sq_valid`` are low. The neighbours on ``core_clk`` are reset with the same signal, so no transfer spans a core reset." The chip must therefore give the fabric transport engine and the PCIe queue engine the same ``core_rst_n`` for their core-domain logic. The walk takes 256 core cycles, and capsules are accepted once CONTROL.ENABLE is set. During a core reset or a walk, every APB access is answered with ``apb_pslverr``, in one of the first 3 cycles of its access phase except just after a walk starts.
 
 Of an APB reset alone the interface says, "``apb_rst_n`` resets only the APB side. While it is low, ``apb_pready`` and ``apb_pslverr`` are low and the core keeps running." The first access after an APB reset waits two ``apb_clk`` cycles.
 
