@@ -476,6 +476,8 @@ checks-fail:
 	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,FAIL trunk sink,clocks_weak_trunk)
 	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=tt CASE=tests/cases/clocks_weak_sram_driver.tcl \
 	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,FAIL clock pin u_context_store,clocks_weak_sram_driver)
+	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=ss CASE=tests/cases/clocks_late_hold_gate.tcl \
+	    REPORTS_DIR=$(CASE_DIR) $(OPENROAD) scripts/check_clocks.tcl,crossing: ,clocks_late_hold_gate)
 	DATABASE=$(BUILD)/final.odb OUTPUT=$(CASE_DIR)/reset_lost.v CASE=tests/cases/reset_lost.tcl \
 	    $(OPENROAD) scripts/case_netlist.tcl > $(CASE_DIR)/reset_lost_netlist.log 2>&1
 	$(call expect_failure,$(MAKE) --no-print-directory sim-reset SIM_NETLIST=$(CASE_DIR)/reset_lost.v SIM_DIR=$(CASE_DIR)/sim,FAIL fab_rsp_tvalid is x,reset_lost)

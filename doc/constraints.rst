@@ -115,16 +115,37 @@ Every path between the clocks is bounded by ``set_max_delay -ignore_clock_latenc
 There is no full false path or clock group between the clocks, because either would remove the bound. Clock
 latency is left out because the phase between the clocks is arbitrary. Paths from ``core_clk`` into
 ``apb_clk`` are bounded by one core period (1250 ps), and paths from ``apb_clk`` into ``core_clk`` by two
-(2500 ps).
+core periods less a margin of 500 ps (2000 ps).
 
-A hold register is loaded no later than the level that announces it, and the receiving side samples it
-only after the level has passed both synchronizer stages. The first stage cannot see the level before it
-is launched, the second takes it one core edge later, and the access is decoded and applied at the edge
-after that (``access_valid`` is combinational from the second stage). A register in the core domain that
-reads the APB hold registers therefore captures them no earlier than two core periods after their launch,
-which is the bound. ``hold_read_data``, which takes the decoded read data from the same addresses, is
-loaded a cycle later still. In the APB domain the same order leaves at least two APB periods, far more than the
-bound.
+A hold register is loaded at the ``apb_clk`` edge that launches the level announcing it, and the receiving
+side samples it only after the level has passed both synchronizer stages. The second stage takes the level
+one core edge after the first, and the access is decoded and applied at the edge after that
+(``access_valid`` is combinational from the second stage). A register in the core domain that reads the APB
+hold registers therefore captures them two core periods after the edge at which the first stage takes the
+level. Three terms shorten that time and are not timed, because ``-ignore_clock_latency`` drops clock
+latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Allowance
+     - Measured by the clock check as
+   * - The hold registers' clock, through ``u_gate_hold``, arrives after ``request_level``'s ungated ``apb_clk``
+     - 180 ps
+     - late arrival at the hold registers less early arrival at ``request_level``
+   * - The first stage takes a level that arrives inside its hold window, after the edge
+     - 80 ps
+     - not measured: the largest hold time of any flip-flop in the kit's slow tables is 73.8 ps
+   * - ``core_clk`` reaches the first stage after a register or SRAM that captures a hold register
+     - 240 ps
+     - late arrival at the first stage less early arrival at each capturing clock pin
+
+The margin of 500 ps covers their sum. The clock check (``make check-clocks``) measures the first and third
+on the finished block at SS and FF, and fails when their sum with the second's allowance exceeds the margin. The
+path's own delay from the request level to the first stage only adds time and is not counted.
+``hold_read_data``, which takes the decoded read data from the same addresses, is loaded a cycle later still.
+In the APB domain the same order leaves at least two APB periods, far more than the bound of 1250 ps.
 
 Scan
 ----

@@ -189,7 +189,7 @@ These cases come from working the layout scripts and the run records through aga
    * - L5
      - The clock distribution below the split clock gates is what the tree builder made, not a structure designed from the floorplan
      - minor
-     - The tree was found deep rather than long: every register sat about 500 ps from the port at either end of the strip as in the middle, with two builder levels below each of 591 gate copies. The tree now ends at the gates, each copy driving at most 20 registers within a 20 um square, and the SRAM clock buffers take the leaf driver's input (doc/plan.rst, Clocks and resets). No trunk was built
+     - The tree was found deep rather than long: every register sat about 500 ps from the port at either end of the strip as in the middle, with two builder levels below each of 591 gate copies. The tree now ends at the gates, each copy driving at most 20 registers within a 20 um square, and the SRAM clock buffers take the leaf driver's input (Antbird-NVB plan, Clocks and resets). No trunk was built
      - cts_17 against cts_21 and signoff_07 (runs/route_12.rst): mean ``core_clk`` arrival at SS 433.5 ps and the latest 486.4 ps on the finished block, against 504.6 and 587.3 ps on signoff_06's; port register skew 36.4 ps at SS against 50.9 ps; SRAM clock pins within -27.7 ps against +72.2 ps. Sign-off's clock pin slew (61.1 ps at TT on 10 pins in signoff_07), caused by unsplit clock gates left beside their registers, is fixed at the tree stage (cts_23) and in the ECO: 54.0 ps at TT in release_03, port register skew 35.1 ps at SS (runs/route_13.rst). Open: the project's own clock arrival check, 9 problems on signoff_09's block (insertion 510.2 ps against 500 ps behind one leaf driver that the ECO's last round moved, and 8 port registers beyond 30 ps)
    * - L6
      - The ``counter_shadow`` survivor is listed as out of reach of any test, but a counter deposited just below 2\ :sup:`32` carries into COUNTER_HI within a few events

@@ -87,11 +87,11 @@ The figures below are from the signed-off block of release 1.4, with extracted p
 
 At SS the latest ``core_clk`` insertion is 489.5 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 28.7 ps of the sign-off command's mean at SS, 21.5 ps at TT and 18.4 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 6.9 ps at every corner. The block check counts from the same mean, the average over a clock's registers of each one's midpoint of early and late arrival, and every port register lies within its own 30 ps: -28.7 ps at SS and +18.4 ps at FF. The SRAM clock pins lie within +34.9 ps at SS and +19.3 ps at FF, inside its 50 ps.
 
-Release 1.3's block (signoff_14) had mean ``core_clk`` arrivals of 402.0, 287.4 and 223.7 ps at SS, TT and FF, 9.8, 8.1 and 6.1 ps earlier than these: a chip that took that block balances again to the table above, whose trunk is built from the floorplan (doc/plan.rst, Clocks and resets).
+Release 1.3's block (signoff_14) had mean ``core_clk`` arrivals of 402.0, 287.4 and 223.7 ps at SS, TT and FF, 9.8, 8.1 and 6.1 ps earlier than these: a chip that took that block balances again to the table above, whose trunk is built from the floorplan (Antbird-NVB plan, Clocks and resets).
 
 Release 1.2's block (signoff_09) had mean ``core_clk`` arrivals of 405.3, 290.7 and 226.7 ps at SS, TT and FF, within 3.3 ps of release 1.3's.
 
-Release 1.1's block (signoff_06), whose tree went below the clock gates, arrived later: a mean ``core_clk`` arrival of 468.4 ps at SS, 335.9 ps at TT and 261.4 ps at FF. A chip that took that block must balance again to the table above (runs/route_13.rst).
+Release 1.1's block (signoff_06), whose tree went below the clock gates, arrived later: a mean ``core_clk`` arrival of 468.4 ps at SS, 335.9 ps at TT and 261.4 ps at FF. A chip that took that block must balance again to the table above (the eighth pass's run record, route_13).
 
 Port budgets
 ------------

@@ -161,6 +161,88 @@ if {$corner in {ss ff}} {
     }
 }
 
+# apb to core crossing
+# The bound from apb_clk into core_clk keeps crossing_margin_ps of two core periods back
+# for the clock arrivals that -ignore_clock_latency drops. The launches are the apb_clk
+# registers whose paths end at core_clk registers, the request level among them, and the
+# first synchronizer stage is where the request level's paths end.
+if {$corner in {ss ff} && [info exists crossing_request_register]} {
+    set request_cells [get_cells -quiet $crossing_request_register]
+    set request_clock [get_pins -quiet -of_objects $request_cells -filter "is_clock==1"]
+    set core_clock_pins [all_registers -clock [get_clocks core_clk] -clock_pins]
+    set apb_clock_pins [all_registers -clock [get_clocks apb_clk] -clock_pins]
+    if {[llength $request_clock] != 1} {
+        lappend problems "crossing: [llength $request_clock] clock pins match $crossing_request_register, 1 expected"
+    } else {
+        set launch_late 0.0
+        set launch_pin ""
+        set first_stage {}
+        set captures {}
+        foreach clock_pin $apb_clock_pins {
+            set cell [get_cells -of_objects $clock_pin]
+            set outputs [get_pins -of_objects $cell -filter "direction==output"]
+            set ends {}
+            foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+                if {[get_property $pin is_port]} continue
+                foreach end_clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+                    if {$end_clock in $core_clock_pins} {
+                        lappend ends $end_clock
+                    }
+                }
+            }
+            if {[llength $ends] == 0} continue
+            if {$clock_pin eq $request_clock} {
+                set first_stage [lsort -unique $ends]
+                continue
+            }
+            lappend captures {*}$ends
+            set late [late_arrival $clock_pin]
+            if {![string is double -strict $late]} {
+                lappend problems "crossing: no arrival at [get_full_name $clock_pin]"
+                continue
+            }
+            if {$late > $launch_late || $launch_pin eq ""} {
+                set launch_late $late
+                set launch_pin $clock_pin
+            }
+        }
+        set captures [lsort -unique $captures]
+        set request_early [get_property $request_clock arrival_min_rise]
+        if {[llength $first_stage] != 1} {
+            lappend problems "crossing: the request level ends at [llength $first_stage] core_clk registers, 1 expected"
+        } elseif {$launch_pin eq "" || [llength $captures] == 0} {
+            lappend problems "crossing: no apb_clk register other than the request level reaches a core_clk register"
+        } elseif {![string is double -strict $request_early]} {
+            lappend problems "crossing: no arrival at [get_full_name $request_clock]"
+        } else {
+            set launch_term [expr {$launch_late - $request_early}]
+            set stage_late [late_arrival [lindex $first_stage 0]]
+            set capture_term 0.0
+            set capture_pin ""
+            foreach pin $captures {
+                set early [get_property $pin arrival_min_rise]
+                if {![string is double -strict $early]} {
+                    lappend problems "crossing: no arrival at [get_full_name $pin]"
+                    continue
+                }
+                if {$stage_late - $early > $capture_term || $capture_pin eq ""} {
+                    set capture_term [expr {$stage_late - $early}]
+                    set capture_pin $pin
+                }
+            }
+            set total [expr {max($launch_term, 0.0) + $crossing_hold_window_ps + max($capture_term, 0.0)}]
+            puts [format "check clocks: crossing at %s, launches %+.1f ps (%s), hold window %d ps, capture %+.1f ps (%s), %d capture pins, %.1f ps of a %d ps margin" \
+                $corner $launch_term [get_full_name $launch_pin] $crossing_hold_window_ps $capture_term \
+                [get_full_name $capture_pin] [llength $captures] $total $crossing_margin_ps]
+            puts $report [format "# crossing launch_ps %.1f hold_window_ps %d capture_ps %.1f total_ps %.1f margin_ps %d" \
+                $launch_term $crossing_hold_window_ps $capture_term $total $crossing_margin_ps]
+            if {$total > $crossing_margin_ps} {
+                lappend problems [format "crossing: %.1f ps of clock arrivals against a margin of %d ps" $total $crossing_margin_ps]
+            }
+        }
+    }
+}
+
 # trunk slew
 # The trunk's sinks are the inputs on the nets that the tree stage names
 # clock_trunk_<level>_<index>, with _west or _east after a repeater, and the root

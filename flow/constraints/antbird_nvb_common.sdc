@@ -51,8 +51,8 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # apb_bridge handshake
 # Every path between the clocks is bounded. The request and acknowledge levels cross through two-flop synchronizers, and each hold register is sampled only after its level has passed both stages, so it has settled by then.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# The core samples the apb hold registers no earlier than two core edges after the first synchronizer stage can see the request level, and that stage sees it no earlier than it is launched, so their paths have two core periods.
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The core samples the apb hold registers two core edges after the first synchronizer stage takes the request level. The bound keeps 500 ps of those two periods back for what -ignore_clock_latency leaves out: the hold registers' gated clock arriving after the level's, the first stage taking a level inside its hold window, and core_clk reaching that stage after the capturing registers. The clock check measures the three at SS and FF.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # no hold check between asynchronous clocks

@@ -179,6 +179,13 @@ set clock_port_offset_ps 30
 set clock_macro_offset_ps 50
 set clock_check_skip_ports {core_rst_n apb_rst_n scan_en}
 
+# The bound from apb_clk into core_clk is two core periods less this margin (Constraints,
+# Crossings). The hold window is the largest hold time of any flip-flop in the kit's slow
+# tables, 73.8 ps, since the first synchronizer stage may take a level inside it.
+set crossing_request_register u_apb_bridge.request_level*
+set crossing_margin_ps 500
+set crossing_hold_window_ps 80
+
 # A trunk sink's slew at SS stays below this, so that each level's delay is set by its
 # buffer more than by its wire.
 set clock_trunk_slew_max_ps 100
@@ -191,20 +198,18 @@ set clock_pin_slew_max_ps 55
 # unshared part of an insertion delay of 500 ps reaches the 25 ps of setup uncertainty.
 set clock_insertion_max_ps 500
 
-# Stage margins, the worst setup slack at SS that each stage must leave. Each is the slack
-# that lets the routed block come out at zero or above once extracted, before the ECO,
-# given the change that the twelfth pass measured from that stage to its routed and
-# extracted result (route_20, +25.2 ps): +42.3 ps from placement (place_21, -17.1 ps),
-# +39.6 ps from the tree stage (cts_41, -14.4 ps) and -23.2 ps from global route (grt_25,
-# +48.4 ps), each rounded to a whole ps on the strict side. Placement and the tree stage may
-# end below zero, because each later stage repairs again on a closer estimate: placement
-# times ideal clocks, the tree stage puts a clock gate's enable one gate delay behind its
-# launching register's clock and the global-route stage repairs it, and global route
-# repairs towards its aim of 50 ps. Global route reads above extraction, so its margin lies
-# above zero.
-set place_stage_margin_ps -42
-set cts_stage_margin_ps -39
-set grt_stage_margin_ps 24
+# Stage margins, the worst setup slack at SS that each stage must leave, set ahead of the
+# pass that they judge. On the trunk's trial (place_18's placement, cts_28, grt_20 and
+# route_17, timed again with the present layer values) the worst slack went from -17.1 ps
+# placed and +1.0 ps after the tree to +34.8 ps at global route and -12.4 ps once routed and
+# extracted, and the ECO repairs what extraction still shows. Placement and the tree stage
+# may end below zero, because each later stage repairs again on a closer estimate: placement
+# times ideal clocks, and the tree stage times the trunk on the placement estimate at about
+# twice its extracted delay. Each margin lies 3 to 10 ps under the trial's figure, so a pass
+# that meets them routes no worse than the trial did.
+set place_stage_margin_ps -20
+set cts_stage_margin_ps -5
+set grt_stage_margin_ps 25
 
 # Repair, the tree and hold cells take the starting 53% up by about a tenth of the core.
 # Above 65% the channels between macro pairs crowd and detailed routing no longer clears.
