@@ -477,7 +477,7 @@ Every register is 32 bits and lives in the core domain. An access to an address 
      - CONTROL
      - RW
      - 0
-     - [0] ENABLE: capsules are accepted only while set
+     - [0] ENABLE: a capsule can begin only while set. The remaining beats of a capsule begun before it was cleared are still accepted
    * - 0x008
      - ZONE_CONFIG
      - RW

@@ -198,6 +198,37 @@ module capsule_parser
             capsule_state <= capsule_state_next;
     end
 
+    // framing of the beats accepted at the port
+    // The parser's own framing follows the skid and can lag the port by several beats, so the
+    // ready under a clear ENABLE follows this copy, which sees each beat in the cycle after
+    // the port accepts it.
+    capsule_state_t port_state;
+    capsule_state_t port_state_next;
+    logic           pin_command_kind;
+    logic           pin_first;
+
+    assign pin_command_kind = (pin_user[11:8] == 4'd1);
+    assign pin_first = pin_valid & (port_state == EXPECT_FIRST);
+
+    always_comb begin
+        port_state_next = port_state;
+        if (pin_valid) begin
+            if (pin_last)
+                port_state_next = EXPECT_FIRST;
+            else if (pin_first & pin_command_kind)
+                port_state_next = EXPECT_SECOND;
+            else
+                port_state_next = DISCARD;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            port_state <= EXPECT_FIRST;
+        else
+            port_state <= port_state_next;
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             capsule_received <= 1'b0;
@@ -438,11 +469,17 @@ module capsule_parser
     end
 
     // ready for the next beat
+    // With ENABLE clear, ready is raised only after a cycle with ready low, because a beat
+    // taken at the pins in the cycle before is not yet in the port framing. A capsule already
+    // begun then finishes at one beat every two cycles, and none can begin.
+    logic capsule_open;
+    assign capsule_open = !ready & (port_state_next != EXPECT_FIRST);
+
     always_ff @(posedge clk) begin
         if (!reset_n)
             ready <= 1'b0;
         else
-            ready <= (skid_count_next == 2'd0) & !walk_active & (enable | (capsule_state_next != EXPECT_FIRST));
+            ready <= (skid_count_next == 2'd0) & !walk_active & (enable | capsule_open);
     end
 
     assign fab_cap_tready = ready & port_reset_n;
