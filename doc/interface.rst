@@ -558,7 +558,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule
      - Counts
    * - 0
      - CAPSULES_RECEIVED
-     - Capsules of any kind and length, at their last beat
+     - Capsules of any kind and length, when their last beat is accepted
    * - 1
      - COMMANDS_FORWARDED
      - Entries whose beat 1 was accepted on ``drv_sq``
@@ -570,7 +570,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A capsule
      - Commands answered locally
    * - 4
      - CAPSULES_DISCARDED
-     - Capsules discarded for their kind or length
+     - Capsules discarded for their kind or length, when the beat that decides it is accepted: beat 0 of another kind or of a one-beat command capsule, beat 1 of a longer one
    * - 5
      - COMPLETIONS_DROPPED
      - Drive completions for no tag in flight

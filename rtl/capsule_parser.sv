@@ -200,15 +200,17 @@ module capsule_parser
 
     // framing of the beats accepted at the port
     // The parser's own framing follows the skid and can lag the port by several beats, so the
-    // ready under a clear ENABLE follows this copy, which sees each beat in the cycle after
-    // the port accepts it.
+    // ready under a clear ENABLE and the capsule counters follow this copy, which sees each
+    // beat in the cycle after the port accepts it.
     capsule_state_t port_state;
     capsule_state_t port_state_next;
     logic           pin_command_kind;
     logic           pin_first;
+    logic           pin_second;
 
     assign pin_command_kind = (pin_user[11:8] == 4'd1);
     assign pin_first = pin_valid & (port_state == EXPECT_FIRST);
+    assign pin_second = pin_valid & (port_state == EXPECT_SECOND);
 
     always_comb begin
         port_state_next = port_state;
@@ -234,8 +236,8 @@ module capsule_parser
             capsule_received <= 1'b0;
             capsule_discarded <= 1'b0;
         end else begin
-            capsule_received <= beat_taken & beat_last;
-            capsule_discarded <= beat_taken & ((first_beat & (!command_kind | beat_last)) | (second_beat & !beat_last));
+            capsule_received <= pin_valid & pin_last;
+            capsule_discarded <= (pin_first & (!pin_command_kind | pin_last)) | (pin_second & !pin_last);
         end
     end
 
