@@ -412,29 +412,35 @@ Zone Management Send changes the zone, and is then forwarded to the drive, whose
    * - ZSA
      - Action
      - Allowed from
+     - Select All changes
      - Result
    * - 1
      - Close
      - open, closed
+     - open
      - closed, pointer kept
    * - 2
      - Finish
      - empty, open, closed, full
+     - open, closed
      - full, pointer = capacity
    * - 3
      - Open
      - empty, open, closed
+     - closed
      - open, pointer kept
    * - 4
      - Reset
      - empty, open, closed, full
+     - open, closed, full
      - empty, pointer = 0
    * - 5
      - Offline
      - read only, offline
+     - read only
      - offline, pointer kept
 
-A single-zone command from another state is rejected with Invalid Zone State Transition. With Select All, SLBA is ignored, every zone whose state allows the action is changed and every other zone is left alone, and the command is never rejected by state. A Select All command holds the commands behind it for about 520 cycles while the serializer walks the table. Capacity never changes except by APB.
+A single-zone command from another state is rejected with Invalid Zone State Transition. With Select All, SLBA is ignored, the zones in the states of the Select All column are changed and every other zone is left alone, as in the NVM Express Zoned Namespace Command Set. An empty zone is therefore never changed by Select All, and the command is never rejected by state. A Select All command holds the commands behind it for about 520 cycles while the serializer walks the table. Capacity never changes except by APB.
 
 All commands that change zones take effect in capsule arrival order. Two appends to one zone get consecutive ranges in arrival order, at any spacing.
 

@@ -64,6 +64,28 @@ module zone_serializer
         return allowed;
     endfunction
 
+    // states that a Select All changes, one bit a state code
+    function automatic logic [7:0] select_all_states(input logic [2:0] action);
+        logic [7:0] states;
+        states = 8'd0;
+        case (action)
+            3'd1: states[ZONE_OPEN] = 1'b1;
+            3'd2: begin
+                states[ZONE_OPEN] = 1'b1;
+                states[ZONE_CLOSED] = 1'b1;
+            end
+            3'd3: states[ZONE_CLOSED] = 1'b1;
+            3'd4: begin
+                states[ZONE_OPEN] = 1'b1;
+                states[ZONE_CLOSED] = 1'b1;
+                states[ZONE_FULL] = 1'b1;
+            end
+            3'd5: states[ZONE_READ_ONLY] = 1'b1;
+            default: states = 8'd0;
+        endcase
+        return states;
+    endfunction
+
     // Capacity less the count (NLB + 1), bit 28 set when negative. The low 16 bits are
     // subtracted and their borrow selects the upper bits or their decrement, so that the
     // read candidate's carry runs 16 bits after the bank output.
@@ -474,6 +496,7 @@ module zone_serializer
     logic             walk_phase;
     logic [7:0]       walk_row;
     logic [2:0]       walk_action;
+    logic [7:0]       walk_states;
     logic             walk_loaded;
     logic             walk_pending;
     logic [7:0]       walk_write_row;
@@ -514,8 +537,13 @@ module zone_serializer
         .gated_clk(walk_start_clk)
     );
 
+    // decoded outside the gated register, so that every action code reaches the case
+    logic [7:0] command_states;
+    assign command_states = select_all_states(command_action);
+
     always_ff @(posedge walk_start_clk) begin
         walk_action <= command_action;
+        walk_states <= command_states;
     end
 
     logic walk_entry_clk;
@@ -529,7 +557,7 @@ module zone_serializer
     always_ff @(posedge walk_entry_clk) begin
         walk_write_row <= walk_row - 8'd1;
         for (int bank = 0; bank < 4; bank++) begin
-            if (action_allowed(walk_action, bank_entry[bank].state))
+            if (walk_states[bank_entry[bank].state])
                 walk_entry[bank] <= apply_action(bank_entry[bank], walk_action);
             else
                 walk_entry[bank] <= bank_entry[bank];
