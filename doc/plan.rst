@@ -115,6 +115,8 @@ At full rate these macros run at 100% occupancy without arbitration loss. A bank
 
 Fixed-latency stages never stall. A stage ahead of a stall point issues only with a credit for the FIFO behind it. After a stall the tracker releases, and the staging ring is read, only in their own parity, which costs at most one cycle, and the output holds both beats of an entry in registers.
 
+The completion path has one context read in each odd cycle, as many as there are issue slots, and a waiting local error always takes it. A local error that waited for drive completions would fill the local error FIFO of 8 entries and stop issue, while a drive completion can wait at the drive, since its tag stays held until its response leaves. Every issue slot without a local error frees a read for the drive completions, so only a stream of local errors in every slot holds them back for long.
+
 Pointer loop
 ~~~~~~~~~~~~
 

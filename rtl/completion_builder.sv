@@ -232,10 +232,12 @@ module completion_builder
     end
 
     // merge, one context read in each odd cycle with room for its response
+    // A waiting local error always takes the read, because reads come at the issue rate and
+    // any other share lets the local error queue fill and stop issue. Drive completions wait
+    // at the drive instead.
     logic       response_room;
     logic       read_pending;
     logic [1:0] response_count;
-    logic       error_first;
     logic       completion_ready_to_read;
     logic       error_ready_to_read;
     logic       take_error;
@@ -243,18 +245,11 @@ module completion_builder
     assign response_room = ({1'b0, response_count} + {2'd0, read_pending}) <= 3'd1;
     assign completion_ready_to_read = (completion_count != unreleased_count);
     assign error_ready_to_read = (error_count != 4'd0);
-    assign take_error = error_ready_to_read & (error_first | !completion_ready_to_read);
+    assign take_error = error_ready_to_read;
     assign read_valid = odd_cycle & response_room & (completion_ready_to_read | error_ready_to_read);
     assign read_tag = take_error ? error_entry[error_read][11:4] : completion_head[COMPLETION_BITS-1 -: 8];
     assign error_pop = read_valid & take_error;
     assign completion_pop = read_valid & !take_error;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n)
-            error_first <= 1'b0;
-        else if (read_valid)
-            error_first <= !take_error;
-    end
 
     // source of the read in flight
     logic        source_error;
