@@ -412,29 +412,35 @@ Zone Management Send changes the zone, and is then forwarded to the drive, whose
    * - ZSA
      - Action
      - Allowed from
+     - Select All changes
      - Result
    * - 1
      - Close
      - open, closed
+     - open
      - closed, pointer kept
    * - 2
      - Finish
      - empty, open, closed, full
+     - open, closed
      - full, pointer = capacity
    * - 3
      - Open
      - empty, open, closed
+     - closed
      - open, pointer kept
    * - 4
      - Reset
      - empty, open, closed, full
+     - open, closed, full
      - empty, pointer = 0
    * - 5
      - Offline
      - read only, offline
+     - read only
      - offline, pointer kept
 
-A single-zone command from another state is rejected with Invalid Zone State Transition. With Select All, SLBA is ignored, every zone whose state allows the action is changed and every other zone is left alone, and the command is never rejected by state. A Select All command holds the commands behind it for at most 520 cycles while the serializer walks the table. Capacity never changes except by APB.
+A single-zone command from another state is rejected with Invalid Zone State Transition. With Select All, SLBA is ignored, the zones in the states of the Select All column are changed and every other zone is left alone, as in the NVM Express Zoned Namespace Command Set. An empty zone is therefore never changed by Select All, and the command is never rejected by state. A Select All command holds the commands behind it for at most 520 cycles while the serializer walks the table. Capacity never changes except by APB.
 
 All commands that change zones take effect in capsule arrival order. Two appends to one zone get consecutive ranges in arrival order, at any spacing.
 
@@ -479,7 +485,7 @@ Every register is 32 bits and lives in the core domain. An access to an address 
      - CONTROL
      - RW
      - 0
-     - [0] ENABLE: capsules are accepted only while set. Clearing it stops acceptance after the capsule in progress
+     - [0] ENABLE: a capsule can begin only while set. Clearing it stops acceptance after the capsule in progress, whose remaining beats are still accepted
    * - 0x008
      - ZONE_CONFIG
      - RW
@@ -562,7 +568,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A read re
      - Counts
    * - 0
      - CAPSULES_RECEIVED
-     - Capsules of any kind and length, at their last beat
+     - Capsules of any kind and length, when their last beat is accepted
    * - 1
      - COMMANDS_FORWARDED
      - Entries whose beat 1 was accepted on ``drv_sq``
@@ -574,7 +580,7 @@ Counters are 48 bits, count up from zero after a core reset, and wrap. A read re
      - Commands rejected, counted at the rejection
    * - 4
      - CAPSULES_DISCARDED
-     - Capsules discarded for their kind or length
+     - Capsules discarded for their kind or length, when the beat that decides it is accepted: beat 0 of another kind or of a one-beat command capsule, beat 1 of a longer one
    * - 5
      - COMPLETIONS_DROPPED
      - Drive completions for no tag in flight
