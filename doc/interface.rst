@@ -446,7 +446,7 @@ A forwarded write, Write Zeroes or append is unfinished from its arrival until t
 The bridge may hold a read longer than that rule needs, but only in these cases, which bound the rule's cost:
 
 * The read overlaps a window entry. An entry covers the union of contiguous or overlapping writes that joined it, and is freed when all of them have completed. An entry takes at most 16 writes and then closes to further joins.
-* The window had no entry for an earlier write (an overflowed write), the write is unfinished, and its zone lies within the zones of the read's first and last LBA. Zones are compared here as bits 9:0 of LBA >> ZONE_SHIFT, also in a namespace that is not zoned, and a read whose zones pass 1,023 wraps to 0. In a namespace that is not zoned, zones 1,024 apart therefore count as one.
+* An unfinished overflowed write of the read's namespace whose zones meet the zones of the read's first and last LBA. A write is overflowed when the window had no entry for it, and its zones run from that of its first LBA to that of its last. Zones are compared here as bits 9:0 of LBA >> ZONE_SHIFT, also in a namespace that is not zoned, and a run of zones that passes 1,023 wraps to 0, for a write as for a read. In a namespace that is not zoned, zones 1,024 apart therefore count as one.
 
 WINDOW_OVERFLOWS counts overflowed writes and READ_STALL_CYCLES counts the cycles in which a read waits. With every in-flight write range in one entry and no overlap, reads never wait, at any window size.
 

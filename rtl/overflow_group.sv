@@ -18,7 +18,9 @@ module overflow_group #(
     input  logic [7:0] mark_tag,
     input  logic       mark_overflow,
     input  logic [2:0] mark_namespace,
-    input  logic [9:0] mark_zone,
+    input  logic [9:0] mark_first_zone,
+    input  logic [9:0] mark_last_zone,
+    input  logic       mark_zone_wraps,
     input  logic       clear,
     input  logic [7:0] clear_tag,
 
@@ -66,37 +68,51 @@ module overflow_group #(
         );
 
         logic [2:0] stored_namespace;
-        logic [9:0] stored_zone;
+        logic [9:0] stored_first_zone;
+        logic [9:0] stored_last_zone;
+        logic       stored_zone_wraps;
 
         always_ff @(posedge overflow_clk) begin
             stored_namespace <= mark_namespace;
-            stored_zone <= mark_zone;
+            stored_first_zone <= mark_first_zone;
+            stored_last_zone <= mark_last_zone;
+            stored_zone_wraps <= mark_zone_wraps;
         end
 
-        // Zones are kept to ten bits, so a zone past 1,023 of a namespace that is not zoned
-        // aliases and holds a read as if its zone matched.
-        logic below_first;
+        // Two ranges on the ring of 1,024 zones meet when both compares pass, when either one
+        // passes and exactly one range wraps, and always when both wrap, since both then hold
+        // zone 1,023. Zones past 1,023 of a namespace that is not zoned alias, and hold a read
+        // as if they met.
+        logic write_after_read;
         logic unused_first_equal;
-        logic above_last;
+        logic read_after_write;
         logic unused_last_equal;
-        logic in_range;
+        logic zones_meet;
 
         magnitude_compare #(.WIDTH(10)) u_compare_first (
-            .left(read_first_zone),
-            .right(stored_zone),
-            .greater(below_first),
+            .left(stored_first_zone),
+            .right(read_last_zone),
+            .greater(write_after_read),
             .equal(unused_first_equal)
         );
 
         magnitude_compare #(.WIDTH(10)) u_compare_last (
-            .left(stored_zone),
-            .right(read_last_zone),
-            .greater(above_last),
+            .left(read_first_zone),
+            .right(stored_last_zone),
+            .greater(read_after_write),
             .equal(unused_last_equal)
         );
 
-        assign in_range = read_zone_wraps ? (!below_first | !above_last) : (!below_first & !above_last);
-        assign tag_hit[index] = overflow_flag[index] & (stored_namespace == read_namespace) & in_range;
+        always_comb begin
+            if (read_zone_wraps & stored_zone_wraps)
+                zones_meet = 1'b1;
+            else if (read_zone_wraps | stored_zone_wraps)
+                zones_meet = !write_after_read | !read_after_write;
+            else
+                zones_meet = !write_after_read & !read_after_write;
+        end
+
+        assign tag_hit[index] = overflow_flag[index] & (stored_namespace == read_namespace) & zones_meet;
     end
 
     assign hit = |tag_hit;

@@ -324,7 +324,9 @@ module range_tracker
     logic [7:0]            table_tag;
     logic                  table_overflow;
     logic [2:0]            table_namespace;
-    logic [9:0]            table_zone;
+    logic [9:0]            table_first_zone;
+    logic [9:0]            table_last_zone;
+    logic                  table_zone_wraps;
     logic [INDEX_BITS-1:0] table_entry;
     logic                  table_write;
 
@@ -352,7 +354,9 @@ module range_tracker
         table_tag <= waiting.tag;
         table_overflow <= overflow;
         table_namespace <= waiting.namespace_index;
-        table_zone <= waiting.first_zone;
+        table_first_zone <= waiting.first_zone;
+        table_last_zone <= waiting.last_zone;
+        table_zone_wraps <= waiting.zone_wraps;
         table_entry <= encode(choice);
     end
 
@@ -384,7 +388,7 @@ module range_tracker
     );
 
     // overflowed writes and per-tag guard
-    // The guard, flag and zone of a tag are marked in the cycle after the insert, from the
+    // The guard, flag and zones of a tag are marked in the cycle after the insert, from the
     // table registers, to keep the insert's decisions off the 256 tags. The next command
     // compares against them no earlier than its insert cycle, and a completion comes later.
     // The overflowed writes are compared in the insert cycle, against the zones registered
@@ -407,7 +411,9 @@ module range_tracker
             .mark_tag(table_tag),
             .mark_overflow(table_overflow),
             .mark_namespace(table_namespace),
-            .mark_zone(table_zone),
+            .mark_first_zone(table_first_zone),
+            .mark_last_zone(table_last_zone),
+            .mark_zone_wraps(table_zone_wraps),
             .clear(completion_take),
             .clear_tag(completion_tag),
             .hit(group_hit[group])
