@@ -447,6 +447,7 @@ The bridge may hold a read longer than that rule needs, but only in these cases,
 
 * The read overlaps a window entry. An entry covers the union of contiguous or overlapping writes that joined it, and is freed when all of them have completed. An entry takes at most 16 writes and then closes to further joins.
 * An unfinished overflowed write of the read's namespace whose zones meet the zones of the read's first and last LBA. A write is overflowed when the window had no entry for it, and its zones run from that of its first LBA to that of its last. Zones are compared here as bits 9:0 of LBA >> ZONE_SHIFT, also in a namespace that is not zoned, and a run of zones that passes 1,023 wraps to 0, for a write as for a read. In a namespace that is not zoned, zones 1,024 apart therefore count as one.
+* An unfinished overflowed write of the read's namespace that arrived before an APB write of ZONE_CONFIG changed ZONE_SHIFT, whatever its zones.
 
 WINDOW_OVERFLOWS counts overflowed writes and READ_STALL_CYCLES counts the cycles in which a read waits. With every in-flight write range in one entry and no overlap, reads never wait, at any window size.
 

@@ -129,6 +129,8 @@ A read waits at the tracker while it overlaps a valid entry, or while an unfinis
 
 Zones are ten bits, and a run of them can wrap from 1,023 to 0. Each tag keeps a wrap bit beside its first and last zone, and two compares a tag decide the meet, the write's first zone not above the read's last and the read's first zone not above the write's last. Both must pass when neither run wraps and one is enough when exactly one wraps. Two runs that both wrap share zone 1,023 and always meet.
 
+Zones computed under one ZONE_SHIFT cannot be compared with zones computed under another. In the first cycle of a new ZONE_SHIFT every tag sets a stale bit, and so does every command held in the tracker's queue, compare or table registers, whose bit passes to its tag when the write is marked. A stale overflowed write holds every read of its namespace until its completion. A read needs no such bit, because every write ahead of it computed its zones earlier, under the same shift unless a change came between, and that change made the write stale. The window entries hold LBAs, and the serializer's forward compare works on zone table rows, so neither depends on the shift.
+
 The compare (cycle 8) and the insert (cycle 9) are interlocked. A command enters the compare only in the cycle after the command ahead has left the insert, and the hit bits of a waiting read are masked with each entry's current valid bit in every cycle. An insert and a release on one entry in the same cycle both apply to its count. A drive completion reads the range table at its tag on its way west through the centre, and lowers the count of its entry or clears the overflow flag of its tag. The entry is freed at zero. One bit a tag, set when a write is inserted and cleared by its first completion, guards the release, so a stray or repeated completion lowers nothing.
 
 Size

@@ -21,8 +21,12 @@ module overflow_group #(
     input  logic [9:0] mark_first_zone,
     input  logic [9:0] mark_last_zone,
     input  logic       mark_zone_wraps,
+    input  logic       mark_zones_stale,
     input  logic       clear,
     input  logic [7:0] clear_tag,
+
+    // first cycle under a new ZONE_SHIFT
+    input  logic       shift_change,
 
     output logic       hit
 );
@@ -79,6 +83,14 @@ module overflow_group #(
             stored_zone_wraps <= mark_zone_wraps;
         end
 
+        // A tag whose zones were computed under an earlier ZONE_SHIFT holds every read of its
+        // namespace until its completion, because its zones can no longer be compared.
+        logic zones_stale;
+
+        always_ff @(posedge clk) begin
+            zones_stale <= shift_change | (set_here ? mark_zones_stale : zones_stale);
+        end
+
         // Two ranges on the ring of 1,024 zones meet when both compares pass, when either one
         // passes and exactly one range wraps, and always when both wrap, since both then hold
         // zone 1,023. Zones past 1,023 of a namespace that is not zoned alias, and hold a read
@@ -104,7 +116,7 @@ module overflow_group #(
         );
 
         always_comb begin
-            if (read_zone_wraps & stored_zone_wraps)
+            if (zones_stale | (read_zone_wraps & stored_zone_wraps))
                 zones_meet = 1'b1;
             else if (read_zone_wraps | stored_zone_wraps)
                 zones_meet = !write_after_read | !read_after_write;

@@ -104,13 +104,18 @@ module range_tracker
     endfunction
 
     // zone shift, one select line per zone size
-    // The decode is registered, since zone_shift comes from across the strip and changes
-    // only between commands.
+    // The decode is registered, since zone_shift comes from across the strip. ZONE_CONFIG
+    // can be written at any time, so shift_change marks the first cycle of the new decode,
+    // and zones computed before it are treated as stale wherever they are held.
     logic [15:0] shift_select;
+    logic [4:0]  shift_value;
+    logic        shift_change;
 
     always_ff @(posedge clk) begin
         for (int size = 0; size < 16; size++)
             shift_select[size] <= (zone_shift == 5'(12 + size));
+        shift_value <= zone_shift;
+        shift_change <= (zone_shift != shift_value);
     end
 
     // incoming result
@@ -176,6 +181,23 @@ module range_tracker
         end
     end
 
+    // stale zones in the queue
+    logic [QUEUE_DEPTH-1:0] queue_zones_stale;
+    logic                   head_zones_stale;
+
+    always_ff @(posedge clk) begin
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            if (push & (3'(slot) == queue_count - {2'd0, pop}))
+                queue_zones_stale[slot] <= 1'b0;
+            else if (pop & (slot < QUEUE_DEPTH - 1))
+                queue_zones_stale[slot] <= queue_zones_stale[(slot < QUEUE_DEPTH - 1) ? slot + 1 : slot] | shift_change;
+            else
+                queue_zones_stale[slot] <= queue_zones_stale[slot] | shift_change;
+        end
+    end
+
+    assign head_zones_stale = queue_occupied & (queue_zones_stale[0] | shift_change);
+
     // window compare, one registered hit bit per entry
     logic [WINDOW_ENTRIES-1:0] entry_match;
     logic [WINDOW_ENTRIES-1:0] entry_grows_first;
@@ -212,6 +234,12 @@ module range_tracker
         waiting_hit <= entry_match;
         waiting_grows_first <= entry_grows_first;
         waiting_grows_end <= entry_grows_end;
+    end
+
+    logic waiting_zones_stale;
+
+    always_ff @(posedge clk) begin
+        waiting_zones_stale <= compare ? head_zones_stale : (waiting_zones_stale | shift_change);
     end
 
     // Hits are masked with the current valid bits and flags in every cycle, because
@@ -327,6 +355,7 @@ module range_tracker
     logic [9:0]            table_first_zone;
     logic [9:0]            table_last_zone;
     logic                  table_zone_wraps;
+    logic                  table_zones_stale;
     logic [INDEX_BITS-1:0] table_entry;
     logic                  table_write;
 
@@ -358,6 +387,10 @@ module range_tracker
         table_last_zone <= waiting.last_zone;
         table_zone_wraps <= waiting.zone_wraps;
         table_entry <= encode(choice);
+    end
+
+    always_ff @(posedge clk) begin
+        table_zones_stale <= shift_change | (insert_write ? waiting_zones_stale : table_zones_stale);
     end
 
     logic        completion_take;
@@ -414,8 +447,10 @@ module range_tracker
             .mark_first_zone(table_first_zone),
             .mark_last_zone(table_last_zone),
             .mark_zone_wraps(table_zone_wraps),
+            .mark_zones_stale(table_zones_stale),
             .clear(completion_take),
             .clear_tag(completion_tag),
+            .shift_change(shift_change),
             .hit(group_hit[group])
         );
     end
