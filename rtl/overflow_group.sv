@@ -18,10 +18,8 @@ module overflow_group #(
     input  logic [7:0] mark_tag,
     input  logic       mark_overflow,
     input  logic [2:0] mark_namespace,
-    input  logic [9:0] mark_first_zone,
-    input  logic [9:0] mark_last_zone,
-    input  logic       mark_zone_wraps,
-    input  logic       mark_zones_stale,
+    input  logic [9:0] mark_zone,
+    input  logic       mark_any_zone,
     input  logic       clear,
     input  logic [7:0] clear_tag,
 
@@ -72,59 +70,46 @@ module overflow_group #(
         );
 
         logic [2:0] stored_namespace;
-        logic [9:0] stored_first_zone;
-        logic [9:0] stored_last_zone;
-        logic       stored_zone_wraps;
+        logic [9:0] stored_zone;
 
         always_ff @(posedge overflow_clk) begin
             stored_namespace <= mark_namespace;
-            stored_first_zone <= mark_first_zone;
-            stored_last_zone <= mark_last_zone;
-            stored_zone_wraps <= mark_zone_wraps;
+            stored_zone <= mark_zone;
         end
 
-        // A tag whose zones were computed under an earlier ZONE_SHIFT holds every read of its
-        // namespace until its completion, because its zones can no longer be compared.
-        logic zones_stale;
+        // A tag holds every read of its namespace until its completion when its write covers
+        // more than one zone, or when its zone was computed under an earlier ZONE_SHIFT. One
+        // bit a tag does this, where a last zone would take eleven across all 256 tags.
+        logic any_zone;
 
         always_ff @(posedge clk) begin
-            zones_stale <= shift_change | (set_here ? mark_zones_stale : zones_stale);
+            any_zone <= shift_change | (set_here ? mark_any_zone : any_zone);
         end
 
-        // Two ranges on the ring of 1,024 zones meet when both compares pass, when either one
-        // passes and exactly one range wraps, and always when both wrap, since both then hold
-        // zone 1,023. Zones past 1,023 of a namespace that is not zoned alias, and hold a read
-        // as if they met.
-        logic write_after_read;
+        // Zones are kept to ten bits, so a zone past 1,023 of a namespace that is not zoned
+        // aliases and holds a read as if its zone matched.
+        logic below_first;
         logic unused_first_equal;
-        logic read_after_write;
+        logic above_last;
         logic unused_last_equal;
-        logic zones_meet;
+        logic in_range;
 
         magnitude_compare #(.WIDTH(10)) u_compare_first (
-            .left(stored_first_zone),
-            .right(read_last_zone),
-            .greater(write_after_read),
+            .left(read_first_zone),
+            .right(stored_zone),
+            .greater(below_first),
             .equal(unused_first_equal)
         );
 
         magnitude_compare #(.WIDTH(10)) u_compare_last (
-            .left(read_first_zone),
-            .right(stored_last_zone),
-            .greater(read_after_write),
+            .left(stored_zone),
+            .right(read_last_zone),
+            .greater(above_last),
             .equal(unused_last_equal)
         );
 
-        always_comb begin
-            if (zones_stale | (read_zone_wraps & stored_zone_wraps))
-                zones_meet = 1'b1;
-            else if (read_zone_wraps | stored_zone_wraps)
-                zones_meet = !write_after_read | !read_after_write;
-            else
-                zones_meet = !write_after_read & !read_after_write;
-        end
-
-        assign tag_hit[index] = overflow_flag[index] & (stored_namespace == read_namespace) & zones_meet;
+        assign in_range = read_zone_wraps ? (!below_first | !above_last) : (!below_first & !above_last);
+        assign tag_hit[index] = overflow_flag[index] & (stored_namespace == read_namespace) & (any_zone | in_range);
     end
 
     assign hit = |tag_hit;

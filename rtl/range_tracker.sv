@@ -352,9 +352,8 @@ module range_tracker
     logic [7:0]            table_tag;
     logic                  table_overflow;
     logic [2:0]            table_namespace;
-    logic [9:0]            table_first_zone;
-    logic [9:0]            table_last_zone;
-    logic                  table_zone_wraps;
+    logic [9:0]            table_zone;
+    logic                  table_many_zones;
     logic                  table_zones_stale;
     logic [INDEX_BITS-1:0] table_entry;
     logic                  table_write;
@@ -383,9 +382,8 @@ module range_tracker
         table_tag <= waiting.tag;
         table_overflow <= overflow;
         table_namespace <= waiting.namespace_index;
-        table_first_zone <= waiting.first_zone;
-        table_last_zone <= waiting.last_zone;
-        table_zone_wraps <= waiting.zone_wraps;
+        table_zone <= waiting.first_zone;
+        table_many_zones <= (waiting.last_zone != waiting.first_zone);
         table_entry <= encode(choice);
     end
 
@@ -444,10 +442,8 @@ module range_tracker
             .mark_tag(table_tag),
             .mark_overflow(table_overflow),
             .mark_namespace(table_namespace),
-            .mark_first_zone(table_first_zone),
-            .mark_last_zone(table_last_zone),
-            .mark_zone_wraps(table_zone_wraps),
-            .mark_zones_stale(table_zones_stale),
+            .mark_zone(table_zone),
+            .mark_any_zone(table_many_zones | table_zones_stale),
             .clear(completion_take),
             .clear_tag(completion_tag),
             .shift_change(shift_change),

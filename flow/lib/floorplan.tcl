@@ -42,10 +42,18 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$cell_area + $scan_flops * $scan_growth}]
 set core_area [expr {($scan_area + $macro_area) / $core_utilization}]
 
-# The outline, margins included, is the 5:1 strip; the core inside it has the area above.
+# The outline, margins included, is the strip of the block's aspect; the core inside it has
+# the area above. A block whose outline is fixed gives it as outline_die_um instead, and the
+# utilization then follows from its cells.
 set margin $core_margin_um
-set sum [expr {2 * $margin * ($outline_aspect + 1)}]
-set die_height [expr {($sum + sqrt($sum ** 2 - 4 * $outline_aspect * (4 * $margin ** 2 - $core_area))) / (2 * $outline_aspect)}]
+if {[info exists outline_die_um]} {
+    lassign $outline_die_um fixed_width fixed_height
+    set die_height $fixed_height
+    set core_area [expr {($fixed_width - 2 * $margin) * ($fixed_height - 2 * $margin)}]
+} else {
+    set sum [expr {2 * $margin * ($outline_aspect + 1)}]
+    set die_height [expr {($sum + sqrt($sum ** 2 - 4 * $outline_aspect * (4 * $margin ** 2 - $core_area))) / (2 * $outline_aspect)}]
+}
 set core_height [expr {round(($die_height - 2 * $margin) / $tech_row_height) * $tech_row_height}]
 set core_width [expr {round($core_area / $core_height / $tech_site_width) * $tech_site_width}]
 set die_width [expr {$core_width + 2 * $margin}]

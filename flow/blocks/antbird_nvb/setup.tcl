@@ -27,6 +27,11 @@ set synth_adder kogge-stone
 # floorplan
 set core_utilization 0.53
 set outline_aspect 5.0
+
+# The outline was fixed at RTL freeze, at 53% of the frozen RTL's cells, and the
+# specification limits the die to it. Later RTL keeps it, so its starting utilization
+# follows from its cells.
+set outline_die_um {434.59 86.67}
 set core_margin_um 2.16
 
 # The halo beside a macro keeps cells off its pin edge, where the M4 pins are reached.
