@@ -452,7 +452,7 @@ A forwarded write, Write Zeroes or append is unfinished from its arrival until t
 The bridge may hold a read longer than that rule needs, but only in these cases, which bound the rule's cost:
 
 * The read overlaps a window entry. An entry covers the union of contiguous or overlapping writes that joined it, and is freed when all of them have completed. An entry takes at most 16 writes and then closes to further joins.
-* An unfinished overflowed write of the read's namespace whose zones meet the zones of the read's first and last LBA. A write is overflowed when the window had no entry for it, and its zones run from that of its first LBA to that of its last. Zones are compared here as bits 9:0 of LBA >> ZONE_SHIFT, also in a namespace that is not zoned, and a run of zones that passes 1,023 wraps to 0, for a write as for a read. In a namespace that is not zoned, zones 1,024 apart therefore count as one.
+* An unfinished overflowed write of the read's namespace whose zones meet the zones of the read's first and last LBA. A write is overflowed when the window had no entry for it. Its zone is that of its first LBA when its first and last LBA lie in one zone, and every zone otherwise, so an overflowed write over more than one zone holds every read of its namespace. Zones are compared here as bits 9:0 of LBA >> ZONE_SHIFT, also in a namespace that is not zoned, and a read whose zones pass 1,023 wraps to 0. In a namespace that is not zoned, zones 1,024 apart therefore count as one.
 * An unfinished overflowed write of the read's namespace that arrived before an APB write of ZONE_CONFIG changed ZONE_SHIFT, whatever its zones.
 
 A read held by a write leaves within 12 cycles of the completion that finishes the last write holding it, when nothing else holds it. The count runs from the edge that accepts that completion on ``drv_cq`` to the first edge at which ``drv_sq_valid`` is high with the read's beat 0.

@@ -125,13 +125,13 @@ A zone's next write pointer is computed in S2 alone. The result register of the 
 Overlap window
 --------------
 
-A window entry holds a range of LBAs in one namespace and a count of the unfinished writes that joined it. A new write that overlaps an entry, or starts just after its last LBA, joins that entry and widens it. An entry closes to joins after 16 writes, so that the finished part of a long stream is freed while the stream goes on. A write that can join no entry takes a free one. A write that finds neither is forwarded anyway and marked as overflowed, with its first and last zone, in a flag a tag. Appends to one zone are contiguous, so a single-zone stream needs about one entry for every 16 writes in flight, whatever the drive's round trip.
+A window entry holds a range of LBAs in one namespace and a count of the unfinished writes that joined it. A new write that overlaps an entry, or starts just after its last LBA, joins that entry and widens it. An entry closes to joins after 16 writes, so that the finished part of a long stream is freed while the stream goes on. A write that can join no entry takes a free one. A write that finds neither is forwarded anyway and marked as overflowed, in a flag a tag, with the zone of its first LBA and a bit a tag that is set when its last LBA lies in another zone. Appends to one zone are contiguous, so a single-zone stream needs about one entry for every 16 writes in flight, whatever the drive's round trip.
 
-A read waits at the tracker while it overlaps a valid entry, or while an unfinished overflowed write of its namespace has zones that meet those of the read's first and last LBA. Issue is in order, so a write behind a waiting read cannot pass it. The window therefore bounds the number of distinct write ranges in flight, not the number of writes. LBAs are 48 bits inside the block.
+A read waits at the tracker while it overlaps a valid entry, or while an unfinished overflowed write of its namespace has its zone within those of the read's first and last LBA or has its bit set. The bit makes an overflowed write over more than one zone hold every read of its namespace, which costs one flop a tag where a stored last zone would cost eleven. Issue is in order, so a write behind a waiting read cannot pass it. The window therefore bounds the number of distinct write ranges in flight, not the number of writes. LBAs are 48 bits inside the block.
 
 Zones are ten bits, and a run of them can wrap from 1,023 to 0. Each tag keeps a wrap bit beside its first and last zone, and two compares a tag decide the meet, the write's first zone not above the read's last and the read's first zone not above the write's last. Both must pass when neither run wraps and one is enough when exactly one wraps. Two runs that both wrap share zone 1,023 and always meet.
 
-Zones computed under one ZONE_SHIFT cannot be compared with zones computed under another. In the first cycle of a new ZONE_SHIFT every tag sets a stale bit, and so does every command held in the tracker's queue, compare or table registers, whose bit passes to its tag when the write is marked. A stale overflowed write holds every read of its namespace until its completion. A read needs no such bit, because every write ahead of it computed its zones earlier, under the same shift unless a change came between, and that change made the write stale. The window entries hold LBAs, and the serializer's forward compare works on zone table rows, so neither depends on the shift.
+Zones computed under one ZONE_SHIFT cannot be compared with zones computed under another. In the first cycle of a new ZONE_SHIFT every tag sets the same bit, and every command held in the tracker's queue, compare or table registers sets a stale bit of its own, which passes to its tag when the write is marked. An overflowed write with the bit set holds every read of its namespace until its completion. A read needs no such bit, because every write ahead of it computed its zones earlier, under the same shift unless a change came between, and that change made the write stale. The window entries hold LBAs, and the serializer's forward compare works on zone table rows, so neither depends on the shift.
 
 The compare (cycle 8) and the insert (cycle 9) are interlocked. A command enters the compare only in the cycle after the command ahead has left the insert, and the hit bits of a waiting read are masked with each entry's current valid bit in every cycle. An insert and a release on one entry in the same cycle both apply to its count. A drive completion reads the range table at its tag on its way west through the centre, and lowers the count of its entry or clears the overflow flag of its tag. The entry is freed at zero. One bit a tag, set when a write is inserted and cleared by its first completion, guards the release, so a stray or repeated completion lowers nothing.
 
