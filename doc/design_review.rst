@@ -116,7 +116,7 @@ Second review
    * - S4
      - Window overflow stalled every read, so the rate depended on the window size
      - serious
-     - A flag and zone a tag for overflowed writes; a read waits only when such a write lies in its zones
+     - A flag, a zone and an any-zone bit a tag for overflowed writes; a read waits only when such a write lies in its zones, covers more than one zone or was marked before a change of ZONE_SHIFT
      - ``window`` (more write ranges than entries with reads of other zones), ``tags`` (every tag in flight with overflowed writes) and ``overflow_zones`` (the ten-bit zone compare and its wrap)
    * - S5
      - A growing entry held reads of data whose writes had finished

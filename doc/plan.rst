@@ -129,7 +129,7 @@ A window entry holds a range of LBAs in one namespace and a count of the unfinis
 
 A read waits at the tracker while it overlaps a valid entry, or while an unfinished overflowed write of its namespace has its zone within those of the read's first and last LBA or has its bit set. The bit makes an overflowed write over more than one zone hold every read of its namespace, which costs one flop a tag where a stored last zone would cost eleven. Issue is in order, so a write behind a waiting read cannot pass it. The window therefore bounds the number of distinct write ranges in flight, not the number of writes. LBAs are 48 bits inside the block.
 
-Zones are ten bits, and a run of them can wrap from 1,023 to 0. Each tag keeps a wrap bit beside its first and last zone, and two compares a tag decide the meet, the write's first zone not above the read's last and the read's first zone not above the write's last. Both must pass when neither run wraps and one is enough when exactly one wraps. Two runs that both wrap share zone 1,023 and always meet.
+Zones are ten bits, and a read's run of zones can wrap from 1,023 to 0. Two compares a tag decide whether the write's zone lies within the read's run. Both must pass when the run does not wrap, and one is enough when it wraps.
 
 Zones computed under one ZONE_SHIFT cannot be compared with zones computed under another. In the first cycle of a new ZONE_SHIFT every tag sets the same bit, and every command held in the tracker's queue, compare or table registers sets a stale bit of its own, which passes to its tag when the write is marked. An overflowed write with the bit set holds every read of its namespace until its completion. A read needs no such bit, because every write ahead of it computed its zones earlier, under the same shift unless a change came between, and that change made the write stale. The window entries hold LBAs, and the serializer's forward compare works on zone table rows, so neither depends on the shift.
 
@@ -138,9 +138,9 @@ The compare (cycle 8) and the insert (cycle 9) are interlocked. A command enters
 Size
 ----
 
-The requirements' size of about 50,000 cells was estimated before trial synthesis. The planned size is 67,857 cells, which is the flat synthesized netlist at ``WINDOW_ENTRIES`` = 16 (run place_08). Of the 16 to 48 entries that the requirements accept, 16 is the setting nearest the estimate. The difference is mostly the per-tag overflow marks and the closing join rule of the overlap window, which the second review added (Antbird-NVB design review, Second review, rows S4 and S5) and which cost about 16,000 cells. Neither function is cut to reach the estimate, and no logic is added to reach a size. The sign-off limits hold the block to a ceiling of 100,000 cells.
+The requirements' size of about 50,000 cells was estimated before trial synthesis. The planned size is 69,440 cells, which is the flat synthesized netlist at ``WINDOW_ENTRIES`` = 16 (run place_22). Of the 16 to 48 entries that the requirements accept, 16 is the setting nearest the estimate. The difference is mostly the per-tag overflow marks and the closing join rule of the overlap window, which the second review added (Antbird-NVB design review, Second review, rows S4 and S5) and which cost about 16,000 cells. Neither function is cut to reach the estimate, and no logic is added to reach a size. The sign-off limits hold the block to a ceiling of 100,000 cells.
 
-The same synthesis also maps each unit on its own and reports it. The units then sum to 88,658 cells, more than the flat netlist, because the flat mapping works across unit boundaries. Flops are the DFFHQNx1 flops that become scan flops. The reset synchronizers' flops have an asynchronous set and reset and count only as cells.
+The same synthesis also maps each unit on its own and reports it. The units then sum to 89,594 cells, more than the flat netlist, because the flat mapping works across unit boundaries. Flops are the DFFHQNx1 flops that become scan flops. The reset synchronizers' flops have an asynchronous set and reset and count only as cells.
 
 .. list-table::
    :header-rows: 1
@@ -158,47 +158,47 @@ The same synthesis also maps each unit on its own and reports it. The units then
      - 182
      - 68.8
    * - ``u_capsule_parser``
-     - 6,077
-     - 1,787
-     - 873.4
+     - 6,112
+     - 1,790
+     - 876.4
    * - ``u_command_translator``
-     - 5,295
+     - 5,297
      - 950
-     - 643.8
+     - 642.0
    * - ``u_completion_builder``
-     - 5,594
-     - 1,249
-     - 766.8
+     - 5,528
+     - 1,248
+     - 762.7
    * - ``u_context_store``
      - 47
      - 0
      - 3.7
    * - ``u_control_registers``
-     - 10,589
+     - 10,608
      - 1,817
-     - 1,320.3
+     - 1,330.3
    * - ``u_range_tracker``
-     - 50,962
-     - 6,746
-     - 6,012.7
+     - 51,939
+     - 7,026
+     - 6,175.0
    * - ``u_reset_sync_apb``, ``_core``, ``_core_apb``, ``_east``, ``_west``
      - 4 each
      - 0
      - 0.8 each
    * - ``u_submission_stage``
-     - 5,005
+     - 5,006
      - 1,272
-     - 684.6
+     - 684.7
    * - ``u_zone_serializer``
-     - 4,629
-     - 831
-     - 608.2
+     - 4,597
+     - 835
+     - 603.7
    * - sum of units
-     - 88,658
-     - 14,842
-     - 10,989.0
+     - 89,594
+     - 15,128
+     - 11,154.0
    * - flat netlist
-     - 67,857
+     - 69,440
      -
      -
 
