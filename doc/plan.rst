@@ -138,7 +138,7 @@ The compare (cycle 8) and the insert (cycle 9) are interlocked. A command enters
 Size
 ----
 
-The requirements' size of about 50,000 cells was estimated before trial synthesis. The planned size is 69,440 cells, which is the flat synthesized netlist at ``WINDOW_ENTRIES`` = 16 (run place_22). Of the 16 to 48 entries that the requirements accept, 16 is the setting nearest the estimate. The difference is mostly the per-tag overflow marks and the closing join rule of the overlap window, which the second review added (Antbird-NVB design review, Second review, rows S4 and S5) and which cost about 16,000 cells. Neither function is cut to reach the estimate, and no logic is added to reach a size. The sign-off limits hold the block to a ceiling of 100,000 cells.
+The requirements' size of about 50,000 cells was estimated before trial synthesis. The planned size is 69,440 cells, which is the flat synthesized netlist at ``WINDOW_ENTRIES`` = 16 (run place_23). Of the 16 to 48 entries that the requirements accept, 16 is the setting nearest the estimate. The difference is mostly the per-tag overflow marks and the closing join rule of the overlap window, which the second review added (Antbird-NVB design review, Second review, rows S4 and S5) and which cost about 16,000 cells. Neither function is cut to reach the estimate, and no logic is added to reach a size. The sign-off limits hold the block to a ceiling of 100,000 cells.
 
 The same synthesis also maps each unit on its own and reports it. The units then sum to 89,594 cells, more than the flat netlist, because the flat mapping works across unit boundaries. Flops are the DFFHQNx1 flops that become scan flops. The reset synchronizers' flops have an asynchronous set and reset and count only as cells.
 
