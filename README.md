@@ -110,6 +110,12 @@ Open, and weaknesses found:
 - The project's clock check and the ECO's port skew rule count from different means: the check from each register's midpoint of early and late arrival, as the port budgets and sign-off do (clock_mean_01), the ECO from the late arrivals, since it times both corners in one session. The ECO therefore aims 5 ps inside the check's limit.
 - `fab_rsp_tready` was the port where the views and flat timing differ most on signoff_14's block (3.9 ps of input hold at SS in the view's favour, against the 4 ps allowed), and why has not been traced; on the twelfth pass's block every port is within 4 ps.
 - The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates.
+- An overflowed write over more than one zone holds every read of its namespace until it completes, as the interface allows, where a last zone kept for each tag would hold only the reads of its zones. One flop a tag does it instead of twelve, which keeps the block inside the frozen outline.
+- A write to NS_CONTROL that clears the valid bit and changes the zoned bit or drive queue can reach one command half applied, because the valid bit takes effect a cycle later. The interface tells software to clear valid in a write of its own; no test covers it.
+- A capsule in flight across a ZONE_CONFIG write can have its zone checks made under both values of ZONE_SHIFT, because the parser and the translator register the shift apart. No test covers it.
+- A waiting local error always takes the completion builder's context read, so drive completions wait at the drive for as long as every issue slot carries a local error.
+- With CONTROL.ENABLE clear, the remaining beats of a capsule already begun are taken at one beat every two cycles.
+- The bench covers the rate with local errors on one stated mix only, not on random mixes of the five kinds of local error. It does not time the 520-cycle hold of a Select All, the 12-cycle release of a held read or an idle ZONE_COMMAND access against its 8 cycles. After a Select All Open or Close, only a ZONE_COMMAND read of the zone shows the walk's result, since no command that follows can tell it apart.
 
 Repeatability: the twelfth pass's tree stage and global route (cts_41, grt_25) equal the runs that chose the trunk (cts_37, grt_24) on the same placement at the same thread count, and the ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
 
@@ -124,3 +130,5 @@ The chip's next block is not in this repository. What shows that the flow stands
 RTL is frozen at commit cfa4bc3, whose RTL files are unchanged since 921e60c. At 53% starting utilization and a 5:1 outline the block is 434.59 um wide and 86.67 um high, 37,666 um2 of die (core 430.27 x 82.35 um, 35,433 um2), as run signoff_01 measured it. A later RTL change needs a reason from a report, a review row or a failing test.
 
 One RTL change has been made since the freeze, at commit 2619f65: `counter_ones` in `control_registers` is declared as a packed array. Yosys widened the unpacked array as a memory, and two of its flops took names that the rtl check paired with the wrong RTL entries, which is the rtl check's failure in signoff_01 (runs rtl_01 to rtl_03 in runs/route_02.rst). Behaviour is unchanged, and the bench, coverage and mutant results are the same on the new RTL. Synthesis of the new RTL gives fewer cells, so at the same 53% and 5:1 the floorplan now derives a die of 433.08 x 86.67 um (37,535 um2), 1.51 um narrower than the frozen outline (`make ci` at commit 1623e2d, floorplan check). Layout has been built from it through global routing (runs place_08 to grt_07); its detailed route was stopped (route_03).
+
+Six RTL repairs followed, each from a test that fails on the RTL before it: a read no longer passes an overflowed write that covers its zone beyond the write's first (80ab691), or one marked before a change of ZONE_SHIFT (920e66c); clearing CONTROL.ENABLE stops a back-to-back capsule stream (cccc7aa); CAPSULES_RECEIVED and CAPSULES_DISCARDED count at the port (32b0bfc); Select All changes only the zones of the NVMe ZNS sets (fae59bf); and a local error takes the completion builder's context read first, so local errors no longer stop issue (ea87db7). The repaired RTL synthesizes to 69,440 cells. The block keeps the frozen outline, which the die limit names (`outline_die_um` in the block's setup), so its starting utilization follows from its cells: 53.5% (place_23).
