@@ -1284,6 +1284,102 @@
     hold_then_release(must_wait, group_first, group_count, held, "overflow zones");
     release_list(fillers);
     check_idle("overflow zones");
+    overflow_spanning_writes();
+  endtask
+
+  // one overflowed write held at the drive; a read that overlaps it waits until its completion
+  task automatic overflowed_write_holds_read(logic [63:0] write_first, int write_count, logic [63:0] read_first, int read_count, string label);
+    int write_serial = write_lba(NSID_PLAIN, write_first, write_count);
+    drive.hold[write_serial] = 1;
+    wait_held({write_serial}, label);
+    hold_then_release({read_lba(NSID_PLAIN, read_first, read_count)}, {0}, {1}, {write_serial}, label);
+    wait_until_idle_but_held(label);
+  endtask
+
+  // overflowed writes over several zones, and across a change of ZONE_SHIFT
+  task automatic overflow_spanning_writes();
+    int fillers[$];
+    int spare[$];
+    int window_size;
+    int tags;
+    int held[$];
+    int reads[$];
+    int must_wait[$];
+    int group_first[$];
+    int group_count[$];
+    longint stalls_before;
+    longint stalls_after;
+    logic [63:0] span_zone = 64'h0_0001_2345;
+    logic [63:0] wrap_zone = 64'h0_0002_33FE;
+
+    // the window holds writes far from the zones below, and nothing else is overflowed
+    apb_write(REG_ZONE_CONFIG, 16);
+    for (int k = 0; k < 48; k++) begin
+      fillers.push_back(write_lba(NSID_PLAIN, (64'(k + 1) << 20) + 64, 8));
+      drive.hold[fillers[k]] = 1;
+    end
+    wait_held(fillers, "spanning writes");
+    wait_until_idle_but_held("spanning writes");
+    read_status(tags, window_size);
+    for (int k = window_size; k < 48; k++) spare.push_back(fillers[k]);
+    release_list(spare);
+    wait_responded(spare, "spanning writes");
+
+    // a write over zones 7 and 8, and a read of zone 8
+    overflowed_write_holds_read(64'h7_FFFC, 8, 64'h8_0001, 1, "overflowed write over zones 7 and 8");
+    overflowed_write_holds_read(64'h7_0000 + 64'hFFFF, 65536, 64'h8_FFFD, 4, "overflowed write of a whole zone, across zones 7 and 8");
+    overflowed_write_holds_read((64'h3FF << 16) + 64'hFFFC, 8, (64'h400 << 16) + 1, 1, "overflowed write over zones 1,023 and 1,024");
+
+    // the write is marked before, during or after a change of ZONE_SHIFT from 16 to 12
+    for (int delay = 0; delay < 64; delay += 3) begin
+      string label = $sformatf("overflowed write %0d cycles into a ZONE_CONFIG write", delay);
+      logic [31:0] data;
+      bit error;
+      bit cut;
+      int id;
+      int write_serial;
+      apb_write(REG_ZONE_CONFIG, 16);
+      id = apb_post(REG_ZONE_CONFIG, 1, 12, 4'hF);
+      while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
+      wait_cycles(delay);
+      write_serial = write_lba(NSID_PLAIN, 64'h5_0064, 8);
+      drive.hold[write_serial] = 1;
+      apb_wait(id, data, error, cut);
+      if (error) bench_fail($sformatf("%s: ZONE_CONFIG write of 12 answered with pslverr", label));
+      wait_held({write_serial}, label);
+      hold_then_release({read_lba(NSID_PLAIN, 64'h5_0064, 1)}, {0}, {1}, {write_serial}, label);
+      wait_until_idle_but_held(label);
+    end
+
+    // writes over four zones, one of them across the wrap of bits 9:0 from 1,023 to 0
+    apb_write(REG_ZONE_CONFIG, 12);
+    held.push_back(write_lba(NSID_PLAIN, (span_zone << 12) + 4000, 3 * 4096));
+    held.push_back(write_lba(NSID_PLAIN, (wrap_zone << 12) + 4000, 3 * 4096));
+    foreach (held[i]) drive.hold[held[i]] = 1;
+    wait_held(held, "spanning writes");
+    wait_until_idle_but_held("spanning writes");
+
+    // zones just beside them wait for nothing
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone - 1) << 12) + 100, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 4) << 12) + 2, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone - 1) << 12) + 4000, 96));
+    reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 4) << 12), 8));
+    wait_responded(reads, "spanning writes, zones beside them", 2000);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("reads of the zones beside overflowed writes over several zones waited %0d cycles", stalls_after - stalls_before));
+
+    // a read of the third zone of one, and of the last zone of the other, past the wrap
+    must_wait.push_back(read_lba(NSID_PLAIN, ((span_zone + 2) << 12) + 5, 2));
+    must_wait.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 3) << 12) + 100, 1));
+    for (int i = 0; i < 2; i++) begin
+      group_first.push_back(i);
+      group_count.push_back(1);
+    end
+    hold_then_release(must_wait, group_first, group_count, held, "overflowed writes over several zones");
+    for (int k = 0; k < window_size; k++) drive.release_held(fillers[k], 0);
+    apb_write(REG_ZONE_CONFIG, 16);
+    check_idle("spanning writes");
   endtask
 
   task automatic test_tags();
