@@ -137,6 +137,7 @@ module antbird_nvb_tb;
   logic [255:0] rsp_prev_data;
   logic [31:0] rsp_prev_user;
   bit control_write_pending;
+  int capsules_while_disabled;
   longint select_all_until;
   longint select_all_arrived;
 
@@ -177,6 +178,7 @@ module antbird_nvb_tb;
     rsp_prev_data = 0;
     rsp_prev_user = 0;
     control_write_pending = 0;
+    capsules_while_disabled = 0;
     select_all_until = 0;
     select_all_arrived = -1;
     measure_first = 0;
@@ -271,7 +273,10 @@ module antbird_nvb_tb;
       // capsule in
       if (measure_started && !fab_cap_tvalid && source.queued() != 0) measure_idle++;
       if (fab_cap_tvalid && fab_cap_tready) begin
-        if (!model.enable && !control_write_pending) bench_fail("capsule beat accepted while CONTROL.ENABLE is clear");
+        if (!model.enable && !control_write_pending) begin
+          bench_fail("capsule beat accepted while CONTROL.ENABLE is clear");
+          if (capsule_beats.size() == 0) capsules_while_disabled++;
+        end
         if (source.current != null && source.beat_index == 0 && source.current.measured) begin
           if (measure_count == 0) measure_first = cycle;
           measure_started = 1;

@@ -1843,6 +1843,7 @@
     if (model.by_serial.exists(serial)) bench_fail("a capsule was accepted with CONTROL.ENABLE clear");
     apb_write(REG_CONTROL, 1);
     drain("ENABLE", 2000);
+    enable_cleared_under_stream();
 
     // counter capture: the high word is the one captured with the low word
     for (int i = 0; i < 20; i++) void'(read_lba(NSID_PLAIN, 64'h100 + 64'(i), 1));
@@ -1898,6 +1899,29 @@
       foreach (targets[i]) apb_read(targets[i], data);
     end
     check_idle("registers");
+  endtask
+
+  // ENABLE cleared while capsules are offered in every cycle; once the write has completed no capsule may begin
+  task automatic enable_cleared_under_stream();
+    for (int trial = 0; trial < 3; trial++) begin
+      string label = $sformatf("ENABLE cleared under a back-to-back stream, trial %0d", trial);
+      int capsules_before;
+      for (int i = 0; i < 400; i++) begin
+        if (trial == 0 || i % 3 == 0) void'(read_lba(NSID_PLAIN, 64'h8_0000 + 64'(i), 1));
+        else if (trial == 1) void'(raw_capsule(32'h0000_0000 | 32'(i % 2), 1 + i % 3, OPCODE_READ));
+        else void'(raw_capsule(32'h0000_0100, 1 + 2 * (i % 2), OPCODE_WRITE));
+      end
+      wait_cycles(100 + 7 * trial);
+      capsules_before = capsules_while_disabled;
+      apb_write(REG_CONTROL, 0);
+      wait_cycles(1000);
+      if (capsules_while_disabled != capsules_before) begin
+        bench_fail($sformatf("%s: %0d capsules began in the 1,000 cycles after the write had completed", label, capsules_while_disabled - capsules_before));
+      end
+      if (source.normal.size() == 0) bench_fail($sformatf("%s: the whole stream was accepted", label));
+      apb_write(REG_CONTROL, 1);
+      drain(label, 8000);
+    end
   endtask
 
   // counter_carry: COUNTER_HI before and after a carry into bits 47:32, and after a core reset
