@@ -1746,6 +1746,49 @@
     drain("ZONE_SHIFT 27", 3000);
     read_zone(1023);
     check_idle("ZONE_SHIFT 27");
+    counters_while_stalled();
+  endtask
+
+  // capsules held at the input while issue is stalled are counted at their last beat on the port
+  task automatic counters_while_stalled();
+    for (int trial = 0; trial < 13; trial++) begin
+      string label = $sformatf("counters with drv_sq stalled, trial %0d", trial);
+      int lead = 8 + (trial - 1) / 4;
+      longint beats_seen;
+      int quiet = 0;
+      logic [31:0] data;
+      apb_write(REG_ZONE_CONFIG, 16);
+      drive.ready_mode = 2;
+
+      // reads alone, then reads between capsules of another kind or of bad length
+      for (int i = 0; i < 40; i++) begin
+        if (trial == 0 || i < lead || (i - lead) % 2 == 1) void'(read_lba(NSID_PLAIN, 64'h4000 + 64'(i), 1));
+        else case ((trial - 1) % 4)
+          0: void'(raw_capsule(32'h0000_0300, 1, OPCODE_READ));
+          1: void'(raw_capsule(32'h0000_0300, 2, OPCODE_READ));
+          2: void'(raw_capsule(32'h0000_0100, 1, OPCODE_READ));
+          default: void'(raw_capsule(32'h0000_0100, 3, OPCODE_READ));
+        endcase
+      end
+      beats_seen = source.beats_sent;
+      while (quiet < 200) begin
+        @(negedge core_clk);
+        if (source.beats_sent == beats_seen) quiet++;
+        else quiet = 0;
+        beats_seen = source.beats_sent;
+      end
+      wait_cycles(100);
+      apb_read(REG_COUNTER_BASE + 12'(8 * COUNTER_CAPSULES_RECEIVED), data);
+      if (data != model.counter[COUNTER_CAPSULES_RECEIVED][31:0]) begin
+        bench_fail($sformatf("%s: CAPSULES_RECEIVED %0d with %0d capsules past their last beat", label, data, model.counter[COUNTER_CAPSULES_RECEIVED]));
+      end
+      apb_read(REG_COUNTER_BASE + 12'(8 * COUNTER_CAPSULES_DISCARDED), data);
+      if (data != model.counter[COUNTER_CAPSULES_DISCARDED][31:0]) begin
+        bench_fail($sformatf("%s: CAPSULES_DISCARDED %0d where %0d were discarded", label, data, model.counter[COUNTER_CAPSULES_DISCARDED]));
+      end
+      drive.ready_mode = 0;
+      drain(label, 4000);
+    end
   endtask
 
   // registers: reset values, masks, strobes, refused accesses, counters, ENABLE, STATUS
