@@ -554,6 +554,58 @@
     end
   endfunction
 
+  // Select All against every state code, empty zones included
+  task automatic select_all_sets();
+    string label = "Select All Finish and Open beside empty zones";
+    int follower;
+    write_zone(20, 0, 1000, ZONE_EMPTY);
+    write_zone(21, 10, 1000, ZONE_CLOSED);
+    write_zone(22, 0, 1000, ZONE_EMPTY);
+    void'(zone_send(0, ACTION_FINISH, 1));
+    drain(label, 3000);
+    follower = append(20, 4);
+    drain(label, 2000);
+    expect_written_at(follower, zone_lba(20, 0), label);
+    void'(zone_send(0, ACTION_OPEN, 1));
+    drain(label, 3000);
+    for (int zone = 20; zone <= 22; zone++) read_zone(zone);
+    expect_zone(20, 4, 1000, ZONE_OPEN, label);
+    expect_zone(21, 1000, 1000, ZONE_FULL, label);
+    expect_zone(22, 0, 1000, ZONE_EMPTY, label);
+
+    // the set of each action, by state code: Close takes open zones, Finish open and closed,
+    // Open closed, Reset open, closed and full, and Offline read-only zones
+    for (int action = ACTION_CLOSE; action <= ACTION_OFFLINE; action++) begin
+      logic [7:0] taken;
+      label = $sformatf("Select All action %0d against every state code", action);
+      case (action)
+        ACTION_CLOSE: taken = 8'b0000_0010;
+        ACTION_FINISH: taken = 8'b0000_0110;
+        ACTION_OPEN: taken = 8'b0000_0100;
+        ACTION_RESET: taken = 8'b0000_1110;
+        default: taken = 8'b0001_0000;
+      endcase
+      for (int code = 0; code < 8; code++) write_zone(24 + code, 10 + code, 1000, code);
+      void'(zone_send(0, action, 1));
+      drain(label, 3000);
+      for (int code = 0; code < 8; code++) begin
+        longint pointer = 10 + code;
+        logic [2:0] state = 3'(code);
+        read_zone(24 + code);
+        if (taken[code]) begin
+          case (action)
+            ACTION_CLOSE: state = ZONE_CLOSED;
+            ACTION_FINISH: begin state = ZONE_FULL; pointer = 1000; end
+            ACTION_OPEN: state = ZONE_OPEN;
+            ACTION_RESET: begin state = ZONE_EMPTY; pointer = 0; end
+            default: state = ZONE_OFFLINE;
+          endcase
+        end
+        expect_zone(24 + code, pointer, 1000, state, $sformatf("%s, code %0d", label, code));
+      end
+    end
+  endtask
+
   // M3: an append two cycles behind a zone action on its own zone, entry read back over APB
 
   task automatic zone_action_then_append();
@@ -1465,6 +1517,7 @@
     int after_order;
     longint pointer;
     bring_up(16);
+    select_all_sets();
 
     // R3: APB zone reads during a single-zone append stream, bounded
     write_zone(5, 0, 65000, ZONE_EMPTY);

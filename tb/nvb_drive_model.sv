@@ -123,7 +123,7 @@ package nvb_drive_model_pkg;
         if (select_all) begin
           foreach (zones[z]) begin
             entry = zones[z];
-            if (zone_action(action, entry)) zones[z] = entry;
+            if (select_all_action(action, entry)) zones[z] = entry;
           end
           return STATUS_SUCCESS;
         end

@@ -151,6 +151,20 @@ package nvb_reference_model_pkg;
     return 1;
   endfunction
 
+  // select all takes only the zones of its action's set in the ZNS command set, never an empty one
+  function automatic bit select_all_action(int action, inout zone_entry_t entry);
+    logic [2:0] state = entry.state;
+    case (action)
+      ACTION_CLOSE: if (state != ZONE_OPEN) return 0;
+      ACTION_FINISH: if (state != ZONE_OPEN && state != ZONE_CLOSED) return 0;
+      ACTION_OPEN: if (state != ZONE_CLOSED) return 0;
+      ACTION_RESET: if (state != ZONE_OPEN && state != ZONE_CLOSED && state != ZONE_FULL) return 0;
+      ACTION_OFFLINE: if (state != ZONE_READ_ONLY) return 0;
+      default: return 0;
+    endcase
+    return zone_action(action, entry);
+  endfunction
+
   // xorshift generator, so that runs repeat whatever $urandom is seeded with
   class nvb_random;
     logic [63:0] state;
@@ -568,12 +582,12 @@ package nvb_reference_model_pkg;
       foreach (zone_table[z]) begin
         if (z == world_zone_index) continue;
         entry = zone_table[z];
-        if (zone_action(action, entry)) zone_table[z] = entry;
+        if (select_all_action(action, entry)) zone_table[z] = entry;
       end
       if (world_zone_index >= 0) begin
         for (int j = 0; j < world_count; j++) begin
           entry = world_zone[j];
-          if (zone_action(action, entry)) world_zone[j] = entry;
+          if (select_all_action(action, entry)) world_zone[j] = entry;
         end
       end
     endfunction
