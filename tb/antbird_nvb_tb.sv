@@ -146,6 +146,7 @@ module antbird_nvb_tb;
   longint measure_last;
   int measure_count;
   int measure_idle;
+  int measure_ready_low;
   bit measure_started;
   real worst_interval;
 
@@ -185,6 +186,7 @@ module antbird_nvb_tb;
     measure_last = 0;
     measure_count = 0;
     measure_idle = 0;
+    measure_ready_low = 0;
     measure_started = 0;
     worst_interval = 0.0;
     read_back_enable = 0;
@@ -219,6 +221,7 @@ module antbird_nvb_tb;
     measure_last = 0;
     measure_count = 0;
     measure_idle = 0;
+    measure_ready_low = 0;
     measure_started = 0;
   endfunction
 
@@ -272,6 +275,7 @@ module antbird_nvb_tb;
 
       // capsule in
       if (measure_started && !fab_cap_tvalid && source.queued() != 0) measure_idle++;
+      if (measure_started && !fab_cap_tready) measure_ready_low++;
       if (fab_cap_tvalid && fab_cap_tready) begin
         if (!model.enable && !control_write_pending) begin
           bench_fail("capsule beat accepted while CONTROL.ENABLE is clear");

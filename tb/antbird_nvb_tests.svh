@@ -108,7 +108,47 @@
     check_idle("workload");
     void'(stall_delta_zero("workload", stalls_before));
     if (drive.zone_errors != 0) bench_fail("workload: the drive saw writes away from its zone pointers");
-    $display("FIGURE cmd_interval_cycles %0.3f", interval);
+    local_error_mix();
+    $display("FIGURE cmd_interval_cycles %0.3f", worst_interval);
+  endtask
+
+  // local errors among forwarded reads, back to back, with completions from 1 to 600 cycles after their entries
+  task automatic local_error_mix();
+    string label = "zone Close of empty zones, reads and unmapped NSIDs";
+    int serials[$];
+    int late = 0;
+    int worst = 0;
+    longint span;
+    for (int z = 40; z < 48; z++) write_zone(z, 0, 65536, ZONE_EMPTY);
+    drive.round_trip = 1;
+    drive.jitter = 599;
+    measure_start();
+    for (int i = 0; i < 2400; i++) begin
+      case (i % 4)
+        0: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, random_queue(), NSID_ZONED, zone_lba(40 + (i / 4) % 8, 0), 1, ACTION_CLOSE, 0), 0, 1));
+        1: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, random_queue(), 0, 1));
+        default: serials.push_back(read_lba(32'h0000_0009, 64'h100, 1, random_queue(), 0, 1));
+      endcase
+    end
+    wait_until_idle(label, 20000);
+    void'(measure_interval(label));
+    span = measure_last - measure_first;
+    if (span != 4798) bench_fail($sformatf("%s: %0d cycles from the first capsule's beat 0 to the last's, expected 4798", label, span));
+    if (measure_ready_low != 0) bench_fail($sformatf("%s: fab_cap_tready low for %0d cycles", label, measure_ready_low));
+    foreach (serials[i]) begin
+      command_record record = model.by_serial[serials[i]];
+      if (record.valid_seen) begin
+        int latency = int'(record.valid_cycle - record.first_beat_cycle);
+        if (latency > worst) worst = latency;
+        if (latency > 12) late++;
+      end
+    end
+    if (late != 0) bench_fail($sformatf("%s: %0d forwarded commands took more than 12 cycles, up to %0d", label, late, worst));
+    check_idle(label);
+    foreach (serials[i]) begin
+      if (i % 4 == 1) expect_forwarded(serials[i], label);
+      else expect_rejected(serials[i], label);
+    end
   endtask
 
   // latency: one command at a time, every class, both start parities
