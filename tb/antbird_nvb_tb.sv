@@ -291,6 +291,7 @@ module antbird_nvb_tb;
           capsule_header = fab_cap_tuser;
           capsule_first_cycle = cycle;
         end
+        model.beat_accepted(capsule_beats.size(), capsule_header, fab_cap_tlast);
         capsule_beats.push_back(fab_cap_tdata);
         if (fab_cap_tlast) begin
           command_record arrived;

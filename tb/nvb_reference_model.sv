@@ -592,15 +592,21 @@ package nvb_reference_model_pkg;
       end
     endfunction
 
+    // a beat accepted on the port; a discard counts at the beat that decides it
+    function void beat_accepted(int index, logic [31:0] header, bit last);
+      if (header[11:8] != 4'd1) begin
+        if (index == 0) counter[COUNTER_CAPSULES_DISCARDED]++;
+      end else if ((index == 0 && last) || (index == 1 && !last)) begin
+        counter[COUNTER_CAPSULES_DISCARDED]++;
+      end
+    endfunction
+
     // a capsule's last beat was accepted
     function command_record arrive(logic [255:0] beats[$], logic [31:0] header, longint first_beat_cycle, longint cycle, realtime now);
       command_record c = new();
       logic [14:0] status;
       counter[COUNTER_CAPSULES_RECEIVED]++;
-      if (header[11:8] != 4'd1) begin
-        counter[COUNTER_CAPSULES_DISCARDED]++;
-        return null;
-      end
+      if (header[11:8] != 4'd1) return null;
       c.beat0 = beats[0];
       c.beat1 = (beats.size() > 1) ? beats[1] : '0;
       c.beats = beats.size();
@@ -626,7 +632,6 @@ package nvb_reference_model_pkg;
       by_serial[c.serial] = c;
 
       if (c.beats != 2) begin
-        counter[COUNTER_CAPSULES_DISCARDED]++;
         c.out.push_back(error_outcome(STATUS_INVALID_FIELD));
         return c;
       end
