@@ -788,13 +788,15 @@
     read_zone(0);
     expect_zone(0, 2, 4000, ZONE_OPEN, label);
 
+    // the walks above left zone 1020 empty, which no Select All changes
     label = "Close of a last-row zone right behind a Select All Open";
+    write_zone(1020, 9, 4000, ZONE_CLOSED);
     void'(zone_send(0, ACTION_OPEN, 1));
     follower = zone_send(1020, ACTION_CLOSE);
     drain(label, 3000);
     expect_forwarded(follower, label);
     read_zone(1020);
-    expect_zone(1020, 0, 4000, ZONE_CLOSED, label);
+    expect_zone(1020, 9, 4000, ZONE_CLOSED, label);
   endtask
 
   // a Select All that arrives while an APB zone read crosses into the core
