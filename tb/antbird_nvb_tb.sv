@@ -137,6 +137,7 @@ module antbird_nvb_tb;
   logic [255:0] rsp_prev_data;
   logic [31:0] rsp_prev_user;
   bit control_write_pending;
+  int capsules_while_disabled;
   longint select_all_until;
   longint select_all_arrived;
 
@@ -145,6 +146,7 @@ module antbird_nvb_tb;
   longint measure_last;
   int measure_count;
   int measure_idle;
+  int measure_ready_low;
   bit measure_started;
   real worst_interval;
 
@@ -177,12 +179,14 @@ module antbird_nvb_tb;
     rsp_prev_data = 0;
     rsp_prev_user = 0;
     control_write_pending = 0;
+    capsules_while_disabled = 0;
     select_all_until = 0;
     select_all_arrived = -1;
     measure_first = 0;
     measure_last = 0;
     measure_count = 0;
     measure_idle = 0;
+    measure_ready_low = 0;
     measure_started = 0;
     worst_interval = 0.0;
     read_back_enable = 0;
@@ -217,6 +221,7 @@ module antbird_nvb_tb;
     measure_last = 0;
     measure_count = 0;
     measure_idle = 0;
+    measure_ready_low = 0;
     measure_started = 0;
   endfunction
 
@@ -270,8 +275,12 @@ module antbird_nvb_tb;
 
       // capsule in
       if (measure_started && !fab_cap_tvalid && source.queued() != 0) measure_idle++;
+      if (measure_started && !fab_cap_tready) measure_ready_low++;
       if (fab_cap_tvalid && fab_cap_tready) begin
-        if (!model.enable && !control_write_pending) bench_fail("capsule beat accepted while CONTROL.ENABLE is clear");
+        if (!model.enable && !control_write_pending) begin
+          bench_fail("capsule beat accepted while CONTROL.ENABLE is clear");
+          if (capsule_beats.size() == 0) capsules_while_disabled++;
+        end
         if (source.current != null && source.beat_index == 0 && source.current.measured) begin
           if (measure_count == 0) measure_first = cycle;
           measure_started = 1;
@@ -282,6 +291,7 @@ module antbird_nvb_tb;
           capsule_header = fab_cap_tuser;
           capsule_first_cycle = cycle;
         end
+        model.beat_accepted(capsule_beats.size(), capsule_header, fab_cap_tlast);
         capsule_beats.push_back(fab_cap_tdata);
         if (fab_cap_tlast) begin
           command_record arrived;

@@ -151,6 +151,20 @@ package nvb_reference_model_pkg;
     return 1;
   endfunction
 
+  // select all takes only the zones of its action's set in the ZNS command set, never an empty one
+  function automatic bit select_all_action(int action, inout zone_entry_t entry);
+    logic [2:0] state = entry.state;
+    case (action)
+      ACTION_CLOSE: if (state != ZONE_OPEN) return 0;
+      ACTION_FINISH: if (state != ZONE_OPEN && state != ZONE_CLOSED) return 0;
+      ACTION_OPEN: if (state != ZONE_CLOSED) return 0;
+      ACTION_RESET: if (state != ZONE_OPEN && state != ZONE_CLOSED && state != ZONE_FULL) return 0;
+      ACTION_OFFLINE: if (state != ZONE_READ_ONLY) return 0;
+      default: return 0;
+    endcase
+    return zone_action(action, entry);
+  endfunction
+
   // xorshift generator, so that runs repeat whatever $urandom is seeded with
   class nvb_random;
     logic [63:0] state;
@@ -568,13 +582,22 @@ package nvb_reference_model_pkg;
       foreach (zone_table[z]) begin
         if (z == world_zone_index) continue;
         entry = zone_table[z];
-        if (zone_action(action, entry)) zone_table[z] = entry;
+        if (select_all_action(action, entry)) zone_table[z] = entry;
       end
       if (world_zone_index >= 0) begin
         for (int j = 0; j < world_count; j++) begin
           entry = world_zone[j];
-          if (zone_action(action, entry)) world_zone[j] = entry;
+          if (select_all_action(action, entry)) world_zone[j] = entry;
         end
+      end
+    endfunction
+
+    // a beat accepted on the port; a discard counts at the beat that decides it
+    function void beat_accepted(int index, logic [31:0] header, bit last);
+      if (header[11:8] != 4'd1) begin
+        if (index == 0) counter[COUNTER_CAPSULES_DISCARDED]++;
+      end else if ((index == 0 && last) || (index == 1 && !last)) begin
+        counter[COUNTER_CAPSULES_DISCARDED]++;
       end
     endfunction
 
@@ -583,10 +606,7 @@ package nvb_reference_model_pkg;
       command_record c = new();
       logic [14:0] status;
       counter[COUNTER_CAPSULES_RECEIVED]++;
-      if (header[11:8] != 4'd1) begin
-        counter[COUNTER_CAPSULES_DISCARDED]++;
-        return null;
-      end
+      if (header[11:8] != 4'd1) return null;
       c.beat0 = beats[0];
       c.beat1 = (beats.size() > 1) ? beats[1] : '0;
       c.beats = beats.size();
@@ -612,7 +632,6 @@ package nvb_reference_model_pkg;
       by_serial[c.serial] = c;
 
       if (c.beats != 2) begin
-        counter[COUNTER_CAPSULES_DISCARDED]++;
         c.out.push_back(error_outcome(STATUS_INVALID_FIELD));
         return c;
       end
