@@ -1318,7 +1318,7 @@
     hold_then_release(must_wait, group_first, group_count, writes, label);
   endtask
 
-  // overflow_zones: an overflowed write holds reads of its own zones only, compared on ten zone bits
+  // overflow_zones: an overflowed write inside one zone holds reads of that zone only, compared on ten zone bits
 
   task automatic test_overflow_zones();
     int next_index = 100;
@@ -1398,13 +1398,13 @@
     int tags;
     int held[$];
     int reads[$];
-    int must_wait[$];
-    int group_first[$];
-    int group_count[$];
     longint stalls_before;
     longint stalls_after;
+    int single;
+    int waited;
     logic [63:0] span_zone = 64'h0_0001_2345;
     logic [63:0] wrap_zone = 64'h0_0002_33FE;
+    logic [63:0] single_zone = 64'h0_0003_1234;
 
     // the window holds writes far from the zones below, and nothing else is overflowed
     apb_write(REG_ZONE_CONFIG, 16);
@@ -1445,32 +1445,77 @@
       wait_until_idle_but_held(label);
     end
 
-    // writes over four zones, one of them across the wrap of bits 9:0 from 1,023 to 0
+    // a write inside one zone holds no read of the zones beside it
     apb_write(REG_ZONE_CONFIG, 12);
+    single = write_lba(NSID_PLAIN, (single_zone << 12) + 100, 8);
+    drive.hold[single] = 1;
+    wait_held({single}, "single-zone write");
+    wait_until_idle_but_held("single-zone write");
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    reads.push_back(read_lba(NSID_PLAIN, ((single_zone - 1) << 12) + 4000, 96));
+    reads.push_back(read_lba(NSID_PLAIN, (single_zone + 1) << 12, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((single_zone - 2) << 12) + 1000, 2 * 4096 - 1000));
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 2) << 12) + 5, 2));
+    wait_responded(reads, "single-zone write, zones beside it", 2000);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("reads of the zones beside an overflowed write inside one zone waited %0d cycles", stalls_after - stalls_before));
+
+    // writes over four zones, one of them across the wrap of bits 9:0 from 1,023 to 0
     held.push_back(write_lba(NSID_PLAIN, (span_zone << 12) + 4000, 3 * 4096));
     held.push_back(write_lba(NSID_PLAIN, (wrap_zone << 12) + 4000, 3 * 4096));
     foreach (held[i]) drive.hold[held[i]] = 1;
     wait_held(held, "spanning writes");
     wait_until_idle_but_held("spanning writes");
 
-    // zones just beside them wait for nothing
+    // reads of the zoned namespaces wait for nothing, in zones whose bits 9:0 meet the writes
+    reads.delete();
     read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    reads.push_back(read_lba(NSID_ZONED, (((span_zone + 2) & 64'h3FF) << 12) + 5, 2));
+    reads.push_back(read_lba(NSID_ZONED_SECOND, (((wrap_zone + 3) & 64'h3FF) << 12) + 100, 1));
+    reads.push_back(read_lba(NSID_ZONED_SECOND, ((wrap_zone & 64'h3FF) << 12) + 4000, 2 * 4096));
+    reads.push_back(read_lba(NSID_ZONED, ((single_zone & 64'h3FF) << 12) + 100, 8));
+    wait_responded(reads, "spanning writes, other namespaces", 2000);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("reads of other namespaces than that of overflowed writes over several zones waited %0d cycles", stalls_after - stalls_before));
+
+    // every read of their namespace waits, also in zones beside them, until both writes complete
+    reads.delete();
     reads.push_back(read_lba(NSID_PLAIN, ((span_zone - 1) << 12) + 100, 8));
     reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 4) << 12) + 2, 8));
-    reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone - 1) << 12) + 4000, 96));
     reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 4) << 12), 8));
-    wait_responded(reads, "spanning writes, zones beside them", 2000);
-    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
-    if (stalls_after != stalls_before) bench_fail($sformatf("reads of the zones beside overflowed writes over several zones waited %0d cycles", stalls_after - stalls_before));
-
-    // a read of the third zone of one, and of the last zone of the other, past the wrap
-    must_wait.push_back(read_lba(NSID_PLAIN, ((span_zone + 2) << 12) + 5, 2));
-    must_wait.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 3) << 12) + 100, 1));
-    for (int i = 0; i < 2; i++) begin
-      group_first.push_back(i);
-      group_count.push_back(1);
+    reads.push_back(read_lba(NSID_PLAIN, (single_zone + 1) << 12, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 2) << 12) + 5, 2));
+    reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 3) << 12) + 100, 1));
+    foreach (held[i]) begin
+      waited = 0;
+      while (!(arrived_serial(reads[0]) && (i == 0 || model.by_serial[held[i - 1]].completed)) && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000) bench_fail("spanning writes: the reads did not arrive, or a released write was not completed");
+      wait_cycles(40);
+      foreach (reads[k]) begin
+        if (forwarded(reads[k])) begin
+          bench_fail($sformatf("spanning writes: read %0d was forwarded while %0d of the overflowed writes over several zones had no completion", k, held.size() - i));
+        end
+      end
+      drive.release_held(held[i], 0);
     end
-    hold_then_release(must_wait, group_first, group_count, held, "overflowed writes over several zones");
+    waited = 0;
+    while (!(model.by_serial[held[1]].completed && forwarded(reads[0])) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!forwarded(reads[0])) begin
+      bench_fail("spanning writes: the first held read was not forwarded after both writes had completed");
+    end else if (model.by_serial[reads[0]].valid_cycle - model.by_serial[held[1]].completion_cycle > 12) begin
+      bench_fail($sformatf("spanning writes: the first held read left %0d cycles after the completion that finished the last write holding it",
+                           model.by_serial[reads[0]].valid_cycle - model.by_serial[held[1]].completion_cycle));
+    end
+    wait_responded(reads, "spanning writes, once both have completed", 2000);
+
+    // the write inside one zone still holds a read of its own zone
+    hold_then_release({read_lba(NSID_PLAIN, (single_zone << 12) + 106, 4)}, {0}, {1}, {single}, "overflowed write inside one zone");
     for (int k = 0; k < window_size; k++) drive.release_held(fillers[k], 0);
     apb_write(REG_ZONE_CONFIG, 16);
     check_idle("spanning writes");
