@@ -108,7 +108,47 @@
     check_idle("workload");
     void'(stall_delta_zero("workload", stalls_before));
     if (drive.zone_errors != 0) bench_fail("workload: the drive saw writes away from its zone pointers");
-    $display("FIGURE cmd_interval_cycles %0.3f", interval);
+    local_error_mix();
+    $display("FIGURE cmd_interval_cycles %0.3f", worst_interval);
+  endtask
+
+  // local errors among forwarded reads, back to back, with completions from 1 to 600 cycles after their entries
+  task automatic local_error_mix();
+    string label = "zone Close of empty zones, reads and unmapped NSIDs";
+    int serials[$];
+    int late = 0;
+    int worst = 0;
+    longint span;
+    for (int z = 40; z < 48; z++) write_zone(z, 0, 65536, ZONE_EMPTY);
+    drive.round_trip = 1;
+    drive.jitter = 599;
+    measure_start();
+    for (int i = 0; i < 2400; i++) begin
+      case (i % 4)
+        0: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, random_queue(), NSID_ZONED, zone_lba(40 + (i / 4) % 8, 0), 1, ACTION_CLOSE, 0), 0, 1));
+        1: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, random_queue(), 0, 1));
+        default: serials.push_back(read_lba(32'h0000_0009, 64'h100, 1, random_queue(), 0, 1));
+      endcase
+    end
+    wait_until_idle(label, 20000);
+    void'(measure_interval(label));
+    span = measure_last - measure_first;
+    if (span != 4798) bench_fail($sformatf("%s: %0d cycles from the first capsule's beat 0 to the last's, expected 4798", label, span));
+    if (measure_ready_low != 0) bench_fail($sformatf("%s: fab_cap_tready low for %0d cycles", label, measure_ready_low));
+    foreach (serials[i]) begin
+      command_record record = model.by_serial[serials[i]];
+      if (record.valid_seen) begin
+        int latency = int'(record.valid_cycle - record.first_beat_cycle);
+        if (latency > worst) worst = latency;
+        if (latency > 12) late++;
+      end
+    end
+    if (late != 0) bench_fail($sformatf("%s: %0d forwarded commands took more than 12 cycles, up to %0d", label, late, worst));
+    check_idle(label);
+    foreach (serials[i]) begin
+      if (i % 4 == 1) expect_forwarded(serials[i], label);
+      else expect_rejected(serials[i], label);
+    end
   endtask
 
   // latency: one command at a time, every class, both start parities
@@ -554,6 +594,58 @@
     end
   endfunction
 
+  // Select All against every state code, empty zones included
+  task automatic select_all_sets();
+    string label = "Select All Finish and Open beside empty zones";
+    int follower;
+    write_zone(20, 0, 1000, ZONE_EMPTY);
+    write_zone(21, 10, 1000, ZONE_CLOSED);
+    write_zone(22, 0, 1000, ZONE_EMPTY);
+    void'(zone_send(0, ACTION_FINISH, 1));
+    drain(label, 3000);
+    follower = append(20, 4);
+    drain(label, 2000);
+    expect_written_at(follower, zone_lba(20, 0), label);
+    void'(zone_send(0, ACTION_OPEN, 1));
+    drain(label, 3000);
+    for (int zone = 20; zone <= 22; zone++) read_zone(zone);
+    expect_zone(20, 4, 1000, ZONE_OPEN, label);
+    expect_zone(21, 1000, 1000, ZONE_FULL, label);
+    expect_zone(22, 0, 1000, ZONE_EMPTY, label);
+
+    // the set of each action, by state code: Close takes open zones, Finish open and closed,
+    // Open closed, Reset open, closed and full, and Offline read-only zones
+    for (int action = ACTION_CLOSE; action <= ACTION_OFFLINE; action++) begin
+      logic [7:0] taken;
+      label = $sformatf("Select All action %0d against every state code", action);
+      case (action)
+        ACTION_CLOSE: taken = 8'b0000_0010;
+        ACTION_FINISH: taken = 8'b0000_0110;
+        ACTION_OPEN: taken = 8'b0000_0100;
+        ACTION_RESET: taken = 8'b0000_1110;
+        default: taken = 8'b0001_0000;
+      endcase
+      for (int code = 0; code < 8; code++) write_zone(24 + code, 10 + code, 1000, code);
+      void'(zone_send(0, action, 1));
+      drain(label, 3000);
+      for (int code = 0; code < 8; code++) begin
+        longint pointer = 10 + code;
+        logic [2:0] state = 3'(code);
+        read_zone(24 + code);
+        if (taken[code]) begin
+          case (action)
+            ACTION_CLOSE: state = ZONE_CLOSED;
+            ACTION_FINISH: begin state = ZONE_FULL; pointer = 1000; end
+            ACTION_OPEN: state = ZONE_OPEN;
+            ACTION_RESET: begin state = ZONE_EMPTY; pointer = 0; end
+            default: state = ZONE_OFFLINE;
+          endcase
+        end
+        expect_zone(24 + code, pointer, 1000, state, $sformatf("%s, code %0d", label, code));
+      end
+    end
+  endtask
+
   // M3: an append two cycles behind a zone action on its own zone, entry read back over APB
 
   task automatic zone_action_then_append();
@@ -696,13 +788,15 @@
     read_zone(0);
     expect_zone(0, 2, 4000, ZONE_OPEN, label);
 
+    // the walks above left zone 1020 empty, which no Select All changes
     label = "Close of a last-row zone right behind a Select All Open";
+    write_zone(1020, 9, 4000, ZONE_CLOSED);
     void'(zone_send(0, ACTION_OPEN, 1));
     follower = zone_send(1020, ACTION_CLOSE);
     drain(label, 3000);
     expect_forwarded(follower, label);
     read_zone(1020);
-    expect_zone(1020, 0, 4000, ZONE_CLOSED, label);
+    expect_zone(1020, 9, 4000, ZONE_CLOSED, label);
   endtask
 
   // a Select All that arrives while an APB zone read crosses into the core
@@ -1224,7 +1318,7 @@
     hold_then_release(must_wait, group_first, group_count, writes, label);
   endtask
 
-  // overflow_zones: an overflowed write holds reads of its own zones only, compared on ten zone bits
+  // overflow_zones: an overflowed write inside one zone holds reads of that zone only, compared on ten zone bits
 
   task automatic test_overflow_zones();
     int next_index = 100;
@@ -1284,6 +1378,147 @@
     hold_then_release(must_wait, group_first, group_count, held, "overflow zones");
     release_list(fillers);
     check_idle("overflow zones");
+    overflow_spanning_writes();
+  endtask
+
+  // one overflowed write held at the drive; a read that overlaps it waits until its completion
+  task automatic overflowed_write_holds_read(logic [63:0] write_first, int write_count, logic [63:0] read_first, int read_count, string label);
+    int write_serial = write_lba(NSID_PLAIN, write_first, write_count);
+    drive.hold[write_serial] = 1;
+    wait_held({write_serial}, label);
+    hold_then_release({read_lba(NSID_PLAIN, read_first, read_count)}, {0}, {1}, {write_serial}, label);
+    wait_until_idle_but_held(label);
+  endtask
+
+  // overflowed writes over several zones, and across a change of ZONE_SHIFT
+  task automatic overflow_spanning_writes();
+    int fillers[$];
+    int spare[$];
+    int window_size;
+    int tags;
+    int held[$];
+    int reads[$];
+    longint stalls_before;
+    longint stalls_after;
+    int single;
+    int waited;
+    logic [63:0] span_zone = 64'h0_0001_2345;
+    logic [63:0] wrap_zone = 64'h0_0002_33FE;
+    logic [63:0] single_zone = 64'h0_0003_1234;
+
+    // the window holds writes far from the zones below, and nothing else is overflowed
+    apb_write(REG_ZONE_CONFIG, 16);
+    for (int k = 0; k < 48; k++) begin
+      fillers.push_back(write_lba(NSID_PLAIN, (64'(k + 1) << 20) + 64, 8));
+      drive.hold[fillers[k]] = 1;
+    end
+    wait_held(fillers, "spanning writes");
+    wait_until_idle_but_held("spanning writes");
+    read_status(tags, window_size);
+    for (int k = window_size; k < 48; k++) spare.push_back(fillers[k]);
+    release_list(spare);
+    wait_responded(spare, "spanning writes");
+
+    // a write over zones 7 and 8, and a read of zone 8
+    overflowed_write_holds_read(64'h7_FFFC, 8, 64'h8_0001, 1, "overflowed write over zones 7 and 8");
+    overflowed_write_holds_read(64'h7_0000 + 64'hFFFF, 65536, 64'h8_FFFD, 4, "overflowed write of a whole zone, across zones 7 and 8");
+    overflowed_write_holds_read((64'h3FF << 16) + 64'hFFFC, 8, (64'h400 << 16) + 1, 1, "overflowed write over zones 1,023 and 1,024");
+
+    // the write is marked before, during or after a change of ZONE_SHIFT from 16 to 12
+    for (int delay = 0; delay < 64; delay += 3) begin
+      string label = $sformatf("overflowed write %0d cycles into a ZONE_CONFIG write", delay);
+      logic [31:0] data;
+      bit error;
+      bit cut;
+      int id;
+      int write_serial;
+      apb_write(REG_ZONE_CONFIG, 16);
+      id = apb_post(REG_ZONE_CONFIG, 1, 12, 4'hF);
+      while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
+      wait_cycles(delay);
+      write_serial = write_lba(NSID_PLAIN, 64'h5_0064, 8);
+      drive.hold[write_serial] = 1;
+      apb_wait(id, data, error, cut);
+      if (error) bench_fail($sformatf("%s: ZONE_CONFIG write of 12 answered with pslverr", label));
+      wait_held({write_serial}, label);
+      hold_then_release({read_lba(NSID_PLAIN, 64'h5_0064, 1)}, {0}, {1}, {write_serial}, label);
+      wait_until_idle_but_held(label);
+    end
+
+    // a write inside one zone holds no read of the zones beside it
+    apb_write(REG_ZONE_CONFIG, 12);
+    single = write_lba(NSID_PLAIN, (single_zone << 12) + 100, 8);
+    drive.hold[single] = 1;
+    wait_held({single}, "single-zone write");
+    wait_until_idle_but_held("single-zone write");
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    reads.push_back(read_lba(NSID_PLAIN, ((single_zone - 1) << 12) + 4000, 96));
+    reads.push_back(read_lba(NSID_PLAIN, (single_zone + 1) << 12, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((single_zone - 2) << 12) + 1000, 2 * 4096 - 1000));
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 2) << 12) + 5, 2));
+    wait_responded(reads, "single-zone write, zones beside it", 2000);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("reads of the zones beside an overflowed write inside one zone waited %0d cycles", stalls_after - stalls_before));
+
+    // writes over four zones, one of them across the wrap of bits 9:0 from 1,023 to 0
+    held.push_back(write_lba(NSID_PLAIN, (span_zone << 12) + 4000, 3 * 4096));
+    held.push_back(write_lba(NSID_PLAIN, (wrap_zone << 12) + 4000, 3 * 4096));
+    foreach (held[i]) drive.hold[held[i]] = 1;
+    wait_held(held, "spanning writes");
+    wait_until_idle_but_held("spanning writes");
+
+    // reads of the zoned namespaces wait for nothing, in zones whose bits 9:0 meet the writes
+    reads.delete();
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_before);
+    reads.push_back(read_lba(NSID_ZONED, (((span_zone + 2) & 64'h3FF) << 12) + 5, 2));
+    reads.push_back(read_lba(NSID_ZONED_SECOND, (((wrap_zone + 3) & 64'h3FF) << 12) + 100, 1));
+    reads.push_back(read_lba(NSID_ZONED_SECOND, ((wrap_zone & 64'h3FF) << 12) + 4000, 2 * 4096));
+    reads.push_back(read_lba(NSID_ZONED, ((single_zone & 64'h3FF) << 12) + 100, 8));
+    wait_responded(reads, "spanning writes, other namespaces", 2000);
+    read_counter(COUNTER_READ_STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before) bench_fail($sformatf("reads of other namespaces than that of overflowed writes over several zones waited %0d cycles", stalls_after - stalls_before));
+
+    // every read of their namespace waits, also in zones beside them, until both writes complete
+    reads.delete();
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone - 1) << 12) + 100, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 4) << 12) + 2, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 4) << 12), 8));
+    reads.push_back(read_lba(NSID_PLAIN, (single_zone + 1) << 12, 8));
+    reads.push_back(read_lba(NSID_PLAIN, ((span_zone + 2) << 12) + 5, 2));
+    reads.push_back(read_lba(NSID_PLAIN, ((wrap_zone + 3) << 12) + 100, 1));
+    foreach (held[i]) begin
+      waited = 0;
+      while (!(arrived_serial(reads[0]) && (i == 0 || model.by_serial[held[i - 1]].completed)) && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000) bench_fail("spanning writes: the reads did not arrive, or a released write was not completed");
+      wait_cycles(40);
+      foreach (reads[k]) begin
+        if (forwarded(reads[k])) begin
+          bench_fail($sformatf("spanning writes: read %0d was forwarded while %0d of the overflowed writes over several zones had no completion", k, held.size() - i));
+        end
+      end
+      drive.release_held(held[i], 0);
+    end
+    waited = 0;
+    while (!(model.by_serial[held[1]].completed && forwarded(reads[0])) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!forwarded(reads[0])) begin
+      bench_fail("spanning writes: the first held read was not forwarded after both writes had completed");
+    end else if (model.by_serial[reads[0]].valid_cycle - model.by_serial[held[1]].completion_cycle > 12) begin
+      bench_fail($sformatf("spanning writes: the first held read left %0d cycles after the completion that finished the last write holding it",
+                           model.by_serial[reads[0]].valid_cycle - model.by_serial[held[1]].completion_cycle));
+    end
+    wait_responded(reads, "spanning writes, once both have completed", 2000);
+
+    // the write inside one zone still holds a read of its own zone
+    hold_then_release({read_lba(NSID_PLAIN, (single_zone << 12) + 106, 4)}, {0}, {1}, {single}, "overflowed write inside one zone");
+    for (int k = 0; k < window_size; k++) drive.release_held(fillers[k], 0);
+    apb_write(REG_ZONE_CONFIG, 16);
+    check_idle("spanning writes");
   endtask
 
   task automatic test_tags();
@@ -1369,6 +1604,7 @@
     int after_order;
     longint pointer;
     bring_up(16);
+    select_all_sets();
 
     // R3: APB zone reads during a single-zone append stream, bounded
     write_zone(5, 0, 65000, ZONE_EMPTY);
@@ -1650,6 +1886,49 @@
     drain("ZONE_SHIFT 27", 3000);
     read_zone(1023);
     check_idle("ZONE_SHIFT 27");
+    counters_while_stalled();
+  endtask
+
+  // capsules held at the input while issue is stalled are counted at their last beat on the port
+  task automatic counters_while_stalled();
+    for (int trial = 0; trial < 13; trial++) begin
+      string label = $sformatf("counters with drv_sq stalled, trial %0d", trial);
+      int lead = 8 + (trial - 1) / 4;
+      longint beats_seen;
+      int quiet = 0;
+      logic [31:0] data;
+      apb_write(REG_ZONE_CONFIG, 16);
+      drive.ready_mode = 2;
+
+      // reads alone, then reads between capsules of another kind or of bad length
+      for (int i = 0; i < 40; i++) begin
+        if (trial == 0 || i < lead || (i - lead) % 2 == 1) void'(read_lba(NSID_PLAIN, 64'h4000 + 64'(i), 1));
+        else case ((trial - 1) % 4)
+          0: void'(raw_capsule(32'h0000_0300, 1, OPCODE_READ));
+          1: void'(raw_capsule(32'h0000_0300, 2, OPCODE_READ));
+          2: void'(raw_capsule(32'h0000_0100, 1, OPCODE_READ));
+          default: void'(raw_capsule(32'h0000_0100, 3, OPCODE_READ));
+        endcase
+      end
+      beats_seen = source.beats_sent;
+      while (quiet < 200) begin
+        @(negedge core_clk);
+        if (source.beats_sent == beats_seen) quiet++;
+        else quiet = 0;
+        beats_seen = source.beats_sent;
+      end
+      wait_cycles(100);
+      apb_read(REG_COUNTER_BASE + 12'(8 * COUNTER_CAPSULES_RECEIVED), data);
+      if (data != model.counter[COUNTER_CAPSULES_RECEIVED][31:0]) begin
+        bench_fail($sformatf("%s: CAPSULES_RECEIVED %0d with %0d capsules past their last beat", label, data, model.counter[COUNTER_CAPSULES_RECEIVED]));
+      end
+      apb_read(REG_COUNTER_BASE + 12'(8 * COUNTER_CAPSULES_DISCARDED), data);
+      if (data != model.counter[COUNTER_CAPSULES_DISCARDED][31:0]) begin
+        bench_fail($sformatf("%s: CAPSULES_DISCARDED %0d where %0d were discarded", label, data, model.counter[COUNTER_CAPSULES_DISCARDED]));
+      end
+      drive.ready_mode = 0;
+      drain(label, 4000);
+    end
   endtask
 
   // registers: reset values, masks, strobes, refused accesses, counters, ENABLE, STATUS
@@ -1747,6 +2026,7 @@
     if (model.by_serial.exists(serial)) bench_fail("a capsule was accepted with CONTROL.ENABLE clear");
     apb_write(REG_CONTROL, 1);
     drain("ENABLE", 2000);
+    enable_cleared_under_stream();
 
     // counter capture: the high word is the one captured with the low word
     for (int i = 0; i < 20; i++) void'(read_lba(NSID_PLAIN, 64'h100 + 64'(i), 1));
@@ -1802,6 +2082,29 @@
       foreach (targets[i]) apb_read(targets[i], data);
     end
     check_idle("registers");
+  endtask
+
+  // ENABLE cleared while capsules are offered in every cycle; once the write has completed no capsule may begin
+  task automatic enable_cleared_under_stream();
+    for (int trial = 0; trial < 3; trial++) begin
+      string label = $sformatf("ENABLE cleared under a back-to-back stream, trial %0d", trial);
+      int capsules_before;
+      for (int i = 0; i < 400; i++) begin
+        if (trial == 0 || i % 3 == 0) void'(read_lba(NSID_PLAIN, 64'h8_0000 + 64'(i), 1));
+        else if (trial == 1) void'(raw_capsule(32'h0000_0000 | 32'(i % 2), 1 + i % 3, OPCODE_READ));
+        else void'(raw_capsule(32'h0000_0100, 1 + 2 * (i % 2), OPCODE_WRITE));
+      end
+      wait_cycles(100 + 7 * trial);
+      capsules_before = capsules_while_disabled;
+      apb_write(REG_CONTROL, 0);
+      wait_cycles(1000);
+      if (capsules_while_disabled != capsules_before) begin
+        bench_fail($sformatf("%s: %0d capsules began in the 1,000 cycles after the write had completed", label, capsules_while_disabled - capsules_before));
+      end
+      if (source.normal.size() == 0) bench_fail($sformatf("%s: the whole stream was accepted", label));
+      apb_write(REG_CONTROL, 1);
+      drain(label, 8000);
+    end
   endtask
 
   // counter_carry: COUNTER_HI before and after a carry into bits 47:32, and after a core reset
