@@ -245,7 +245,7 @@ These cases come from working the layout scripts and the run records through aga
 Surviving mutants
 -----------------
 
-The mutant runs of the sign-off command leave seven faults uncaught, four of 30 in the whole design and three of 20 in control logic, both above their bars. Each was looked at for a test that the specification allows. For six of them none was found, because the fault changes no port while that port's valid is high. The seventh, ``counter_shadow``, changes COUNTER_HI only once a counter has passed 2\ :sup:`32` events, which a test can reach by depositing a counter just below that value (row L6). The reasons are listed here so that a later change of the design or the specification can reopen them.
+The mutant runs of the sign-off command leave seven faults uncaught, four of 30 in the whole design and three of 20 in control logic, both within their bars (26 of 30 and 14 of 20 must be caught). Each was looked at for a test that the specification allows. For six of them none was found, because the fault changes no port while that port's valid is high. The seventh, ``counter_shadow``, changes COUNTER_HI only once a counter has passed 2\ :sup:`32` events, which a test can reach by depositing a counter just below that value (row L6). The reasons are listed here so that a later change of the design or the specification can reopen them.
 
 .. list-table::
    :header-rows: 1
