@@ -87,7 +87,7 @@ The fifth to the tenth pass ran with rc_fit_01's values, and the count of endpoi
 Stage margins
 -------------
 
-A stage margin is the worst setup slack at SS that placement (with ideal clocks), the tree stage and global route must each leave, and ``make check-margins`` holds each stage's report to it and to a reason written above it. Every later stage repairs again, so the slack changes from each stage to the routed block's extraction. The flow's defaults keep 10 ps of the rise that the fifth pass measured (place_11, cts_15 and grt_12 against route_09), with repairs aimed at 45, 10 and 30 ps. A block sets its own margins, with their reasons, in its setup file. This block's are derived from the twelfth pass: each is the slack that lets the routed block come out at zero or above once extracted, given the change measured from that stage to route_20, with the global-route repair aimed at 50 ps.
+A stage margin is the worst setup slack at SS that placement (with ideal clocks), the tree stage and global route must each leave, and ``make check-margins`` holds each stage's report to it and to a reason written above it. Every later stage repairs again, so the slack changes from each stage to the routed block's extraction. The flow's defaults keep 10 ps of the rise that the fifth pass measured (place_11, cts_15 and grt_12 against route_09), with repairs aimed at 45, 10 and 30 ps. A block sets its own margins, with their reasons, in its setup file, before the pass that they judge. This block's were set from the trunk's trial (route_17), each 3 to 10 ps under the trial's figure, with the global-route repair aimed at 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -95,27 +95,27 @@ A stage margin is the worst setup slack at SS that placement (with ideal clocks)
    * - Stage
      - Default margin
      - This block's margin
-     - Twelfth pass
-     - Change to extraction, twelfth pass
+     - Thirteenth pass
+     - Change to extraction, thirteenth pass
    * - Placement
      - -18 ps
-     - -42 ps
-     - -17.1 ps (place_21)
-     - +42.3 ps
+     - -20 ps
+     - -3.7 ps (place_23)
+     - +29.2 ps
    * - Clock tree
      - -3 ps
-     - -39 ps
-     - -14.4 ps (cts_41)
-     - +39.6 ps
+     - -5 ps
+     - -7.8 ps (cts_43), missed
+     - +33.3 ps
    * - Global route
      - +10 ps
-     - +24 ps
-     - +48.4 ps (grt_25)
-     - -23.2 ps
+     - +25 ps
+     - +42.2 ps (grt_26)
+     - -16.7 ps
    * - Detailed route, extracted
      - -
      - -
-     - +25.2 ps (route_20)
+     - +25.5 ps (route_21)
      - -
 
-The twelfth pass meets all three (check_margins_01). The tree stage's worst path is a clock gate's enable, whose gate is clocked one gate delay ahead of its launching register, which global route's repair takes up.
+The thirteenth pass meets the margins of placement and global route and misses the tree stage's by 2.8 ps, which ``signoff/pending`` lists. The tree stage's worst path is a clock gate's enable, whose gate is clocked ahead of its launching registers, and global route's repair takes it up. The tree stage's setup repair reaches -2.4 ps, and its hold repair and legalization then take 5.4 ps; a second setup repair after them ended the stage at -1.0 ps on the same placement (cts_44) and is not in the flow yet. The flow's default for the tree stage (-3 ps) was also missed, in the twelfth pass (-14.4 ps, cts_41) and in this one.
