@@ -1,6 +1,19 @@
 Antbird-NVB releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit tagged ``v1.5``, which records it. Its block is the thirteenth pass (runs/route_21.rst), built by one ``make signoff`` from a clean checkout of commit cb6b006 with an empty build folder (flow @FLOW_START@ to @FLOW_END@ UTC, sign-off to @SIGNOFF_END@, the project's checks to @CHECKS_END@). Against release 1.4 it repairs six faults of the RTL: overflowed writes over more than one zone, or marked before a change of ZONE_SHIFT, hold every read of their namespace; clearing CONTROL.ENABLE stops a back-to-back capsule stream; CAPSULES_RECEIVED and CAPSULES_DISCARDED count at the port; Select All changes only the zones of the NVMe ZNS sets; and a waiting local error takes the completion builder's context read first, so the capsule rate holds with local errors mixed in. Paths from ``apb_clk`` into ``core_clk`` are bounded by 2000 ps, two core periods less a margin of 500 ps that the clock check measures. The die is the outline of RTL freeze (434.59 x 86.67 um), and the stage margins are -20, -5 and +25 ps, set before the pass. Commits of the checkout's documents, testbench and pending list (up to @PULL_COMMIT@) were pulled into that checkout during the flow; they change no input of the flow.
+
+@SIGNOFF_PARAGRAPH@
+
+@CHECKS_PARAGRAPH@
+
+The tree stage misses its margin of -5 ps at -7.8 ps (cts_43), and ``signoff/pending`` lists it, so requirement 6 is not met in this release. Placement (-3.7 ps against -20 ps) and global route (+42.2 ps against +25 ps) meet theirs. Requirement 5 is not met either (25 of the 200 worst endpoints by extraction beyond 20 ps on route_21, rc_decomp_04). No ECO patch or metal change was made to a routed database for these repairs; the block was laid out again from the repaired RTL.
+
+Figures are in the README's table, each with its run. @FIGURES_SENTENCE@
+
 Release 1.4
 -----------
 

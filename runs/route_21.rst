@@ -58,3 +58,26 @@ Stages
      - +25.5
      - +1.6
      - 0 violations after 7 passes, 40.3 minutes at 12 threads, extracted
+
+Detailed routing ran beside a CI rehearsal and testbench runs, which took it from the twelfth pass's 16.9 minutes to 40.3.
+
+Stage margins
+-------------
+
+The margins are those set before the twelfth pass, with the reasons written then: -20, -5 and +25 ps, each 3 to 10 ps under the trunk's trial. Placement ends at -3.7 ps and global route at +42.2 ps, both inside their margins. The tree stage ends at -7.8 ps, 2.8 ps short of its margin, and is listed in ``signoff/pending``::
+
+    Startpoint: u_range_tracker.g_group[3].u_group.read_last_zone[4]$_DFF_P_
+    Endpoint: u_range_tracker.u_gate_release.u_cell_split5
+        15   16.5   58.6   59.5  435.5 ^ u_range_tracker.u_gate_compare.u_cell/GCLK (ICGx5_ASAP7_75t_R)
+                    37.4    6.0 1535.0 ^ u_range_tracker.u_gate_release.u_cell_split5/CLK (ICGx2_ASAP7_75t_R)
+                          -70.1 1449.9   library setup time
+                                  -7.8   slack (VIOLATED)
+
+The path runs from an overflow group's compare register, behind the compare clock gate, through the tag compares and the hit reduction to a copy of the release clock gate's enable. That gate is clocked 152 ps before the register that launches the path, and its setup time is 70.1 ps. The stage's setup repair ended at -2.4 ps, and the hold repair (1,514 delay cells) and legalization after it took 5.4 ps. On the twelfth pass's RTL the same stage ends at -14.4 ps on the same gate (cts_42, equal to cts_41).
+
+A second setup repair after the hold repair and legalization, followed by ``global_connect`` and legalization, ends the tree stage at -1.0 ps on place_23 (cts_44), inside the margin. It was tried on a copy of the build folder and is not in the flow, because it changes every later stage of the block that this pass signs off. A first try without ``global_connect`` stopped on the supply pins of its 13 new buffers.
+
+RC correlation
+--------------
+
+``make rc-decompose`` on route_21 (rc_decomp_04) puts 71 of the 200 worst endpoints by estimate beyond 20 ps (mean +5.3 ps, from -30.0 to +35.5 ps) and 25 of the 200 worst by extraction (mean -5.6 ps, from -41.3 to +25.1 ps), against 18 and 18 on route_20. By part, the launch clock carries +14.3 ps of the mean by estimate and the capture clock -21.8 ps, and the data +14.4 ps. The largest single contributor is the ``core_clk`` port's own net, estimated at 9.5 fF and extracted at 5.4 fF (-626.8 ps summed over 200 paths), then the trunk's first split ``clock_trunk_0_0`` (-440.1 ps), whose estimate lies 5% above extraction, and high-fanout data nets on M2 and M3. Requirement 5 stays in ``signoff/pending``.
