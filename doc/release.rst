@@ -1,18 +1,14 @@
 Antbird-NVB releases
 ====================
 
-Release 1.5
------------
+After release 1.4
+-----------------
 
-Release 1.5 is the commit tagged ``v1.5``, which records it. Its block is the thirteenth pass (runs/route_21.rst), built by one ``make signoff`` from a clean checkout of commit cb6b006 with an empty build folder (flow @FLOW_START@ to @FLOW_END@ UTC, sign-off to @SIGNOFF_END@, the project's checks to @CHECKS_END@). Against release 1.4 it repairs six faults of the RTL: overflowed writes over more than one zone, or marked before a change of ZONE_SHIFT, hold every read of their namespace; clearing CONTROL.ENABLE stops a back-to-back capsule stream; CAPSULES_RECEIVED and CAPSULES_DISCARDED count at the port; Select All changes only the zones of the NVMe ZNS sets; and a waiting local error takes the completion builder's context read first, so the capsule rate holds with local errors mixed in. Paths from ``apb_clk`` into ``core_clk`` are bounded by 2000 ps, two core periods less a margin of 500 ps that the clock check measures. The die is the outline of RTL freeze (434.59 x 86.67 um), and the stage margins are -20, -5 and +25 ps, set before the pass. Commits of the checkout's documents, testbench and pending list (up to @PULL_COMMIT@) were pulled into that checkout during the flow; they change no input of the flow.
+The thirteenth pass (runs/route_21.rst) lays out the RTL with six repairs: overflowed writes over more than one zone, or marked before a change of ZONE_SHIFT, hold every read of their namespace; clearing CONTROL.ENABLE stops a back-to-back capsule stream; CAPSULES_RECEIVED and CAPSULES_DISCARDED count at the port; Select All changes only the zones of the NVMe ZNS sets; and a waiting local error takes the completion builder's context read first. Paths from ``apb_clk`` into ``core_clk`` are bounded by 2000 ps, two core periods less a margin of 500 ps that the clock check measures. The die is the outline of RTL freeze (434.59 x 86.67 um), and the stage margins are -20, -5 and +25 ps, set before the pass.
 
-@SIGNOFF_PARAGRAPH@
+``make signoff`` from a clean checkout of commit cb6b006 with an empty build folder ran the flow (06:49 to 11:42 UTC). Once the finish stage was done, the command was stopped and the views, the project's checks and ``signoff run signoff/antbird_nvb.toml -j 11 --record`` (signoff_19, 11:42 to 12:20) were run beside each other by hand on the same block, to save time. Commits of the documents, testbench and pending list (up to 01e9a2b) were pulled into that checkout during the flow; they change no input of the flow. signoff_19 ends ``SIGNOFF FAIL antbird_nvb (not signed off): 26 passed; failed: rtl, routing``. Every timing item passes (setup +35.4 ps at SS, hold +2.6 ps at FF), and so do the clock, electrical, power, IR, DRC, LVS, equivalence, bench, coverage, mutant and gate-level items. The rtl check finds 16 registers of the completion builder whose next states differ from the RTL, with 7 netlist registers without an RTL partner, while equivalence passes; the routing check finds one corner spacing violation on M3 that the router did not report. Both are in ``signoff/pending``. The release run was not made, and no release follows from this pass.
 
-@CHECKS_PARAGRAPH@
-
-The tree stage misses its margin of -5 ps at -7.8 ps (cts_43), and ``signoff/pending`` lists it, so requirement 6 is not met in this release. Placement (-3.7 ps against -20 ps) and global route (+42.2 ps against +25 ps) meet theirs. Requirement 5 is not met either (25 of the 200 worst endpoints by extraction beyond 20 ps on route_21, rc_decomp_04). No ECO patch or metal change was made to a routed database for these repairs; the block was laid out again from the repaired RTL.
-
-Figures are in the README's table, each with its run. @FIGURES_SENTENCE@
+In the project's checks of the pass, the clock check misses two limits at SS (insertion 506.0 ps against 500, one SRAM at +59.6 ps against 50) and passes at FF and TT, the tree stage misses its margin (-7.8 ps against -5 ps), and the RC correlation stays open; all three are in ``signoff/pending``. Requirements 5 and 6 are not met.
 
 Release 1.4
 -----------

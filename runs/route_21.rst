@@ -81,3 +81,63 @@ RC correlation
 --------------
 
 ``make rc-decompose`` on route_21 (rc_decomp_04) puts 71 of the 200 worst endpoints by estimate beyond 20 ps (mean +5.3 ps, from -30.0 to +35.5 ps) and 25 of the 200 worst by extraction (mean -5.6 ps, from -41.3 to +25.1 ps), against 18 and 18 on route_20. By part, the launch clock carries +14.3 ps of the mean by estimate and the capture clock -21.8 ps, and the data +14.4 ps. The largest single contributor is the ``core_clk`` port's own net, estimated at 9.5 fF and extracted at 5.4 fF (-626.8 ps summed over 200 paths), then the trunk's first split ``clock_trunk_0_0`` (-440.1 ps), whose estimate lies 5% above extraction, and high-fanout data nets on M2 and M3. Requirement 5 stays in ``signoff/pending``.
+
+Sign-off
+--------
+
+Once the finish stage was done (11:42 UTC), ``make signoff`` was stopped, and ``signoff run signoff/antbird_nvb.toml -j 11 --record`` (signoff_19, 11:42 to 12:20), ``make views`` and then ``make checks`` were run beside each other by hand on the same block, to save the time of running them one after the other. The run ends::
+
+    FAIL  rtl          5 of 6 items passed, 2285 s
+            fail registers: 16 of 15292 registers' next states differ from the RTL: u_completion_builder.fab_rsp_tdata[113], u_completion_builder.fab_rsp_tdata[114], u_completion_builder.fab_rsp_tdata[115], u_completion_builder.fab_rsp_tdata[116], u_completion_builder.fab_rsp_tdata[117] and 11 more
+            note: 7 registers of the final netlist have no partner: u_completion_builder.error_status_code[0], ...
+    FAIL  routing      5 of 6 items passed, 2094 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net1403 and scan_enable_0_87_net at 57.879 47.316 um
+    SIGNOFF FAIL antbird_nvb (not signed off): 26 passed; failed: rtl, routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The equivalence check passes on the same netlists, so the rtl check's failure points at register names or encodings that synthesis changed in the completion builder after its repair, not at a difference of function; it has not been traced. The corner spacing violation lies between a signal net and a scan enable net that the ECO's second round routed again; the router reported none. Both are in ``signoff/pending``, and the release run was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (signoff_18)
+     - Thirteenth pass (signoff_19)
+   * - Setup at SS, TT, FF
+     - +33.5, +275.6, +345.8 ps
+     - +35.4, +223.5, +320.8 ps
+   * - Hold at SS, TT, FF
+     - +15.3, +10.1, +7.9 ps
+     - +21.3, +16.0, +2.6 ps
+   * - Port register skew at SS, TT, FF (at most 62.5 ps)
+     - 28.7, 21.5, 18.4 ps
+     - 24.2, 19.0, 16.0 ps
+   * - Mean ``core_clk`` arrival at SS
+     - 411.8 ps
+     - 414.8 ps
+   * - Clock pin slew at TT (at most 60 ps)
+     - 50.9 ps
+     - 44.7 ps
+   * - Pin slew at SS (at most 320 ps)
+     - 303.0 ps
+     - 300.9 ps
+   * - Static drop, power
+     - 2.13%, 65.9 mW
+     - 2.14%, 68.2 mW
+   * - Utilization, SLVT
+     - 57.4%, 3.5%
+     - 58.0%, 5.3%
+
+Project checks
+--------------
+
+``make checks`` on the finished block: utilization 58.0% and SLVT 5.3% pass, and so do the reset and scan shift simulations. ``check-rc`` fails with 72 of the route stage's 200 worst endpoints beyond 20 ps, and ``check-margins`` on the tree stage, both listed. The clock check passes at FF and TT and fails at SS::
+
+    check clocks: core_clk at ss, mean 414.8 ps, insertion up to 506.0 ps, 777 port registers within +24.2 ps, 10 SRAMs within +59.6 ps
+    check clocks: crossing at ss, launches +23.5 ps (u_apb_bridge.access_write_data[3]$_DFF_P_/CLK), hold window 80 ps, capture +104.3 ps (u_control_registers.namespace_fabric_nsid[155]$_DFF_P_/CLK), 1408 capture pins, 207.8 ps of a 500 ps margin
+    check clocks: trunk slew up to 56.8 ps at SS at clock_trunk_2_2_buffer/A, 33 sinks on 18 nets (limit 100 ps)
+    check clocks: FAIL core_clk: insertion delay 506.0 ps, limit 500 ps
+    check clocks: FAIL core_clk: SRAM u_zone_serializer.u_bank3_ram.u_macro/clk at +59.6 ps from the mean
+    check clocks: crossing at ff, launches +8.9 ps (u_apb_bridge.access_write_data[3]$_DFF_P_/CLK), hold window 80 ps, capture +58.7 ps (u_control_registers.namespace_fabric_nsid[155]$_DFF_P_/CLK), 1408 capture pins, 147.7 ps of a 500 ps margin
+    check clocks: clock pin slew up to 45.2 ps at TT at u_capsule_parser.u_gate_skid0.u_cell_split8/CLK, 16160 pins, 0 over (limit 55 ps)
+
+The APB-to-core crossing's clock terms take 207.8 ps of the 500 ps margin at SS and 147.7 ps at FF. The SRAM's clock pin was expected at +23 ps at the tree stage (cts_43), and what moved it by 36 ps has not been traced; the clock arrival check is listed in ``signoff/pending``.
