@@ -53,6 +53,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into nine chains after placement, and scan_out is tied low in the RTL"
 
+# registers that synthesis recodes
+[[retimed]]
+registers = ["u_completion_builder.source_code*"]
+reason = "synthesis moves the local error status decode ahead of source_code, so the netlist holds the decoded status in registers named error_status_code instead"
+
 # coverage
 [[coverage.exclude]]
 module = "zone_serializer"
