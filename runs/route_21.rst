@@ -130,7 +130,7 @@ The equivalence check passes on the same netlists, so the rtl check's failure po
 Project checks
 --------------
 
-``make checks`` on the finished block: utilization 58.0% and SLVT 5.3% pass, and so do the reset and scan shift simulations. ``check-rc`` fails with 72 of the route stage's 200 worst endpoints beyond 20 ps, and ``check-margins`` on the tree stage, both listed. The clock check passes at FF and TT and fails at SS::
+``make checks`` on the finished block: utilization 58.0% and SLVT 5.3% pass, and so do the reset and scan shift simulations, the testbench that reaches inside the design and the views' read-back. ``compare-views`` fails at SS on one port, ``drv_sq_ready``, whose hold slack reads 90.1 ps in the view and 85.6 ps flat, 4.6 ps apart against 4.0 ps; TT and FF pass at all 58 ports. It is listed in ``signoff/pending``. ``check-rc`` fails with 72 of the route stage's 200 worst endpoints beyond 20 ps, and ``check-margins`` on the tree stage, both listed. The clock check passes at FF and TT and fails at SS::
 
     check clocks: core_clk at ss, mean 414.8 ps, insertion up to 506.0 ps, 777 port registers within +24.2 ps, 10 SRAMs within +59.6 ps
     check clocks: crossing at ss, launches +23.5 ps (u_apb_bridge.access_write_data[3]$_DFF_P_/CLK), hold window 80 ps, capture +104.3 ps (u_control_registers.namespace_fabric_nsid[155]$_DFF_P_/CLK), 1408 capture pins, 207.8 ps of a 500 ps margin

@@ -96,7 +96,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, and release 1.4 that of the twelfth: signoff_18 passes all 28 checks that apply, and the release run on it (release_06) ends SIGNOFF PASS with 29 (doc/release.rst). The thirteenth pass, on the repaired RTL, fails sign-off on two items (signoff_19) and is not released. Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the project's clock check at FF and TT and of the crossing's clock terms, and sign-off of release 1.4. The reset and scan shift simulations pass on the final netlist of the thirteenth pass's block (make checks in the pass).
+Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, and release 1.4 that of the twelfth: signoff_18 passes all 28 checks that apply, and the release run on it (release_06) ends SIGNOFF PASS with 29 (doc/release.rst). The thirteenth pass, on the repaired RTL, fails sign-off on two items (signoff_19) and is not released. Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the project's clock check at FF and TT and of the crossing's clock terms, the views' read-back, and sign-off of release 1.4. The reset and scan shift simulations pass on the final netlist of the thirteenth pass's block (make checks in the pass).
 
 The clock tree stage builds `core_clk`'s trunk from the floorplan: three levels of BUFx12f splits from the core's centre to 8 taps on one fixed row above the macros, a repeater in each branch longer than 80 um, a double-width, double-spacing rule on M6 and M7, the tree builder's local trees below the taps, balancing buffers in front of early subtrees, and each SRAM's own clock buffer moved to the net of its path whose arrival comes nearest the registers' mean (doc/plan.rst, Clocks and resets).
 
@@ -106,6 +106,7 @@ Open, and weaknesses found:
 
 - The RC correlation of requirement 5: 25 of the 200 worst endpoints by extraction, and 71 by estimate, beyond 20 ps on route_21 (rc_decomp_04), up to 41.3 ps, against 18 and 18 on route_20 (rc_decomp_03). The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
 - The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 135 of the thirteenth pass's 293 minutes of flow, so a metal-only ECO or a small functional one cannot be made with it, and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
+- The views of the thirteenth pass's block against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed; every other sampled port lies within 4 ps. Listed in `signoff/pending`, not traced.
 - The project's clock check at SS on the thirteenth pass's block: the insertion is 506.0 ps against 500 ps, and the clock pin of the SRAM u_zone_serializer.u_bank3_ram lies +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps. The cause has not been traced.
 - The stage margin of the tree stage in requirement 6: the thirteenth pass ends the stage at -7.8 ps against -5 ps (cts_43), at a copy of the release clock gate's enable, whose gate is clocked 152 ps before the registers that launch the path. The stage's hold repair and legalization take 5.4 ps after its setup repair; a second setup repair after them ends the stage at -1.0 ps on the same placement (cts_44), but it is not in the flow, because it changes every later stage of the signed-off block. Placement and global route meet their margins.
 - The free registers are delayed to the registers' mean by balancing buffers, which moves their launches later against gated captures. In the eleventh pass the failing path began behind two of them (82.3 ps); no pass has measured what balancing costs or gains in setup overall.
