@@ -94,7 +94,7 @@ Once the finish stage was done (11:42 UTC), ``make signoff`` was stopped, and ``
             fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net1403 and scan_enable_0_87_net at 57.879 47.316 um
     SIGNOFF FAIL antbird_nvb (not signed off): 26 passed; failed: rtl, routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The equivalence check passes on the same netlists, so the rtl check's failure points at register names or encodings that synthesis changed in the completion builder after its repair, not at a difference of function; it has not been traced. The corner spacing violation lies between a signal net and a scan enable net that the ECO's second round routed again; the router reported none. Both are in ``signoff/pending``, and the release run was not made.
+The equivalence check passes on the same netlists, so the rtl check's failure points at register names or encodings that synthesis changed in the completion builder after its repair, not at a difference of function; it has not been traced. The corner spacing violation lies between a signal net and a scan enable net that the ECO's second round routed again; the router reported none. With ``u_completion_builder.source_code*`` listed under ``[[retimed]]`` in the sign-off configuration, ``signoff run signoff/antbird_nvb.toml --only rtl -j 8 --out build/signoff/rtl_check_01`` on the same block ends ``PASS  rtl  7 of 7 items passed`` (rtl_check_01, 12:22 to 12:41 UTC), with 45 of 47,402 compare points resting on random cycles. The routing violation is in ``signoff/pending``, and the release run was not made.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of signoff_19)](runs/layout_final.png)
 
-The repaired RTL's block is not signed off yet, and release 1.4 remains the latest signed-off release, of the RTL before six repairs. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built the block from the repaired RTL (runs/route_21.rst), and `signoff run signoff/antbird_nvb.toml -j 11 --record` on it (signoff_19) ends SIGNOFF FAIL with 26 checks passed: every timing, clock, electrical, power, IR, DRC, LVS, equivalence and verification item passes, and two items fail, the rtl check's register pairing in the completion builder (16 registers, equivalence passes) and one corner spacing violation on M3 that the router did not report. Both stand in `signoff/pending`, and the release run was not made. The project's clock check passes at FF and TT and misses two of its own limits at SS, the insertion (506.0 ps against 500) and one SRAM's clock pin (+59.6 ps against 50); the APB-to-core crossing's clock terms lie inside their margin at SS and FF. Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. All are listed below and in `signoff/pending`.
+The repaired RTL's block is not signed off yet, and release 1.4 remains the latest signed-off release, of the RTL before six repairs. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built the block from the repaired RTL (runs/route_21.rst), and `signoff run signoff/antbird_nvb.toml -j 11 --record` on it (signoff_19) ends SIGNOFF FAIL with 26 checks passed: every timing, clock, electrical, power, IR, DRC, LVS, equivalence and verification item passes, and two items fail. The rtl check paired 16 registers of the completion builder wrongly, because synthesis moves the local error status decode ahead of its register; with that register listed under `[[retimed]]`, `signoff run --only rtl` on the same block passes (rtl_check_01). One corner spacing violation on M3, which the router did not report, stays open in `signoff/pending`, and the release run was not made. The project's clock check passes at FF and TT and misses two of its own limits at SS, the insertion (506.0 ps against 500) and one SRAM's clock pin (+59.6 ps against 50); the APB-to-core crossing's clock terms lie inside their margin at SS and FF. Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. All are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ The thirteenth pass against release 1.4 (the twelfth pass, runs/route_20.rst):
 
 | Figure | Release 1.4 | Thirteenth pass | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed, rtl and routing failed | signoff_18, signoff_19 |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed, rtl and routing failed; rtl passes with the recoded register listed | signoff_18, signoff_19, rtl_check_01 |
 | Synthesized cells, starting utilization | 67,847, 53.0% | 69,440, 53.5% | place_21, place_23 |
 | Setup at SS, hold at FF | +33.5 ps, +7.9 ps | +35.4 ps, +2.6 ps | signoff_18, signoff_19 |
 | Port register skew at SS, TT, FF | 28.7, 21.5, 18.4 ps | 24.2, 19.0, 16.0 ps | signoff_18, signoff_19 |
@@ -96,7 +96,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, and release 1.4 that of the twelfth: signoff_18 passes all 28 checks that apply, and the release run on it (release_06) ends SIGNOFF PASS with 29 (doc/release.rst). The thirteenth pass, on the repaired RTL, fails sign-off on two items (signoff_19) and is not released. Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the project's clock check at FF and TT and of the crossing's clock terms, the views' read-back, and sign-off of release 1.4. The reset and scan shift simulations pass on the final netlist of the thirteenth pass's block (make checks in the pass).
+Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, and release 1.4 that of the twelfth: signoff_18 passes all 28 checks that apply, and the release run on it (release_06) ends SIGNOFF PASS with 29 (doc/release.rst). The thirteenth pass, on the repaired RTL, fails sign-off on two items (signoff_19), of which the rtl check passes once the recoded register is listed (rtl_check_01) and one routing violation stays open, and is not released. Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the project's clock check at FF and TT and of the crossing's clock terms, the views' read-back, and sign-off of release 1.4. The reset and scan shift simulations pass on the final netlist of the thirteenth pass's block (make checks in the pass).
 
 The clock tree stage builds `core_clk`'s trunk from the floorplan: three levels of BUFx12f splits from the core's centre to 8 taps on one fixed row above the macros, a repeater in each branch longer than 80 um, a double-width, double-spacing rule on M6 and M7, the tree builder's local trees below the taps, balancing buffers in front of early subtrees, and each SRAM's own clock buffer moved to the net of its path whose arrival comes nearest the registers' mean (doc/plan.rst, Clocks and resets).
 
