@@ -34,7 +34,7 @@ STAMPS := $(BUILD)/stamps
 SDC_FILES := $(sort $(SDC) $(wildcard flow/constraints/$(BLOCK)_*.sdc)) /opt/signoff/sdc.tcl
 
 .PHONY: all tech synth floorplan pdn place cts ci-place ci-function ci-layout check-floorplan check-floorplan-fails ci model picture picture-final clean FORCE
-.PHONY: grt route eco finish views signoff checks checks-fail layer-rc rc-endpoints rc-decompose violation-map bench-internal handoff
+.PHONY: grt route eco metal finish views signoff checks checks-fail layer-rc rc-endpoints rc-decompose violation-map bench-internal handoff
 .PHONY: check-rc check-margins check-vt check-clocks check-utilization sim-reset sim-scan
 .PHONY: check-views compare-views clock-layers route-reuse clock-trunk-arithmetic
 all: place
@@ -48,6 +48,7 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco_2.odb
+metal: $(BUILD)/8_metal.odb
 finish: $(BUILD)/final.odb
 
 # CI: the flow through placement, stopping on an unconstrained endpoint, a constraint that
@@ -137,8 +138,13 @@ $(STAMPS)/eco.sha: $(BUILD)/7_route.odb FORCE
 $(STAMPS)/eco_2.sha: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(LIB)/eco.tcl $(LIB)/clock_layers.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(LIB)/vt_mix.tcl $(BLOCK_DIR)/eco.tcl $(wildcard $(BLOCK_DIR)/eco_clock.tcl) $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef,technology floorplan clock_tree detailed_route eco parasitics)
 
-# FINISH_INPUT names the routed database to finish, the ECO's second round by default.
-FINISH_INPUT ?= $(BUILD)/8_eco_2.odb
+# The metal repair draws again the wires of the nets that the block's setup names, from
+# the ECO's second round and its extraction.
+$(STAMPS)/metal.sha: $(BUILD)/8_eco_2.odb FORCE
+	$(call stamp,$(LIB)/metal_repair.tcl $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(BUILD)/8_eco_2.odb $(BUILD)/8_eco_2.spef,technology floorplan detailed_route metal_repair parasitics)
+
+# FINISH_INPUT names the routed database to finish, the metal repair's by default.
+FINISH_INPUT ?= $(BUILD)/8_metal.odb
 $(STAMPS)/finish.sha: $(FINISH_INPUT) FORCE
 	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(LIB)/checks.tcl $(LIB)/timing.tcl $(TECH_DIR)/tech.tcl $(SDC_FILES) $(FINISH_INPUT),technology floorplan finish parasitics)
 
@@ -197,6 +203,11 @@ $(BUILD)/8_eco.odb: $(STAMPS)/eco.sha
 
 $(BUILD)/8_eco_2.odb: $(STAMPS)/eco_2.sha
 	$(call openroad_stage,eco.tcl,INPUT=$(BUILD)/8_eco.odb SPEF=$(BUILD)/8_eco.spef ECO_ROUND=2,8_eco_2)
+
+$(BUILD)/8_eco_2.spef: $(BUILD)/8_eco_2.odb
+$(BUILD)/8_metal.spef: $(BUILD)/8_metal.odb
+$(BUILD)/8_metal.odb: $(STAMPS)/metal.sha
+	$(call openroad_stage,metal_repair.tcl,INPUT=$(BUILD)/8_eco_2.odb SPEF=$(BUILD)/8_eco_2.spef,8_metal)
 
 # fill, final database and GDS, and the views that need no corner
 VIEWS := $(BUILD)/views

@@ -9,9 +9,9 @@ destination=${3:-build/handoff}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 # inputs
-databases=("$build/7_route.odb" "$build/8_eco.odb" "$build/8_eco_2.odb" "$build/final.odb" "$build/final.def" "$build/final.gds")
+databases=("$build/7_route.odb" "$build/8_eco.odb" "$build/8_eco_2.odb" "$build/8_metal.odb" "$build/final.odb" "$build/final.def" "$build/final.gds")
 views=("$build/views/$block".{gds,lef,v,spef,sdc} "$build/views/${block}_"{ss,tt,ff}.sdc "$build/views/${block}_"{ss,tt,ff}_{early,late}.lib)
-reports=("$build/reports/finish_area.txt" "$build/reports/"{route,eco}_{timing.txt,setup_paths.txt,hold_paths.txt,drc.rpt})
+reports=("$build/reports/finish_area.txt" "$build/reports/"{route,eco}_{timing.txt,setup_paths.txt,hold_paths.txt,drc.rpt} "$build/reports/metal_repair_timing.txt")
 results=(report.json power/instances.tsv power/power.log drc/violations.txt)
 patterns=("timing/*/*/setup.rpt" "timing/*/*/hold.rpt" "ir/*.voltage.csv")
 

@@ -23,6 +23,10 @@ set cts_setup_target_ps 10
 # above zero once extracted. The stage's margin is under checks.
 set grt_setup_target_ps 30
 
+# metal repair
+# Nets whose wires the metal repair stage draws again after the ECO. None by default.
+set metal_repair_nets {}
+
 # checks
 # Stage margins, the worst setup slack at SS that each stage must leave. Every later stage
 # repairs again, and in the fifth pass the slack rose by 28.9 ps from placement to the

@@ -2,7 +2,7 @@
 # lie in the sections named in keep (underscores for spaces), and those ahead of a file's
 # first section, without comments.
 BEGIN {
-    split("technology synthesis floorplan scan power_grid placement clock_tree global_route detailed_route eco finish checks parasitics", names, " ")
+    split("technology synthesis floorplan scan power_grid placement clock_tree global_route detailed_route eco metal_repair finish checks parasitics", names, " ")
     for (i in names) known[names[i]] = 1
     split(keep, wanted, " ")
     for (i in wanted) kept[wanted[i]] = 1

@@ -171,6 +171,14 @@ set eco_setup_margin_ps 25
 set eco_max_passes 2
 set eco_slew_margin_pct 10
 
+# metal repair
+# Nets whose wires are drawn again, on their own guides, after the ECO and before fill.
+# The ECO's router reported no violation on the thirteenth pass's block, but sign-off's
+# routing check found one corner spacing violation on M3 between these two nets at
+# (57.879, 47.316) um (signoff_19). The router's own check of the ECO's database shows the
+# same marker there. The names belong to that layout: the stage stops if one is missing.
+set metal_repair_nets {net1403 scan_enable_0_87_net}
+
 # finish
 # Fill uses the plain filler cells only. Decap cells placed after routing can break
 # spacing to the wires already drawn beside them.
