@@ -24,7 +24,9 @@ set cts_setup_target_ps 10
 set grt_setup_target_ps 30
 
 # metal repair
-# Nets whose wires the metal repair stage draws again after the ECO. None by default.
+# Clock buffers whose input the metal repair stage moves up their clock path, as pairs of
+# buffer and net, and nets whose wires it draws again after the ECO. None by default.
+set metal_repair_clock_inputs {}
 set metal_repair_nets {}
 
 # checks

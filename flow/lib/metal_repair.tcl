@@ -5,10 +5,13 @@ set_thread_count $threads
 set reports $::env(REPORTS_DIR)
 set spef [file rootname $::env(OUTPUT)].spef
 
-# Metal-only repair of the routed block: the wires of the nets that the block's setup names
-# (metal_repair_nets) are taken away and drawn again by the detailed router on their own
-# guides, with every other wire, cell and guide left as it is. No cell moves or changes, so
-# the netlist is the ECO's. With no net named, the ECO's database is written unchanged.
+# Metal-only repair of the routed block. No cell is added, moved or changed.
+# - metal_repair_clock_inputs: pairs of a clock buffer and a net of the same clock tree;
+#   the buffer's input is moved to that net. The two nets that change are routed again
+#   from new global routes.
+# - metal_repair_nets: nets whose wires are taken away and drawn again on their own guides.
+# Every other wire and guide is left as it is. With nothing named, the ECO's database is
+# written unchanged.
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -24,9 +27,55 @@ foreach corner $timing_corners {
 }
 lassign [slacks] setup_before hold_before
 
-# Every named net must exist, be a signal net and carry a wire, or the stage stops: a name
-# that no longer matches means the layout has changed under the list.
+# The nets from a clock net up to its port: each driver's input A, or CLK of a clock gate.
+proc upstream_nets {net} {
+    set names {}
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} break
+        set source [$driver getInst]
+        set input [$source findITerm A]
+        if {$input eq "NULL"} {
+            set input [$source findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+        if {$net ne "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Every named cell and net must exist, or the stage stops: a name that no longer matches
+# means that the layout has changed under the list. A buffer's clock input moves only up its
+# own clock path, to a net between it and the clock's port.
 set problems {}
+set moves {}
+foreach pair $metal_repair_clock_inputs {
+    lassign $pair cell_name net_name
+    set inst [$block findInst $cell_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        lappend problems "metal repair: no cell $cell_name or no net $net_name"
+        continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" || [$net getSigType] ne "CLOCK"} {
+        lappend problems "metal repair: $cell_name has no input A on a clock net, or $net_name is not a clock net"
+        continue
+    }
+    if {[lsearch -exact [upstream_nets [$input getNet]] $net_name] < 0} {
+        lappend problems "metal repair: $net_name is not on the clock path of $cell_name"
+        continue
+    }
+    lappend moves [list $inst $input $net]
+}
 set nets {}
 foreach name $metal_repair_nets {
     set net [$block findNet $name]
@@ -44,17 +93,38 @@ foreach name $metal_repair_nets {
 }
 stop_on_problems metal_repair $problems
 
-if {[llength $nets] == 0} {
-    puts "metal repair: no nets named, the ECO's database is kept"
+if {[llength $nets] == 0 && [llength $moves] == 0} {
+    puts "metal repair: nothing named, the ECO's database is kept"
     write_db $::env(OUTPUT)
     file copy -force $::env(SPEF) $spef
     exit 0
 }
 
-foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+global_route -start_incremental
+set rerouted {}
+foreach move $moves {
+    lassign $move inst input net
+    set old [$input getNet]
+    set name [$inst getName]
+    puts [format "metal repair: %s input from %s (latest arrival %.1f ps) to %s" $name [$old getName] \
+        [get_property [get_pins $name/A] arrival_max_rise] [$net getName]]
+    $input disconnect
+    $input connect $net
+    foreach changed [list $old $net] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+        lappend rerouted $changed
+    }
 }
-puts "metal repair: wires of [llength $nets] nets removed: [lmap net $nets {$net getName}]"
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net
+}
+global_route -end_incremental
+puts "metal repair: [llength $moves] clock inputs moved, wires of [llength $rerouted] nets removed: [lsort -unique [lmap net $rerouted {$net getName}]]"
 
 if {[info exists route_threads]} {
     set_thread_count $route_threads
@@ -72,7 +142,7 @@ if {$violations eq ""} {
 } elseif {$violations > 0} {
     lappend problems "$violations routing violations, see $reports/metal_repair_drc.rpt"
 }
-foreach net $nets {
+foreach net $rerouted {
     if {[$net getWire] eq "NULL"} {
         lappend problems "metal repair: [$net getName] was not routed again"
     }
@@ -97,6 +167,10 @@ foreach corner $timing_corners {
     read_spef -corner $corner $spef
 }
 lassign [slacks] setup_after hold_after
+foreach move $moves {
+    set name [[lindex $move 0] getName]
+    puts [format "metal repair: %s input, latest arrival %.1f ps after the move, extracted" $name [get_property [get_pins $name/A] arrival_max_rise]]
+}
 report_worst_slack -max > $reports/metal_repair_timing.txt
 report_worst_slack -min >> $reports/metal_repair_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/metal_repair_timing.txt
