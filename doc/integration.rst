@@ -64,7 +64,7 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-The figures below are from the signed-off block of release 1.4, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_18), and the latest arrival and the spreads against the block's own limits are the block's own check (``make checks`` in the twelfth pass, on the same block).
+The figures below are from the signed-off block of release 1.5, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_21), and the latest arrival and the spreads against the block's own limits are the block's own check (checks_15, on the same block).
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +75,21 @@ The figures below are from the signed-off block of release 1.4, with extracted p
      - Mean arrival, FF
      - Run
    * - ``core_clk``
-     - 411.8 ps
-     - 295.5 ps
-     - 229.8 ps
-     - signoff_18
+     - 414.7 ps
+     - 296.9 ps
+     - 230.4 ps
+     - signoff_21
    * - ``apb_clk``
-     - 155.4 ps
-     - 108.7 ps
-     - 83.9 ps
-     - signoff_18
+     - 168.2 ps
+     - 118.1 ps
+     - 91.2 ps
+     - signoff_21
 
-At SS the latest ``core_clk`` insertion is 489.5 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 28.7 ps of the sign-off command's mean at SS, 21.5 ps at TT and 18.4 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 6.9 ps at every corner. The block check counts from the same mean, the average over a clock's registers of each one's midpoint of early and late arrival, and every port register lies within its own 30 ps: -28.7 ps at SS and +18.4 ps at FF. The SRAM clock pins lie within +34.9 ps at SS and +19.3 ps at FF, inside its 50 ps.
+At SS the latest ``core_clk`` insertion is 476.9 ps, inside the block check's 500 ps. The ``core_clk`` port registers lie within 24.2 ps of the sign-off command's mean at SS, 19.0 ps at TT and 16.0 ps at FF, against the 62.5 ps of the sign-off limits, and the ``apb_clk`` port registers within 14.3 ps at every corner. The block check counts from the same mean, the average over a clock's registers of each one's midpoint of early and late arrival, and every port register lies within its own 30 ps: +24.2 ps at SS and +16.0 ps at FF. The SRAM clock pins lie within +31.7 ps at SS and +17.9 ps at FF, inside its 50 ps.
 
-Release 1.3's block (signoff_14) had mean ``core_clk`` arrivals of 402.0, 287.4 and 223.7 ps at SS, TT and FF, 9.8, 8.1 and 6.1 ps earlier than these: a chip that took that block balances again to the table above, whose trunk is built from the floorplan (Antbird-NVB plan, Clocks and resets).
+Release 1.4's block (signoff_18) had mean ``core_clk`` arrivals of 411.8, 295.5 and 229.8 ps at SS, TT and FF, 2.9, 1.4 and 0.6 ps earlier than these, and mean ``apb_clk`` arrivals of 155.4, 108.7 and 83.9 ps, 12.8, 9.4 and 7.3 ps earlier: a chip that took that block balances its ``apb_clk`` again to the table above.
+
+Release 1.3's block (signoff_14) had mean ``core_clk`` arrivals of 402.0, 287.4 and 223.7 ps at SS, TT and FF, 9.8, 8.1 and 6.1 ps earlier than release 1.4's: a chip that took that block balances again to the table above, whose trunk is built from the floorplan (Antbird-NVB plan, Clocks and resets).
 
 Release 1.2's block (signoff_09) had mean ``core_clk`` arrivals of 405.3, 290.7 and 226.7 ps at SS, TT and FF, within 3.3 ps of release 1.3's.
 
@@ -126,7 +128,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the signed-off block of release 1.4 (signoff_18) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 28.7 ps at SS, 21.5 ps at TT and 18.4 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +33.5 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +59.5 ps, and the worst output hold path, to ``fab_rsp_tdata[117]``, +64.9 ps at FF.
+On the signed-off block of release 1.5 (signoff_21) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 24.2 ps at SS, 19.0 ps at TT and 16.0 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +34.9 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +50.0 ps, and the worst output hold path, to ``drv_sq_data[27]``, +65.5 ps at FF.
 
 Timing views
 ------------
@@ -157,7 +159,7 @@ The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_la
 
 Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
 
-On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On release 1.1's block (``make checks`` after signoff_06) every corner agreed within 4 ps at all 58 ports; ``drv_sq_ready`` differed most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour. On release 1.2's block (``make checks`` beside signoff_09) every corner agrees within 4 ps at all 58 ports; ``fab_rsp_tready`` differs most, its input hold +3.9 ps at SS and +3.7 ps at FF in the view's favour, and ``drv_sq_ready`` +3.4 ps at SS. On release 1.3's block (``make checks`` inside the ``make signoff`` of signoff_14) the same holds, and the largest differences are again at ``fab_rsp_tready``, +3.9 ps at SS, +3.2 ps at TT and +3.7 ps at FF, and ``drv_sq_ready`` +3.4 ps at SS. Neither cause has been traced, so the chip should keep 4 ps of its own hold margin on those pins. A positive difference means that the view reads more slack than flat timing. The table gives the ranges on release 1.2's block; release 1.3's were not tabulated. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On release 1.1's block (``make checks`` after signoff_06) every corner agreed within 4 ps at all 58 ports; ``drv_sq_ready`` differed most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour. On release 1.2's block (``make checks`` beside signoff_09) every corner agrees within 4 ps at all 58 ports; ``fab_rsp_tready`` differs most, its input hold +3.9 ps at SS and +3.7 ps at FF in the view's favour, and ``drv_sq_ready`` +3.4 ps at SS. On release 1.3's block (``make checks`` inside the ``make signoff`` of signoff_14) the same holds, and the largest differences are again at ``fab_rsp_tready``, +3.9 ps at SS, +3.2 ps at TT and +3.7 ps at FF, and ``drv_sq_ready`` +3.4 ps at SS. On release 1.5's block (checks_15) TT and FF agree within 4 ps at all 58 ports, and SS at every port but ``drv_sq_ready``, whose input hold reads 90.1 ps in the early view against 85.6 ps flat, 4.6 ps optimistic, which ``signoff/pending`` lists. Neither cause has been traced, so the chip should keep 5 ps of its own hold margin on ``drv_sq_ready`` and 4 ps on ``fab_rsp_tready``. A positive difference means that the view reads more slack than flat timing. The table gives the ranges on release 1.2's block; release 1.3's were not tabulated. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +235,13 @@ The supply pins are ``VDD`` and ``VSS`` on M9. The block's M8 and M9 straps are 
      - Value
      - Run
    * - Static drop, 3 mW in each SRAM macro
-     - 2.13% (14.9 mV) on VDD and 2.10% (14.7 mV) on VSS, with M5 and M6 straps every 10.8 um
-     - signoff_18
+     - 2.14% (15.0 mV) on VDD and 2.09% (14.7 mV) on VSS, with M5 and M6 straps every 10.8 um
+     - signoff_21
    * - Power on the bench workload
-     - 65.9 mW at TT, the macros' part an estimate from their typical-only view
-     - signoff_18
+     - 68.2 mW at TT, the macros' part an estimate from their typical-only view
+     - signoff_21
 
-The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.13% taken inside the block, 0.87% is left to the chip from its supply to the block's M9 pins.
+The static drop limit of 3% per rail covers the block and the chip together, since their drops add. With 2.14% taken inside the block, 0.86% is left to the chip from its supply to the block's M9 pins.
 
 Halos and keep-outs
 -------------------

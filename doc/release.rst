@@ -1,14 +1,23 @@
 Antbird-NVB releases
 ====================
 
-After release 1.4
------------------
+Release 1.5
+-----------
 
-The thirteenth pass (runs/route_21.rst) lays out the RTL with six repairs: overflowed writes over more than one zone, or marked before a change of ZONE_SHIFT, hold every read of their namespace; clearing CONTROL.ENABLE stops a back-to-back capsule stream; CAPSULES_RECEIVED and CAPSULES_DISCARDED count at the port; Select All changes only the zones of the NVMe ZNS sets; and a waiting local error takes the completion builder's context read first. Paths from ``apb_clk`` into ``core_clk`` are bounded by 2000 ps, two core periods less a margin of 500 ps that the clock check measures. The die is the outline of RTL freeze (434.59 x 86.67 um), and the stage margins are -20, -5 and +25 ps, set before the pass.
+Release 1.5 is the commit tagged ``v1.5``, which records it. Its block lays out the RTL with six repairs: overflowed writes over more than one zone, or marked before a change of ZONE_SHIFT, hold every read of their namespace; clearing CONTROL.ENABLE stops a back-to-back capsule stream; CAPSULES_RECEIVED and CAPSULES_DISCARDED count at the port; Select All changes only the zones of the NVMe ZNS sets; and a waiting local error takes the completion builder's context read first. Paths from ``apb_clk`` into ``core_clk`` are bounded by 2000 ps, two core periods less a margin of 500 ps that the clock check measures. The die is the outline of RTL freeze (434.59 x 86.67 um), and the stage margins are -20, -5 and +25 ps, set before the pass.
 
-``make signoff`` from a clean checkout of commit cb6b006 with an empty build folder ran the flow (06:49 to 11:42 UTC). Once the finish stage was done, the command was stopped and the views, the project's checks and ``signoff run signoff/antbird_nvb.toml -j 11 --record`` (signoff_19, 11:42 to 12:20) were run beside each other by hand on the same block, to save time. Commits of the documents, testbench and pending list (up to 01e9a2b) were pulled into that checkout during the flow; they change no input of the flow. signoff_19 ends ``SIGNOFF FAIL antbird_nvb (not signed off): 26 passed; failed: rtl, routing``. Every timing item passes (setup +35.4 ps at SS, hold +2.6 ps at FF), and so do the clock, electrical, power, IR, DRC, LVS, equivalence, bench, coverage, mutant and gate-level items. The rtl check finds 16 registers of the completion builder whose next states differ from the RTL, with 7 netlist registers without an RTL partner, while equivalence passes; the routing check finds one corner spacing violation on M3 that the router did not report. Synthesis moves the local error status decode ahead of its register, and with that register listed under ``[[retimed]]`` ``signoff run signoff/antbird_nvb.toml --only rtl -j 8`` on the same block passes (rtl_check_01, 12:22 to 12:41). The routing violation is in ``signoff/pending``. The release run was not made, and no release follows from this pass.
+The block was built in two steps (runs/route_21.rst):
 
-In the project's checks of the pass, the clock check misses two limits at SS (insertion 506.0 ps against 500, one SRAM at +59.6 ps against 50) and passes at FF and TT, the tree stage misses its margin (-7.8 ps against -5 ps), the views differ from flat timing by 4.6 ps at one port at SS against 4 ps allowed, and the RC correlation stays open; all four are in ``signoff/pending``. The reset and scan shift simulations, the testbench that reaches inside the design, the views' read-back, utilization (58.0%) and SLVT share (5.3%) pass. Requirements 5 and 6 are not met.
+- The thirteenth pass: ``make signoff`` from a clean checkout of commit cb6b006 with an empty build folder ran the flow through the ECO and finish (06:49 to 11:42 UTC). Its sign-off, signoff_19, ended ``SIGNOFF FAIL`` on the rtl check's register pairing in the completion builder, which passes with the recoded register listed under ``[[retimed]]`` (rtl_check_01), and on one corner spacing violation on M3 that the router had not reported. That block was not released.
+- In a later session, in the same build folder at later commits, whose changes leave every input of synthesis to the ECO's second round as at cb6b006: the metal repair stage (commit 51f5716, metal_02, 15:15 to 15:41 UTC) drew again the two nets of the violation and moved the bank 3 SRAM's clock buffer one level up its subtree; ``make finish`` and ``make views`` followed (to 15:54).
+
+``signoff run signoff/antbird_nvb.toml -j 11 --record`` on that block (signoff_21, at commit b53c98d, 15:46 to 16:32 UTC) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock check run against the locked limits. ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_07, 16:32 to 17:16 UTC, at commit b5bf54c with signoff_21's figures in runs/signoff.csv) ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its lock and record checks pass.
+
+``make checks`` ran beside signoff_21 (checks_15, 15:54 to 16:10): the project's clock check passes at SS, FF and TT (insertion 476.9 ps at SS, SRAMs within +31.7 ps, port registers within +24.2 ps), and so do utilization (58.0%), SLVT share (5.3%), the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design and the views' read-back. Three checks fail and are open in ``signoff/pending``: the RC correlation of requirement 5 (72 of the route stage's 200 worst endpoints beyond 20 ps), the tree stage's margin of requirement 6 (-7.8 ps against -5 ps, cts_43), and the views against flat timing at SS (the early view 4.6 ps optimistic in the hold of ``drv_sq_ready``, against 4 ps). Requirements 5 and 6 are not met. ``make handoff`` gathered the block's databases (the routed one, both ECO rounds, the metal repair and the finished one), views and reports after the release run, in the checkout that built the block at commit b5bf54c; its manifest is runs/handoff_manifest.txt, which says clean.
+
+Figures are in the README's table, each with its run. The setup margin at sign-off is 34.9 ps at SS, hold 2.9 ps at FF, and the worst clock pin slew 44.7 ps at TT against 60 ps.
+
+The metal repair names cells and nets of this layout. ``make signoff`` from a clean checkout of ``v1.5`` runs every stage and then the metal repair with the same names; the flow has repeated its blocks at its fixed thread counts since the ninth pass, but release 1.5's block has not been rebuilt in one piece, and on a block that differs the stage stops on any name that it cannot find.
 
 Release 1.4
 -----------

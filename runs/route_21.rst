@@ -1,5 +1,5 @@
-route_21: the thirteenth pass, on the repaired RTL
-===================================================
+route_21: the thirteenth pass, on the repaired RTL, and release 1.5
+===================================================================
 
 The thirteenth pass is one ``make signoff`` from a clean checkout of commit cb6b006 with an empty build folder (flow from 06:49 UTC). Against the twelfth pass (runs/route_20.rst) it changes the RTL, one constraint, the floorplan's outline rule and the stage margins:
 
@@ -141,3 +141,78 @@ Project checks
     check clocks: clock pin slew up to 45.2 ps at TT at u_capsule_parser.u_gate_skid0.u_cell_split8/CLK, 16160 pins, 0 over (limit 55 ps)
 
 The APB-to-core crossing's clock terms take 207.8 ps of the 500 ps margin at SS and 147.7 ps at FF. The SRAM's clock pin was expected at +23 ps at the tree stage (cts_43), and what moved it by 36 ps has not been traced; the clock arrival check is listed in ``signoff/pending``.
+
+The metal repair and release 1.5
+--------------------------------
+
+After signoff_19 a metal repair stage was added between the ECO's second round and fill (``make metal``, flow/lib/metal_repair.tcl). It changes no cell: it moves a clock buffer's input up its own clock path, and it takes away the wires of named nets and has the detailed router draw them again, on new global routes where a connection changed and on their own guides elsewhere. Both lists are in the block's setup file, metal repair section, with their reasons. The stage stops if a named cell or net is missing, so the names hold only for this layout. It ran in the thirteenth pass's build folder, on the ECO's second round (eco_54), whose inputs are unchanged since cb6b006.
+
+The corner spacing violation. The router's own check (``drt::check_drc``) on a 3 x 2.5 um box around the point, on the ECO's database in a scratch session (drc_probe_01), reports the same marker: a convex corner of ``scan_enable_0_87_net``'s M3 wire on one track and the end of ``net1403``'s M3 wire at a VIA34 on the next, 18 nm apart in x and 14 nm in y. The ECO's router had ended its last pass with 0 violations. With the two nets named, the stage (metal_01, commit 427a6aa, 13:38 to 14:11 UTC, 12 threads) drew them again with 0 violations, and setup and hold stayed at +35.4 and +2.6 ps. ``make finish views`` and ``signoff run signoff/antbird_nvb.toml -j 10 --record`` (signoff_20, 14:23 to 15:13, beside ``make checks`` and the trial below) followed. signoff_20 ends ``SIGNOFF FAIL antbird_nvb (not signed off): 27 passed; failed: routing``: the routing rules item passes with 0 violations, and the item fails only because the pending row for the violation had nothing left under it. Its other figures equal signoff_19's. ``make checks`` on that block (checks_14) gave checks_13's results.
+
+The SRAM clock. ``scripts/clock_path_trace.tcl``, which now traces an SRAM from its ``clk`` pin and prints the worst slacks of its paths, on metal_01's finished block (clock_trace_01; the clock tree is signoff_19's) shows that the SRAM ``u_zone_serializer.u_bank3_ram`` is the block's latest ``core_clk`` sink at SS, 506.0 ps, which is both misses of the clock check. Its buffer ``clock_macro_buffer_1`` took its input from ``clknet_1_0__leaf_clock_trunk_3_4_regs``, a leaf of the register tree under tap 3_4 with 8 sinks, at 420.7 ps and a slew of 95.2 ps, and the buffer with its wire took 85.3 ps more. The SRAMs of banks 2 and 1 take their buffers' inputs at 391.5 and 379.8 ps and reach their pins 57.6 and 63.8 ps later. The net one level up the same subtree, ``clknet_0_clock_trunk_3_4_regs``, arrives at 355.1 ps. The SRAM's paths leave room for an earlier clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths of u_zone_serializer.u_bank3_ram
+     - Setup at SS
+     - Hold at FF
+   * - into its inputs
+     - +281.0 ps
+     - +2.6 ps (the block's worst hold), which an earlier clock widens
+   * - out of its outputs
+     - +213.4 ps
+     - +188.5 ps
+
+A trial in a scratch folder (clock_edit_01, 3 threads, from the ECO's database, by a script that is not committed; the stage's move is its committed form) moved the buffer's input to that net, routed the changed nets again with the two nets of the violation, and extracted: the SRAM's pin came at 421.3 ps at SS, the router ended with 0 violations, setup read +34.9 ps and hold +2.9 ps, and the project's clock check passed at SS (insertion up to 476.9 ps, SRAMs within +31.7 ps) and FF (SRAMs within +17.9 ps). The move was then taken into the block's setup (commit 51f5716), and the stage ran again in the build folder.
+
+Release 1.5's block. The stage (metal_02, commit 51f5716, 15:15 to 15:41 UTC, detailed routing 12.1 minutes at 12 threads) moved the input, routed the four nets again (the two clock nets and the two of the violation) with 0 violations, and read setup +34.9 ps and hold +2.9 ps extracted, with the buffer's input at 358.2 ps. ``make finish`` (15:41 to 15:46) and ``make views`` followed, and ``signoff run signoff/antbird_nvb.toml -j 11 --record`` (signoff_21, at commit b53c98d, 15:46 to 16:32) ends::
+
+    PASS  routing      6 of 6 items passed, 2141 s
+    PASS  rtl          7 of 7 items passed, 2767 s
+    SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make checks`` ran beside it (checks_15, 15:54 to 16:10). The clock check now passes at SS, FF and TT::
+
+    check clocks: core_clk at ss, mean 414.7 ps, insertion up to 476.9 ps, 777 port registers within +24.2 ps, 10 SRAMs within +31.7 ps
+    check clocks: core_clk at ff, mean 230.4 ps, insertion up to 270.0 ps, 777 port registers within +16.0 ps, 10 SRAMs within +17.9 ps
+    check clocks: clock pin slew up to 45.2 ps at TT at u_capsule_parser.u_gate_skid0.u_cell_split8/CLK, 16160 pins, 0 over (limit 55 ps)
+
+and its row is removed from ``signoff/pending``. Utilization (58.0%), SLVT share (5.3%), the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design and the views' read-back pass. The RC correlation (72 of the route stage's 200 worst endpoints beyond 20 ps, unchanged, since it reads route_21), the tree stage's margin (-7.8 ps against -5 ps) and the views against flat timing at SS (``drv_sq_ready``, 4.6 ps apart against 4.0 ps) fail and stay in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (signoff_18)
+     - Thirteenth pass before the metal repair (signoff_19)
+     - Release 1.5 (signoff_21)
+   * - Setup at SS, TT, FF
+     - +33.5, +275.6, +345.8 ps
+     - +35.4, +223.5, +320.8 ps
+     - +34.9, +258.6, +333.6 ps
+   * - Hold at SS, TT, FF
+     - +15.3, +10.1, +7.9 ps
+     - +21.3, +16.0, +2.6 ps
+     - +21.3, +16.0, +2.9 ps
+   * - Port register skew at SS, TT, FF
+     - 28.7, 21.5, 18.4 ps
+     - 24.2, 19.0, 16.0 ps
+     - 24.2, 19.0, 16.0 ps
+   * - Insertion at SS, latest SRAM from the mean (the project's check)
+     - 489.5 ps
+     - 506.0 ps, +59.6 ps
+     - 476.9 ps, +31.7 ps
+   * - Routing violations at sign-off
+     - 0
+     - 1
+     - 0
+
+The worst hold at FF moved from the bank 3 SRAM's ``wd_in[30]`` (+2.6 ps) to ``u_submission_stage.u_beat1_ram``'s ``wd_in[8]`` (+2.9 ps). Clock pin slew (44.7 ps at TT), pin slew (300.9 ps at SS), static drop (2.14%) and power (68.2 mW) equal signoff_19's.
+
+``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_07, at commit b5bf54c with signoff_21's figures in runs/signoff.csv, 16:32 to 17:16 UTC) ends::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` then gathered the databases, views and reports (runs/handoff_manifest.txt, 49 files, commit b5bf54c, clean). This block is release 1.5.

@@ -2,53 +2,53 @@
 
 Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on ASAP7 at 800 MHz. It takes 256-bit command capsules from the fabric transport engine at the west edge, rewrites them into local submission entries, serializes zone appends into writes at a shadow write pointer, holds reads behind overlapping unfinished writes, and sends the entries east to the PCIe queue engine. Drive completions come back from the east and leave west as response capsules. The block is one flat level, `antbird_nvb`, with ten SRAM macros in a row along the south edge of a 5:1 strip.
 
-![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of signoff_19)](runs/layout_final.png)
+![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of release 1.5, signoff_21)](runs/layout_final.png)
 
-The repaired RTL's block is not signed off yet, and release 1.4 remains the latest signed-off release, of the RTL before six repairs. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built the block from the repaired RTL (runs/route_21.rst), and `signoff run signoff/antbird_nvb.toml -j 11 --record` on it (signoff_19) ends SIGNOFF FAIL with 26 checks passed: every timing, clock, electrical, power, IR, DRC, LVS, equivalence and verification item passes, and two items fail. The rtl check paired 16 registers of the completion builder wrongly, because synthesis moves the local error status decode ahead of its register; with that register listed under `[[retimed]]`, `signoff run --only rtl` on the same block passes (rtl_check_01). One corner spacing violation on M3, which the router did not report, stays open in `signoff/pending`, and the release run was not made. The project's clock check passes at FF and TT and misses two of its own limits at SS, the insertion (506.0 ps against 500) and one SRAM's clock pin (+59.6 ps against 50); the APB-to-core crossing's clock terms lie inside their margin at SS and FF. Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. All are listed below and in `signoff/pending`.
+Release 1.5 is the signed-off block of the repaired RTL. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15). Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. The early view at SS is 4.6 ps optimistic at one port against the 4 ps allowed. All three are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the thirteenth pass: its stages place_23 to route_21, the ECO rounds eco_53 and eco_54, the sign-off run signoff_19 and the project's checks, all on the block of one `make signoff` at commit cb6b006 (runs/route_21.rst). That block is not signed off.
+Figures are from release 1.5: the thirteenth pass's stages place_23 to route_21 and ECO rounds eco_53 and eco_54, all from one `make signoff` at commit cb6b006, then the metal repair metal_02 (commit 51f5716), the sign-off run signoff_21 and the project's checks checks_15 on the finished block (runs/route_21.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +35.4 ps at SS, +223.5 ps at TT, +320.8 ps at FF | signoff_19 |
-| Hold | at every corner, uncertainty 8 ps | +21.3 ps at SS, +16.0 ps at TT, +2.6 ps at FF | signoff_19 |
-| Command rate | one command every 2 cycles | 2 cycles at 16 window entries, also with local errors mixed in; 2.000 at 16, 32 and 48 in the window-size script on the repaired RTL | signoff_19 bench; window_sizes_01 |
-| Capsule to submission latency | at most 12 cycles | 11 cycles | signoff_19 bench |
-| Size | about 50,000 cells, estimated before trial synthesis; planned 69,440 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 69,440 cells in the synthesis report, 69,430 as the sign-off command counts them | place_23, signoff_19 |
-| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | the frozen outline, 434.59 x 86.67 um (37,666 um2), 53.5% at the start and 58.0% finished | place_23; check-utilization in the pass |
-| SLVT share | at most 35% of cells | 5.3% on the finished block | check-vt in the pass |
-| Stage margins | a setup margin at placement, clock tree and global route, with its reason | -3.7 ps against -20 ps, -7.8 ps against -5 ps (missed), +42.2 ps against +25 ps | place_23, cts_43, grt_26; check-margins in the pass |
+| Core clock | 800 MHz at SS 0.63 V 100 C, setup uncertainty 25 ps | +34.9 ps at SS, +258.6 ps at TT, +333.6 ps at FF | signoff_21 |
+| Hold | at every corner, uncertainty 8 ps | +21.3 ps at SS, +16.0 ps at TT, +2.9 ps at FF | signoff_21 |
+| Command rate | one command every 2 cycles | 2 cycles at 16 window entries, also with local errors mixed in; 2.000 at 16, 32 and 48 in the window-size script on the repaired RTL | signoff_21 bench; window_sizes_01 |
+| Capsule to submission latency | at most 12 cycles | 11 cycles | signoff_21 bench |
+| Size | about 50,000 cells, estimated before trial synthesis; planned 69,440 at `WINDOW_ENTRIES` = 16 (doc/plan.rst, Size), at most 100,000 | 69,440 cells in the synthesis report, 69,430 as the sign-off command counts them | place_23, signoff_21 |
+| Outline and starting utilization | 5:1 strip, 53%; die at most 37,670 um2 | the frozen outline, 434.59 x 86.67 um (37,666 um2), 53.5% at the start and 58.0% finished | place_23; checks_15 |
+| SLVT share | at most 35% of cells | 5.3% on the finished block | checks_15 |
+| Stage margins | a setup margin at placement, clock tree and global route, with its reason | -3.7 ps against -20 ps, -7.8 ps against -5 ps (missed), +42.2 ps against +25 ps | place_23, cts_43, grt_26; checks_15 |
 | Layer RC correlation | 200 worst endpoints within 20 ps | 71 beyond by estimate and 25 by extraction, up to 41.3 ps | route_21, rc_decomp_04 |
-| Port register skew | within 62.5 ps of the mean | 24.2 ps at SS, 19.0 ps at TT, 16.0 ps at FF | signoff_19 |
-| Clock pin slew | at most 60 ps at TT | 44.7 ps | signoff_19 |
-| Pin slew | at most 320 ps | 300.9 ps at SS | signoff_19 |
-| Static IR drop | 3% per rail, 3 mW per macro | 2.14% (15.0 mV) with M5 and M6 straps every 10.8 um | signoff_19 |
-| Power | reported | 68.2 mW on the bench workload at TT | signoff_19 |
-| DRC, LVS, routing | clean | 0 DRC violations and LVS clean; the router reported 0 violations after seven passes in 40.3 minutes at 12 threads and in both ECO rounds, but sign-off's routing check finds 1 corner spacing violation on M3 (failed) | signoff_19, route_21, eco_53, eco_54 |
+| Port register skew | within 62.5 ps of the mean | 24.2 ps at SS, 19.0 ps at TT, 16.0 ps at FF | signoff_21 |
+| Clock pin slew | at most 60 ps at TT | 44.7 ps | signoff_21 |
+| Pin slew | at most 320 ps | 300.9 ps at SS | signoff_21 |
+| Static IR drop | 3% per rail, 3 mW per macro | 2.14% (15.0 mV) with M5 and M6 straps every 10.8 um | signoff_21 |
+| Power | reported | 68.2 mW on the bench workload at TT | signoff_21 |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS clean and 0 routing violations; the router reported 0 after seven passes in 40.3 minutes at 12 threads, in both ECO rounds and in the metal repair, which drew again the two nets of the one violation that sign-off found before it (signoff_19) | signoff_21, route_21, eco_54, metal_02 |
 
-The project's own clock targets, on the same block (`make checks` in the pass):
+The project's own clock targets, on the same block (checks_15):
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Insertion delay at SS | at most 500 ps | 506.0 ps (missed) |
+| Insertion delay at SS | at most 500 ps | 476.9 ps |
 | Port registers from the port budgets' mean | within 30 ps at SS and FF | +24.2 ps at SS, +16.0 ps at FF |
-| SRAM clock pins from the mean | within 50 ps | +59.6 ps at SS (missed), +43.0 ps at FF |
+| SRAM clock pins from the mean | within 50 ps | +31.7 ps at SS, +17.9 ps at FF |
 | Trunk slew at SS | at most 100 ps at every trunk sink | 56.8 ps |
 | Clock pin slew at TT | at most 55 ps | 45.2 ps |
 | APB-to-core crossing's clock terms with the 80 ps hold window | within the bound's margin of 500 ps | 207.8 ps at SS, 147.7 ps at FF |
 
-The thirteenth pass against release 1.4 (the twelfth pass, runs/route_20.rst):
+Release 1.5 against release 1.4 (the twelfth pass, runs/route_20.rst):
 
-| Figure | Release 1.4 | Thirteenth pass | Run |
+| Figure | Release 1.4 | Release 1.5 | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed, rtl and routing failed; rtl passes with the recoded register listed | signoff_18, signoff_19, rtl_check_01 |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | signoff_18, signoff_21 |
 | Synthesized cells, starting utilization | 67,847, 53.0% | 69,440, 53.5% | place_21, place_23 |
-| Setup at SS, hold at FF | +33.5 ps, +7.9 ps | +35.4 ps, +2.6 ps | signoff_18, signoff_19 |
-| Port register skew at SS, TT, FF | 28.7, 21.5, 18.4 ps | 24.2, 19.0, 16.0 ps | signoff_18, signoff_19 |
-| Clock pin slew at TT | 50.9 ps | 44.7 ps | signoff_18, signoff_19 |
-| Insertion at SS (the project's limit 500 ps) | 489.5 ps | 506.0 ps | make checks on each block |
+| Setup at SS, hold at FF | +33.5 ps, +7.9 ps | +34.9 ps, +2.9 ps | signoff_18, signoff_21 |
+| Port register skew at SS, TT, FF | 28.7, 21.5, 18.4 ps | 24.2, 19.0, 16.0 ps | signoff_18, signoff_21 |
+| Clock pin slew at TT | 50.9 ps | 44.7 ps | signoff_18, signoff_21 |
+| Insertion at SS (the project's limit 500 ps) | 489.5 ps | 476.9 ps | make checks on each block |
 | Finished utilization | 57.4% | 58.0% | make checks on each block |
 | Delay cells after the tree stage | 1,699 | 1,514 | cts_41, cts_43 |
 | RC correlation, 200 worst by estimate and by extraction beyond 20 ps | 18 and 18 | 71 and 25 | route_20 and rc_decomp_03; route_21 and rc_decomp_04 |
@@ -64,7 +64,7 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 | --- | --- |
 | `make ci` | The test command. Checks that no shared flow file names the block, then runs `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, placement with scan stitching, into `build/antbird_nvb/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, fill and GDS, and the hand-off views (LEF, early and late Liberty a corner at a time, netlist, SPEF, SDC) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make metal`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, the metal repair (clock inputs moved and nets drawn again, as the block's setup names them), fill and GDS, and the hand-off views (LEF, early and late Liberty a corner at a time, netlist, SPEF, SDC) |
 | `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations, the testbench that reaches inside the design, the views' read-back and the comparison of the early and late views with flat timing within 4 ps), and each on its bad input |
 | `make bench-internal` | The bench's runs in a testbench that wraps the sign-off bench and reaches inside the design: the APB bridge's capture order and the counters' carry into their high words |
 | `make violation-map` | Maps a detailed route's violations against macros, port buffers, clock gates, taps and the grid's via stacks, as a table and a picture under `runs/` |
@@ -96,19 +96,22 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, and release 1.4 that of the twelfth: signoff_18 passes all 28 checks that apply, and the release run on it (release_06) ends SIGNOFF PASS with 29 (doc/release.rst). The thirteenth pass, on the repaired RTL, fails sign-off on two items (signoff_19), of which the rtl check passes once the recoded register is listed (rtl_check_01) and one routing violation stays open, and is not released. Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, fill and GDS, the hand-off views with their read-back and their comparison with flat timing, the testbench that reaches inside the design on every run, the project's clock check at FF and TT and of the crossing's clock terms, the views' read-back, and sign-off of release 1.4. The reset and scan shift simulations pass on the final netlist of the thirteenth pass's block (make checks in the pass).
+Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, release 1.4 that of the twelfth, and release 1.5 that of the thirteenth, on the repaired RTL, with the metal repair: signoff_21 passes all 28 checks that apply, and the release run on it (release_07) ends SIGNOFF PASS with 29 (doc/release.rst). Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, the metal repair, fill and GDS, the hand-off views with their read-back, the testbench that reaches inside the design on every run, the project's clock check at SS, FF and TT and of the crossing's clock terms, and sign-off of release 1.5. The reset and scan shift simulations pass on the final netlist of release 1.5's block (checks_15).
 
 The clock tree stage builds `core_clk`'s trunk from the floorplan: three levels of BUFx12f splits from the core's centre to 8 taps on one fixed row above the macros, a repeater in each branch longer than 80 um, a double-width, double-spacing rule on M6 and M7, the tree builder's local trees below the taps, balancing buffers in front of early subtrees, and each SRAM's own clock buffer moved to the net of its path whose arrival comes nearest the registers' mean (doc/plan.rst, Clocks and resets).
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup (to 25 ps) and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, removes every signal wire, takes the changed nets' guides from a full global route and gives the untouched nets back the guides that they were routed on (commit 80bfb81), and routes every signal net again in detail. The second round repairs on the first round's own extraction. Clock drivers and sinks move in the first round only (286f606), and a driver that a round moves, or whose sinks it changes, is sized only by the next round. Each round writes every clock trunk net's wire and guide length by layer. On the trunk's tree the ECO's SRAM buffer, stray sink and leaf move rules make no edit (eco_51, eco_52); they stay as a fallback for a tree that the tree builder grows alone.
 
+The metal repair (`make metal`) follows the ECO and changes no cell. It moves a clock buffer's input up its own clock path and draws again the wires of named nets, on new global routes where a connection changed and on their own guides elsewhere, leaving every other wire as it is; the block's setup names both lists with their reasons, and the stage stops if a name no longer matches. For release 1.5 it moves the bank 3 SRAM's clock buffer from a leaf of the register tree to the net one level up (clock_trace_01, clock_edit_01) and draws again the two nets of the corner spacing violation of signoff_19. These names belong to release 1.5's layout, built at commit cb6b006 with the stage at commit 51f5716; a block laid out again will need its own list, or none.
+
 Open, and weaknesses found:
 
 - The RC correlation of requirement 5: 25 of the 200 worst endpoints by extraction, and 71 by estimate, beyond 20 ps on route_21 (rc_decomp_04), up to 41.3 ps, against 18 and 18 on route_20 (rc_decomp_03). The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
-- The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 135 of the thirteenth pass's 293 minutes of flow, so a metal-only ECO or a small functional one cannot be made with it, and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
-- The views of the thirteenth pass's block against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed; every other sampled port lies within 4 ps. Listed in `signoff/pending`, not traced.
-- The project's clock check at SS on the thirteenth pass's block: the insertion is 506.0 ps against 500 ps, and the clock pin of the SRAM u_zone_serializer.u_bank3_ram lies +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps. The cause has not been traced.
-- The stage margin of the tree stage in requirement 6: the thirteenth pass ends the stage at -7.8 ps against -5 ps (cts_43), at a copy of the release clock gate's enable, whose gate is clocked 152 ps before the registers that launch the path. The stage's hold repair and legalization take 5.4 ps after its setup repair; a second setup repair after them ends the stage at -1.0 ps on the same placement (cts_44), but it is not in the flow, because it changes every later stage of the signed-off block. Placement and global route meet their margins.
+- The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 135 of the thirteenth pass's 293 minutes of flow, so a small functional change cannot be made with it (the metal repair keeps every other wire, but adds no cell), and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
+- The views of release 1.5's block against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed; every other sampled port lies within 4 ps (checks_15). Listed in `signoff/pending`, not traced.
+- The ECO's SRAM rule inserts a buffer only where an SRAM has none, and the tree stage places each SRAM's buffer from estimated arrivals. On the thirteenth pass the bank 3 SRAM's buffer came to hang on a leaf with a 95.2 ps slew, and its clock pin ended +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps; the metal repair moved it by name (clock_trace_01). No rule of the flow finds such a buffer on a block laid out again.
+- The router's last pass reported 0 violations on the ECO's database while its own check of that database shows a corner spacing violation (drc_probe_01). The flow runs no full-block check of its own after routing, so such a violation is found only by sign-off.
+- The stage margin of the tree stage in requirement 6: the thirteenth pass ends the stage at -7.8 ps against -5 ps (cts_43), at a copy of the release clock gate's enable, whose gate is clocked 152 ps before the registers that launch the path. The stage's hold repair and legalization take 5.4 ps after its setup repair; a second setup repair after them ends the stage at -1.0 ps on the same placement (cts_44), but it is not in the flow, because it changes every later stage of release 1.5's block. Placement and global route meet their margins.
 - The free registers are delayed to the registers' mean by balancing buffers, which moves their launches later against gated captures. In the eleventh pass the failing path began behind two of them (82.3 ps); no pass has measured what balancing costs or gains in setup overall.
 - The project's clock check and the ECO's port skew rule count from different means: the check from each register's midpoint of early and late arrival, as the port budgets and sign-off do (clock_mean_01), the ECO from the late arrivals, since it times both corners in one session. The ECO therefore aims 5 ps inside the check's limit.
 - `fab_rsp_tready` was the port where the views and flat timing differ most on signoff_14's block (3.9 ps of input hold at SS in the view's favour, against the 4 ps allowed), and why has not been traced; on the twelfth pass's block every port is within 4 ps.
@@ -122,7 +125,7 @@ Open, and weaknesses found:
 
 Repeatability: the trial folder's placement and tree stage on the twelfth pass's RTL (place_22, cts_42) equal the twelfth pass's (place_21, cts_41), and the twelfth pass's tree stage and global route equal the runs that chose the trunk (cts_37, grt_24) on the same placement at the same thread count. The ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
 
-The thirteenth pass's flow from a clean checkout of cb6b006 took 4 h 53 min (06:49 to 11:42 UTC, of it 40.3 minutes of detailed routing beside a CI rehearsal and about 74 minutes of detailed routing in the two ECO rounds). Its finish stage done, the views and then the project's checks were run by hand beside the sign-off command, which took 38 minutes (11:42 to 12:20), to save the time of running them one after the other (runs/route_21.rst). The twelfth pass took 1 h 56 min of flow (16.9 minutes of detailed routing, 59 of the ECO), 18 minutes of sign-off and 17 of checks (runs/route_20.rst).
+The thirteenth pass's flow from a clean checkout of cb6b006 took 4 h 53 min (06:49 to 11:42 UTC, of it 40.3 minutes of detailed routing beside a CI rehearsal and about 74 minutes of detailed routing in the two ECO rounds). Its finish stage done, the views and then the project's checks were run by hand beside the sign-off command, which took 38 minutes (11:42 to 12:20), to save the time of running them one after the other. In a later session the metal repair, finish and views took 39 minutes in the same build folder (15:15 to 15:54 UTC), the sign-off command 46 minutes beside the project's checks (signoff_21), and the release run 43 minutes (release_07, 16:32 to 17:16 UTC; runs/route_21.rst). The twelfth pass took 1 h 56 min of flow (16.9 minutes of detailed routing, 59 of the ECO), 18 minutes of sign-off and 17 of checks (runs/route_20.rst).
 
 The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early. Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
 
