@@ -479,6 +479,10 @@ checks-fail:
 	$(call expect_failure,tclsh scripts/check_margins.tcl $(SETUP) tests/cases/margins_missed,cts: worst setup slack,margins_missed)
 	$(call expect_failure,tclsh scripts/check_utilization.tcl $(SETUP) tests/cases/finish_area_crowded.txt,limit 65%,utilization_crowded)
 	$(call expect_failure,$(MAKE) --no-print-directory route-reuse ROUTE_REUSE_AFTER=$(CASE_DIR)/missing.odb,no database,route_reuse_missing)
+	$(call expect_failure,env INPUT=$(BUILD)/8_eco_2.odb SPEF=$(BUILD)/8_eco_2.spef OUTPUT=$(CASE_DIR)/metal_missing.odb \
+	    CASE=tests/cases/metal_repair_missing_net.tcl $(OPENROAD) $(LIB)/metal_repair.tcl,metal repair: no net no_such_net,metal_repair_missing_net)
+	$(call expect_failure,env INPUT=$(BUILD)/8_eco_2.odb SPEF=$(BUILD)/8_eco_2.spef OUTPUT=$(CASE_DIR)/metal_foreign.odb \
+	    CASE=tests/cases/metal_repair_foreign_clock_net.tcl $(OPENROAD) $(LIB)/metal_repair.tcl,is not on the clock path of clock_macro_buffer_1,metal_repair_foreign_clock_net)
 	$(call expect_failure,env DATABASE=$(BUILD)/8_eco.odb REPORT=$(CASE_DIR)/vt.txt CASE=tests/cases/vt_slvt_swap.tcl \
 	    $(OPENROAD) scripts/check_vt.tcl,above the cap,vt_slvt_swap)
 	$(call expect_failure,env DATABASE=$(BUILD)/final.odb SPEF=$(VIEWS)/$(BLOCK).spef CORNER=ss CASE=tests/cases/clocks_late_sram.tcl \

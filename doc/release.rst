@@ -1,6 +1,11 @@
 Antbird-NVB releases
 ====================
 
+After release 1.5
+-----------------
+
+The metal repair stage checks its names before it reads the parasitics, so that a bad name stops it within minutes, and it takes a bad input for ``make checks-fail`` through ``CASE``. Two bad inputs were added: a net that the layout does not hold (tests/cases/metal_repair_missing_net.tcl) and a clock net off the buffer's own clock path (tests/cases/metal_repair_foreign_clock_net.tcl). The stage's edits are unchanged, but its script differs from the one that built release 1.5's block, so ``make`` reruns the stage in that build folder; the stage with the new order has not been run through its routing.
+
 Release 1.5
 -----------
 

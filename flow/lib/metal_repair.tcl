@@ -22,10 +22,10 @@ source [file dirname [info script]]/timing.tcl
 proc slacks {} {
     return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
-foreach corner $timing_corners {
-    read_spef -corner $corner $::env(SPEF)
+# A bad input for make checks-fail may set the lists again here.
+if {[info exists ::env(CASE)]} {
+    source $::env(CASE)
 }
-lassign [slacks] setup_before hold_before
 
 # The nets from a clock net up to its port: each driver's input A, or CLK of a clock gate.
 proc upstream_nets {net} {
@@ -92,6 +92,11 @@ foreach name $metal_repair_nets {
     }
 }
 stop_on_problems metal_repair $problems
+
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(SPEF)
+}
+lassign [slacks] setup_before hold_before
 
 if {[llength $nets] == 0 && [llength $moves] == 0} {
     puts "metal repair: nothing named, the ECO's database is kept"
