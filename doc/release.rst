@@ -6,6 +6,8 @@ After release 1.5
 
 The metal repair stage checks its names before it reads the parasitics, so that a bad name stops it within minutes, and it takes a bad input for ``make checks-fail`` through ``CASE``. Two bad inputs were added: a net that the layout does not hold (tests/cases/metal_repair_missing_net.tcl) and a clock net off the buffer's own clock path (tests/cases/metal_repair_foreign_clock_net.tcl). The stage's edits are unchanged, but its script differs from the one that built release 1.5's block, so ``make`` reruns the stage in that build folder; the stage with the new order has not been run through its routing.
 
+``make checks-fail`` on release 1.5's block (checks_fail_07, at commit 7123e6d) stopped at the SLVT case: its edit tried to change the master of a clock trunk buffer, which the thirteenth pass marks dont_touch, and the database refused (ODB-0368) before the check ran. Every case before it failed as expected, the two of the metal repair among them. The case now leaves dont_touch cells alone (commit 355271c), and the cases from it on were run on the same block by a copy of the target that starts there (checks_fail_08): all nine failed as expected, the SLVT case at 52.7% above the 35% cap, and the crossing check on the late hold clock gate, which before had been seen failing only on a tree-stage database, now on the finished block.
+
 Release 1.5
 -----------
 

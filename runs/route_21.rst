@@ -208,7 +208,7 @@ and its row is removed from ``signoff/pending``. Utilization (58.0%), SLVT share
      - 1
      - 0
 
-The worst hold at FF moved from the bank 3 SRAM's ``wd_in[30]`` (+2.6 ps) to ``u_submission_stage.u_beat1_ram``'s ``wd_in[8]`` (+2.9 ps). Clock pin slew (44.7 ps at TT), pin slew (300.9 ps at SS), static drop (2.14%) and power (68.2 mW) equal signoff_19's.
+On the finished block ``scripts/clock_path_trace.tcl`` at SS (clock_trace_02, at commit 7123e6d) puts the bank 3 SRAM's clock pin at 421.3 ps, with its buffer's input at 358.2 ps on ``clknet_0_clock_trunk_3_4_regs``, now 3 sinks; setup into the SRAM is +206.6 ps and hold out of it +104.8 ps at SS. The worst hold at FF moved from the bank 3 SRAM's ``wd_in[30]`` (+2.6 ps) to ``u_submission_stage.u_beat1_ram``'s ``wd_in[8]`` (+2.9 ps). Clock pin slew (44.7 ps at TT), pin slew (300.9 ps at SS), static drop (2.14%) and power (68.2 mW) equal signoff_19's.
 
 ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_07, at commit b5bf54c with signoff_21's figures in runs/signoff.csv, 16:32 to 17:16 UTC) ends::
 

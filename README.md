@@ -4,7 +4,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of release 1.5, signoff_21)](runs/layout_final.png)
 
-Release 1.5 is the signed-off block of the repaired RTL. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15). Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. The early view at SS is 4.6 ps optimistic at one port against the 4 ps allowed. All three are listed below and in `signoff/pending`.
+Release 1.5 is the signed-off block of the repaired RTL. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15). Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. The early view at SS is 4.6 ps optimistic at one port against the 4 ps allowed. All three are listed below and in `signoff/pending`.
 
 ## Targets and results
 
