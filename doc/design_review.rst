@@ -170,7 +170,7 @@ These cases come from working the layout scripts and the run records through aga
      - The reasons for the stage margins in the setup file rest on estimates that agree with extraction within 20 ps, which no run shows. In route_01, 53 of the 200 worst endpoints differed by more than 20 ps, up to 401.5 ps at the configuration clock gate's enable
      - serious
      - Fit the layer resistance and capacitance to this block's extraction, and derive each stage's target from the measured change between that stage and extraction
-     - open: with the fitted values the release pass has 39 of the 200 worst endpoints beyond 20 ps, up to 52.9 ps at one clock gate's enables (route_10), and the sixth pass 57, up to 63.6 ps (route_11). The stage margins are now derived from the fifth pass's measured change to extraction and are met in the release pass and in the signed-off sixth pass (make check-margins)
+     - open: with the fitted values the release pass has 39 of the 200 worst endpoints beyond 20 ps, up to 52.9 ps at one clock gate's enables (route_10), and the sixth pass 57, up to 63.6 ps (route_11). The stage margins are now derived from the fifth pass's measured change to extraction and are met in the release pass and in the sixth pass, release 1.1's block (make check-margins)
    * - L2
      - The power grid is denser than the static drop needs (M5 and M6 straps every 5.4 um, a V2 to V4 stack at every rail crossing, for 1.11% in signoff_01 against 3%), and what it costs in routing tracks is not measured
      - minor

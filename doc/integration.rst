@@ -64,7 +64,7 @@ Clocks
 
 The chip balances its clock tree to the block's mean register arrival, because every port budget counts from that arrival. The block's own clock check, at SS and at FF with extracted parasitics, allows an insertion delay of at most 500 ps, port registers within 30 ps of the mean arrival and SRAM clock pins within 50 ps.
 
-The figures below are from the signed-off block of release 1.5, with extracted parasitics. The mean arrivals are the sign-off command's (signoff_21), and the latest arrival and the spreads against the block's own limits are the block's own check (checks_15, on the same block).
+The figures below are from the block of release 1.5, which passes the sign-off command and is not signed off (the README, Status), with extracted parasitics. The mean arrivals are the sign-off command's (signoff_21), and the latest arrival and the spreads against the block's own limits are the block's own check (checks_15, on the same block).
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ A budget is the time taken outside the block, counted from the mean clock arriva
      - 500 ps
      - 2.5 ns
 
-On the signed-off block of release 1.5 (signoff_21) every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 24.2 ps at SS, 19.0 ps at TT and 16.0 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +34.9 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +50.0 ps, and the worst output hold path, to ``drv_sq_data[27]``, +65.5 ps at FF.
+On the block of release 1.5, in the sign-off command's run signoff_21, every budget is met at every corner in both modes, setup and hold, inputs and outputs. Every port has a buffer between its pin and the logic. The port registers' skew comes out of the budgets, because they count from the mean arrival, and on ``core_clk`` it is 24.2 ps at SS, 19.0 ps at TT and 16.0 ps at FF, against the 62.5 ps allowed. The worst setup path of the block is internal, at +34.9 ps at SS; the worst output setup path, from a reset synchronizer's output register to ``drv_cq_ready``, has +50.0 ps, and the worst output hold path, to ``drv_sq_data[27]``, +65.5 ps at FF.
 
 Timing views
 ------------

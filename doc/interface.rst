@@ -462,7 +462,7 @@ WINDOW_OVERFLOWS counts overflowed writes and READ_STALL_CYCLES counts the cycle
 Throughput and latency
 ----------------------
 
-A command meets no contention when ``drv_sq`` and ``fab_rsp`` are ready, tags are free, and no waiting read, walk or pending APB zone access is ahead of it. Such a command is forwarded 11 cycles after its first beat is accepted: the edge that accepts beat 0 is cycle 0, and ``drv_sq_valid`` is high with the entry's beat 0 from the edge of cycle 11. The limit is 12. The bridge accepts a capsule every two cycles, including appends to a single zone, as long as tags are free, ``drv_sq`` and ``fab_rsp`` take their beats, and no read waits. ``fab_cap_tready`` can be high on every cycle. A pending APB zone access takes one command slot. Tags are 256, so the rate holds with a drive round trip of up to about 500 cycles.
+A command meets no contention when ``drv_sq`` and ``fab_rsp`` are ready and nothing that either held back is still queued, tags are free, and no waiting read, walk or pending APB zone access is ahead of it. Such a command is forwarded 11 cycles after its first beat is accepted: the edge that accepts beat 0 is cycle 0, and ``drv_sq_valid`` is high with the entry's beat 0 from the edge of cycle 11. The limit is 12. The bridge accepts a capsule every two cycles, including appends to a single zone, as long as tags are free, ``drv_sq`` and ``fab_rsp`` take their beats, and no read waits. ``fab_cap_tready`` can be high on every cycle. A pending APB zone access takes one command slot. Tags are 256, so the rate holds with a drive round trip of up to about 500 cycles.
 
 Registers
 ---------

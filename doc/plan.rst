@@ -3,7 +3,7 @@ Antbird-NVB plan
 
 Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge. The storage enclosure bridge chip carries two copies, one for each 200G fabric port. Command capsules from the fabric transport engine enter at the west edge, are parsed, translated to local submission entries, serialized per zone, checked for overlap with unfinished writes, and leave at the east edge to the PCIe queue engine. Drive completions enter at the east edge, pick up the fabric context of their command in the middle of the strip, and leave at the west edge as response capsules.
 
-The block runs on one 800 MHz core clock (``core_clk``) and a 100 MHz APB clock (``apb_clk``) for control. It is built and signed off flat, as one level named ``antbird_nvb``, on ASAP7. What is seen at the ports and in the registers is given in the Antbird-NVB interface document.
+The block runs on one 800 MHz core clock (``core_clk``) and a 100 MHz APB clock (``apb_clk``) for control. It is built flat and goes to the sign-off command as one level named ``antbird_nvb``, on ASAP7. What is seen at the ports and in the registers is given in the Antbird-NVB interface document.
 
 Units
 -----

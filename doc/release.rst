@@ -20,7 +20,7 @@ The block was built in two steps (runs/route_21.rst):
 
 ``signoff run signoff/antbird_nvb.toml -j 11 --record`` on that block (signoff_21, at commit b53c98d, 15:46 to 16:32 UTC) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock check run against the locked limits. ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_07, 16:32 to 17:16 UTC, at commit b5bf54c with signoff_21's figures in runs/signoff.csv) ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its lock and record checks pass.
 
-``make checks`` ran beside signoff_21 (checks_15, 15:54 to 16:10): the project's clock check passes at SS, FF and TT (insertion 476.9 ps at SS, SRAMs within +31.7 ps, port registers within +24.2 ps), and so do utilization (58.0%), SLVT share (5.3%), the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design and the views' read-back. Three checks fail and are open in ``signoff/pending``: the RC correlation of requirement 5 (72 of the route stage's 200 worst endpoints beyond 20 ps), the tree stage's margin of requirement 6 (-7.8 ps against -5 ps, cts_43), and the views against flat timing at SS (the early view 4.6 ps optimistic in the hold of ``drv_sq_ready``, against 4 ps). Requirements 5 and 6 are not met. ``make handoff`` gathered the block's databases (the routed one, both ECO rounds, the metal repair and the finished one), views and reports after the release run, in the checkout that built the block at commit b5bf54c; its manifest is runs/handoff_manifest.txt, which says clean.
+``make checks`` ran beside signoff_21 (checks_15, 15:54 to 16:10): the project's clock check passes at SS, FF and TT (insertion 476.9 ps at SS, SRAMs within +31.7 ps, port registers within +24.2 ps), and so do utilization (58.0%), SLVT share (5.3%), the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design and the views' read-back. Three checks fail and are open in ``signoff/pending``: the RC correlation of requirement 5 (72 of the route stage's 200 worst endpoints beyond 20 ps), the tree stage's margin of requirement 6 (-7.8 ps against -5 ps, cts_43), and the views against flat timing at SS (the early view 4.6 ps optimistic in the hold of ``drv_sq_ready``, against 4 ps). Requirements 5 and 6 are not met, so the block passes the sign-off command and is not signed off. ``make handoff`` gathered the block's databases (the routed one, both ECO rounds, the metal repair and the finished one), views and reports after the release run, in the checkout that built the block at commit b5bf54c; its manifest is runs/handoff_manifest.txt, which says clean.
 
 Figures are in the README's table, each with its run. The setup margin at sign-off is 34.9 ps at SS, hold 2.9 ps at FF, and the worst clock pin slew 44.7 ps at TT against 60 ps.
 
@@ -33,7 +33,7 @@ Release 1.4 is the commit tagged ``v1.4``, which records it. Its block is the tw
 
 The sign-off run inside that command (signoff_17) failed only on the pending row ``antbird_nvb:slack``, left from the eleventh pass's setup miss, under which nothing failed any more; every timing item passed. The row was removed (commit b7b1a6e), and ``signoff run signoff/antbird_nvb.toml -j 12 --record`` on the same block (signoff_18, 18:51 to 19:09 UTC) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock check run against the locked limits. ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_06, 19:13 to 19:30 UTC, at commit 6fb99a1 with signoff_18's figures in runs/signoff.csv) ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its lock and record checks pass.
 
-``make checks`` ran inside ``make signoff``: the RC correlation is open, as listed in signoff/pending (18 of the 200 worst endpoints beyond 20 ps, the best of any pass); the stage margins failed against the margins of that checkout and pass against those derived from the pass itself (check_margins_01); every other check passes, the project's clock check at SS, FF and TT among them (insertion 489.5 ps, trunk slew 58.7 ps, port registers within 28.7 ps, clock pin slew 50.9 ps), with SLVT share 3.5%, utilization 57.4%, the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design, the views' read-back, and the views against flat timing within 4 ps at all 58 sampled ports at every corner. ``make handoff`` gathered the block's databases, views and reports after the release run, in the checkout that built the block, moved to the release's commit (which changes only project checks, scripts, the pending list and documents since 4ac875e); its manifest is runs/handoff_manifest.txt.
+``make checks`` ran inside ``make signoff``: the RC correlation is open, as listed in signoff/pending (18 of the 200 worst endpoints beyond 20 ps, the best of any pass); the stage margins failed against the margins of that checkout and pass against those derived from the pass itself (check_margins_01); every other check passes, the project's clock check at SS, FF and TT among them (insertion 489.5 ps, trunk slew 58.7 ps, port registers within 28.7 ps, clock pin slew 50.9 ps), with SLVT share 3.5%, utilization 57.4%, the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design, the views' read-back, and the views against flat timing within 4 ps at all 58 sampled ports at every corner. The block passes the sign-off command and is not signed off. ``make handoff`` gathered the block's databases, views and reports after the release run, in the checkout that built the block, moved to the release's commit (which changes only project checks, scripts, the pending list and documents since 4ac875e); its manifest is runs/handoff_manifest.txt.
 
 Figures are in the README's table, each with its run. The setup margin at sign-off is 33.5 ps at SS, hold 7.9 ps at FF, and the worst clock pin slew 50.9 ps at TT against 60 ps.
 
@@ -42,9 +42,9 @@ Release 1.3
 
 Release 1.3 is the commit tagged ``v1.3``, which records it. Its block is the tenth pass (runs/route_16.rst), built by one ``make signoff`` from a clean checkout of commit 498e361 with an empty build folder (flow 02:43 to 04:47 UTC, sign-off to 05:06, the project's checks to 05:24). Its sign-off, ``signoff run signoff/antbird_nvb.toml -j 12 --record`` inside that command (signoff_14), ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock check run against the locked limits, and ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block (release_05, 05:26 to 05:48 UTC, at commit a92afca with signoff_14's figures in runs/signoff.csv, beside a CI rehearsal) ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its lock and record checks pass. The RTL, constraints, floorplan and tree stage are those of release 1.2; the ECO changed: clock drivers and sinks move in its first round only (commit 286f606), and its routing takes new global routes for the changed nets while the untouched nets keep theirs (commits f40ffe8, 64cd3a5 and 80bfb81, runs/route_15.rst); the project's clock check now reports both corners (955de39).
 
-The block is the one that signoff_13 signed off in the ninth pass, built there in two steps at two commits: the finished GDS has the same geometry and the netlist and parasitics are the same. So, unlike release 1.2, ``make signoff`` at the release's flow commit repeats the released block at the flow's thread counts. release_04, the release run on signoff_13's block (02:48 to 03:13), also ends SIGNOFF PASS, with the lock check not applicable in that checkout.
+The block is the one on which signoff_13 passed in the ninth pass, built there in two steps at two commits: the finished GDS has the same geometry and the netlist and parasitics are the same. So, unlike release 1.2, ``make signoff`` at the release's flow commit repeats the released block at the flow's thread counts. release_04, the release run on signoff_13's block (02:48 to 03:13), also ends SIGNOFF PASS, with the lock check not applicable in that checkout.
 
-``make checks`` ran inside ``make signoff``: the RC correlation and the clock arrival check are open, as listed in signoff/pending, and every other check passes (stage margins, SLVT share 3.6%, utilization 58.0%, the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design, the views' read-back, and the views against flat timing within 4 ps at all 58 sampled ports at every corner). ``make check-clocks`` at commit a92afca, which runs both corners since commit 955de39, gave the clock arrival check's FF figures. ``make handoff`` gathered the block's databases, views and reports; after the release run, in the checkout that built the block, moved to commit a92afca (which changes only project checks, scripts and documents since 498e361); its manifest is runs/handoff_manifest.txt, which says clean.
+``make checks`` ran inside ``make signoff``: the RC correlation and the clock arrival check are open, as listed in signoff/pending, and every other check passes (stage margins, SLVT share 3.6%, utilization 58.0%, the reset and scan shift simulations on the final netlist, the testbench that reaches inside the design, the views' read-back, and the views against flat timing within 4 ps at all 58 sampled ports at every corner). The block passes the sign-off command and is not signed off. ``make check-clocks`` at commit a92afca, which runs both corners since commit 955de39, gave the clock arrival check's FF figures. ``make handoff`` gathered the block's databases, views and reports; after the release run, in the checkout that built the block, moved to commit a92afca (which changes only project checks, scripts and documents since 498e361); its manifest is runs/handoff_manifest.txt, which says clean.
 
 Figures are in the README's table, each with its run. The setup margin at sign-off is 16.6 ps at SS, hold 7.3 ps at FF, and the worst clock pin slew 59.4 ps at TT against 60 ps, on the stray sink ``u_completion_builder.error_credit_result``, 66 um from its leaf driver, which the ECO's last round cannot act on.
 
@@ -53,26 +53,26 @@ After the tag, commit f992ffd adds to the ECO a rule that moves a trunk clock bu
 Release 1.2
 -----------
 
-Release 1.2 is the commit tagged ``v1.2``, which records it. Its block is the eighth pass (runs/route_13.rst), and it is signed off: ``signoff run signoff/antbird_nvb.toml -j 12 --record`` at commit c78d185 (signoff_09) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block, at commit ec4d8de with signoff_09's figures recorded in runs/signoff.csv (release_03, 17:37 to 18:07 UTC), ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The RTL, constraints and floorplan are those of release 1.1; the tree stage (commit 436c86f) and the ECO (commits ec0a508, 1867079 and a4099d9) changed.
+Release 1.2 is the commit tagged ``v1.2``, which records it. Its block is the eighth pass (runs/route_13.rst), and it passes the sign-off command: ``signoff run signoff/antbird_nvb.toml -j 12 --record`` at commit c78d185 (signoff_09) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block, at commit ec4d8de with signoff_09's figures recorded in runs/signoff.csv (release_03, 17:37 to 18:07 UTC), ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The RTL, constraints and floorplan are those of release 1.1; the tree stage (commit 436c86f) and the ECO (commits ec0a508, 1867079 and a4099d9) changed.
 
-The block was built in steps: ``make signoff`` from a clean checkout of commit 436c86f ran through detailed routing (route_13, flow start 10:28 UTC, route done at 11:25), and its ECO, taken at a later commit, stopped in the second round on RSZ-0074 (eco_28). The outputs of synthesis to detailed routing, with their content stamps, were then copied into the build folder of a clean checkout of commit a4099d9, where ``make finish views`` reran only the ECO's two rounds (eco_34 and eco_35, 15:58 to 17:04), fill, GDS and the views (17:04 to 17:12): no input of synthesis to detailed routing differs between 436c86f and a4099d9, and the stages rerun on content. ``make checks`` ran beside signoff_09 (17:14 to 17:34); the RC correlation and the clock arrival check are open, as listed in signoff/pending, and every other check passes. ``make handoff`` gathered the block's databases, views and reports after the release run; its manifest is runs/handoff_manifest.txt, written at commit ec4d8de with this record's documents not yet committed, which is why it says modified.
+The block was built in steps: ``make signoff`` from a clean checkout of commit 436c86f ran through detailed routing (route_13, flow start 10:28 UTC, route done at 11:25), and its ECO, taken at a later commit, stopped in the second round on RSZ-0074 (eco_28). The outputs of synthesis to detailed routing, with their content stamps, were then copied into the build folder of a clean checkout of commit a4099d9, where ``make finish views`` reran only the ECO's two rounds (eco_34 and eco_35, 15:58 to 17:04), fill, GDS and the views (17:04 to 17:12): no input of synthesis to detailed routing differs between 436c86f and a4099d9, and the stages rerun on content. ``make checks`` ran beside signoff_09 (17:14 to 17:34); the RC correlation and the clock arrival check are open, as listed in signoff/pending, and every other check passes, so the block is not signed off. ``make handoff`` gathered the block's databases, views and reports after the release run; its manifest is runs/handoff_manifest.txt, written at commit ec4d8de with this record's documents not yet committed, which is why it says modified.
 
 Figures are in the README's table, each with its run. The setup margin at sign-off is 18.7 ps at SS, and hold 6.3 ps at FF.
 
-The release's flow does not repeat this block. ``make signoff`` from a clean checkout of commit c78d185, in one piece (flow 17:14 to 19:34 UTC, sign-off to 19:56), gave a block whose sign-off, signoff_10, ends ``SIGNOFF FAIL antbird_nvb (not signed off): 25 passed; failed: slack, clocks``: hold -23.2 ps at FF on 86 endpoints and clock pin slew 61.7 ps at TT on 2 pins. Its detailed placement already differs slightly from the release block's, and its ECO's second round sized a leaf driver whose level-4 clock net the router then drew on M2 and M3 (runs/route_13.rst). Release 1.2 is therefore the block as built and signed off, with its databases and views in the hand-off, not a result that ``make signoff`` at its commit reproduces.
+The release's flow does not repeat this block. ``make signoff`` from a clean checkout of commit c78d185, in one piece (flow 17:14 to 19:34 UTC, sign-off to 19:56), gave a block whose sign-off, signoff_10, ends ``SIGNOFF FAIL antbird_nvb (not signed off): 25 passed; failed: slack, clocks``: hold -23.2 ps at FF on 86 endpoints and clock pin slew 61.7 ps at TT on 2 pins. Its detailed placement already differs slightly from the release block's, and its ECO's second round sized a leaf driver whose level-4 clock net the router then drew on M2 and M3 (runs/route_13.rst). Release 1.2 is therefore the block as built and passed by the sign-off command, with its databases and views in the hand-off, not a result that ``make signoff`` at its commit reproduces.
 
 The ninth pass (runs/route_15.rst) changed how the ECO routes, twice, and was built from a clean checkout each time: signoff_11 (commit f40ffe8) failed on pin slew, and signoff_12 (commit 64cd3a5) on one clock pin, 90.5 ps at TT against 60 ps, with everything else passing. With commit 80bfb81, signoff_13 ends SIGNOFF PASS (27 passed) on a block built from a clean checkout; the project's checks, the release run and the hand-off were not run on it, so no later release has been made, and release 1.2 was then the block to take; release 1.3 above is that block, rebuilt by one ``make signoff``.
 
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``, which records it. It is release 1.0 with the two-round ECO (commits d21c19e and fe0b906), and its block is signed off: ``signoff run signoff/antbird_nvb.toml -j 10 --record`` (signoff_06) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The RTL, constraints, floorplan and every stage up to detailed routing are those of release 1.0.
+Release 1.1 is the commit tagged ``v1.1``, which records it. It is release 1.0 with the two-round ECO (commits d21c19e and fe0b906), and its block passes the sign-off command: ``signoff run signoff/antbird_nvb.toml -j 10 --record`` (signoff_06) ends ``SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The RTL, constraints, floorplan and every stage up to detailed routing are those of release 1.0.
 
 The block is the sixth pass (runs/route_11.rst), built in an empty build folder as the steps of ``make signoff``, not as that one command: ``make route`` at commit 613daf1 (51 minutes, 21:49 to 22:40 UTC), ``make eco`` at fe0b906 (45 minutes, the rounds eco_12 and eco_13), ``make finish views`` (7 minutes), then the sign-off command (20 minutes) with ``make checks`` beside it (6 minutes). No input of synthesis to detailed routing differs between 613daf1 and fe0b906.
 
 ``signoff run signoff/antbird_nvb.toml --release -j 12`` on the same block, at commit 61ca437 with signoff_06's figures recorded in runs/signoff.csv, took 22 minutes (02:46 to 03:08 UTC) and ends ``SIGNOFF PASS antbird_nvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; the record check compares its figures with runs/signoff.csv and passes.
 
-Figures are in the README's table, each with its run. Still open, in signoff/pending: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, up to 63.6 ps, route_11) and the project's clock arrival check (44 problems at SS on its own limits, which are tighter than the sign-off limits). The setup margin at sign-off is 3.8 ps. Rebuilding is as for release 1.0 below, with ``make eco`` now two rounds. ``make handoff`` gathered the signed-off block's databases (the routed one, both ECO rounds and the finished one), views and reports; its manifest is runs/handoff_manifest.txt, written at commit 61ca437 with this record's documents not yet committed, which is why it says modified.
+Figures are in the README's table, each with its run. Still open, in signoff/pending: the RC correlation of requirement 5 (57 of the 200 worst endpoints beyond 20 ps, up to 63.6 ps, route_11) and the project's clock arrival check (44 problems at SS on its own limits, which are tighter than the sign-off limits), so the block is not signed off. The setup margin at sign-off is 3.8 ps. Rebuilding is as for release 1.0 below, with ``make eco`` now two rounds. ``make handoff`` gathered the block's databases (the routed one, both ECO rounds and the finished one), views and reports; its manifest is runs/handoff_manifest.txt, written at commit 61ca437 with this record's documents not yet committed, which is why it says modified.
 
 Release 1.0
 -----------

@@ -1,7 +1,7 @@
 RC correlation on route_16, split by path and by net (rc_decomp_01)
 ====================================================================
 
-Requirement 5 was open on route_16, the route of the signed-off block: 136 of the 200 worst setup endpoints differ by more than 20 ps between the global-route estimate and extraction. These runs time route_16's database again. No stage of the flow was run, and nothing was routed in detail or extracted again.
+Requirement 5 was open on route_16, the route of release 1.3's block: 136 of the 200 worst setup endpoints differ by more than 20 ps between the global-route estimate and extraction. These runs time route_16's database again. No stage of the flow was run, and nothing was routed in detail or extracted again.
 
 What each figure times
 ----------------------

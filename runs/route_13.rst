@@ -171,7 +171,7 @@ The same rule leaves a driver that the last round moves unsized. In eco_35, ``cl
 Repeatability
 -------------
 
-``make signoff`` from a clean checkout of commit c78d185 (runs place_16 onwards) did not repeat place_15 exactly, although synthesis did (the same netlist, byte for byte) and so did global placement's log: the detailed placement's mirroring step ended at an HPWL of 695,225.3 um against 695,225.5 um, at the same thread count of 4, and from there the tree stage differs slightly (3,123 delay cells against 3,127). A block is therefore signed off as built, not as a copy of another run.
+``make signoff`` from a clean checkout of commit c78d185 (runs place_16 onwards) did not repeat place_15 exactly, although synthesis did (the same netlist, byte for byte) and so did global placement's log: the detailed placement's mirroring step ended at an HPWL of 695,225.3 um against 695,225.5 um, at the same thread count of 4, and from there the tree stage differs slightly (3,123 delay cells against 3,127). A sign-off run therefore holds for the block as built, not for a copy of another run.
 
 The pass from a clean checkout of the release's flow
 ---------------------------------------------------

@@ -1,7 +1,7 @@
 Tenth pass (route_16): one ``make signoff`` from a clean checkout
 =================================================================
 
-Runs place_18 to release_05. The ninth pass (runs/route_15.rst) was signed off (signoff_13), but its block was built as the steps of ``make signoff`` at two commits: ``make route`` at 01f0dd9, then ``make eco``, ``make finish views`` and the sign-off command at 80bfb81. This pass runs ``make signoff`` once, from a clean checkout of commit 498e361 with an empty build folder, to show that the committed flow makes the signed-off block by itself, and to time it. No file of the flow changed between 80bfb81 and 498e361.
+Runs place_18 to release_05. The ninth pass (runs/route_15.rst) passed the sign-off command (signoff_13), but its block was built as the steps of ``make signoff`` at two commits: ``make route`` at 01f0dd9, then ``make eco``, ``make finish views`` and the sign-off command at 80bfb81. This pass runs ``make signoff`` once, from a clean checkout of commit 498e361 with an empty build folder, to show that the committed flow makes that block by itself, and to time it. No file of the flow changed between 80bfb81 and 498e361.
 
 The pass
 --------

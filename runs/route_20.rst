@@ -151,7 +151,7 @@ Sign-off
     SIGNOFF FAIL antbird_nvb (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
     fail pending/*: nothing fails under the pending row antbird_nvb:slack: remove the row
 
-Every timing item passes; the one failure is the pending row for the eleventh pass's setup miss, which the checkout still held. The row is removed, and the same block is signed off again (signoff_18, below).
+Every timing item passes; the one failure is the pending row for the eleventh pass's setup miss, which the checkout still held. The row is removed, and the sign-off command runs again on the same block (signoff_18, below).
 
 .. list-table::
    :header-rows: 1

@@ -75,7 +75,7 @@ The margins are those set before the twelfth pass, with the reasons written then
 
 The path runs from an overflow group's compare register, behind the compare clock gate, through the tag compares and the hit reduction to a copy of the release clock gate's enable. That gate is clocked 152 ps before the register that launches the path, and its setup time is 70.1 ps. The stage's setup repair ended at -2.4 ps, and the hold repair (1,514 delay cells) and legalization after it took 5.4 ps. On the twelfth pass's RTL the same stage ends at -14.4 ps on the same gate (cts_42, equal to cts_41).
 
-A second setup repair after the hold repair and legalization, followed by ``global_connect`` and legalization, ends the tree stage at -1.0 ps on place_23 (cts_44), inside the margin. It was tried on a copy of the build folder and is not in the flow, because it changes every later stage of the block that this pass signs off. A first try without ``global_connect`` stopped on the supply pins of its 13 new buffers.
+A second setup repair after the hold repair and legalization, followed by ``global_connect`` and legalization, ends the tree stage at -1.0 ps on place_23 (cts_44), inside the margin. It was tried on a copy of the build folder and is not in the flow, because it changes every later stage of this pass's block. A first try without ``global_connect`` stopped on the supply pins of its 13 new buffers.
 
 RC correlation
 --------------

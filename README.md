@@ -4,7 +4,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of release 1.5, signoff_21)](runs/layout_final.png)
 
-Release 1.5 is the signed-off block of the repaired RTL. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15). Requirement 6 (stage margins) is not met: the tree stage ends at -7.8 ps against its margin of -5 ps, set before the pass, while placement and global route meet theirs. Requirement 5 (RC correlation) is not met either: 25 of the 200 worst endpoints by extraction differ by more than 20 ps. The early view at SS is 4.6 ps optimistic at one port against the 4 ps allowed. All three are listed below and in `signoff/pending`.
+Release 1.5 is the block of the repaired RTL. It passes the sign-off command and is not signed off: three of the project's own checks fail on it, the RC correlation of requirement 5, the tree stage's margin of requirement 6 and the hand-off views against flat timing at SS (each listed under Status and in `signoff/pending`), and it was built in two steps, not by one `make signoff`. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15).
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ Release 1.5 against release 1.4 (the twelfth pass, runs/route_20.rst):
 
 | Figure | Release 1.4 | Release 1.5 | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | signoff_18, signoff_21 |
+| Sign-off command | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | signoff_18, signoff_21 |
 | Synthesized cells, starting utilization | 67,847, 53.0% | 69,440, 53.5% | place_21, place_23 |
 | Setup at SS, hold at FF | +33.5 ps, +7.9 ps | +34.9 ps, +2.9 ps | signoff_18, signoff_21 |
 | Port register skew at SS, TT, FF | 28.7, 21.5, 18.4 ps | 24.2, 19.0, 16.0 ps | signoff_18, signoff_21 |
@@ -96,7 +96,7 @@ Each stage writes its database and reruns only when the content of its inputs ch
 
 ## Status
 
-Release 1.0 is commit f7c0e1f. Release 1.1 is the signed-off block of the sixth pass, release 1.2 that of the eighth, release 1.3 that of the tenth, release 1.4 that of the twelfth, and release 1.5 that of the thirteenth, on the repaired RTL, with the metal repair: signoff_21 passes all 28 checks that apply, and the release run on it (release_07) ends SIGNOFF PASS with 29 (doc/release.rst). Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, the metal repair, fill and GDS, the hand-off views with their read-back, the testbench that reaches inside the design on every run, the project's clock check at SS, FF and TT and of the crossing's clock terms, and sign-off of release 1.5. The reset and scan shift simulations pass on the final netlist of release 1.5's block (checks_15).
+Release 1.0 is commit f7c0e1f. Releases 1.1, 1.2, 1.3, 1.4 and 1.5 are the blocks of the sixth, eighth, tenth, twelfth and thirteenth passes. Each passes the sign-off command, in its sign-off run and its release run (for release 1.5, signoff_21 with 28 checks passed and release_07 with 29), and none is signed off, since at least one of the project's own checks failed on each, the RC correlation of requirement 5 on all five (doc/release.rst). Closed: specification, protocol models, RTL with its six repairs, testbench, technology set-up, constraints for both modes, floorplan, power grid, placement with scan chains, the clock trunk and tree, global and detailed routing, the ECO on the routed database, the metal repair, fill and GDS, the hand-off views with their read-back, the testbench that reaches inside the design on every run, and the project's clock check at SS, FF and TT and of the crossing's clock terms. The reset and scan shift simulations pass on the final netlist of release 1.5's block (checks_15).
 
 The clock tree stage builds `core_clk`'s trunk from the floorplan: three levels of BUFx12f splits from the core's centre to 8 taps on one fixed row above the macros, a repeater in each branch longer than 80 um, a double-width, double-spacing rule on M6 and M7, the tree builder's local trees below the taps, balancing buffers in front of early subtrees, and each SRAM's own clock buffer moved to the net of its path whose arrival comes nearest the registers' mean (doc/plan.rst, Clocks and resets).
 
