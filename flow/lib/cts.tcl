@@ -769,6 +769,17 @@ global_connect
 # legalization
 detailed_placement
 check_placement -verbose
+
+# second setup repair
+# The hold repair and legalization take setup slack that the first repair had won: 5.4 ps
+# on the thirteenth pass, which ended the stage at -7.8 ps after a first repair to -2.4 ps
+# (cts_43). A second setup repair on the legal placement, with the delay cells barred again,
+# and a second legalization of what it changed, ended the same stage at -1.0 ps (cts_44).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_target_ps -repair_tns 100
+global_connect
+detailed_placement
+check_placement -verbose
 set clock_cells [concat $tech_clock_buffers $tech_clock_inverters $tech_clock_gates]
 stop_on_problems cts [concat [check_macros $block] [check_supplies $block] \
     [check_clock_cells $block $clock_ports $clock_cells]]

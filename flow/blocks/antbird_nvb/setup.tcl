@@ -172,22 +172,15 @@ set eco_max_passes 2
 set eco_slew_margin_pct 10
 
 # metal repair
-# The clock of the SRAM u_zone_serializer.u_bank3_ram came to its pin at 506.0 ps at SS on
-# the thirteenth pass's finished block, +59.6 ps from the registers' mean of 414.8 ps and
-# the block's latest sink (check_clocks at SS in the pass). Its buffer took its input from
-# a leaf of the register tree under tap 3_4, at 420.7 ps with a slew of 95.2 ps, and the
-# buffer with its wire took 85.3 ps more; the net one level up that subtree arrives at
-# 355.1 ps (clock_trace_01). The SRAM's paths have room for an earlier clock: setup into
-# it +281.0 ps at SS, hold out of it +188.5 ps at FF (clock_trace_01). Moved there, the pin
-# came at 421.3 ps at SS in a trial route (clock_edit_01).
-set metal_repair_clock_inputs {{clock_macro_buffer_1 clknet_0_clock_trunk_3_4_regs}}
-
-# Nets whose wires are drawn again, on their own guides, after the ECO and before fill.
-# The ECO's router reported no violation on the thirteenth pass's block, but sign-off's
-# routing check found one corner spacing violation on M3 between these two nets at
-# (57.879, 47.316) um (signoff_19). The router's own check of the ECO's database shows the
-# same marker there. The names belong to that layout: the stage stops if one is missing.
-set metal_repair_nets {net1403 scan_enable_0_87_net}
+# Empty. The stage names cells and nets of one layout, and a block laid out again needs its
+# own list, or none. Release 1.5's block named two (doc/release.rst, Release 1.5): the
+# input of the bank 3 SRAM's clock buffer, moved one level up its subtree
+# ({clock_macro_buffer_1 clknet_0_clock_trunk_3_4_regs}, clock_trace_01, clock_edit_01), and
+# the two nets of a corner spacing violation on M3 that sign-off found on the thirteenth
+# pass (net1403 and scan_enable_0_87_net, signoff_19). The tree stage's second setup repair
+# changes every stage from the tree on, so those names no longer hold.
+set metal_repair_clock_inputs {}
+set metal_repair_nets {}
 
 # finish
 # Fill uses the plain filler cells only. Decap cells placed after routing can break
