@@ -67,44 +67,120 @@ puts "views: $corner derates [lmap key [lsort [array names derate]] {string cat 
 set sdf $views/${design}_$corner.sdf
 set_load 0 [all_outputs]
 write_sdf -digits 6 -no_timestamp $sdf.raw
+# Two kinds of entry do not come back as written, so they are rewritten first:
+# - A cell's conditional delays (COND) match no arc when read back, and the arc then takes
+#   the default entry's delay (25.2 ps of the conditional fall against 26.2 ps at an OA21's
+#   B pin on release 1.5's block). Flat timing takes the least of the arcs for early paths
+#   and the greatest for late ones, so each pin pair keeps one entry of the least early and
+#   the greatest late delay over all its entries, conditional or not.
+# - Timing checks would be fixed at the slews of the session that wrote them, where the
+#   graph computes each from the slews at the pins, as flat timing does (a hold of 8.0 ps
+#   from the SDF against 11.6 ps from the library at one register, 4.6 ps of the view's
+#   input hold at drv_sq_ready, compare_views at SS in checks_15). They are left out, and
+#   no derate applies to them.
+proc sdf_values {text} {
+    set values {}
+    foreach {-> value} [regexp -all -inline {\(([-0-9.]*(?:::[-0-9.]+)?)\)} $text] {
+        lappend values $value
+    }
+    return $values
+}
+proc sdf_merge {values more} {
+    if {[llength $values] == 1 && [llength $more] == 2} {
+        set values [list [lindex $values 0] [lindex $values 0]]
+    }
+    if {[llength $more] == 1 && [llength $values] == 2} {
+        set more [list [lindex $more 0] [lindex $more 0]]
+    }
+    set merged {}
+    foreach value $values other $more {
+        if {$value eq ""} {
+            lappend merged $other
+        } elseif {$other eq ""} {
+            lappend merged $value
+        } else {
+            lassign [split [string map {:: :} $value] :] low high
+            lassign [split [string map {:: :} $other] :] other_low other_high
+            lappend merged "[expr {min($low, $other_low)}]::[expr {max($high, $other_high)}]"
+        }
+    }
+    return $merged
+}
+proc sdf_scaled {values early late} {
+    set text ""
+    foreach value $values {
+        if {$value eq ""} {
+            append text " ()"
+        } else {
+            lassign [split [string map {:: :} $value] :] low high
+            append text [format " (%.6f::%.6f)" [expr {$low * $early}] [expr {$high * $late}]]
+        }
+    }
+    return $text
+}
 set source [open $sdf.raw]
 set target [open $sdf w]
 set kind net
-set checks 0
+set skip 0
+set paths {}
+set conditional_entries 0
+set check_entries 0
 while {[gets $source line] >= 0} {
+    if {$skip > 0} {
+        incr skip [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+        if {[regexp {^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD|SKEW)\M} $line]} {
+            incr check_entries
+        }
+        continue
+    }
     if {[regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
         set kind [expr {$cell_type eq $design ? "net" : "cell"}]
-    } elseif {[string match "*(TIMINGCHECK*" $line]} {
-        set checks 1
-    } elseif {[string match "*(DELAY*" $line]} {
-        set checks 0
-    } elseif {!$checks && [string match "*::*" $line]} {
         set early $derate($kind,early)
         set late $derate($kind,late)
         if {$kind eq "cell" && [info exists derate(cell,$cell_type,early)]} {
             set early $derate(cell,$cell_type,early)
             set late $derate(cell,$cell_type,late)
         }
-        set scaled ""
-        while {[regexp -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line match low high]} {
-            append scaled [string range $line 0 [lindex $match 0]-1]
-            set low [expr {[string range $line {*}$low] * $early}]
-            set high [expr {[string range $line {*}$high] * $late}]
-            append scaled [format "(%.6f::%.6f)" $low $high]
-            set line [string range $line [lindex $match 1]+1 end]
+    } elseif {[regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
+        set skip 1
+        continue
+    } elseif {[regexp {^\s*\(COND } $line]} {
+        incr conditional_entries
+        continue
+    } elseif {[regexp {^\s*\(IOPATH (.+?)((?: \((?:[-0-9.]+::[-0-9.]+)?\))+)\)+\s*$} $line -> pins values]} {
+        set values [sdf_values $values]
+        if {![dict exists $paths $pins]} {
+            dict set paths $pins $values
+        } else {
+            dict set paths $pins [sdf_merge [dict get $paths $pins] $values]
         }
-        set line $scaled$line
+        continue
+    } elseif {[string match "*IOPATH*" $line] || [string match "*COND*" $line]} {
+        error "views: SDF line not read: $line"
+    } elseif {[dict size $paths] && [regexp {^\s*\)\s*$} $line]} {
+        # the end of the cell's delays
+        dict for {pins values} $paths {
+            puts $target "    (IOPATH $pins[sdf_scaled $values $early $late])"
+        }
+        set paths {}
+    } elseif {[string match "*(INTERCONNECT *" $line]} {
+        if {![regexp {^(\s*\(INTERCONNECT \S+ \S+)((?: \((?:[-0-9.]+::[-0-9.]+)?\))+)\)\s*$} $line -> head values]} {
+            error "views: SDF line not read: $line"
+        }
+        set line "$head[sdf_scaled [sdf_values $values] $early $late])"
+    } elseif {[string match "*::*" $line] && ![regexp {^\s*\((VOLTAGE|PROCESS|TEMPERATURE) } $line]} {
+        error "views: SDF line not read: $line"
     }
     puts $target $line
 }
 close $source
 close $target
+if {$skip != 0 || [dict size $paths]} {
+    error "views: the SDF ends inside an entry"
+}
+puts "views: $corner SDF read back with $conditional_entries conditional delays merged into their pins' entries and $check_entries timing checks left out"
 file delete $sdf.raw
-# The SDF holds every conditional arc of a cell, but the timing graph only the default one,
-# so the others are not found when it is read back.
-suppress_message STA 191
 read_sdf $sdf
-unsuppress_message STA 191
 file delete $sdf
 unset_timing_derate
 
