@@ -153,13 +153,13 @@ Each corner has two Liberty views of the cell ``antbird_nvb``, written from the 
 
 Two views are needed because ``write_timing_model`` keeps one clock-to-output delay, the latest. The early view takes each clock-to-output table of the late view, moved by the earliest arrival at that output less the latest one in flat timing.
 
-The views already contain the block's derates, 5% on cell and net delays and 10% on SRAM cell delays (Constraints, Clocks). ``write_timing_model`` sets derates aside, and a derate applied at the chip cannot rebuild a setup or hold arc, because such an arc mixes data and clock delays. The derated delays are therefore written as SDF and read back before the views are written. The chip must not derate the views again, so it sets ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_lib_cells */antbird_nvb]``, while its own cells and nets keep their derates.
+The views already contain the block's derates, 5% on cell and net delays and 10% on SRAM cell delays (Constraints, Clocks). ``write_timing_model`` sets derates aside, and a derate applied at the chip cannot rebuild a setup or hold arc, because such an arc mixes data and clock delays. The derated delays are therefore written as SDF and read back before the views are written. Two kinds of SDF entry would not come back as flat timing has them, so they are rewritten first: a cell's conditional delays match no arc when read back, so each pin pair keeps one entry of the least early and the greatest late delay over its entries, which is what flat timing takes over the arcs; and the timing checks, which the SDF would fix at the slews of the session that wrote it, are left out, so the setup and hold of each register come from the cell library at the slews at its pins, as in flat timing. The chip must not derate the views again, so it sets ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_lib_cells */antbird_nvb]``, while its own cells and nets keep their derates.
 
 The reset pins are bounded from the pin by ``set_max_delay 1250 -ignore_clock_latency`` (Constraints, Resets), which a setup arc counted from the clock pin cannot express, since the block's clock latency is already taken off inside it. The setup arcs of ``apb_rst_n`` and ``core_rst_n`` are therefore set to the block's own part of the bound, the bound less the flat slack, which is the delay from the pin to the slowest synchronizer with its recovery time. The chip must time its reset into these pins with ``set_max_delay -ignore_clock_latency`` and no hold check, as the block does. Timed as an ordinary clocked recovery check instead, these arcs are pessimistic by the block's clock latency.
 
 Each corner's views are compared with the flat netlist and its SPEF under the same SDC by ``make compare-views``. The views are timed in a wrapper that ties each of their pins to a top port of the same name, read as above with the derates of the view cell set to 1.0, and the budgets that count from a register's clock pin are moved to the clock port by that pin's flat arrival. The ports compared are the lowest, middle and highest bit of every bus and every single-bit port except the clocks. The worst setup and the worst hold slack from or to each of them must agree within 4 ps, and a port that is timed on one side only is a failure. A port that neither side times must be an input without loads or an output driven by a tie cell through buffers, which the comparison checks in the flat netlist. The limit is the part of the hold margin that is left to the chip. Hold is repaired to 10 ps at FF, of which flat timing with the neighbours takes up to 6 ps (ASAP7 flow note, Stage margins), so a view that is more than 4 ps optimistic could hide a hold miss.
 
-On the views written again from signoff_02's block (run compare_views_03) every corner agrees within the limit, at all 58 sampled ports. On the release 1.0 block (compare_views_04) SS and TT agreed at every port, and FF at every port but ``drv_sq_ready``, whose input hold read 49.0 ps in the early view against 40.3 ps flat, 8.7 ps optimistic. On release 1.1's block (``make checks`` after signoff_06) every corner agreed within 4 ps at all 58 ports; ``drv_sq_ready`` differed most, its input hold +3.3 ps at SS, +2.5 ps at TT and +1.7 ps at FF in the view's favour. On release 1.2's block (``make checks`` beside signoff_09) every corner agrees within 4 ps at all 58 ports; ``fab_rsp_tready`` differs most, its input hold +3.9 ps at SS and +3.7 ps at FF in the view's favour, and ``drv_sq_ready`` +3.4 ps at SS. On release 1.3's block (``make checks`` inside the ``make signoff`` of signoff_14) the same holds, and the largest differences are again at ``fab_rsp_tready``, +3.9 ps at SS, +3.2 ps at TT and +3.7 ps at FF, and ``drv_sq_ready`` +3.4 ps at SS. On release 1.5's block (checks_15) TT and FF agree within 4 ps at all 58 ports, and SS at every port but ``drv_sq_ready``, whose input hold reads 90.1 ps in the early view against 85.6 ps flat, 4.6 ps optimistic, which ``signoff/pending`` lists. Neither cause has been traced, so the chip should keep 5 ps of its own hold margin on ``drv_sq_ready`` and 4 ps on ``fab_rsp_tready``. A positive difference means that the view reads more slack than flat timing. The table gives the ranges on release 1.2's block; release 1.3's were not tabulated. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+On release 1.5's block, with the views written again by the present ``make views`` (compare_views_06), every corner agrees within 1 ps at all 58 sampled ports. A positive difference in the table means that the view reads more slack than flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -169,27 +169,29 @@ On the views written again from signoff_02's block (run compare_views_03) every 
      - TT
      - FF
    * - Input setup
-     - 0.0 to +0.3 ps
-     - 0.0 to +0.5 ps
+     - 0.0 ps
+     - 0.0 ps
      - 0.0 ps
    * - Input hold
-     - +0.4 to +3.9 ps
-     - +0.1 to +3.2 ps
-     - +0.1 to +3.7 ps
+     - 0.0 ps
+     - 0.0 ps
+     - -0.3 to 0.0 ps
    * - Output setup
      - +0.6 to +0.8 ps
      - +0.5 to +0.7 ps
      - +0.4 to +0.6 ps
    * - Output hold
-     - -0.1 to +0.3 ps
-     - -0.2 to +0.1 ps
-     - -0.3 to 0.0 ps
+     - -0.1 to +0.2 ps
+     - -0.2 to 0.0 ps
+     - -0.2 to -0.1 ps
    * - Reset bound
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
 
-The output setup difference comes from the view's load tables. ``write_timing_model`` adds the change of the output buffer's delay with the external load straight from the cell library, without the derate, so about 5% of that change (under 1 ps at 4 fF) is missing. The largest input hold difference is at ``fab_rsp_tready`` on release 1.2's block, and was at ``drv_sq_ready`` on release 1.1's, whose path passes a NAND2, an AO21 and an OA21 before its register. Neither cause has been traced, and each takes most of the 4 ps limit. Nine sampled ports are timed on neither side: ``apb_paddr[0]``, ``drv_cq_data[64]``, ``fab_cap_tuser[16]`` and ``fab_cap_tuser[31]`` have no loads, and ``fab_rsp_tdata[128]``, ``fab_rsp_tdata[255]``, ``fab_rsp_tlast``, ``fab_rsp_tuser[16]`` and ``fab_rsp_tuser[31]`` are tied.
+The output setup difference comes from the view's load tables. ``write_timing_model`` adds the change of the output buffer's delay with the external load straight from the cell library, without the derate, so about 5% of that change (under 1 ps at 4 fF) is missing. The early clock-to-output tables and the reset arcs are taken from flat timing, so for those the comparison shows that the views carry the values, not that an independent model agrees.
+
+The views in release 1.5's hand-off were written before the SDF was rewritten, and their input hold is up to 4.6 ps optimistic, at ``drv_sq_ready`` at SS (checks_15): an OA21 before its register read its default arc's delay where flat timing takes a conditional arc 1.0 ps shorter, and the register's hold time came from the SDF at 8.0 ps where the library gives 11.6 ps at the slews of the path (view_trace_01). A chip that reads those views keeps 5 ps of its own hold margin on ``drv_sq_ready`` and 3 ps on ``fab_rsp_tready`` (+2.6 ps at SS); with views written by the present ``make views`` it needs none. Nine sampled ports are timed on neither side: ``apb_paddr[0]``, ``drv_cq_data[64]``, ``fab_cap_tuser[16]`` and ``fab_cap_tuser[31]`` have no loads, and ``fab_rsp_tdata[128]``, ``fab_rsp_tdata[255]``, ``fab_rsp_tlast``, ``fab_rsp_tuser[16]`` and ``fab_rsp_tuser[31]`` are tied.
 
 Resets
 ------

@@ -8,6 +8,8 @@ The metal repair stage checks its names before it reads the parasitics, so that 
 
 ``make checks-fail`` on release 1.5's block (checks_fail_07, at commit 7123e6d) stopped at the SLVT case: its edit tried to change the master of a clock trunk buffer, which the thirteenth pass marks dont_touch, and the database refused (ODB-0368) before the check ran. Every case before it failed as expected, the two of the metal repair among them. The case now leaves dont_touch cells alone (commit 355271c), and the cases from it on were run on the same block by a copy of the target that starts there (checks_fail_08): all nine failed as expected, the SLVT case at 52.7% above the 35% cap, and the crossing check on the late hold clock gate, which before had been seen failing only on a tree-stage database, now on the finished block.
 
+The views stage rewrites the SDF through which it folds the derates before reading it back: each pin pair's conditional delays are merged into one entry of the least early and the greatest late delay, and the timing checks are left out (commit 58f864d). The views that it writes from release 1.5's block agree with flat timing within 0.8 ps at every corner (compare_views_06, runs/views_01.rst), where the hand-off's views read the input hold of ``drv_sq_ready`` 4.6 ps optimistic at SS. The release's hand-off keeps the views of its tag.
+
 Release 1.5
 -----------
 

@@ -4,7 +4,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 ![The finished block: SRAM macros in a row along the south edge, standard cells, the north pins, and the vertical signal layers M3, M5 and M7 (runs/layout_final.png, block of release 1.5, signoff_21)](runs/layout_final.png)
 
-Release 1.5 is the block of the repaired RTL. It passes the sign-off command and is not signed off: three of the project's own checks fail on it, the RC correlation of requirement 5, the tree stage's margin of requirement 6 and the hand-off views against flat timing at SS (each listed under Status and in `signoff/pending`), and it was built in two steps, not by one `make signoff`. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15).
+Release 1.5 is the block of the repaired RTL. It passes the sign-off command and is not signed off: three of the project's own checks fail on it, the RC correlation of requirement 5, the tree stage's margin of requirement 6 and its hand-off views against flat timing at SS (each listed under Status; the views stage now writes views of the same block that pass, so that row has left `signoff/pending`), and it was built in two steps, not by one `make signoff`. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15).
 
 ## Targets and results
 
@@ -108,13 +108,12 @@ Open, and weaknesses found:
 
 - The RC correlation of requirement 5: 25 of the 200 worst endpoints by extraction, and 71 by estimate, beyond 20 ps on route_21 (rc_decomp_04), up to 41.3 ps, against 18 and 18 on route_20 (rc_decomp_03). The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
 - The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 135 of the thirteenth pass's 293 minutes of flow, so a small functional change cannot be made with it (the metal repair keeps every other wire, but adds no cell), and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
-- The views of release 1.5's block against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed; every other sampled port lies within 4 ps (checks_15). Listed in `signoff/pending`, not traced.
+- The views in release 1.5's hand-off against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed (checks_15). The cause was the SDF through which the views stage folds the derates: conditional delays that match no arc when read back, and timing checks fixed at the writing session's slews (view_trace_01, runs/views_01.rst). The stage now rewrites both, and the views that it writes from the same block agree with flat timing within 0.8 ps at every corner (compare_views_06); release 1.5's hand-off still holds the earlier views.
 - The ECO's SRAM rule inserts a buffer only where an SRAM has none, and the tree stage places each SRAM's buffer from estimated arrivals. On the thirteenth pass the bank 3 SRAM's buffer came to hang on a leaf with a 95.2 ps slew, and its clock pin ended +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps; the metal repair moved it by name (clock_trace_01). No rule of the flow finds such a buffer on a block laid out again.
 - The router's last pass reported 0 violations on the ECO's database while its own check of that database shows a corner spacing violation (drc_probe_01). The flow runs no full-block check of its own after routing, so such a violation is found only by sign-off.
 - The stage margin of the tree stage in requirement 6: the thirteenth pass ends the stage at -7.8 ps against -5 ps (cts_43), at a copy of the release clock gate's enable, whose gate is clocked 152 ps before the registers that launch the path. The stage's hold repair and legalization take 5.4 ps after its setup repair; a second setup repair after them ends the stage at -1.0 ps on the same placement (cts_44), but it is not in the flow, because it changes every later stage of release 1.5's block. Placement and global route meet their margins.
 - The free registers are delayed to the registers' mean by balancing buffers, which moves their launches later against gated captures. In the eleventh pass the failing path began behind two of them (82.3 ps); no pass has measured what balancing costs or gains in setup overall.
 - The project's clock check and the ECO's port skew rule count from different means: the check from each register's midpoint of early and late arrival, as the port budgets and sign-off do (clock_mean_01), the ECO from the late arrivals, since it times both corners in one session. The ECO therefore aims 5 ps inside the check's limit.
-- `fab_rsp_tready` was the port where the views and flat timing differ most on signoff_14's block (3.9 ps of input hold at SS in the view's favour, against the 4 ps allowed), and why has not been traced; on the twelfth pass's block every port is within 4 ps.
 - The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates.
 - An overflowed write over more than one zone holds every read of its namespace until it completes, as the interface allows, where a last zone kept for each tag would hold only the reads of its zones. One flop a tag does it instead of twelve, which keeps the block inside the frozen outline.
 - A write to NS_CONTROL that clears the valid bit and changes the zoned bit or drive queue can reach one command half applied, because the valid bit takes effect a cycle later. The interface tells software to clear valid in a write of its own; no test covers it.
