@@ -75,9 +75,9 @@ write_sdf -digits 6 -no_timestamp $sdf.raw
 #   the greatest late delay over all its entries, conditional or not.
 # - Timing checks would be fixed at the slews of the session that wrote them, where the
 #   graph computes each from the slews at the pins, as flat timing does (a hold of 8.0 ps
-#   from the SDF against 11.6 ps from the library at one register, 4.6 ps of the view's
-#   input hold at drv_sq_ready, compare_views at SS in checks_15). They are left out, and
-#   no derate applies to them.
+#   from the SDF against 11.6 ps from the library at one register, which with the OA21
+#   made a view's input hold 4.6 ps optimistic at SS on that block). They are left out,
+#   and no derate applies to them.
 proc sdf_values {text} {
     set values {}
     foreach {-> value} [regexp -all -inline {\(([-0-9.]*(?:::[-0-9.]+)?)\)} $text] {
