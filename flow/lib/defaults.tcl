@@ -25,9 +25,11 @@ set grt_setup_target_ps 30
 
 # metal repair
 # Clock buffers whose input the metal repair stage moves up their clock path, as pairs of
-# buffer and net, and nets whose wires it draws again after the ECO. None by default.
+# buffer and net, and nets whose wires it draws again after the ECO. None by default, and
+# no offset, so that no SRAM clock buffer is moved by rule.
 set metal_repair_clock_inputs {}
 set metal_repair_nets {}
+set metal_repair_sram_offset_ps ""
 
 # checks
 # Stage margins, the worst setup slack at SS that each stage must leave. Every later stage

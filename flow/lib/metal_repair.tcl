@@ -10,7 +10,9 @@ set spef [file rootname $::env(OUTPUT)].spef
 #   the buffer's input is moved to that net. The two nets that change are routed again
 #   from new global routes.
 # - metal_repair_nets: nets whose wires are taken away and drawn again on their own guides.
-# Every other wire and guide is left as it is. With nothing named, the ECO's database is
+# - metal_repair_sram_offset_ps: SRAM clock buffers found late by the rule below are moved
+#   in the same way.
+# Every other wire and guide is left as it is. With nothing to change, the ECO's database is
 # written unchanged.
 
 read_db $::env(INPUT)
@@ -98,8 +100,81 @@ foreach corner $timing_corners {
 }
 lassign [slacks] setup_before hold_before
 
+# late SRAM clocks
+# The tree stage places each SRAM's own buffer from estimated arrivals, and on a routed
+# block one can still come late. An SRAM clock pin that arrives more than
+# metal_repair_sram_offset_ps after its clock's registers at SS gets its buffer's input
+# moved up its own path, through clock buffers only, to the net that brings the pin
+# nearest the registers' mean, with the buffer's delay taken as it stands.
+if {$metal_repair_sram_offset_ps ne ""} {
+    set named [lmap move $moves {[lindex $move 0] getName}]
+    set checked 0
+    for {set index 1} {[set inst [$block findInst clock_macro_buffer_$index]] ne "NULL"} {incr index} {
+        if {[$inst getName] in $named} continue
+        set input [$inst findITerm A]
+        set output [$inst getFirstOutput]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+            error "metal repair: [$inst getName] is not connected"
+        }
+        set sram_pins {}
+        foreach term [[$output getNet] getITerms] {
+            if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} {
+                lappend sram_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            }
+        }
+        if {[llength $sram_pins] == 0} continue
+        set clocks [get_property [lindex $sram_pins 0] clocks]
+        set register_pins {}
+        foreach pin [all_registers -clock_pins -clock $clocks] {
+            if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                lappend register_pins $pin
+            }
+        }
+        if {[llength $register_pins] == 0} {
+            error "metal repair: no registers on the clock of [$inst getName]"
+        }
+        set sum 0.0
+        foreach pin $register_pins {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        set mean [expr {$sum / [llength $register_pins]}]
+        set latest [tcl::mathfunc::max {*}[lmap pin $sram_pins {get_property $pin arrival_max_rise}]]
+        set offset [expr {$latest - $mean}]
+        incr checked
+        if {$offset <= $metal_repair_sram_offset_ps} continue
+
+        set start [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        set best [$input getNet]
+        set best_offset $offset
+        set net [$input getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            if {$net ne [$input getNet]} {
+                set arrival [get_property [get_pins [$source getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+                set expected [expr {$offset - ($start - $arrival)}]
+                if {abs($expected) < abs($best_offset)} {
+                    set best $net
+                    set best_offset $expected
+                }
+            }
+            if {[[$source getMaster] getName] ni $tech_clock_buffers || [$source isDoNotTouch]} break
+            set upper [$source findITerm A]
+            if {$upper eq "NULL" || [$upper getNet] eq "NULL" || [[$upper getNet] getSigType] ne "CLOCK"} break
+            set net [$upper getNet]
+        }
+        puts [format "metal repair: %s pin %.1f ps after the registers' mean of %.1f ps at SS, against %s ps; %s"             [$inst getName] $offset $mean $metal_repair_sram_offset_ps \
+            [expr {$best eq [$input getNet] ? "no net up its path comes nearer" : [format "moved to %s, expected %+.1f ps" [$best getName] $best_offset]}]]
+        if {$best ne [$input getNet]} {
+            lappend moves [list $inst $input $best]
+        }
+    }
+    puts "metal repair: $checked SRAM clock buffers checked against $metal_repair_sram_offset_ps ps"
+}
+
 if {[llength $nets] == 0 && [llength $moves] == 0} {
-    puts "metal repair: nothing named, the ECO's database is kept"
+    puts "metal repair: nothing to change, the ECO's database is kept"
     write_db $::env(OUTPUT)
     file copy -force $::env(SPEF) $spef
     exit 0

@@ -182,6 +182,14 @@ set eco_slew_margin_pct 10
 set metal_repair_clock_inputs {}
 set metal_repair_nets {}
 
+# An SRAM clock pin more than 40 ps after the registers' mean at SS has its buffer moved up
+# its path. The project's clock check allows 50 ps, and the finished blocks of the twelfth
+# pass and of release 1.5 came to +34.9 and +31.7 ps, which the rule leaves alone. On the
+# thirteenth pass's ECO database the rule finds the bank 3 SRAM at +59.8 ps and moves its
+# buffer to clknet_0_clock_trunk_3_4_regs, the net that the hand list named for release 1.5
+# (sram_rule_01).
+set metal_repair_sram_offset_ps 40
+
 # finish
 # Fill uses the plain filler cells only. Decap cells placed after routing can break
 # spacing to the wires already drawn beside them.
