@@ -141,6 +141,10 @@ if {$metal_repair_sram_offset_ps ne ""} {
         set latest [tcl::mathfunc::max {*}[lmap pin $sram_pins {get_property $pin arrival_max_rise}]]
         set offset [expr {$latest - $mean}]
         incr checked
+        if {$checked == 1 || $offset > $worst} {
+            set worst $offset
+            set worst_name [$inst getName]
+        }
         if {$offset <= $metal_repair_sram_offset_ps} continue
 
         set start [get_property [get_pins [$inst getName]/A] arrival_max_rise]
@@ -170,7 +174,11 @@ if {$metal_repair_sram_offset_ps ne ""} {
             lappend moves [list $inst $input $best]
         }
     }
-    puts "metal repair: $checked SRAM clock buffers checked against $metal_repair_sram_offset_ps ps"
+    if {$checked == 0} {
+        error "metal repair: no SRAM clock buffer found to check"
+    }
+    puts [format "metal repair: %d SRAM clock buffers checked against %s ps, the latest %s at %+.1f ps" \
+        $checked $metal_repair_sram_offset_ps $worst_name $worst]
 }
 
 if {[llength $nets] == 0 && [llength $moves] == 0} {
