@@ -64,7 +64,7 @@ The tools needed are those installed on the team's ASAP7 machine: `signoff` (the
 | --- | --- |
 | `make ci` | The test command. Checks that no shared flow file names the block, then runs `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, placement with scan stitching, into `build/antbird_nvb/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make metal`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, the metal repair (clock inputs moved and nets drawn again, as the block's setup names them), fill and GDS, and the hand-off views (LEF, early and late Liberty a corner at a time, netlist, SPEF, SDC) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make metal`, `make finish`, `make views` | The later stages: clock tree, global route, detailed route, the scripted ECO on the routed database, the metal repair (clock inputs moved and nets drawn again, as the block's setup names them, and late SRAM clock buffers moved by rule), fill and GDS, and the hand-off views (LEF, early and late Liberty a corner at a time, netlist, SPEF, SDC) |
 | `make checks`, `make checks-fail` | The project's own checks of a finished block (RC correlation, stage margins, SLVT share, clock arrival, utilization, reset and scan simulations, the testbench that reaches inside the design, the views' read-back and the comparison of the early and late views with flat timing within 4 ps), and each on its bad input |
 | `make bench-internal` | The bench's runs in a testbench that wraps the sign-off bench and reaches inside the design: the APB bridge's capture order and the counters' carry into their high words |
 | `make violation-map` | Maps a detailed route's violations against macros, port buffers, clock gates, taps and the grid's via stacks, as a table and a picture under `runs/` |
@@ -102,14 +102,14 @@ The clock tree stage builds `core_clk`'s trunk from the floorplan: three levels 
 
 The ECO (`make eco`) runs twice on the routed database. Each round sizes and moves clock cells (this block's `eco_clock.tcl`), repairs slew, setup (to 25 ps) and hold with the nets that it makes estimated from their placement and all others from the extraction, legalizes only what changed, removes every signal wire, takes the changed nets' guides from a full global route and gives the untouched nets back the guides that they were routed on (commit 80bfb81), and routes every signal net again in detail. The second round repairs on the first round's own extraction. Clock drivers and sinks move in the first round only (286f606), and a driver that a round moves, or whose sinks it changes, is sized only by the next round. Each round writes every clock trunk net's wire and guide length by layer. On the trunk's tree the ECO's SRAM buffer, stray sink and leaf move rules make no edit (eco_51, eco_52); they stay as a fallback for a tree that the tree builder grows alone.
 
-The metal repair (`make metal`) follows the ECO and changes no cell. It moves a clock buffer's input up its own clock path and draws again the wires of named nets, on new global routes where a connection changed and on their own guides elsewhere, leaving every other wire as it is; the block's setup names both lists with their reasons, and the stage stops if a name no longer matches. For release 1.5 it moves the bank 3 SRAM's clock buffer from a leaf of the register tree to the net one level up (clock_trace_01, clock_edit_01) and draws again the two nets of the corner spacing violation of signoff_19. These names belong to release 1.5's layout, built at commit cb6b006 with the stage at commit 51f5716; a block laid out again will need its own list, or none.
+The metal repair (`make metal`) follows the ECO and changes no cell. It moves a clock buffer's input up its own clock path and draws again the wires of named nets, on new global routes where a connection changed and on their own guides elsewhere, leaving every other wire as it is. The block's setup names both lists with their reasons, and the stage stops if a name no longer matches. It also moves, by rule, the buffer of any SRAM whose clock pin arrives more than 40 ps after the registers' mean at SS once extracted, to the net up its path that brings the pin nearest the mean. For release 1.5 the lists moved the bank 3 SRAM's clock buffer from a leaf of the register tree to the net one level up (clock_trace_01, clock_edit_01) and drew again the two nets of the corner spacing violation of signoff_19. Those names belong to release 1.5's layout and have been taken out of the block's setup. On that pass's ECO database the rule finds the same SRAM at +59.8 ps and picks the same net, and on release 1.5's finished block it moves nothing, the latest SRAM being at +30.4 ps (sram_rule_01).
 
 Open, and weaknesses found:
 
 - The RC correlation of requirement 5: 25 of the 200 worst endpoints by extraction, and 71 by estimate, beyond 20 ps on route_21 (rc_decomp_04), up to 41.3 ps, against 18 and 18 on route_20 (rc_decomp_03). The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
 - The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 135 of the thirteenth pass's 293 minutes of flow, so a small functional change cannot be made with it (the metal repair keeps every other wire, but adds no cell), and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
 - The views in release 1.5's hand-off against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed (checks_15). The cause was the SDF through which the views stage folds the derates: conditional delays that match no arc when read back, and timing checks fixed at the writing session's slews (view_trace_01, runs/views_01.rst). The stage now rewrites both, and the views that it writes from the same block agree with flat timing within 0.8 ps at every corner (compare_views_06); release 1.5's hand-off still holds the earlier views.
-- The ECO's SRAM rule inserts a buffer only where an SRAM has none, and the tree stage places each SRAM's buffer from estimated arrivals. On the thirteenth pass the bank 3 SRAM's buffer came to hang on a leaf with a 95.2 ps slew, and its clock pin ended +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps; the metal repair moved it by name (clock_trace_01). No rule of the flow finds such a buffer on a block laid out again.
+- The tree stage places each SRAM's buffer from estimated arrivals. On the thirteenth pass the bank 3 SRAM's buffer came to hang on a leaf with a 95.2 ps slew, and its clock pin ended +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps (clock_trace_01). The metal repair's rule now finds such a buffer after the ECO, but the rule has only been run up to its choice of net on that pass's database (sram_rule_01), not through its routing; its move is the one that metal_02 routed by name.
 - The router's last pass reported 0 violations on the ECO's database while its own check of that database shows a corner spacing violation (drc_probe_01). The flow runs no full-block check of its own after routing, so such a violation is found only by sign-off.
 - The stage margin of the tree stage in requirement 6: the thirteenth pass ends the stage at -7.8 ps against -5 ps (cts_43), at a copy of the release clock gate's enable, whose gate is clocked 152 ps before the registers that launch the path. The stage's hold repair and legalization take 5.4 ps after its setup repair; a second setup repair after them ends the stage at -1.0 ps on the same placement (cts_44), but it is not in the flow, because it changes every later stage of release 1.5's block. Placement and global route meet their margins.
 - The free registers are delayed to the registers' mean by balancing buffers, which moves their launches later against gated captures. In the eleventh pass the failing path began behind two of them (82.3 ps); no pass has measured what balancing costs or gains in setup overall.
