@@ -1,7 +1,7 @@
 ASAP7 flow note
 ===============
 
-The flow is a Tcl library in ``flow/lib``, one script per stage, run by make for the block named by ``BLOCK``. A block's folder ``flow/blocks/<block>`` holds ``setup.tcl``, ``floorplan.tcl``, ``clock.tcl``, ``eco.tcl`` and, where needed, ``eco_clock.tcl``, with each key explained beside it, and its constraints are ``flow/constraints/<block>_<mode>.sdc``. The cell list is generated for every block alike. The RC tables, the stage margins and the setup targets of the three stages are the flow's defaults in ``flow/lib/defaults.tcl``, which every script reads before the block's ``setup.tcl``. A block that needs another value sets the same name in its setup file, with its reason, and that value is used. The floorplan sizes the core from the synthesized cells at ``core_utilization`` and ``outline_aspect``, unless the block fixes its outline with ``outline_die_um``, as this one does with the outline of its RTL freeze. Make hashes the settings, not the comments, of the sections that each stage reads in both files, so a stage reruns only when one of its values changes. The metal repair stage after the ECO reads two lists of its section, clock buffers whose input moves up their clock path and nets whose wires are drawn again; both are empty by default, and a block names cells and nets of one layout there, so the lists are emptied or renamed when the block is laid out again.
+The flow is a Tcl library in ``flow/lib``, one script per stage, run by make for the block named by ``BLOCK``. A block's folder ``flow/blocks/<block>`` holds ``setup.tcl``, ``floorplan.tcl``, ``clock.tcl``, ``eco.tcl`` and, where needed, ``eco_clock.tcl``, with each key explained beside it, and its constraints are ``flow/constraints/<block>_<mode>.sdc``. The cell list is generated for every block alike. The RC tables, the stage margins and the setup targets of the three stages are the flow's defaults in ``flow/lib/defaults.tcl``, which every script reads before the block's ``setup.tcl``. A block that needs another value sets the same name in its setup file, with its reason, and that value is used. The floorplan sizes the core from the synthesized cells at ``core_utilization`` and ``outline_aspect``, unless the block fixes its outline with ``outline_die_um``, as this one does with the outline of its RTL freeze. Make hashes the settings, not the comments, of the sections that each stage reads in both files, so a stage reruns only when one of its values changes. The metal repair stage after the ECO reads two lists of its section, clock buffers whose input moves up their clock path and nets whose wires are drawn again. Both are empty by default, and a block names cells and nets of one layout there, so the lists are emptied or renamed when the block is laid out again. The section's ``metal_repair_sram_offset_ps``, unset by default, moves by rule the buffer of every SRAM whose extracted clock arrival at SS lies more than that offset after its clock's registers' mean, which needs no names.
 
 Cell list
 ---------
