@@ -408,6 +408,8 @@ module antbird_nvb_tb;
   int apb_mode;
   bit apb_reset_during;
   bit apb_settling;
+  bit apb_core_quiet;
+  bit apb_untimed;
   bit apb_quiet;
   bit apb_float;
   bit apb_back_to_back;
@@ -417,6 +419,7 @@ module antbird_nvb_tb;
   logic [31:0] apb_expected_before;
   longint apb_edges;
   int apb_longest_zone_access;
+  int apb_longest_idle_zone_access;
   bit apb_done[int];
   logic [31:0] apb_result_data[int];
   bit apb_result_error[int];
@@ -438,6 +441,9 @@ module antbird_nvb_tb;
     apb_expected_before = 0;
     apb_edges = 0;
     apb_longest_zone_access = 0;
+    apb_longest_idle_zone_access = 0;
+    apb_core_quiet = 0;
+    apb_untimed = 0;
     apb_paddr = 0;
     apb_psel = 0;
     apb_penable = 0;
@@ -461,6 +467,7 @@ module antbird_nvb_tb;
     apb_start_cycle = cycle;
     apb_reset_during = 0;
     apb_float = 0;
+    apb_core_quiet = source.idle() && capsule_beats.size() == 0 && model.outstanding() == 0;
     apb_expected_before = model.stored_value(apb_current.address, model.first_alive());
     if (apb_current.write && apb_current.address == REG_CONTROL) control_write_pending = 1;
     if (apb_mode != 1 && apb_current.write && apb_current.address == REG_ZONE_COMMAND && apb_current.strobe == 4'hF &&
@@ -501,12 +508,18 @@ module antbird_nvb_tb;
         model.register_read(apb_current.address, data, error, apb_quiet);
       end
       // an access that follows another at once finds the crossing still busy
-      if (apb_current.address == REG_ZONE_COMMAND) begin
+      if (apb_untimed) begin
+      end else if (apb_current.address == REG_ZONE_COMMAND) begin
         if (total_cycles > apb_longest_zone_access) apb_longest_zone_access = total_cycles;
+        if (total_cycles > 24) bench_fail($sformatf("%s took %0d APB cycles, more than 24", access, total_cycles));
+        if (!apb_follows && !apb_settling && apb_core_quiet) begin
+          if (total_cycles > apb_longest_idle_zone_access) apb_longest_idle_zone_access = total_cycles;
+          if (total_cycles > 8) bench_fail($sformatf("%s with the crossing and the command path idle took %0d APB cycles, more than 8", access, total_cycles));
+        end
       end else if (apb_follows) begin
         if (total_cycles > apb_longest_following) apb_longest_following = total_cycles;
-      end else if (!apb_settling && total_cycles > 6) begin
-        bench_fail($sformatf("%s took %0d APB cycles, more than 6", access, total_cycles));
+      end else if (!apb_settling && total_cycles != 6) begin
+        bench_fail($sformatf("%s took %0d APB cycles, not 6", access, total_cycles));
       end
       apb_settling = 0;
     end
@@ -866,6 +879,7 @@ module antbird_nvb_tb;
 
     run_test(test_name);
 
+    if (apb_longest_idle_zone_access != 0) $display("note: longest ZONE_COMMAND access with the crossing and the command path idle: %0d APB cycles", apb_longest_idle_zone_access);
     if (bench_errors == 0) begin
       $display("note: test %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
