@@ -376,14 +376,19 @@
 
   // ordering: R1 sequences, an entry freed in the compare cycle, odd stalls, duplicate completion
 
-  task automatic r1_sequence(logic [63:0] base, int first_latency, int second_latency);
+  task automatic r1_sequence(logic [63:0] base, int first_latency, int second_latency, string label);
     int first_write = write_lba(NSID_PLAIN, base + 100, 8);
     int second_write;
+    int first_read;
+    int second_read;
     drive.latency_override[first_write] = first_latency;
-    void'(read_lba(NSID_PLAIN, base + 104, 1));
+    first_read = read_lba(NSID_PLAIN, base + 104, 1);
     second_write = write_lba(NSID_PLAIN, base + 500, 8);
     drive.latency_override[second_write] = second_latency;
-    void'(read_lba(NSID_PLAIN, base + 500, 1));
+    second_read = read_lba(NSID_PLAIN, base + 500, 1);
+    drain(label, 4000);
+    expect_release(first_read, {first_write}, label);
+    expect_release(second_read, {second_write}, label);
   endtask
 
   task automatic test_ordering();
@@ -399,39 +404,45 @@
     drive.jitter = 0;
 
     // R1: the read behind a stalled read must still see the write ahead of it
-    r1_sequence(64'h10_0000, 150, 400);
-    drain("R1", 3000);
+    r1_sequence(64'h10_0000, 150, 400, "R1");
 
     // the same behind many writes that found no entry
     for (int i = 0; i < 60; i++) begin
       int serial = write_lba(NSID_PLAIN, 64'h100_0000 + 64'(i) * 64'h1_0000, 4);
       drive.latency_override[serial] = 500;
     end
-    r1_sequence(64'h20_0000, 150, 400);
-    drain("R1 behind overflowed writes", 4000);
+    r1_sequence(64'h20_0000, 150, 400, "R1 behind overflowed writes");
 
     // with appends, whose ranges come from the pointer
     begin
       int first = append(1, 8);
       int second;
+      int first_read;
+      int second_read;
       drive.latency_override[first] = 150;
-      void'(read_lba(NSID_ZONED, zone_lba(1, 4), 1));
+      first_read = read_lba(NSID_ZONED, zone_lba(1, 4), 1);
       second = append(2, 8);
       drive.latency_override[second] = 400;
-      void'(read_lba(NSID_ZONED, zone_lba(2, 0), 1));
+      second_read = read_lba(NSID_ZONED, zone_lba(2, 0), 1);
       drain("R1 with appends", 3000);
+      expect_release(first_read, {first}, "R1 with appends");
+      expect_release(second_read, {second}, "R1 with appends");
     end
 
     // an entry freed in the cycle that the waiting read compares against it
     for (int gap = 0; gap < 32; gap++) begin
       int write_serial = write_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64, 8);
       int second;
+      int first_read;
+      int second_read;
       drive.latency_override[write_serial] = 1 + (gap % 3);
-      void'(read_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64 + 3, 2, 0, gap));
+      first_read = read_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64 + 3, 2, 0, gap);
       second = write_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64, 8);
       drive.latency_override[second] = 40 + gap;
-      void'(read_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64 + 7, 1));
+      second_read = read_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64 + 7, 1);
       drain("entry freed during the compare", 2000);
+      expect_release(first_read, {write_serial}, "entry freed during the compare");
+      expect_release(second_read, {second}, "entry freed during the compare");
     end
 
     // R9: odd stalls on every port, reads that wait odd numbers of cycles
@@ -486,6 +497,7 @@
     window_closing();
     window_widen_sweep();
     check_idle("window edges");
+    note_release("ordering");
   endtask
 
   // window: R2 rate with a long round trip, overflowed writes, reads of finished appends
@@ -974,20 +986,65 @@
     end
   endtask
 
+  // release of a held read, counted from the edge that accepts the last completion of the writes holding it;
+  // a read that leaves 11 cycles after its first beat was not held
+  int release_worst = -1;
+  int release_count = 0;
+
+  function automatic void expect_release(int read_serial, int writes[$], string label);
+    longint last_completion = -1;
+    command_record read_record;
+    int release_cycles;
+    if (!forwarded(read_serial)) begin
+      bench_fail($sformatf("%s: serial %0d was not forwarded once the writes holding it had completed", label, read_serial));
+      return;
+    end
+    foreach (writes[i]) begin
+      command_record write_record = record_of(writes[i], label);
+      if (write_record == null) return;
+      if (!write_record.completed) begin
+        bench_fail($sformatf("%s: read serial %0d was forwarded before write serial %0d completed", label, read_serial, writes[i]));
+        return;
+      end
+      if (write_record.completion_cycle > last_completion) last_completion = write_record.completion_cycle;
+    end
+    read_record = model.by_serial[read_serial];
+    if (read_record.valid_cycle <= read_record.first_beat_cycle + 11) return;
+    release_cycles = int'(read_record.valid_cycle - last_completion);
+    if (release_cycles > 12) begin
+      bench_fail($sformatf("%s: read serial %0d left %0d cycles after the completion that finished the last write holding it, more than 12",
+                           label, read_serial, release_cycles));
+    end
+    if (release_cycles > release_worst) release_worst = release_cycles;
+    release_count++;
+  endfunction
+
+  function automatic void note_release(string label);
+    $display("note: %s: %0d held reads timed, the latest left %0d cycles after its last completion", label, release_count, release_worst);
+  endfunction
+
   // each read in turn must wait at the head of the queue until the writes of its own group are released
   task automatic hold_then_release(int reads[$], int group_first[$], int group_count[$], int writes[$], string label);
+    int waited = 0;
     foreach (reads[i]) begin
-      int waited = 0;
+      waited = 0;
       while (!(arrived_serial(reads[i]) && (i == 0 || forwarded(reads[i - 1]))) && waited < 8000) begin
         @(negedge core_clk);
         waited++;
       end
+      if (i != 0) expect_release(reads[i - 1], writes[group_first[i - 1] : group_first[i - 1] + group_count[i - 1] - 1], label);
       wait_cycles(12);
       if (forwarded(reads[i])) begin
         bench_fail($sformatf("%s: read %0d was forwarded while the write it overlaps was held", label, i));
       end
       for (int k = 0; k < group_count[i]; k++) drive.release_held(writes[group_first[i] + k], 0);
     end
+    waited = 0;
+    while (!forwarded(reads[reads.size() - 1]) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    expect_release(reads[reads.size() - 1], writes[group_first[reads.size() - 1] : group_first[reads.size() - 1] + group_count[reads.size() - 1] - 1], label);
   endtask
 
   function automatic logic [63:0] aligned_lba(int low_bit, int high_bit);
@@ -1368,17 +1425,18 @@
     drive.hold[held[1]] = 1;
     drive.hold[held[2]] = 1;
     wait_held(held, "overflow zones");
+    // both wrapping reads meet zones 1,023 and 0, so each waits for both writes there
     must_wait.push_back(read_lba(NSID_PLAIN, (zone << 12) + 4, 3));
     must_wait.push_back(read_lba(NSID_PLAIN, (low_zone << 12) - 2, 3));
-    must_wait.push_back(read_lba(NSID_PLAIN, (high_zone << 12) + 4095, 3));
-    for (int i = 0; i < 3; i++) begin
-      group_first.push_back(i);
-      group_count.push_back(1);
-    end
-    hold_then_release(must_wait, group_first, group_count, held, "overflow zones");
+    reads.delete();
+    reads.push_back(read_lba(NSID_PLAIN, (high_zone << 12) + 4095, 3));
+    hold_then_release(must_wait, {0, 1}, {1, 2}, held, "overflow zones");
+    wait_responded(reads, "overflow zones");
+    expect_release(reads[0], held[1:2], "overflow zones, the second wrapping read");
     release_list(fillers);
     check_idle("overflow zones");
     overflow_spanning_writes();
+    note_release("overflow_zones");
   endtask
 
   // one overflowed write held at the drive; a read that overlaps it waits until its completion
