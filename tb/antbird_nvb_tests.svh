@@ -744,9 +744,27 @@
     end
   endtask
 
+  // The command right behind a Select All, offered at once, may be held for at most 520 cycles:
+  // it is accepted, and leaves when it is forwarded, at most that much later than with nothing ahead.
+  int select_all_worst = -1;
+
+  function automatic void expect_select_all_hold(int walk, int follower, string label);
+    command_record walk_record = record_of(walk, label);
+    command_record next_record = record_of(follower, label);
+    longint unheld_beat;
+    longint held;
+    if (walk_record == null || next_record == null) return;
+    unheld_beat = walk_record.first_beat_cycle + 2;
+    held = next_record.first_beat_cycle - unheld_beat;
+    if (next_record.valid_seen) held = next_record.valid_cycle - (unheld_beat + 11);
+    if (held > 520) bench_fail($sformatf("%s: the command behind the Select All was held %0d cycles, more than 520", label, held));
+    if (held > select_all_worst) select_all_worst = int'(held);
+  endfunction
+
   // M1: the command right behind a Select All reads the walk's result, in the first and last rows
 
   task automatic select_all_then_command();
+    int walk;
     int follower;
     int second;
     string label;
@@ -758,18 +776,20 @@
     write_zone(2, 50, 4000, ZONE_OPEN);
 
     label = "append to the last row right behind a Select All Finish";
-    void'(zone_send(0, ACTION_FINISH, 1));
+    walk = zone_send(0, ACTION_FINISH, 1);
     follower = append(1021, 1);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_rejected(follower, label);
     read_zone(1021);
     expect_zone(1021, 4000, 4000, ZONE_FULL, label);
 
     label = "appends to the last row right behind a Select All Reset";
-    void'(zone_send(0, ACTION_RESET, 1));
+    walk = zone_send(0, ACTION_RESET, 1);
     follower = append(1022, 4);
     second = append(1022, 4);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_written_at(follower, zone_lba(1022, 0), label);
     expect_written_at(second, zone_lba(1022, 4), label);
     read_zone(1022);
@@ -777,25 +797,28 @@
 
     label = "write to the first row right behind a Select All Finish";
     write_zone(2, 50, 4000, ZONE_OPEN);
-    void'(zone_send(0, ACTION_FINISH, 1));
+    walk = zone_send(0, ACTION_FINISH, 1);
     follower = write_lba(NSID_ZONED, zone_lba(2, 50), 1);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_rejected(follower, label);
     read_zone(2);
     expect_zone(2, 4000, 4000, ZONE_FULL, label);
 
     label = "append to the last row right behind a Select All Offline";
-    void'(zone_send(0, ACTION_OFFLINE, 1));
+    walk = zone_send(0, ACTION_OFFLINE, 1);
     follower = append(1023, 1);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_rejected(follower, label);
     read_zone(1023);
     expect_zone(1023, 0, 4000, ZONE_OFFLINE, label);
 
     label = "append to the first row right behind a Select All Reset";
-    void'(zone_send(0, ACTION_RESET, 1));
+    walk = zone_send(0, ACTION_RESET, 1);
     follower = append(0, 2);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_written_at(follower, zone_lba(0, 0), label);
     read_zone(0);
     expect_zone(0, 2, 4000, ZONE_OPEN, label);
@@ -803,12 +826,14 @@
     // the walks above left zone 1020 empty, which no Select All changes
     label = "Close of a last-row zone right behind a Select All Open";
     write_zone(1020, 9, 4000, ZONE_CLOSED);
-    void'(zone_send(0, ACTION_OPEN, 1));
+    walk = zone_send(0, ACTION_OPEN, 1);
     follower = zone_send(1020, ACTION_CLOSE);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_forwarded(follower, label);
     read_zone(1020);
     expect_zone(1020, 9, 4000, ZONE_CLOSED, label);
+    $display("note: the commands behind a Select All were held up to %0d cycles", select_all_worst);
   endtask
 
   // a Select All that arrives while an APB zone read crosses into the core
