@@ -18,6 +18,7 @@ module antbird_nvb_tb;
   logic core_rst_n;
   logic apb_rst_n;
   real core_period_ns;
+  real core_slow_ns;
   real apb_period_ns;
   real apb_phase_ns;
 
@@ -101,9 +102,10 @@ module antbird_nvb_tb;
   // clocks
   initial begin
     core_period_ns = 1.25;
+    core_slow_ns = 0.0;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_clk = 0;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever #(((core_slow_ns > 0.0) ? core_slow_ns : core_period_ns) / 2.0) core_clk = ~core_clk;
   end
 
   initial begin

@@ -368,6 +368,42 @@
       apb_wait_all({first_id, second_id});
       wait_walk();
     end
+
+    // The acknowledge of an access falls about three core cycles after its pready, before an access
+    // right behind it can start, so the bridge waits for it only with the core clock below a third of
+    // the APB clock's rate. Run the core at 12 ns for these accesses, with their times left unchecked.
+    apb_untimed = 1;
+    core_slow_ns = 12.0;
+    wait_cycles(4);
+    begin
+      int batch[$];
+      apb_back_to_back = 1;
+      for (int k = 0; k < 6; k++) begin
+        batch.push_back(apb_post(REG_NS_BASE + 12'h060 + 12'(4 * (k % 3)), k % 2, 32'h0A5A_0000 | 32'(k), 4'hF));
+      end
+      batch.push_back(apb_post(REG_ID, 0, 0, 4'h0));
+      apb_wait_all(batch);
+    end
+
+    // a core reset while the second access waits for the acknowledge of the first to fall
+    for (int trial = 0; trial < 4; trial++) begin
+      int first_id;
+      int second_id;
+      core_slow_ns = 12.0;
+      wait_cycles(4);
+      apb_back_to_back = 1;
+      first_id = apb_post(REG_NS_BASE + 12'h064, 0, 0, 4'h0);
+      second_id = apb_post(REG_ID, 0, 0, 4'h0);
+      while (!(apb_state != 0 && apb_current.id == second_id)) @(posedge apb_clk);
+      repeat (1 + trial) @(posedge apb_clk);
+      #(apb_period_ns * 0.3);
+      core_slow_ns = 0.0;
+      core_reset_now(48);
+      apb_wait_all({first_id, second_id});
+      wait_walk();
+    end
+    core_slow_ns = 0.0;
+    apb_untimed = 0;
     configure_standard(16);
     setup_mixed_zones(1, pointer);
     queue_mixed(200, 1, pointer, plain_next, 0, 0);
