@@ -108,14 +108,18 @@
     check_idle("workload");
     void'(stall_delta_zero("workload", stalls_before));
     if (drive.zone_errors != 0) bench_fail("workload: the drive saw writes away from its zone pointers");
-    local_error_mix();
+    local_error_mix(0);
+    local_error_mix(1);
     $display("FIGURE cmd_interval_cycles %0.3f", worst_interval);
   endtask
 
-  // local errors among forwarded reads, back to back, with completions from 1 to 600 cycles after their entries
-  task automatic local_error_mix();
-    string label = "zone Close of empty zones, reads and unmapped NSIDs";
+  // local errors among forwarded reads, back to back, with completions from 1 to 600 cycles after their entries;
+  // the fixed mix, or each command drawn from reads and five kinds of local error
+  task automatic local_error_mix(bit random_kinds);
+    string label = random_kinds ? "reads and five kinds of local error drawn at random" : "zone Close of empty zones, reads and unmapped NSIDs";
+    int total = random_kinds ? 1200 : 2400;
     int serials[$];
+    bit forwarded_kind[$];
     int late = 0;
     int worst = 0;
     longint span;
@@ -123,17 +127,23 @@
     drive.round_trip = 1;
     drive.jitter = 599;
     measure_start();
-    for (int i = 0; i < 2400; i++) begin
-      case (i % 4)
-        0: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, random_queue(), NSID_ZONED, zone_lba(40 + (i / 4) % 8, 0), 1, ACTION_CLOSE, 0), 0, 1));
-        1: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, random_queue(), 0, 1));
-        default: serials.push_back(read_lba(32'h0000_0009, 64'h100, 1, random_queue(), 0, 1));
+    for (int i = 0; i < total; i++) begin
+      int kind = random_kinds ? int'(bench_random.below(6)) : ((i % 4 == 0) ? 5 : ((i % 4 == 1) ? 0 : 2));
+      int queue = random_queue();
+      case (kind)
+        0: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, queue, 0, 1));
+        1: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, 8, 0, 1));
+        2: serials.push_back(read_lba(32'h0000_0009, 64'h100, 1, queue, 0, 1));
+        3: serials.push_back(send(make_capsule(OPCODE_ZONE_APPEND, queue, NSID_PLAIN, 64'h100, 1, 0, 0), 0, 1));
+        4: serials.push_back(read_lba(NSID_PLAIN, 64'h0001_0000_0000_0000 + 64'(i), 1, queue, 0, 1));
+        default: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, queue, NSID_ZONED, zone_lba(40 + (i / 4) % 8, 0), 1, ACTION_CLOSE, 0), 0, 1));
       endcase
+      forwarded_kind.push_back(kind == 0);
     end
     wait_until_idle(label, 20000);
     void'(measure_interval(label));
     span = measure_last - measure_first;
-    if (span != 4798) bench_fail($sformatf("%s: %0d cycles from the first capsule's beat 0 to the last's, expected 4798", label, span));
+    if (span != 2 * (total - 1)) bench_fail($sformatf("%s: %0d cycles from the first capsule's beat 0 to the last's, expected %0d", label, span, 2 * (total - 1)));
     if (measure_ready_low != 0) bench_fail($sformatf("%s: fab_cap_tready low for %0d cycles", label, measure_ready_low));
     foreach (serials[i]) begin
       command_record record = model.by_serial[serials[i]];
@@ -146,7 +156,7 @@
     if (late != 0) bench_fail($sformatf("%s: %0d forwarded commands took more than 12 cycles, up to %0d", label, late, worst));
     check_idle(label);
     foreach (serials[i]) begin
-      if (i % 4 == 1) expect_forwarded(serials[i], label);
+      if (forwarded_kind[i]) expect_forwarded(serials[i], label);
       else expect_rejected(serials[i], label);
     end
   endtask
