@@ -108,14 +108,18 @@
     check_idle("workload");
     void'(stall_delta_zero("workload", stalls_before));
     if (drive.zone_errors != 0) bench_fail("workload: the drive saw writes away from its zone pointers");
-    local_error_mix();
+    local_error_mix(0);
+    local_error_mix(1);
     $display("FIGURE cmd_interval_cycles %0.3f", worst_interval);
   endtask
 
-  // local errors among forwarded reads, back to back, with completions from 1 to 600 cycles after their entries
-  task automatic local_error_mix();
-    string label = "zone Close of empty zones, reads and unmapped NSIDs";
+  // local errors among forwarded reads, back to back, with completions from 1 to 600 cycles after their entries;
+  // the fixed mix, or each command drawn from reads and five kinds of local error
+  task automatic local_error_mix(bit random_kinds);
+    string label = random_kinds ? "reads and five kinds of local error drawn at random" : "zone Close of empty zones, reads and unmapped NSIDs";
+    int total = random_kinds ? 1200 : 2400;
     int serials[$];
+    bit forwarded_kind[$];
     int late = 0;
     int worst = 0;
     longint span;
@@ -123,17 +127,23 @@
     drive.round_trip = 1;
     drive.jitter = 599;
     measure_start();
-    for (int i = 0; i < 2400; i++) begin
-      case (i % 4)
-        0: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, random_queue(), NSID_ZONED, zone_lba(40 + (i / 4) % 8, 0), 1, ACTION_CLOSE, 0), 0, 1));
-        1: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, random_queue(), 0, 1));
-        default: serials.push_back(read_lba(32'h0000_0009, 64'h100, 1, random_queue(), 0, 1));
+    for (int i = 0; i < total; i++) begin
+      int kind = random_kinds ? int'(bench_random.below(6)) : ((i % 4 == 0) ? 5 : ((i % 4 == 1) ? 0 : 2));
+      int queue = random_queue();
+      case (kind)
+        0: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, queue, 0, 1));
+        1: serials.push_back(read_lba(NSID_PLAIN, 64'h70_0000 + 64'(i), 1, 8, 0, 1));
+        2: serials.push_back(read_lba(32'h0000_0009, 64'h100, 1, queue, 0, 1));
+        3: serials.push_back(send(make_capsule(OPCODE_ZONE_APPEND, queue, NSID_PLAIN, 64'h100, 1, 0, 0), 0, 1));
+        4: serials.push_back(read_lba(NSID_PLAIN, 64'h0001_0000_0000_0000 + 64'(i), 1, queue, 0, 1));
+        default: serials.push_back(send(make_capsule(OPCODE_ZONE_SEND, queue, NSID_ZONED, zone_lba(40 + (i / 4) % 8, 0), 1, ACTION_CLOSE, 0), 0, 1));
       endcase
+      forwarded_kind.push_back(kind == 0);
     end
     wait_until_idle(label, 20000);
     void'(measure_interval(label));
     span = measure_last - measure_first;
-    if (span != 4798) bench_fail($sformatf("%s: %0d cycles from the first capsule's beat 0 to the last's, expected 4798", label, span));
+    if (span != 2 * (total - 1)) bench_fail($sformatf("%s: %0d cycles from the first capsule's beat 0 to the last's, expected %0d", label, span, 2 * (total - 1)));
     if (measure_ready_low != 0) bench_fail($sformatf("%s: fab_cap_tready low for %0d cycles", label, measure_ready_low));
     foreach (serials[i]) begin
       command_record record = model.by_serial[serials[i]];
@@ -146,7 +156,7 @@
     if (late != 0) bench_fail($sformatf("%s: %0d forwarded commands took more than 12 cycles, up to %0d", label, late, worst));
     check_idle(label);
     foreach (serials[i]) begin
-      if (i % 4 == 1) expect_forwarded(serials[i], label);
+      if (forwarded_kind[i]) expect_forwarded(serials[i], label);
       else expect_rejected(serials[i], label);
     end
   endtask
@@ -368,6 +378,42 @@
       apb_wait_all({first_id, second_id});
       wait_walk();
     end
+
+    // The acknowledge of an access falls about three core cycles after its pready, before an access
+    // right behind it can start, so the bridge waits for it only with the core clock below a third of
+    // the APB clock's rate. Run the core at 12 ns for these accesses, with their times left unchecked.
+    apb_untimed = 1;
+    core_slow_ns = 12.0;
+    wait_cycles(4);
+    begin
+      int batch[$];
+      apb_back_to_back = 1;
+      for (int k = 0; k < 6; k++) begin
+        batch.push_back(apb_post(REG_NS_BASE + 12'h060 + 12'(4 * (k % 3)), k % 2, 32'h0A5A_0000 | 32'(k), 4'hF));
+      end
+      batch.push_back(apb_post(REG_ID, 0, 0, 4'h0));
+      apb_wait_all(batch);
+    end
+
+    // a core reset while the second access waits for the acknowledge of the first to fall
+    for (int trial = 0; trial < 4; trial++) begin
+      int first_id;
+      int second_id;
+      core_slow_ns = 12.0;
+      wait_cycles(4);
+      apb_back_to_back = 1;
+      first_id = apb_post(REG_NS_BASE + 12'h064, 0, 0, 4'h0);
+      second_id = apb_post(REG_ID, 0, 0, 4'h0);
+      while (!(apb_state != 0 && apb_current.id == second_id)) @(posedge apb_clk);
+      repeat (1 + trial) @(posedge apb_clk);
+      #(apb_period_ns * 0.3);
+      core_slow_ns = 0.0;
+      core_reset_now(48);
+      apb_wait_all({first_id, second_id});
+      wait_walk();
+    end
+    core_slow_ns = 0.0;
+    apb_untimed = 0;
     configure_standard(16);
     setup_mixed_zones(1, pointer);
     queue_mixed(200, 1, pointer, plain_next, 0, 0);
@@ -376,14 +422,19 @@
 
   // ordering: R1 sequences, an entry freed in the compare cycle, odd stalls, duplicate completion
 
-  task automatic r1_sequence(logic [63:0] base, int first_latency, int second_latency);
+  task automatic r1_sequence(logic [63:0] base, int first_latency, int second_latency, string label);
     int first_write = write_lba(NSID_PLAIN, base + 100, 8);
     int second_write;
+    int first_read;
+    int second_read;
     drive.latency_override[first_write] = first_latency;
-    void'(read_lba(NSID_PLAIN, base + 104, 1));
+    first_read = read_lba(NSID_PLAIN, base + 104, 1);
     second_write = write_lba(NSID_PLAIN, base + 500, 8);
     drive.latency_override[second_write] = second_latency;
-    void'(read_lba(NSID_PLAIN, base + 500, 1));
+    second_read = read_lba(NSID_PLAIN, base + 500, 1);
+    drain(label, 4000);
+    expect_release(first_read, {first_write}, label);
+    expect_release(second_read, {second_write}, label);
   endtask
 
   task automatic test_ordering();
@@ -399,39 +450,45 @@
     drive.jitter = 0;
 
     // R1: the read behind a stalled read must still see the write ahead of it
-    r1_sequence(64'h10_0000, 150, 400);
-    drain("R1", 3000);
+    r1_sequence(64'h10_0000, 150, 400, "R1");
 
     // the same behind many writes that found no entry
     for (int i = 0; i < 60; i++) begin
       int serial = write_lba(NSID_PLAIN, 64'h100_0000 + 64'(i) * 64'h1_0000, 4);
       drive.latency_override[serial] = 500;
     end
-    r1_sequence(64'h20_0000, 150, 400);
-    drain("R1 behind overflowed writes", 4000);
+    r1_sequence(64'h20_0000, 150, 400, "R1 behind overflowed writes");
 
     // with appends, whose ranges come from the pointer
     begin
       int first = append(1, 8);
       int second;
+      int first_read;
+      int second_read;
       drive.latency_override[first] = 150;
-      void'(read_lba(NSID_ZONED, zone_lba(1, 4), 1));
+      first_read = read_lba(NSID_ZONED, zone_lba(1, 4), 1);
       second = append(2, 8);
       drive.latency_override[second] = 400;
-      void'(read_lba(NSID_ZONED, zone_lba(2, 0), 1));
+      second_read = read_lba(NSID_ZONED, zone_lba(2, 0), 1);
       drain("R1 with appends", 3000);
+      expect_release(first_read, {first}, "R1 with appends");
+      expect_release(second_read, {second}, "R1 with appends");
     end
 
     // an entry freed in the cycle that the waiting read compares against it
     for (int gap = 0; gap < 32; gap++) begin
       int write_serial = write_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64, 8);
       int second;
+      int first_read;
+      int second_read;
       drive.latency_override[write_serial] = 1 + (gap % 3);
-      void'(read_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64 + 3, 2, 0, gap));
+      first_read = read_lba(NSID_PLAIN, 64'h30_0000 + 64'(gap) * 64 + 3, 2, 0, gap);
       second = write_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64, 8);
       drive.latency_override[second] = 40 + gap;
-      void'(read_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64 + 7, 1));
+      second_read = read_lba(NSID_PLAIN, 64'h40_0000 + 64'(gap) * 64 + 7, 1);
       drain("entry freed during the compare", 2000);
+      expect_release(first_read, {write_serial}, "entry freed during the compare");
+      expect_release(second_read, {second}, "entry freed during the compare");
     end
 
     // R9: odd stalls on every port, reads that wait odd numbers of cycles
@@ -486,6 +543,7 @@
     window_closing();
     window_widen_sweep();
     check_idle("window edges");
+    note_release("ordering");
   endtask
 
   // window: R2 rate with a long round trip, overflowed writes, reads of finished appends
@@ -732,9 +790,27 @@
     end
   endtask
 
+  // The command right behind a Select All, offered at once, may be held for at most 520 cycles:
+  // it is accepted, and leaves when it is forwarded, at most that much later than with nothing ahead.
+  int select_all_worst = -1;
+
+  function automatic void expect_select_all_hold(int walk, int follower, string label);
+    command_record walk_record = record_of(walk, label);
+    command_record next_record = record_of(follower, label);
+    longint unheld_beat;
+    longint held;
+    if (walk_record == null || next_record == null) return;
+    unheld_beat = walk_record.first_beat_cycle + 2;
+    held = next_record.first_beat_cycle - unheld_beat;
+    if (next_record.valid_seen) held = next_record.valid_cycle - (unheld_beat + 11);
+    if (held > 520) bench_fail($sformatf("%s: the command behind the Select All was held %0d cycles, more than 520", label, held));
+    if (held > select_all_worst) select_all_worst = int'(held);
+  endfunction
+
   // M1: the command right behind a Select All reads the walk's result, in the first and last rows
 
   task automatic select_all_then_command();
+    int walk;
     int follower;
     int second;
     string label;
@@ -746,18 +822,20 @@
     write_zone(2, 50, 4000, ZONE_OPEN);
 
     label = "append to the last row right behind a Select All Finish";
-    void'(zone_send(0, ACTION_FINISH, 1));
+    walk = zone_send(0, ACTION_FINISH, 1);
     follower = append(1021, 1);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_rejected(follower, label);
     read_zone(1021);
     expect_zone(1021, 4000, 4000, ZONE_FULL, label);
 
     label = "appends to the last row right behind a Select All Reset";
-    void'(zone_send(0, ACTION_RESET, 1));
+    walk = zone_send(0, ACTION_RESET, 1);
     follower = append(1022, 4);
     second = append(1022, 4);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_written_at(follower, zone_lba(1022, 0), label);
     expect_written_at(second, zone_lba(1022, 4), label);
     read_zone(1022);
@@ -765,25 +843,28 @@
 
     label = "write to the first row right behind a Select All Finish";
     write_zone(2, 50, 4000, ZONE_OPEN);
-    void'(zone_send(0, ACTION_FINISH, 1));
+    walk = zone_send(0, ACTION_FINISH, 1);
     follower = write_lba(NSID_ZONED, zone_lba(2, 50), 1);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_rejected(follower, label);
     read_zone(2);
     expect_zone(2, 4000, 4000, ZONE_FULL, label);
 
     label = "append to the last row right behind a Select All Offline";
-    void'(zone_send(0, ACTION_OFFLINE, 1));
+    walk = zone_send(0, ACTION_OFFLINE, 1);
     follower = append(1023, 1);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_rejected(follower, label);
     read_zone(1023);
     expect_zone(1023, 0, 4000, ZONE_OFFLINE, label);
 
     label = "append to the first row right behind a Select All Reset";
-    void'(zone_send(0, ACTION_RESET, 1));
+    walk = zone_send(0, ACTION_RESET, 1);
     follower = append(0, 2);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_written_at(follower, zone_lba(0, 0), label);
     read_zone(0);
     expect_zone(0, 2, 4000, ZONE_OPEN, label);
@@ -791,12 +872,14 @@
     // the walks above left zone 1020 empty, which no Select All changes
     label = "Close of a last-row zone right behind a Select All Open";
     write_zone(1020, 9, 4000, ZONE_CLOSED);
-    void'(zone_send(0, ACTION_OPEN, 1));
+    walk = zone_send(0, ACTION_OPEN, 1);
     follower = zone_send(1020, ACTION_CLOSE);
     drain(label, 3000);
+    expect_select_all_hold(walk, follower, label);
     expect_forwarded(follower, label);
     read_zone(1020);
     expect_zone(1020, 9, 4000, ZONE_CLOSED, label);
+    $display("note: the commands behind a Select All were held up to %0d cycles", select_all_worst);
   endtask
 
   // a Select All that arrives while an APB zone read crosses into the core
@@ -974,20 +1057,65 @@
     end
   endtask
 
+  // release of a held read, counted from the edge that accepts the last completion of the writes holding it;
+  // a read that leaves 11 cycles after its first beat was not held
+  int release_worst = -1;
+  int release_count = 0;
+
+  function automatic void expect_release(int read_serial, int writes[$], string label);
+    longint last_completion = -1;
+    command_record read_record;
+    int release_cycles;
+    if (!forwarded(read_serial)) begin
+      bench_fail($sformatf("%s: serial %0d was not forwarded once the writes holding it had completed", label, read_serial));
+      return;
+    end
+    foreach (writes[i]) begin
+      command_record write_record = record_of(writes[i], label);
+      if (write_record == null) return;
+      if (!write_record.completed) begin
+        bench_fail($sformatf("%s: read serial %0d was forwarded before write serial %0d completed", label, read_serial, writes[i]));
+        return;
+      end
+      if (write_record.completion_cycle > last_completion) last_completion = write_record.completion_cycle;
+    end
+    read_record = model.by_serial[read_serial];
+    if (read_record.valid_cycle <= read_record.first_beat_cycle + 11) return;
+    release_cycles = int'(read_record.valid_cycle - last_completion);
+    if (release_cycles > 12) begin
+      bench_fail($sformatf("%s: read serial %0d left %0d cycles after the completion that finished the last write holding it, more than 12",
+                           label, read_serial, release_cycles));
+    end
+    if (release_cycles > release_worst) release_worst = release_cycles;
+    release_count++;
+  endfunction
+
+  function automatic void note_release(string label);
+    $display("note: %s: %0d held reads timed, the latest left %0d cycles after its last completion", label, release_count, release_worst);
+  endfunction
+
   // each read in turn must wait at the head of the queue until the writes of its own group are released
   task automatic hold_then_release(int reads[$], int group_first[$], int group_count[$], int writes[$], string label);
+    int waited = 0;
     foreach (reads[i]) begin
-      int waited = 0;
+      waited = 0;
       while (!(arrived_serial(reads[i]) && (i == 0 || forwarded(reads[i - 1]))) && waited < 8000) begin
         @(negedge core_clk);
         waited++;
       end
+      if (i != 0) expect_release(reads[i - 1], writes[group_first[i - 1] : group_first[i - 1] + group_count[i - 1] - 1], label);
       wait_cycles(12);
       if (forwarded(reads[i])) begin
         bench_fail($sformatf("%s: read %0d was forwarded while the write it overlaps was held", label, i));
       end
       for (int k = 0; k < group_count[i]; k++) drive.release_held(writes[group_first[i] + k], 0);
     end
+    waited = 0;
+    while (!forwarded(reads[reads.size() - 1]) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    expect_release(reads[reads.size() - 1], writes[group_first[reads.size() - 1] : group_first[reads.size() - 1] + group_count[reads.size() - 1] - 1], label);
   endtask
 
   function automatic logic [63:0] aligned_lba(int low_bit, int high_bit);
@@ -1368,17 +1496,18 @@
     drive.hold[held[1]] = 1;
     drive.hold[held[2]] = 1;
     wait_held(held, "overflow zones");
+    // both wrapping reads meet zones 1,023 and 0, so each waits for both writes there
     must_wait.push_back(read_lba(NSID_PLAIN, (zone << 12) + 4, 3));
     must_wait.push_back(read_lba(NSID_PLAIN, (low_zone << 12) - 2, 3));
-    must_wait.push_back(read_lba(NSID_PLAIN, (high_zone << 12) + 4095, 3));
-    for (int i = 0; i < 3; i++) begin
-      group_first.push_back(i);
-      group_count.push_back(1);
-    end
-    hold_then_release(must_wait, group_first, group_count, held, "overflow zones");
+    reads.delete();
+    reads.push_back(read_lba(NSID_PLAIN, (high_zone << 12) + 4095, 3));
+    hold_then_release(must_wait, {0, 1}, {1, 2}, held, "overflow zones");
+    wait_responded(reads, "overflow zones");
+    expect_release(reads[0], held[1:2], "overflow zones, the second wrapping read");
     release_list(fillers);
     check_idle("overflow zones");
     overflow_spanning_writes();
+    note_release("overflow_zones");
   endtask
 
   // one overflowed write held at the drive; a read that overlaps it waits until its completion
