@@ -120,7 +120,7 @@ Open, and weaknesses found:
 - A capsule in flight across a ZONE_CONFIG write can have its zone checks made under both values of ZONE_SHIFT, because the parser and the translator register the shift apart. No test covers it.
 - A waiting local error always takes the completion builder's context read, so drive completions wait at the drive for as long as every issue slot carries a local error.
 - With CONTROL.ENABLE clear, the remaining beats of a capsule already begun are taken at one beat every two cycles.
-- The bench reaches the APB bridge's pending state, entered when an access starts while the acknowledge of the one before is still high, only with the core clock slowed to 12 ns for a few accesses, because at 1.25 ns that acknowledge falls before an access right behind it can start. It holds a ZONE_COMMAND access to its 8 cycles only while no command is in flight, times the hold of a Select All only on the command offered right behind it, and does not time the APB refusals during a Select All walk. The mutant check catches exactly the 26 of 30 that its bar needs over all modules, so another draw could fail it with no test changed. After a Select All Open or Close, only a ZONE_COMMAND read of the zone shows the walk's result, since no command that follows can tell it apart.
+- The bench reaches the APB bridge's pending state, entered when an access starts while the acknowledge of the one before is still high, only with the core clock slowed to 12 ns for a few accesses, because at 1.25 ns that acknowledge falls before an access right behind it can start. It holds a ZONE_COMMAND access to its 8 cycles only while no command is in flight, times the hold of a Select All only on the command offered right behind it, and does not time the APB refusals during a Select All walk. It fails a refusal during a reset or the walk after it that answers later than 3 cycles after the setup phase, one cycle stricter than the interface, which allows any of the first 3 cycles of the access phase. The rate test with random local errors draws from five kinds chosen by the bench (queue map entry not valid, unmapped NSID, append to a namespace that is not zoned, LBA above 48 bits, Close of an empty zone). The mutant check catches exactly the 26 of 30 that its bar needs over all modules, so another draw could fail it with no test changed. After a Select All Open or Close, only a ZONE_COMMAND read of the zone shows the walk's result, since no command that follows can tell it apart.
 
 Repeatability: the trial folder's placement and tree stage on the twelfth pass's RTL (place_22, cts_42) equal the twelfth pass's (place_21, cts_41), and the twelfth pass's tree stage and global route equal the runs that chose the trunk (cts_37, grt_24) on the same placement at the same thread count. The ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
 
