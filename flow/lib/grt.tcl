@@ -76,6 +76,16 @@ set_dont_use $tech_hold_cells
 global_connect
 incr overflow [route_incremental $reports/grt_congestion_timing.rpt]
 
+# second setup repair
+# As in the tree stage, the hold repair and the routes after it take setup slack that the
+# first repair had won: the fourteenth pass's global route came to -4.1 ps after a first
+# repair to +44.2 ps (grt_27), behind a 94 ps hold buffer after a result register. With the
+# second repair the same stage ends at +50.0 ps, hold 9.7 ps (grt_28).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_target_ps -repair_tns 100
+global_connect
+incr overflow [route_incremental $reports/grt_congestion_setup.rpt]
+
 check_placement -verbose
 set clock_cells [concat $tech_clock_buffers $tech_clock_inverters $tech_clock_gates]
 set problems [concat [check_macros $block] [check_supplies $block] [check_clock_cells $block $clock_ports $clock_cells]]
