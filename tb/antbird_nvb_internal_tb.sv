@@ -32,6 +32,7 @@ module antbird_nvb_internal_tb;
   int cut_by_apb = 0;
   int cut_by_core = 0;
   int uses = 0;
+  int reset_edges = 0;
   longint closest = -1;
 
   always @(posedge bench.core_clk) begin
@@ -61,7 +62,10 @@ module antbird_nvb_internal_tb;
     if (!request_level) request_open = 0;
 
     // every edge at which the core takes an access
-    if (armed && core_takes) begin
+    // At an edge where the bridge's reset is low, access_valid still shows the values from
+    // before that edge, but the bridge and the registers reset there and take nothing.
+    if (armed && core_takes && !sync_reset_n) reset_edges++;
+    if (armed && core_takes && sync_reset_n) begin
       longint distance;
       distance = core_edges - first_edge;
       uses++;
@@ -97,8 +101,8 @@ module antbird_nvb_internal_tb;
   end
 
   final begin
-    $display("note: capture order: %0d requests reached the core, %0d cut by an APB reset, %0d cut by a core reset",
-             requests, cut_by_apb, cut_by_core);
+    $display("note: capture order: %0d requests reached the core, %0d cut by an APB reset, %0d cut by a core reset, %0d offered at a core reset edge",
+             requests, cut_by_apb, cut_by_core, reset_edges);
     $display("CAPTURE requests %0d apb_cuts %0d core_cuts %0d uses %0d closest %0d", requests, cut_by_apb, cut_by_core, uses, closest);
   end
 
