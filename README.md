@@ -111,7 +111,7 @@ Open, and weaknesses found:
 - The views in release 1.5's hand-off against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed (checks_15). The cause was the SDF through which the views stage folds the derates: conditional delays that match no arc when read back, and timing checks fixed at the writing session's slews (view_trace_01, runs/views_01.rst). The stage now rewrites both, and the views that it writes from the same block agree with flat timing within 0.8 ps at every corner (compare_views_06); release 1.5's hand-off still holds the earlier views.
 - The tree stage places each SRAM's buffer from estimated arrivals. On the thirteenth pass the bank 3 SRAM's buffer came to hang on a leaf with a 95.2 ps slew, and its clock pin ended +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps (clock_trace_01). The metal repair's rule now finds such a buffer after the ECO, but the rule has only been run up to its choice of net on that pass's database (sram_rule_01), not through its routing; its move is the one that metal_02 routed by name.
 - The router's last pass reported 0 violations on the ECO's database while its own check of that database shows a corner spacing violation (drc_probe_01). The flow runs no full-block check of its own after routing, so such a violation is found only by sign-off.
-- The stage margin of the tree stage in requirement 6: the thirteenth pass ends the stage at -7.8 ps against -5 ps (cts_43), at a copy of the release clock gate's enable, whose gate is clocked 152 ps before the registers that launch the path. The stage's hold repair and legalization take 5.4 ps after its setup repair; a second setup repair after them ends the stage at -1.0 ps on the same placement (cts_44), but it is not in the flow, because it changes every later stage of release 1.5's block. Placement and global route meet their margins.
+- The stage margins of requirement 6 are not met in one pass. Release 1.5's tree stage ended at -7.8 ps against -5 ps (cts_43). With a second setup repair after its hold repair the fourteenth pass's tree stage ends at -1.0 ps (cts_45), but its global route ends at -4.1 ps against +25 ps (grt_27), where a hold buffer took the setup that the stage's repair had won. The same second repair at global route ends that stage at +50.0 ps on the same database (grt_28); it is in the flow, and no pass has yet run with it.
 - The free registers are delayed to the registers' mean by balancing buffers, which moves their launches later against gated captures. In the eleventh pass the failing path began behind two of them (82.3 ps); no pass has measured what balancing costs or gains in setup overall.
 - The project's clock check and the ECO's port skew rule count from different means: the check from each register's midpoint of early and late arrival, as the port budgets and sign-off do (clock_mean_01), the ECO from the late arrivals, since it times both corners in one session. The ECO therefore aims 5 ps inside the check's limit.
 - The SRAM paths rest on the macros' typical-only timing views, so their figures are estimates.
