@@ -122,7 +122,7 @@ Open, and weaknesses found:
 - With CONTROL.ENABLE clear, the remaining beats of a capsule already begun are taken at one beat every two cycles.
 - The bench reaches the APB bridge's pending state, entered when an access starts while the acknowledge of the one before is still high, only with the core clock slowed to 12 ns for a few accesses, because at 1.25 ns that acknowledge falls before an access right behind it can start. It holds a ZONE_COMMAND access to its 8 cycles only while no command is in flight, times the hold of a Select All only on the command offered right behind it, and does not time the APB refusals during a Select All walk. It fails a refusal during a reset or the walk after it that answers later than 3 cycles after the setup phase, one cycle stricter than the interface, which allows any of the first 3 cycles of the access phase. The rate test with random local errors draws from five kinds chosen by the bench (queue map entry not valid, unmapped NSID, append to a namespace that is not zoned, LBA above 48 bits, Close of an empty zone). The mutant check catches exactly the 26 of 30 that its bar needs over all modules, so another draw could fail it with no test changed. After a Select All Open or Close, only a ZONE_COMMAND read of the zone shows the walk's result, since no command that follows can tell it apart.
 
-Repeatability: the fourteenth pass's placement and tree stage (place_24, cts_45), from a clean checkout, equal the thirteenth pass's placement (place_23) and the trial of the second setup repair on it (cts_44), and its global route before that repair equals grt_28's up to the repair. The trial folder's placement and tree stage on the twelfth pass's RTL (place_22, cts_42) equal the twelfth pass's (place_21, cts_41), and the twelfth pass's tree stage and global route equal the runs that chose the trunk (cts_37, grt_24) on the same placement at the same thread count. The ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
+Repeatability: the fourteenth pass's placement and tree stage (place_24, cts_45), from a clean checkout, equal the thirteenth pass's placement (place_23) and the trial of the second setup repair on it (cts_44), and the global route trial grt_28 repeats the pass's grt_27 up to its second repair. The trial folder's placement and tree stage on the twelfth pass's RTL (place_22, cts_42) equal the twelfth pass's (place_21, cts_41), and the twelfth pass's tree stage and global route equal the runs that chose the trunk (cts_37, grt_24) on the same placement at the same thread count. The ninth and tenth passes, each from a clean checkout at the flow's fixed thread counts, gave the same block. Earlier, a `make signoff` did not repeat an earlier one exactly: the detailed placement's mirroring step gave a different result at the same inputs and thread count (runs/route_13.rst, Repeatability), and release 1.2 is a block that its flow does not rebuild (signoff_10).
 
 The thirteenth pass's flow from a clean checkout of cb6b006 took 4 h 53 min (06:49 to 11:42 UTC, of it 40.3 minutes of detailed routing beside a CI rehearsal and about 74 minutes of detailed routing in the two ECO rounds). Its finish stage done, the views and then the project's checks were run by hand beside the sign-off command, which took 38 minutes (11:42 to 12:20), to save the time of running them one after the other. In a later session the metal repair, finish and views took 39 minutes in the same build folder (15:15 to 15:54 UTC), the sign-off command 46 minutes beside the project's checks (signoff_21), and the release run 43 minutes (release_07, 16:32 to 17:16 UTC; runs/route_21.rst). The twelfth pass took 1 h 56 min of flow (16.9 minutes of detailed routing, 59 of the ECO), 18 minutes of sign-off and 17 of checks (runs/route_20.rst).
 
