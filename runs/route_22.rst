@@ -48,3 +48,33 @@ Requirement 6's margins are -20, -5 and +25 ps. Placement (-3.7 ps) and the tree
 The stage's margin rests on the twelfth pass's change from global route to extraction, -23.2 ps. In this pass extraction reads 22.3 ps better than global route instead (route_22 at +18.2 ps against grt_27 at -4.1 ps), so the miss at global route did not carry into the routed block.
 
 The same second repair at global route, after the hold repair and its incremental route, was run on this pass's tree stage database in a copy of the stage (grt_28, commit e2c913c): it repairs 6 endpoints and ends at +50.0 ps with hold at +9.7 ps and no overflow, inside the margin. It is in the flow from that commit and has not been through a whole pass.
+
+ECO and metal repair
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Edits
+   * - eco_55
+     - +18.2 to +29.1
+     - 0.0 to +0.5
+     - 15 clock drivers sized for slew, 3 leaf drivers for port skew (+27.7 to +20.0 ps), 152 slew buffers, 2 setup endpoints, 96 hold buffers; 612 nets routed on new guides, 0 violations after 6 passes in 35.0 minutes
+   * - eco_56
+     - +29.1 to +26.3
+     - +0.5 to +1.0
+     - 2 clock drivers sized, 29 slew buffers, 33 hold buffers; 132 nets on new guides, 0 violations after 5 passes in 28.5 minutes
+   * - metal_03
+     - +26.3
+     - +1.0
+     - nothing named, the ECO's database kept
+
+The ECO's SRAM, stray sink, leaf and trunk rules made no edit. The metal repair at this pass's commit has no SRAM rule; the rule of the present flow, run on eco_56's database up to its choice (sram_rule_02), is given below.
+
+The SRAM rule of the metal repair (commit 64ceebf onwards), run on eco_56's database with its 40 ps up to its choice (sram_rule_02), finds the latest SRAM clock pin, clock_macro_buffer_1's, at +34.2 ps after the registers' late mean at SS and moves nothing, so the present flow's metal repair leaves this block as metal_03 did::
+
+    metal repair: 10 SRAM clock buffers checked against 40 ps, the latest clock_macro_buffer_1 at +34.2 ps
+    metal repair: nothing to change, the ECO's database is kept
