@@ -10,7 +10,7 @@ The metal repair stage checks its names before it reads the parasitics, so that 
 
 The views stage rewrites the SDF through which it folds the derates before reading it back: each pin pair's conditional delays are merged into one entry of the least early and the greatest late delay, and the timing checks are left out (commit 58f864d). The views that it writes from release 1.5's block agree with flat timing within 0.8 ps at every corner (compare_views_06, runs/views_01.rst), where the hand-off's views read the input hold of ``drv_sq_ready`` 4.6 ps optimistic at SS. The release's hand-off keeps the views of its tag.
 
-The tree stage and global route each repair setup a second time after their hold repair (commits a64ec22 and e2c913c), and the block's metal repair lists are empty, since their names belong to release 1.5's layout; the metal repair now moves a late SRAM clock buffer by rule (sram_rule_01). The fourteenth pass, one ``make signoff`` from a clean checkout of commit b234919, has the tree stage's second repair but not global route's (runs/route_22.rst). Its tree stage meets its margin (-1.0 ps, cts_45), and its global route misses its own (-4.1 ps against +25 ps, grt_27); the second repair there ends the same stage at +50.0 ps on a copy (grt_28).
+The tree stage and global route each repair setup a second time after their hold repair (commits a64ec22 and e2c913c), and the block's metal repair lists are empty, since their names belong to release 1.5's layout; the metal repair now moves a late SRAM clock buffer by rule (sram_rule_01). The fourteenth pass, one ``make signoff`` from a clean checkout of commit b234919, has the tree stage's second repair but not global route's (runs/route_22.rst). Its tree stage meets its margin (-1.0 ps, cts_45), and its global route misses its own (-4.1 ps against +25 ps, grt_27); the second repair there ends the same stage at +50.0 ps on a copy (grt_28). Its sign-off run (signoff_22) ends ``SIGNOFF PASS antbird_nvb: 28 passed`` with no metal repair, setup +26.3 ps at SS and hold +1.0 ps at FF, and the project's clock check passes at SS, FF and TT (checks_16). With the RC correlation open and the global route's margin missed, it is not signed off, and it has not been released.
 
 The bench times the 12-cycle release of every held read, every APB access against its 6, 8 and 24 cycles, and the hold behind a Select All, keeps the rate with random mixes of local errors, and reaches the APB bridge's pending state; line and branch coverage are at 100%, and the mutant check still catches 26 of 30. The bench that reaches inside the design no longer counts an access offered at an edge where the bridge's reset is low as a capture.
 

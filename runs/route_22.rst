@@ -78,3 +78,30 @@ The SRAM rule of the metal repair (commit 64ceebf onwards), run on eco_56's data
 
     metal repair: 10 SRAM clock buffers checked against 40 ps, the latest clock_macro_buffer_1 at +34.2 ps
     metal repair: nothing to change, the ECO's database is kept
+
+Sign-off
+--------
+
+Once the finish stage was done (00:52 UTC, 4 h 28 min after the start), ``make signoff`` was stopped, and ``signoff run signoff/antbird_nvb.toml -j 11 --record`` (signoff_22, 00:53 to 01:37) and then ``make views`` and ``make checks`` (checks_16) were run beside each other by hand in the same checkout, to save the time of running them one after the other::
+
+    SIGNOFF PASS antbird_nvb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup (ps)
+     - +26.3
+     - +219.5
+     - +316.9
+   * - Hold (ps)
+     - +17.4
+     - +12.9
+     - +1.0
+
+The worst port register skew is 21.4 ps, clock pin slew 44.7 ps at TT, static IR drop 2.14%, power 68.2 mW at TT, and the router and DRC report 0 violations, with no metal repair.
+
+The project's checks at commit b234919 (checks_16): the clock check passes at SS, FF and TT (insertion 482.2 ps at SS, SRAMs within +35.5 ps, port registers within -21.4 ps, clock pin slew 44.7 ps), and so do the SLVT share (5.2%), utilization (58.0%), the reset and scan shift simulations on the final netlist and the views' read-back. The RC correlation is open, 22 of the route's 200 worst endpoints by estimate beyond 20 ps, and the stage margins fail at global route (-4.1 ps against +25 ps). The block is not signed off, and it is not released.

@@ -6,6 +6,8 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 Release 1.5 is the block of the repaired RTL. It passes the sign-off command and is not signed off: three of the project's own checks fail on it, the RC correlation of requirement 5, the tree stage's margin of requirement 6 and its hand-off views against flat timing at SS (each listed under Status; the views stage now writes views of the same block that pass, so that row has left `signoff/pending`), and it was built in two steps, not by one `make signoff`. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15).
 
+The fourteenth pass is one `make signoff` from a clean checkout of commit b234919, with the tree stage's second setup repair and no metal repair names (runs/route_22.rst). Its sign-off run (signoff_22) ends SIGNOFF PASS with 28 checks passed, setup +26.3 ps at SS and hold +1.0 ps at FF, with 0 routing and DRC violations, and the project's clock check passes at SS, FF and TT (checks_16). It is not signed off and not released: the RC correlation is open (22 of the 200 worst endpoints beyond 20 ps), and its global route misses its stage margin (-4.1 ps against +25 ps, grt_27), which the second repair at global route, now in the flow, meets on a copy (grt_28).
+
 ## Targets and results
 
 Figures are from release 1.5: the thirteenth pass's stages place_23 to route_21 and ECO rounds eco_53 and eco_54, all from one `make signoff` at commit cb6b006, then the metal repair metal_02 (commit 51f5716), the sign-off run signoff_21 and the project's checks checks_15 on the finished block (runs/route_21.rst).
@@ -106,7 +108,7 @@ The metal repair (`make metal`) follows the ECO and changes no cell. It moves a 
 
 Open, and weaknesses found:
 
-- The RC correlation of requirement 5: 25 of the 200 worst endpoints by extraction, and 71 by estimate, beyond 20 ps on route_21 (rc_decomp_04), up to 41.3 ps, against 18 and 18 on route_20 (rc_decomp_03). The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
+- The RC correlation of requirement 5: 25 of the 200 worst endpoints by extraction, and 71 by estimate, beyond 20 ps on route_21 (rc_decomp_04), up to 41.3 ps, against 18 and 18 on route_20 (rc_decomp_03). On the fourteenth pass's route_22 the project's check finds 22 of the 200 worst by estimate beyond 20 ps (checks_16); its split has not been run. The three attempts at its causes, the clock nets' estimate, the layer adjustments against detours and the refit to the present routes, are in `signoff/pending` with what limits it, coupling that varies within a layer.
 - The ECO cannot keep a net's wires. Each round removes every signal wire and routes every signal net again in detail, 135 of the thirteenth pass's 293 minutes of flow, so a small functional change cannot be made with it (the metal repair keeps every other wire, but adds no cell), and a round's own routing moves the timing that the round repaired: in the eleventh pass by 20.7 ps, which the ECO's setup margin of 25 ps now covers. Between route_20 and the twelfth pass's finished block, 53,701 of the 75,414 signal nets routed in both (71.2%) have different wires (route_reuse_03, `make route-reuse`; 71.5% and 71.7% in the eleventh and tenth passes).
 - The views in release 1.5's hand-off against flat timing: at SS the hold slack of `drv_sq_ready` is 4.6 ps better in the view than flat (90.1 against 85.6 ps), against the 4 ps allowed (checks_15). The cause was the SDF through which the views stage folds the derates: conditional delays that match no arc when read back, and timing checks fixed at the writing session's slews (view_trace_01, runs/views_01.rst). The stage now rewrites both, and the views that it writes from the same block agree with flat timing within 0.8 ps at every corner (compare_views_06); release 1.5's hand-off still holds the earlier views.
 - The tree stage places each SRAM's buffer from estimated arrivals. On the thirteenth pass the bank 3 SRAM's buffer came to hang on a leaf with a 95.2 ps slew, and its clock pin ended +59.6 ps from the mean against 50 ps, where the tree stage expected +23 ps (clock_trace_01). The metal repair's rule now finds such a buffer after the ECO, but the rule has only been run up to its choice of net on that pass's database (sram_rule_01), not through its routing; its move is the one that metal_02 routed by name.
