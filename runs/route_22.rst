@@ -104,4 +104,4 @@ Once the finish stage was done (00:52 UTC, 4 h 28 min after the start), ``make s
 
 The worst port register skew is 21.4 ps, clock pin slew 44.7 ps at TT, static IR drop 2.14%, power 68.2 mW at TT, and the router and DRC report 0 violations, with no metal repair.
 
-The project's checks at commit b234919 (checks_16): the clock check passes at SS, FF and TT (insertion 482.2 ps at SS, SRAMs within +35.5 ps, port registers within -21.4 ps, clock pin slew 44.7 ps), and so do the SLVT share (5.2%), utilization (58.0%), the reset and scan shift simulations on the final netlist and the views' read-back. The RC correlation is open, 22 of the route's 200 worst endpoints by estimate beyond 20 ps, and the stage margins fail at global route (-4.1 ps against +25 ps). The block is not signed off, and it is not released.
+The project's checks at commit b234919 (checks_16): the clock check passes at SS, FF and TT (insertion 482.2 ps at SS, SRAMs within +35.5 ps, port registers within -21.4 ps, clock pin slew 44.7 ps), and so do the SLVT share (5.2%), utilization (58.0%), the reset and scan shift simulations on the final netlist, the views' read-back, and the views against flat timing within 4 ps at all 58 sampled ports at every corner. The RC correlation is open, 22 of the route's 200 worst endpoints by estimate beyond 20 ps, and the stage margins fail at global route (-4.1 ps against +25 ps). The block is not signed off, and it is not released.

@@ -6,7 +6,7 @@ Antbird-NVB is the command path of an NVMe-oF to NVMe zoned-storage bridge, on A
 
 Release 1.5 is the block of the repaired RTL. It passes the sign-off command and is not signed off: three of the project's own checks fail on it, the RC correlation of requirement 5, the tree stage's margin of requirement 6 and its hand-off views against flat timing at SS (each listed under Status; the views stage now writes views of the same block that pass, so that row has left `signoff/pending`), and it was built in two steps, not by one `make signoff`. One `make signoff` from a clean checkout of commit cb6b006 with an empty build folder, the thirteenth pass, built it through the ECO (runs/route_21.rst). A metal repair stage after the ECO then drew again the two nets of a corner spacing violation that sign-off had found on M3 (signoff_19), and moved the clock input of the bank 3 SRAM's buffer one level up its subtree, which brought that SRAM's clock from 506.0 to 421.3 ps at SS (metal_02, clock_trace_02). On that block `signoff run signoff/antbird_nvb.toml -j 11 --record` (signoff_21) ends SIGNOFF PASS with 28 checks passed, and the release run on it (release_07) ends SIGNOFF PASS with 29. The project's clock check passes at SS, FF and TT (checks_15).
 
-The fourteenth pass is one `make signoff` from a clean checkout of commit b234919, with the tree stage's second setup repair and no metal repair names (runs/route_22.rst). Its sign-off run (signoff_22) ends SIGNOFF PASS with 28 checks passed, setup +26.3 ps at SS and hold +1.0 ps at FF, with 0 routing and DRC violations, and the project's clock check passes at SS, FF and TT (checks_16). It is not signed off and not released: the RC correlation is open (22 of the 200 worst endpoints beyond 20 ps), and its global route misses its stage margin (-4.1 ps against +25 ps, grt_27), which the second repair at global route, now in the flow, meets on a copy (grt_28).
+The fourteenth pass is one `make signoff` from a clean checkout of commit b234919, with the tree stage's second setup repair and no metal repair names (runs/route_22.rst). Its sign-off run (signoff_22) ends SIGNOFF PASS with 28 checks passed, setup +26.3 ps at SS and hold +1.0 ps at FF, with 0 routing and DRC violations, and the project's clock check and the views against flat timing pass at every corner (checks_16). It is not signed off and not released: the RC correlation is open (22 of the 200 worst endpoints beyond 20 ps), and its global route misses its stage margin (-4.1 ps against +25 ps, grt_27), which the second repair at global route, now in the flow, meets on a copy (grt_28).
 
 ## Targets and results
 
