@@ -473,6 +473,10 @@ endef
 
 checks-fail:
 	$(call expect_failure,env BUILD=$(CASE_DIR)/early_capture scripts/bench_internal.sh rtl/apb_bridge.sv=tests/cases/apb_bridge_early_capture.sv,after the first synchronizer stage could see the request level,apb_bridge_early_capture)
+	@mkdir -p $(CASE_DIR)/early_done
+	cp rtl/control_registers.sv $(CASE_DIR)/early_done/control_registers.sv
+	patch -s $(CASE_DIR)/early_done/control_registers.sv tests/cases/control_registers_early_done.patch
+	$(call expect_failure,env THREADS=4 BUILD=$(CASE_DIR)/early_done RUNS=walk_access scripts/bench_internal.sh rtl/control_registers.sv=$(CASE_DIR)/early_done/control_registers.sv,APB read of 0x014: expected,control_registers_early_done)
 	$(call expect_failure,scripts/check_shared_flow.sh $(BLOCK) tests/cases/shared_flow_named,timing.tcl:33: fakeram7_64x256,shared_flow_named)
 	$(call expect_failure,python3 scripts/fit_layer_rc.py tests/cases/layer_rc_unextracted.csv,no net a positive resistance,layer_rc_unextracted)
 	$(call expect_failure,tclsh scripts/check_rc_correlation.tcl $(SETUP) tests/cases/rc_endpoints_drift.txt,extracted 24.8 ps,rc_drift)

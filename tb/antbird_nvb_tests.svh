@@ -903,6 +903,47 @@
     end
   endtask
 
+  // a zone write with a Select All Close sent one core cycle later in each trial, across the
+  // walk's start; the zone is written Full, which Close leaves as it is
+  task automatic zone_write_at_walk_start();
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    int completed = 0;
+    int refused = 0;
+    write_zone(1019, 100, 4000, ZONE_FULL);
+    for (int trial = 0; trial < 32; trial++) begin
+      int id;
+      zone_entry_t entry;
+      entry.pointer = 28'(200 + trial);
+      entry.capacity = 28'd4000;
+      entry.state = ZONE_FULL;
+      apb_write(REG_ZONE_POINTER, 32'(entry.pointer));
+      id = apb_post(REG_ZONE_COMMAND, 1, 2, 4'hF);
+      while (!(apb_state != 0 && apb_current.id == id)) @(negedge core_clk);
+      wait_cycles(trial);
+      void'(zone_send(0, ACTION_CLOSE, 1));
+      apb_wait(id, data, error, cut);
+      if (cut) bench_fail("zone write at a walk's start: the access was cut");
+      if (error) begin
+        refused++;
+      end else begin
+        completed++;
+        drive.set_zone(1019, entry);
+      end
+      if (verbose) $display("note: Select All %0d cycles after the zone write's setup phase: pslverr %0d", trial, error);
+      wait_until_idle("zone write at a walk's start", 3000);
+
+      // the zone shows whether the write took effect
+      read_zone(1019);
+      drain("zone write at a walk's start", 3000);
+    end
+    if (completed == 0 || refused == 0) begin
+      bench_fail($sformatf("zone writes at a walk's start: %0d completed and %0d refused, so the trials did not cross the walk's start", completed, refused));
+    end
+    $display("note: zone writes at a walk's start: %0d completed, %0d refused", completed, refused);
+  endtask
+
   // M1: the first commands and zone access after the walk after a core reset, in the last and first rows.
   // ENABLE, the queue map and the namespace map are clear after a reset, so the capsules wait behind three
   // APB writes; the zone read of zone 0 is the first access that the walk does not refuse.
@@ -1382,6 +1423,7 @@
     bring_up(16);
     write_zone(1020, 7, 4000, ZONE_CLOSED);
     select_all_during_zone_access();
+    zone_write_at_walk_start();
     check_idle("walk_access");
   endtask
 
