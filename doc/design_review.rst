@@ -268,3 +268,16 @@ The mutant runs of the sign-off command leave seven faults uncaught, four of 30 
      - the one extra check cycle falls on the off-parity slot, in which no capsule or zone access can issue, and the translator checks the class itself
 
 The configuration clock gate's enable held on, the eighth survivor of the previous round, is now caught by the ``registers`` run, which writes configuration registers during a Select All walk and reads them back after it. The table's reasons for the first four rest on reading the RTL lines that use the signals; the last three were also compared cycle by cycle with the unmutated RTL, in simulations of the ``ordering``, ``core_reset``, ``zones``, ``errors`` and ``workload`` runs outside the sign-off command.
+
+Faults at the ports
+-------------------
+
+Each fault below is a one-line change of the RTL that shows at the block's ports, with the run that fails on it. The fault is kept in ``tests/cases`` as a patch, and ``make checks-fail`` applies it and expects the run to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run that fails on it
+   * - ``access_done`` in control_registers set by ``access_valid | !zone_start`` in place of ``access_valid & !zone_start``, so that a ZONE_COMMAND access is answered in the cycle after it reaches the core, before its zone access has passed the serializer
+     - ``walk_access``, which offers a ZONE_COMMAND write of zone 1019 (Full, a new pointer each time) 32 times, with a Select All Close sent 0 to 31 core cycles after the write's setup phase, and reads the zone back after each walk. A write that is still waiting for its issue slot when the walk starts must be refused and change nothing. With the fault it completes without ``apb_pslverr`` and is lost, and the read-back shows the old pointer, at the three writes with the Select All sent 12 to 14 cycles after the setup phase (checks_fail_10). Without the fault those three are refused, and 17 of the 32 complete (bench_fault_01). The run also fails if the 32 writes are not both completed and refused, since the sweep would then miss the walk's start (tests/cases/control_registers_early_done.patch)

@@ -128,7 +128,7 @@ Repeatability: the fourteenth pass's placement and tree stage (place_24, cts_45)
 
 The thirteenth pass's flow from a clean checkout of cb6b006 took 4 h 53 min (06:49 to 11:42 UTC, of it 40.3 minutes of detailed routing beside a CI rehearsal and about 74 minutes of detailed routing in the two ECO rounds). Its finish stage done, the views and then the project's checks were run by hand beside the sign-off command, which took 38 minutes (11:42 to 12:20), to save the time of running them one after the other. In a later session the metal repair, finish and views took 39 minutes in the same build folder (15:15 to 15:54 UTC), the sign-off command 46 minutes beside the project's checks (signoff_21), and the release run 43 minutes (release_07, 16:32 to 17:16 UTC; runs/route_21.rst). The twelfth pass took 1 h 56 min of flow (16.9 minutes of detailed routing, 59 of the ECO), 18 minutes of sign-off and 17 of checks (runs/route_20.rst).
 
-The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early (checks_fail_09). An access offered at an edge where the bridge's reset is low does not count, because the bridge and the registers reset at that edge and take nothing (bench_internal_01). Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. Open items of the testbench are in `tb/pending` where there are any.
+The testbench that wraps the sign-off bench (`make bench-internal`) checks that the core captures the APB hold registers no earlier than two core edges after the first synchronizer stage can see the request, on every access including those cut by a reset, and it fails on a bridge that captures one edge early (checks_fail_09). An access offered at an edge where the bridge's reset is low does not count, because the bridge and the registers reset at that edge and take nothing (bench_internal_01). Its `counter_carry` run fails with the `counter_shadow` survivor's fault applied, but the sign-off command's mutant run cannot use its deposit, so mutants still survive there, each with its reason in the design review. `make checks-fail` also applies tests/cases/control_registers_early_done.patch, a fault that answers a ZONE_COMMAND access before its zone access has passed the serializer, and expects the bench's `walk_access` run to fail on it, at the zone's read-back after a write that the fault answers without `apb_pslverr` at a walk's start (checks_fail_10, listed in the design review under Faults at the ports). Open items of the testbench are in `tb/pending` where there are any.
 
 The chip's next block is not in this repository. What shows that the flow stands alone is `scripts/check_shared_flow.sh`, run by `make ci`, which fails on any name of this block in `flow/lib` or the technology set-up, and doc/flow_note.rst, which lists what a new block's folder holds.
 
